@@ -1,0 +1,366 @@
+=========================================
+floe-esc Microarchitecture and Unit Ports
+=========================================
+
+1 Design
+========
+
+The core domain (clk_core, 100 MHz) holds every unit of the frame path. All of
+them exchange nibbles on a slot grid of four core cycles and reach the process
+memory and the registers through fixed-latency ports. This document fixes the
+signals between the units, their timing and the register layout that the units
+share. Shared types and constants are in ``rtl/common/floe_esc_pkg.sv``.
+
+The source tree is arranged by unit, as the following table shows.
+
+============================  ==============================================
+Folder                        Contents
+============================  ==============================================
+rtl/common                    package, synchronizers, reset synchronizers, CRC
+rtl/top                       floe_esc_top, clock generation, pin cells
+rtl/mii                       mii_port and its RX and TX parts
+rtl/ring                      port_ring
+rtl/epu                       epu, fmmu_bank
+rtl/sm                        sm_bank
+rtl/pmem                      pmem
+rtl/regs                      esc_regs
+constraints                   LPF of the frozen pinout
+flow                          synthesis and place-and-route scripts
+tb                            testbenches, PHY models, reference model
+model                         Murphi protocol models
+scripts                       checks run by make
+tests/cases                   test inputs written for this project
+runs                          records of deciding runs
+============================  ==============================================
+
+2 Slot Grid and Nibble Stream
+=============================
+
+2.1 Core phase
+--------------
+
+A free-running two-bit counter ``core_phase`` in clk_core counts core cycles
+modulo four. It is generated once in the top level and distributed to every
+mii_port. It is never reset after configuration, so phases measured against it
+stay valid across port resets.
+
+2.2 Stream format
+-----------------
+
+Every path of the ring carries a ``nibble_t`` (package). The fields are listed
+in the following table.
+
+=====  =====================================================================
+Field  Meaning
+=====  =====================================================================
+stb    one cycle per slot that carries a nibble or the frame-end marker
+dv     the nibble belongs to a frame (preamble and SFD included)
+cut    end the frame at this nibble with an inverted FCS
+data   the nibble, low nibble of each byte first
+=====  =====================================================================
+
+A frame is a run of strobes with dv high, exactly four cycles apart, followed
+exactly four cycles later by one strobe with dv low (the frame-end marker).
+Between frames strobes can be absent. A stream changes its strobe phase only
+between frames.
+
+The transmitter handles ``cut`` as follows. It stops taking nibbles of the
+current frame, completes an open byte with a zero nibble, sends the one's
+complement of the correct FCS of the bytes sent so far (so the FCS is always
+wrong), drops TX_EN and ignores the rest of the source frame up to its
+frame-end marker. Every unit that must destroy or truncate a frame does so by
+raising ``cut``; no other unit generates FCS tails.
+
+2.3 Phase alignment
+-------------------
+
+Each mii_port measures ``tx_load_phase``, the value of ``core_phase`` in which
+its TX holding register must be loaded (the cycle midway between two TX_CLK
+edges, measured while the port is idle). The TX input of mii_port loads a
+nibble only in a cycle where ``tx_in.stb`` is high and ``core_phase`` equals
+``tx_load_phase``. A strobe at another phase is a design error and is asserted
+against in simulation.
+
+The path latency from the cycle in which a strobe leaves an RX elastic buffer
+to the cycle in which it is presented at a TX input is fixed per route, as the
+following table gives.
+
+================  =========  ==============================================
+Route             Cycles     Made of
+================  =========  ==============================================
+forwarding        2          ring output register, TX input register
+processing        14         ring input register, EPU (12), ring output
+================  =========  ==============================================
+
+port_ring therefore asks each RX port to start reading a frame at
+``rx_read_phase = (tx_load_phase[dest] - route_latency) mod 4``, where dest is
+the TX port that the frame will leave by. The RX elastic buffer starts reading
+a frame at the first cycle with that phase that is at least
+``RX_START_CYCLES`` after the first nibble of the frame reached the core.
+
+3 Unit Ports
+============
+
+3.1 mii_port
+------------
+
+One instance per port. It contains the RX input registers in the I/O cells,
+the RX toggle and its synchronizer, the RX elastic buffer, the CRC check, the
+TX holding register, the TX output registers and the TX phase measurement, the
+free-running clock-presence toggles of RX_CLK and TX_CLK, the link input
+synchronizer and the port resets. The core-side ports are listed in the
+following table.
+
+======================  =====  =============================================
+Signal                  Dir    Meaning
+======================  =====  =============================================
+core_phase[1:0]         in     free-running phase
+rx_read_phase[1:0]      in     read phase for the next frame, from port_ring
+rx_out                  out    received stream on the slot grid
+rx_sof                  out    pulse when the first nibble of a frame reaches
+                               the core (before the elastic buffer)
+tx_in                   in     stream to send
+tx_load_phase[1:0]      out    measured load phase, valid when tx_ready
+tx_ready                out    TX domain out of reset and phase known
+tx_busy                 out    a frame is being sent, cut tail included
+port_up                 out    link, RX_CLK and TX_CLK present for the set
+                               time and both data paths out of reset
+link_up                 out    synchronized LINK pin
+ev_crc_err              out    pulse, frame ended with a bad FCS
+ev_rx_err               out    pulse, RX_ER seen inside a frame
+ev_lost_link            out    pulse, port_up fell
+ev_underrun             out    pulse, elastic buffer ran empty inside a frame
+======================  =====  =============================================
+
+3.2 port_ring
+-------------
+
+port_ring routes the streams in the order 0, processing unit, 3, 1, 2, back
+to 0. A closed port is skipped. Loop control per port comes from the DL
+control register (0x0101), two bits per port: 0 auto, 1 auto close, 2 always
+open, 3 always closed. A port is open when its loop setting and port_up allow
+it. A change of the open state takes effect at a TX only while that TX is not
+busy and no frame is routed to it.
+
+=======================  =====  ============================================
+Signal                   Dir    Meaning
+=======================  =====  ============================================
+rx[4]                    in     streams from mii_port
+rx_read_phase[4]         out    read phase per RX port
+tx[4]                    out    streams to mii_port
+tx_load_phase[4]         in     from mii_port
+tx_ready[4], tx_busy[4]  in     from mii_port
+port_up[4]               in     from mii_port
+loop_ctrl[4]             in     DL control bits, two per port
+port_open[4]             out    loop state for DL status
+epu_in                   out    stream into the processing unit
+epu_out                  in     stream out of the processing unit
+port0_open               out    port 0 is open (circulating frame handling)
+=======================  =====  ============================================
+
+3.3 epu and fmmu_bank
+---------------------
+
+The processing unit parses the stream, plans every data byte's accesses ahead
+of the data, runs port A, merges read data into the output, updates the
+working counter, the circulating bit and the IRQ field and regenerates the
+FCS. Its output strobe follows its input strobe by exactly ``EPU_LATENCY``
+(12) cycles for every nibble, frame-end marker included.
+
+fmmu_bank is instantiated inside epu. At each logical datagram header it
+computes, per FMMU, the window of datagram byte indices it covers; per data
+byte it returns up to ``PHYS_PER_LOG`` (4) physical accesses, lowest FMMU
+first, and an overflow flag when more were needed.
+
+The ports of epu are listed in the following table.
+
+=========================  =====  ==========================================
+Signal                     Dir    Meaning
+=========================  =====  ==========================================
+in, out                    in/out streams
+station_addr[15:0]         in     configured station address (0x0010)
+fmmu_cfg[16]               in     committed FMMU configuration
+irq_word[15:0]             in     ECAT event request AND mask, OR-ed into
+                                  every datagram's IRQ field
+quiet_time[15:0]           in     circulating-frame quiet time in microseconds
+port0_open                 in     from port_ring
+a_*                        out    port A request (3.5)
+a_rdata, a_perr            in     port A read data, PORTA_LATENCY later
+rmw_lock_valid[3:0]        out    words read for a partial write whose write
+rmw_lock_word[3:0][13:0]   out    has not yet been issued (3.5)
+reg_rd_req, reg_rd_addr    out    register read, address < 0x1000
+reg_rd_hit, reg_rdata      in     PORTA_LATENCY later; hit selects the
+                                  register value over the memory value
+reg_wr_en, reg_wr_addr,    out    staged register write
+reg_wr_data
+fs_chk_*                   out    SyncManager check (3.4)
+fs_res_*                   in     SyncManager result, one cycle later
+frame_end_good             out    pulse after a frame with a good FCS ended
+frame_end_bad              out    pulse after any other processed frame ended
+ev_epu_err                 out    pulse, processing unit error
+=========================  =====  ==========================================
+
+3.4 sm_bank
+-----------
+
+sm_bank holds the buffer state of 16 SyncManagers and answers two check
+ports, one for the frame side and one for port B. A check carries the
+physical address of one planned access and whether it writes. The result
+comes one cycle later and gives whether the address lies in an enabled
+SyncManager, whether the access is allowed, and the address redirected to the
+buffer that this side owns. Buffer ownership is taken at the check of the
+first byte. A frame-side completion (last byte) is held pending and applied
+on ``frame_end_good`` or dropped on ``frame_end_bad``. A port B completion is
+applied at once. The rules are fixed by the protocol models and
+doc/specification.rst.
+
+=========================  =====  ==========================================
+Signal                     Dir    Meaning
+=========================  =====  ==========================================
+sm_cfg[16]                 in     committed SyncManager configuration
+fs_chk_valid               in     frame-side check
+fs_chk_addr[15:0]          in     planned physical address
+fs_chk_write               in     access writes
+fs_res_hit                 out    address lies in an enabled SyncManager
+fs_res_allow               out    access may be performed
+fs_res_addr[15:0]          out    redirected physical address
+frame_end_good/bad         in     from epu
+pb_chk_valid               in     port B check (PDI bridge, io_engine)
+pb_chk_addr[15:0]          in     byte address of the 32-bit word access
+pb_chk_be[3:0]             in     byte enables
+pb_chk_write               in     access writes
+pb_res_hit, pb_res_allow   out    as the frame side, one cycle later
+pb_res_addr[15:0]          out    redirected address
+sm_status[16][7:0]         out    status bytes (0x0805 + 8n)
+sm_pdi_events[15:0]        out    AL event bits for the SyncManagers
+sm_ecat_events[15:0]       out    ECAT event bits for the SyncManagers
+=========================  =====  ==========================================
+
+3.5 pmem
+--------
+
+pmem is 32 DP16KD blocks in 2048 x 9 mode, four byte lanes by eight banks.
+Byte address bits [1:0] select the lane, [15:13] the bank and [12:2] the word
+in the block. Every byte carries even parity in its ninth bit.
+
+Port A serves the frame side. A request is accepted in every cycle. Address
+and write data pass two register stages to the blocks, and read data returns
+through a registered 8:1 bank mux and a registered 4:1 lane mux, so
+``a_rdata`` is valid exactly ``PORTA_LATENCY`` (5) cycles after ``a_req``.
+Writes take the same path and reach the block in issue order.
+
+======================  =====  =============================================
+Signal                  Dir    Meaning
+======================  =====  =============================================
+a_req, a_we             in     access this cycle, write
+a_addr[15:0]            in     byte address
+a_wdata[7:0]            in     write data
+a_rvalid                out    read data valid, PORTA_LATENCY after a read
+a_rdata[7:0]            out    read data
+a_perr                  out    parity error on a_rdata
+b_req, b_we             in     port B access, held until b_gnt
+b_word[13:0]            in     word address (byte address bits [15:2])
+b_be[3:0]               in     byte enables of a write
+b_wdata[31:0]           in     write data
+b_gnt                   out    access accepted this cycle
+b_rvalid                out    read data valid
+b_rdata[31:0]           out    read data
+b_perr[3:0]             out    parity error per byte
+rmw_lock_valid[3:0]     in     from epu
+rmw_lock_word[3:0]      in     from epu
+======================  =====  =============================================
+
+Port B waits, without accepting, in a cycle in which port A reaches the same
+block word while either access writes, because the cross-port result of a
+DP16KD is undefined. It also waits while its word matches a valid
+``rmw_lock_word``, so that a port B write can never fall between the read and
+the write of a partial frame-side write and be lost.
+
+3.6 esc_regs
+------------
+
+esc_regs holds the registers of the window 0x0000 to 0x0FFF that need logic.
+Frame-side writes are staged per byte and take effect together on
+``frame_end_good``; ``frame_end_bad`` drops them. Frame-side reads return the
+committed values. The PDI side (32-bit, from the PDI bridge) writes at once.
+Bytes of the window without logic are plain memory in pmem, so epu reads and
+writes pmem for every address and takes ``reg_rdata`` instead where
+``reg_rd_hit`` is set.
+
+4 Port A Schedule
+=================
+
+The processing unit steps exactly four core cycles per nibble. Cycle 0 of a
+data byte is the cycle in which its low nibble is at the epu input. The byte's
+eight port A slots are used as the following table gives.
+
+=========  ================================================================
+Cycles     Use
+=========  ================================================================
+0 to 3     reads of physical accesses 0 to 3 of this byte
+4 to 7     writes of physical accesses 0 to 3 of the previous byte
+=========  ================================================================
+
+Read data of this byte returns in cycles 5 to 8 and is merged into the output
+low nibble, which leaves the epu at cycle 12. A read whose word has a write of
+the previous byte still to come takes the data of that write (write bypass).
+The access plan of a byte (addresses, masks, SyncManager results) is complete
+before its cycle 0.
+
+5 Implemented Registers
+=======================
+
+The registers that esc_regs implements are listed in the following table.
+Access is given for the frame side (ECAT) and the PDI side. "W commit" means
+a frame write that takes effect at the end of a frame with a good FCS. Every
+other byte of 0x0000 to 0x0FFF is plain memory.
+
+=============  ====  ==========================  ==========  ========  =========
+Address        Size  Register                    ECAT        PDI       Reset
+=============  ====  ==========================  ==========  ========  =========
+0x0000         1     Type                        R           R         0xF5
+0x0001         1     Revision                    R           R         0x01
+0x0002         2     Build                       R           R         0x0001
+0x0004         1     FMMUs supported             R           R         16
+0x0005         1     SyncManagers supported      R           R         16
+0x0006         1     RAM size (KB)               R           R         60
+0x0007         1     Port descriptor             R           R         0xFF
+0x0008         2     ESC features supported      R           R         0x000C
+0x0010         2     Configured station address  R/W commit  R         0
+0x0012         2     Configured station alias    R           R/W       0
+0x0041         1     ESC reset PDI               W commit    W         0
+0x0100         4     DL control                  R/W commit  R         0x00000001
+0x0110         2     DL status                   R           R         live
+0x0120         2     AL control                  R/W commit  R         0
+0x0130         2     AL status                   R           R/W       0x0001
+0x0134         2     AL status code              R           R/W       0
+0x0200         2     ECAT event mask             R/W commit  R         0
+0x0204         4     AL event mask               R           R/W       0x00FFFF0F
+0x0210         2     ECAT event request          R           R         live
+0x0220         4     AL event request            R           R         live
+0x0300         8     RX error counters           R/W clear   R         0
+0x0308         4     Forwarded RX error counters R/W clear   R         0
+0x030C         1     Processing unit error cnt   R/W clear   R         0
+0x030D         1     PDI error counter           R/W clear   R         0
+0x0310         4     Lost link counters          R/W clear   R         0
+0x0400         2     Watchdog divider            R/W commit  R         0x09C2
+0x0410         2     Watchdog time PDI           R/W commit  R         0x03E8
+0x0420         2     Watchdog time process data  R/W commit  R         0x03E8
+0x0440         2     Watchdog status PD          R           R         live
+0x0442         1     Watchdog counter PD         R/W clear   R         0
+0x0443         1     Watchdog counter PDI        R/W clear   R         0
+0x0500         16    SII EEPROM interface        see 0x0500  see       0
+0x0510         8     MII management interface    see 0x0510  see       0
+0x0600         256   FMMU 0 to 15, 16 bytes each R/W commit  R         0
+0x0800         128   SyncManager 0 to 15         R/W commit  R         0
+0x0E00         2     Circulating quiet time (us) R/W commit  R/W       1000
+=============  ====  ==========================  ==========  ========  =========
+
+The SyncManager status byte (+5) and the PDI control byte (+7) are read from
+sm_bank and written by the PDI side only. "R/W clear" means that a frame
+write of any value to any byte of the counter group clears the whole group at
+the commit. DL control bit 0 (forwarding rule) is 1 at reset, so non-EtherCAT
+frames are destroyed (cut) by the processing unit. The ESC reset PDI register
+resets the CPU domain when the bytes 0x52, 0x45, 0x53 are written in three
+consecutive writes. The distributed clock registers from 0x0900 are plain
+memory until the distributed clock unit is present.
