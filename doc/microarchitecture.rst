@@ -177,7 +177,7 @@ The ports of epu are listed in the following table.
 =========================  =====  ==========================================
 Signal                     Dir    Meaning
 =========================  =====  ==========================================
-in, out                    in/out streams
+in, out                    both   streams
 station_addr[15:0]         in     configured station address (0x0010)
 fmmu_cfg[16]               in     committed FMMU configuration
 irq_word[15:0]             in     ECAT event request AND mask, OR-ed into
@@ -339,7 +339,7 @@ Address        Size  Register                    ECAT        PDI       Reset
 0x0210         2     ECAT event request          R           R         live
 0x0220         4     AL event request            R           R         live
 0x0300         8     RX error counters           R/W clear   R         0
-0x0308         4     Forwarded RX error counters R/W clear   R         0
+0x0308         4     Forwarded RX error counts   R/W clear   R         0
 0x030C         1     Processing unit error cnt   R/W clear   R         0
 0x030D         1     PDI error counter           R/W clear   R         0
 0x0310         4     Lost link counters          R/W clear   R         0
@@ -351,9 +351,9 @@ Address        Size  Register                    ECAT        PDI       Reset
 0x0443         1     Watchdog counter PDI        R/W clear   R         0
 0x0500         16    SII EEPROM interface        see 0x0500  see       0
 0x0510         8     MII management interface    see 0x0510  see       0
-0x0600         256   FMMU 0 to 15, 16 bytes each R/W commit  R         0
+0x0600         256   FMMU 0 to 15, 16 B each     R/W commit  R         0
 0x0800         128   SyncManager 0 to 15         R/W commit  R         0
-0x0E00         2     Circulating quiet time (us) R/W commit  R/W       1000
+0x0E00         2     Circulating quiet time, us  R/W commit  R/W       1000
 =============  ====  ==========================  ==========  ========  =========
 
 The SyncManager status byte (+5) and the PDI control byte (+7) are read from
