@@ -231,6 +231,8 @@ pb_chk_be[3:0]             in     byte enables
 pb_chk_write               in     access writes
 pb_res_hit, pb_res_allow   out    as the frame side, one cycle later
 pb_res_addr[15:0]          out    redirected address
+pb_gnt                     in     pmem granted the checked port B access;
+                                  a port B completion is applied here
 sm_status[16][7:0]         out    status bytes (0x0805 + 8n)
 sm_pdi_events[15:0]        out    AL event bits for the SyncManagers
 sm_ecat_events[15:0]       out    ECAT event bits for the SyncManagers

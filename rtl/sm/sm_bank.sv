@@ -29,6 +29,7 @@ module sm_bank
   output logic              pb_res_hit,
   output logic              pb_res_allow,
   output logic [15:0]       pb_res_addr,
+  input  logic              pb_gnt,          // pmem accepted the checked access
 
   // Status and events
   output logic [7:0]        sm_status [NUM_SM],
