@@ -1,0 +1,407 @@
+.. ============================================================================
+.. clocks.rst
+.. Clock domains, crossings and resets
+.. ============================================================================
+
+=========================================
+floe-esc Clock and Reset Plan
+=========================================
+
+1 Clocks
+========
+
+1.1 Domains
+-----------
+
+One 25 MHz oscillator feeds one PLL, and every PHY returns its own receive
+and transmit clock, so the design has eleven clock domains. The domains are
+listed in the following table. Ball and clock pin data are in doc/pins.rst.
+
+============  ===================  ====================  ====================  =========================================
+Clock         Source               Frequency             Pin                   Contents
+============  ===================  ====================  ====================  =========================================
+clk25         oscillator, clk_osc  25 MHz                A4, ULC_GPLL0T_IN     PLL reference, power-on counter
+clk_core      EHXPLLL CLKOP        100 MHz               none                  ring, epu, FMMUs, SyncManagers, pmem,
+                                                                               registers, port watch
+clk_cpu       EHXPLLL CLKOS        50 MHz                none                  CPU subsystem (not built)
+rx_clk[0]     PHY 0 RX_CLK         25 MHz, ±100 ppm      H2, PCLKT6_0          RX input registers, RX toggle, clock
+                                                                               presence toggle, RX reset synchronizer
+rx_clk[1]     PHY 1 RX_CLK         25 MHz, ±100 ppm      F2, PCLKT7_0          as rx_clk[0]
+rx_clk[2]     PHY 2 RX_CLK         25 MHz, ±100 ppm      J20, PCLKT2_0         as rx_clk[0]
+rx_clk[3]     PHY 3 RX_CLK         25 MHz, ±100 ppm      L19, PCLKT3_0         as rx_clk[0]
+tx_clk[0]     PHY 0 TX_CLK         25 MHz, locked to     G2, PCLKT6_1          TX output registers, phase toggle, clock
+                                   clk25                                       presence toggle, TX reset synchronizer
+tx_clk[1]     PHY 1 TX_CLK         as tx_clk[0]          G3, PCLKT7_1          as tx_clk[0]
+tx_clk[2]     PHY 2 TX_CLK         as tx_clk[0]          J19, PCLKT2_1         as tx_clk[0]
+tx_clk[3]     PHY 3 TX_CLK         as tx_clk[0]          L20, PCLKT3_1         as tx_clk[0]
+============  ===================  ====================  ====================  =========================================
+
+The PLL (EHXPLL_UL) takes clk25 through the dedicated GPLL input path. Its
+settings are CLKI_DIV 1, CLKFB_DIV 4 with feedback from CLKOP, CLKOP_DIV 6
+and CLKOS_DIV 12, so the VCO runs at 600 MHz. clk_core and clk_cpu come from
+one VCO, but no logic relies on their phase, and the PDI bridge treats them
+as unrelated. Every FREQUENCY constraint of constraints/floe_esc.lpf is
+25 MHz, and nextpnr derives the PLL outputs from the EHXPLLL parameters.
+
+1.2 Global networks
+-------------------
+
+Every clock is placed on a global network, as the following table counts.
+
+=========================================  =======  ================
+Clocks                                     Globals  In this release
+=========================================  =======  ================
+clk25                                      1        1
+clk_core                                   1        1
+clk_cpu                                    1        0 (no loads)
+rx_clk[0..3]                               4        4
+tx_clk[0..3]                               4        4
+Total of 16                                11       10
+=========================================  =======  ================
+
+The eight PHY clocks enter on primary clock pins and reach their DCCs
+without general routing. Five globals stay free, and the later release adds
+no clock.
+
+2 Crossings
+===========
+
+2.1 Crossing table
+------------------
+
+Every net that leaves one clock domain and is captured in another is listed
+in constraints/crossings.tsv, and scripts/check_crossings.py checks the
+routed delay of each against its bound on every full-size run
+(``make full``). nextpnr honours neither false paths nor multicycle
+constraints, so these bounds replace timing of the crossing paths. The
+instances are listed in the following table, with P from 0 to 3 for the
+per-port rows and names relative to ``ports[P].port``. The toggle bound is
+from the toggle flip-flop to the first synchronizer flip-flop, the data bound
+from the held data to its capture register, and the skew is the larger of
+(latest toggle minus earliest data) and (latest data minus earliest toggle).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 36 16 6 6 6
+
+   * - Crossing
+     - Direction
+     - Source and sink
+     - Synchronizer
+     - Toggle
+     - Data
+     - Skew
+   * - pP_rx
+     - rx_clk[P] to clk_core
+     - rx.rx_tog to rx.rx_tog_sync1, rx.rx_hold to rx.rx_cap
+     - toggle, two flip-flops
+     - 3.0
+     - 3.0
+     - 1.5
+   * - pP_tx
+     - clk_core to tx_clk[P]
+     - tx.tx_tog to tx.tx_tog_sync1, tx.hold_en and tx.hold_data to the TX output registers
+     - phase toggle, two flip-flops
+     - 3.0
+     - 4.0
+     - 2.0
+   * - pP_rx_presence
+     - rx_clk[P] to clk_core
+     - rx_monitor.presence_toggle to rx_monitor.presence_sync1
+     - two flip-flops
+     - 5.0
+     -
+     -
+   * - pP_tx_presence
+     - tx_clk[P] to clk_core
+     - tx_monitor.presence_toggle to tx_monitor.presence_sync1
+     - two flip-flops
+     - 5.0
+     -
+     -
+   * - pP_path_reset
+     - clk_core to rx_clk[P] and tx_clk[P]
+     - path_enable to the rx_reset and tx_reset chains
+     - reset_sync
+     - 10.0
+     -
+     -
+   * - pP_path_clear
+     - clk_core to tx_clk[P]
+     - path_enable to the clear of the TX output registers
+     - reset_sync
+     - 10.0
+     -
+     -
+   * - core_reset
+     - clk25 to clk_core
+     - power-on flag, reset_n and PLL lock to clocks.core_reset
+     - reset_sync
+     - 10.0
+     -
+     -
+   * - cpu_reset
+     - clk25 and clk_core to clk_cpu
+     - the same and the CPU reset request to clocks.cpu_reset
+     - reset_sync
+     - 10.0
+     -
+     -
+   * - pdi_req, pdi_ack
+     - clk_cpu and clk_core
+     - PDI bridge request and acknowledge (not built)
+     - two flip-flops
+     - 5.0
+     -
+     -
+   * - pdi_data
+     - clk_cpu and clk_core
+     - PDI bridge address and data (not built)
+     - bundled, held stable
+     -
+     - 10.0
+     -
+   * - level_sync
+     - any to clk_core
+     - LINK pins, LATCH and channel inputs (not built)
+     - sync_2ff
+     - 5.0
+     -
+     -
+
+Bounds are in nanoseconds. A row without a toggle and data pair has a single
+delay bound, shown in the toggle column for a strobe or reset and in the data
+column for bundled data. Every synchronizer flip-flop
+carries ``async_reg``, and the first one of each RX and TX crossing must sit
+beside its capture register.
+
+2.2 RX capture
+--------------
+
+The RX input registers in the I/O cells are the nibble hold register, and
+rx_tog flips on the same RX_CLK edge. The core detects the change through
+rx_tog_sync1 and rx_tog_sync2 and loads rx_cap on the next core edge. Let
+t be the instant at which the change reaches rx_tog_sync1. The first core
+edge to take it lies in the 10 ns after t, so rx_cap loads 20 to 30 ns after
+t. A late resolution of the first flip-flop only chooses between two
+neighbouring edges of the same window. The held nibble reaches rx_cap at its
+own arrival time d and stays for 40 ns, one RX_CLK period. The capture is
+correct when both of the following hold:
+
+* t + 30 ns plus the hold time of rx_cap is at most d + 40 ns, so the toggle
+  may be late against the data by at most 10 ns less that hold time.
+* t + 20 ns less the setup time of rx_cap is at least d, so the data may be
+  late against the toggle by at most 20 ns less that setup time.
+
+The capture instant is counted from the toggle, while the end of the held
+nibble is fixed by the data. Every nanosecond of extra toggle delay therefore
+moves the capture one for one towards the next nibble, and a toggle route
+that is long against the data route skips a nibble at some RX phases. The
+skew bound of 1.5 ns leaves 8.5 ns on the late side and 18.5 ns on the early
+side, out of which come the register setup and hold times and the
+differences in clock arrival and clock-to-output between the I/O cell and the
+toggle flip-flop.
+
+The toggle bound follows from the delay budget of doc/specification.rst
+10.2. Its first row, RX edge to nibble captured, is 25 to 35 ns, which is the
+20 to 30 ns of the synchronizer plus 5 ns for RX_CLK insertion, the
+clock-to-output of rx_tog and its route. The toggle bound of 3 ns takes its
+share of those 5 ns. The data bound of 3 ns keeps rx_cap beside the I/O
+cells, so that the skew bound can be met with the synchronizer placed beside
+rx_cap.
+
+2.3 TX phase and midpoint update
+--------------------------------
+
+TX_CLK is locked to clk25, so its edges keep a fixed place on the 10 ns core
+grid for the life of a link. tx_tog flips on every TX edge. While the port is
+idle after its TX path leaves reset, mii_tx watches the change through
+tx_tog_sync1 and tx_tog_sync2 and, at the sixteenth change seen, sets
+tx_load_phase three core cycles on from the phase of the detect cycle. From
+then on the holding register (hold_en, hold_data) is loaded on the core edge
+one cycle after the edge at which tx_tog_sync1 first takes the toggle,
+modulo four cycles. That edge lies 10 to 20 ns after the toggle reaches
+tx_tog_sync1, which is 15 to 25 ns after the TX edge with about 5 ns of TX_CLK
+insertion, clock-to-output and toggle route. This is the core cycle midway
+between two TX edges, to the nearest cycle. The TX output registers in the
+I/O cells take the holding register on the next TX edge, and the PHY samples
+the pins one TX period later.
+
+Let g be the toggle route and h the route from the holding register to the
+TX output registers. The update reaches the output registers at most
+g + h + 20 ns plus two clock-to-output delays after the TX edge, and the next
+TX edge follows 40 ns after it. TX_CLK insertion is common to both ends and
+cancels. The holding register is therefore sampled correctly while g + h is
+at most 20 ns less two clock-to-output delays and the setup time, and the hold
+side has at least 10 ns. The phase is measured once per link, so a late
+toggle moves the update towards the next TX edge for the life of the link.
+
+Here g and h add instead of offsetting each other. The toggle bound of 3 ns
+and the data bound of 4 ns limit g + h to 7 ns, which leaves about 10 ns of
+setup margin. The skew row of 2 ns does not bound the edge margin and is
+kept so that every crossing of this kind has the same three checks. The
+holding register row of the delay budget (15 to 25 ns) is the span of the
+measured phase.
+
+2.4 Clock presence, resets and levels
+-------------------------------------
+
+Each RX_CLK and TX_CLK drives a free-running presence toggle
+(mii_clock_monitor), which flips on every edge of its clock and is
+initialized only by configuration. The core sees it through two flip-flops.
+A clock counts as stopped when its toggle has not changed for more than 20
+core cycles (five nibble times), and as running after 64 changes following a
+stop. A change needs only to arrive within the 40 ns period of its clock, so
+the 5 ns bound is loose.
+
+Reset nets carry an asynchronous assertion and a release that reset_sync
+retimes with two flip-flops of the receiving clock. The 10 ns bound keeps
+them short and has no further timing role. Level inputs pass sync_2ff, whose
+output may lag by one cycle of the receiving clock. The LINK pins have no
+source clock, so they form no routed crossing.
+
+The PDI bridge is not built. The specification gives it a four-phase request
+and acknowledge handshake, each direction through two flip-flops, with the
+address, byte enables and data held stable across the crossing.
+
+3 Resets
+========
+
+3.1 Sources and release
+-----------------------
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously to its own clock by reset_sync (two flip-flops), so a reset
+ends on the second edge of the domain clock after its cause is gone. The
+resets are listed in the following table.
+
+==================  =============================================  ==============================================
+Reset               Asserted while                                 Released
+==================  =============================================  ==============================================
+clk25               never, the power-on counter starts from its    262144 clk25 cycles (10.5 ms) after
+                    configuration value                            configuration the power-on flag is set
+rst_core_n          reset_n is 0, or the PLL is not locked, or     two clk_core edges after all three are good
+                    the power-on flag is 0
+rst_cpu_n           as rst_core_n, or the CPU reset request of     two clk_cpu edges after all are good
+                    0x0041 is set, which must last 100 core
+                    cycles
+RX path, port P     path_enable of the port is 0                   two rx_clk[P] edges after path_enable rises
+TX path, port P     path_enable of the port is 0                   two tx_clk[P] edges after path_enable rises
+presence toggles    never, initialized by configuration only       not applicable
+core_phase          never, initialized by configuration only       not applicable
+==================  =============================================  ==============================================
+
+The presence toggles stay outside every reset because the core uses them to
+see the clock of a closed port come back. core_phase stays outside every
+reset so that the phases measured against it remain valid across port
+resets. The power-on flag also releases PHY_RESET_N of all four ports, and
+the reset_n pin does not reset the PHYs.
+
+3.2 Port data paths
+-------------------
+
+path_enable of a port is 1 while LINK is high and both of its clocks are
+running. The RX and TX data paths are held in reset while the port is closed
+for loss of link or of a clock, and each leaves reset two of its own clock
+edges after path_enable rises, which is after both clocks have run for 64 of
+their own cycles. The TX path then measures its phase while idle (2.3) and
+sets tx_ready. port_up is set when link and both clocks have been present
+for the set time of 100 us (doc/specification.rst 8.2), tx_ready is set and
+the RX path has captured its first nibble. The set time starts again at
+every interruption. It is the parameter UP_DELAY_CYCLES of floe_esc_top, in
+core cycles, and 100 us needs the value 10000.
+
+3.3 CPU domain
+--------------
+
+The CPU subsystem is not built, and its reset must follow this rule. Every
+register that drives the CPU RAM (address, write data, byte enables, clock
+enables and write enables) is reset synchronously to clk_cpu. The RAM clock
+enables and write enables drop in clk_cpu cycle n, the reset is asserted in
+cycle n+1, the reset is released in cycle m and the enables return in cycle
+m+1. No RAM port then sees a change of address, data or enable in a cycle
+in which it can write, so a reset cannot corrupt the firmware image, whose
+only copy is in the EBR initial contents. The request from 0x0041 comes from
+clk_core and must pass two flip-flops of clk_cpu before cycle n.
+
+rst_cpu_n of clock_reset is asserted asynchronously, so it may only drive
+registers that do not reach the RAM. A loss of PLL lock resets both domains
+while clk_cpu itself may be irregular, and the enable order cannot be
+guaranteed in that case.
+
+3.4 Reset of one domain alone
+-----------------------------
+
+The effect of a reset of each domain alone is given in the following table
+(doc/specification.rst 14.1). clk_core has no reset source of its own,
+because the reset pin and PLL lock reset clk_core and clk_cpu together, so
+its row is what a testbench sees when it forces that reset alone.
+
+===========  ======================================================================
+Domain       Effect of its reset alone
+===========  ======================================================================
+clk25        none, the domain holds only the power-on counter
+clk_core     every register, counter, SyncManager state and FMMU returns to its
+             reset value, and process memory and user RAM keep their content.
+             Every port closes and meets the set time again. The PDI bridge
+             refuses every request, and the CPU keeps running.
+clk_cpu      the CPU restarts from a clean image, AL status becomes INIT and the
+             outputs fall to 0. An access already accepted by the core side of
+             the PDI bridge completes there whole and its acknowledge is
+             dropped. The EEPROM and MDIO ownership bits stay as they are.
+rx_clk[P]    the RX path of port P delivers no nibbles, and a frame in flight
+             from it is cut by the elastic buffer and counted. The presence
+             toggle keeps running.
+tx_clk[P]    TX_EN and TXD of port P are 0, so a frame on the wire ends early.
+             tx_ready is 0 and the ring sends nothing to port P until the TX
+             path has left reset and measured its phase. The presence toggle
+             keeps running.
+===========  ======================================================================
+
+3.5 No transfer into reset
+--------------------------
+
+No port accepts a transfer while the logic behind it is in reset. Port B of
+pmem grants nothing while rst_core_n is 0, and the PDI bridge, when built,
+refuses every request while clk_core is in reset. An RX path in reset
+captures nothing, because its capture is gated by path_enable, and it starts
+a frame only after an idle nibble has been seen, so a frame already on the
+wire when the path leaves reset is ignored up to its end. port_ring routes a
+frame only to a TX whose tx_ready is set, and mii_tx holds TX_EN low while
+tx_ready is 0. In the first cycle after any reset ends, every port accepts a
+transfer normally.
+
+4 Checks
+========
+
+The checks of this plan are listed in the following table. A deciding run
+records their results in runs/
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Covers
+   * - ``make full``, scripts/check_crossings.py
+     - routed delay of every crossing of 2.1 on every seed, and no
+       unlisted crossing
+   * - ``make flow-selftest``
+     - the crossing check fails on a bad bound, an unmatched row, an
+       unlisted crossing and an unparsed line (tests/cases/flow)
+   * - tb/top/tb_tests.svh, link_loss
+     - link loss, RX_CLK and TX_CLK stopped in mid-traffic, port
+       reopening
+   * - tb/top/tb_tests.svh, late_links
+     - power-up with links coming up late
+   * - tb/top/tb_tests.svh, rx_stop
+     - RX_CLK stopped inside a frame
+   * - tb/top/tb_tests.svh, drift_fast and drift_slow
+     - remote and local clocks at opposite 100 ppm offsets
+   * - tb/top/tb_tests.svh, test_resets
+     - reset_n, the CPU reset through 0x0041 and the port data path
+       resets in mid-traffic, each with a frame in the first cycle after
+       the reset
+
+The CPU side of the CPU reset rule (3.3) and the PDI bridge crossings are not
+built, so nothing checks them yet.
