@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ============================================================================
+# pnr.sh
+# Full-size place and route of one seed
+# ============================================================================
+set -uo pipefail
+
+check_only=0
+if [ "${1:-}" = "--check-only" ]; then check_only=1; shift; fi
+seed=$1
+dir=$2
+mkdir -p "$dir"
+
+# ----------------------------------------------------------------------------
+# Place, route and bitstream
+# ----------------------------------------------------------------------------
+pnr_status=0
+if [ $check_only = 0 ]; then
+  rm -f "$dir"/{report.json,routed.json,floe_esc.config,floe_esc.bit,placement.png}
+  nextpnr-ecp5 $PNR_PART --json "$FLOW_JSON" --lpf "$FLOW_LPF" \
+    --seed "$seed" --placer "$PNR_PLACER" --router "$PNR_ROUTER" --threads "$PNR_THREADS" \
+    --report "$dir/report.json" --detailed-timing-report \
+    --write "$dir/routed.json" --textcfg "$dir/floe_esc.config" \
+    -q -l "$dir/nextpnr.log" || pnr_status=$?
+  echo "nextpnr exit status $pnr_status" > "$dir/nextpnr.status"
+
+  if [ -f "$dir/floe_esc.config" ]; then
+    ecppack --compress "$dir/floe_esc.config" "$dir/floe_esc.bit" || pnr_status=1
+  fi
+fi
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_status=0
+if [ ! -f "$dir/nextpnr.status" ]; then
+  echo "pnr.sh: no run in $dir"
+  exit 1
+fi
+grep -q "status 0$" "$dir/nextpnr.status" || report_status=1
+cat "$dir/nextpnr.status"
+
+$PYTHON scripts/pnr_report.py --report "$dir/report.json" --log "$dir/nextpnr.log" \
+  --clocks "$PNR_CLOCKS" | tee "$dir/pnr_report.txt"
+[ "${PIPESTATUS[0]}" = 0 ] || report_status=1
+
+$PYTHON scripts/check_crossings.py --table "$CROSSINGS" --report "$dir/report.json" \
+  --netlist "$FLOW_JSON" | tee "$dir/crossings.txt"
+[ "${PIPESTATUS[0]}" = 0 ] || report_status=1
+
+$PYTHON scripts/placement_png.py "$dir/routed.json" "$dir/placement.png" \
+  --legend "$dir/placement_legend.txt" || report_status=1
+
+if [ -f "$dir/floe_esc.bit" ]; then
+  echo "bitstream: $dir/floe_esc.bit $(stat -c %s "$dir/floe_esc.bit") bytes"
+else
+  echo "bitstream: FAIL none written"
+  report_status=1
+fi
+
+[ $pnr_status = 0 ] && [ $report_status = 0 ] && echo "pnr.sh: PASS seed $seed" && exit 0
+echo "pnr.sh: FAIL seed $seed"
+exit 1

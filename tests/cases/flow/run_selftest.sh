@@ -1,0 +1,98 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_selftest.sh
+# Flow checks run on good and bad committed cases
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+PYTHON=${PYTHON:-python3}
+out=${BUILD:-build}/flow/selftest
+cases=tests/cases/flow
+mkdir -p $out
+failures=0
+
+# expect <pass|fail> <text the output must hold> <command...>
+expect() {
+  local want=$1 text=$2 name
+  shift 2
+  name=$(printf '%s' "$*" | tr -c 'A-Za-z0-9._-' '_' | cut -c1-90)
+  "$@" > "$out/$name.out" 2>&1
+  local status=$?
+  local got=pass
+  [ $status = 0 ] || got=fail
+  if [ $got = "$want" ] && grep -q -- "$text" "$out/$name.out"; then
+    echo "ok      expected $want: $*"
+  else
+    echo "WRONG   expected $want with '$text', got $got (status $status): $*"
+    sed 's/^/        /' "$out/$name.out" | tail -5
+    failures=$((failures + 1))
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Crossing check
+# ----------------------------------------------------------------------------
+report=$cases/crossing_fixture_report.json
+aliases=$cases/crossing_fixture_aliases.json
+crossings() { $PYTHON scripts/check_crossings.py --report "$2" --aliases $aliases --table "$1"; }
+
+expect pass "check_crossings: PASS"  crossings $cases/crossings_fixture.tsv  $report
+expect fail "exceeds"                crossings $cases/crossings_bad_bound.tsv $report
+expect fail "matches no routed arc"  crossings $cases/crossings_unmatched.tsv $report
+expect fail "unlisted crossing"      crossings $cases/crossings_unlisted.tsv  $report
+expect fail "unparsed line"          crossings $cases/crossings_unparsed.tsv  $report
+expect fail "no detailed_net_timings" crossings $cases/crossings_fixture.tsv $cases/report_no_detail.json
+
+# ----------------------------------------------------------------------------
+# Routed report
+# ----------------------------------------------------------------------------
+pnr() { $PYTHON scripts/pnr_report.py --report $report --clocks "$1" --log "$2"; }
+
+expect pass "pnr_report: PASS"       pnr $cases/clocks_fixture.tsv   $cases/fixture_fmax.txt
+expect fail "needs 1000 MHz"         pnr $cases/clocks_too_fast.tsv  $cases/fixture_fmax.txt
+expect fail "hold violations"        pnr $cases/clocks_fixture.tsv   $cases/hold_violation.txt
+
+# ----------------------------------------------------------------------------
+# Synthesis check
+# ----------------------------------------------------------------------------
+synth() {
+  SYNTH_TOP=$1 SYNTH_FILES=$2 SYNTH_CELLS=flow/ecp5_cells.sv SYNTH_JSON=$out/$1.json \
+  SYNTH_STAT=$out/$1_stat.txt TMPDIR=/tmp yosys -q -l $out/$1.log -c flow/synth.tcl &&
+  $PYTHON scripts/check_synth.py --log $out/$1.log --json $out/$1.json --top $1 \
+    --waivers flow/synth_waivers.tsv
+}
+
+expect pass "check_synth: PASS"      synth crossing_fixture $cases/crossing_fixture.sv
+expect fail "logic loop"             synth bad_synth $cases/bad_synth.sv
+expect fail "multiple drivers"       synth bad_synth $cases/bad_synth.sv
+expect fail "undriven top-level output open_output" synth bad_synth $cases/bad_synth.sv
+
+# ----------------------------------------------------------------------------
+# Pack check
+# ----------------------------------------------------------------------------
+pack() {
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json $out/crossing_fixture.json \
+    --lpf "$1" --pack-only -q -l $out/pack.log
+  $PYTHON scripts/check_pack.py --log $out/pack.log --json $out/crossing_fixture.json \
+    --top crossing_fixture --lpf "$1" --clocks $cases/clocks_fixture.tsv \
+    --device=--85k --package CABGA381 --speed 8
+}
+
+expect pass "check_pack: PASS"       pack $cases/crossing_fixture.lpf
+expect fail "IO_TYPE LVCMOS25"       pack $cases/bad_io_type.lpf
+expect fail "FREQUENCY 50 MHz"       pack $cases/bad_frequency.lpf
+expect fail "already taken"          pack $cases/bad_duplicate_site.lpf
+expect fail "the part needs CABGA381" $PYTHON scripts/check_pack.py --settings-only \
+  --device=--85k --package CABGA554 --speed 8
+
+# ----------------------------------------------------------------------------
+# Mutation runner
+# ----------------------------------------------------------------------------
+mutants=tests/cases/mutations
+expect pass "1 caught"               $PYTHON scripts/mutate.py --table $mutants/selftest_caught.tsv run
+expect fail "SURVIVED"               $PYTHON scripts/mutate.py --table $mutants/selftest_survivor.tsv run
+expect fail "line gone"              $PYTHON scripts/mutate.py --table $mutants/selftest_line_gone.tsv run
+
+echo "flow-selftest: $([ $failures = 0 ] && echo PASS || echo FAIL) ($failures wrong)"
+[ $failures = 0 ]
