@@ -246,10 +246,17 @@ Byte address bits [1:0] select the lane, [15:13] the bank and [12:2] the word
 in the block. Every byte carries even parity in its ninth bit.
 
 Port A serves the frame side. A request is accepted in every cycle. Address
-and write data pass two register stages to the blocks, and read data returns
-through a registered 8:1 bank mux and a registered 4:1 lane mux, so
-``a_rdata`` is valid exactly ``PORTA_LATENCY`` (5) cycles after ``a_req``.
-Writes take the same path and reach the block in issue order.
+and write data pass two register stages to the blocks. Read data returns
+through a register beside each block, which holds zero when its block was not
+read, and one registered OR across the blocks, after which parity is checked.
+``a_rdata`` is therefore valid exactly ``PORTA_LATENCY`` (5) cycles after
+``a_req``. Writes take the same path and reach the block in issue order.
+
+The architecture places a registered 8:1 bank mux and a 4:1 lane mux behind
+the blocks. The unregistered DP16KD output alone takes 4.1 to 4.3 ns at speed
+8, so a mux in front of the first register reached only 126 MHz out of
+context. The per-block register and the OR keep the latency and reach
+142.9 MHz out of context (the pmem timing run of the first build).
 
 ======================  =====  =============================================
 Signal                  Dir    Meaning

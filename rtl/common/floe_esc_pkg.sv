@@ -39,7 +39,7 @@ package floe_esc_pkg;
     logic [3:0] data;
   } nibble_t;
 
-  localparam nibble_t NIBBLE_IDLE = '{stb: 1'b0, dv: 1'b0, cut: 1'b0, data: 4'h0};
+  localparam nibble_t NIBBLE_IDLE = 7'b0;
 
   // --------------------------------------------------------------------------
   // FMMU configuration, 0x0600 + 16*n

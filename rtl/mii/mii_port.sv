@@ -6,7 +6,8 @@
 module mii_port
   import floe_esc_pkg::*;
 #(
-  parameter int PORT = 0
+  parameter int PORT            = 0,
+  parameter int UP_DELAY_CYCLES = 10000   // 100 us of link and both clocks
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -39,5 +40,99 @@ module mii_port
   output logic        ev_lost_link,
   output logic        ev_underrun
 );
+
+  // --------------------------------------------------------------------------
+  // Link and clock presence
+  // --------------------------------------------------------------------------
+  logic rx_clk_running;
+  logic tx_clk_running;
+
+  sync_2ff link_sync (
+    .clk (clk_core),
+    .d   (link_pin),
+    .q   (link_up)
+  );
+
+  mii_clock_monitor rx_monitor (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .phy_clk    (rx_clk),
+    .running    (rx_clk_running)
+  );
+
+  mii_clock_monitor tx_monitor (
+    .clk_core   (clk_core),
+    .rst_core_n (rst_core_n),
+    .phy_clk    (tx_clk),
+    .running    (tx_clk_running)
+  );
+
+  // --------------------------------------------------------------------------
+  // Port state and data path resets
+  // --------------------------------------------------------------------------
+  localparam int UP_WIDTH = $clog2(UP_DELAY_CYCLES + 1);
+
+  logic                path_enable;
+  logic                rx_path_running;
+  logic [UP_WIDTH-1:0] up_count;
+
+  wire present = link_up && rx_clk_running && tx_clk_running;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      path_enable  <= 1'b0;
+      up_count     <= '0;
+      port_up      <= 1'b0;
+      ev_lost_link <= 1'b0;
+    end else begin
+      path_enable <= present;
+
+      if (!present)
+        up_count <= '0;
+      else if (up_count != UP_WIDTH'(UP_DELAY_CYCLES))
+        up_count <= up_count + 1'b1;
+
+      port_up <= present && path_enable && up_count == UP_WIDTH'(UP_DELAY_CYCLES) &&
+                 tx_ready && rx_path_running;
+
+      ev_lost_link <= port_up && !(present && path_enable && tx_ready && rx_path_running);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Receive and transmit
+  // --------------------------------------------------------------------------
+  mii_rx rx (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .rx_clk        (rx_clk),
+    .rx_dv         (rx_dv),
+    .rx_er         (rx_er),
+    .rxd           (rxd),
+    .path_enable   (path_enable),
+    .accept        (port_up),
+    .path_running  (rx_path_running),
+    .core_phase    (core_phase),
+    .rx_read_phase (rx_read_phase),
+    .rx_out        (rx_out),
+    .rx_sof        (rx_sof),
+    .ev_crc_err    (ev_crc_err),
+    .ev_rx_err     (ev_rx_err),
+    .ev_underrun   (ev_underrun)
+  );
+
+  mii_tx tx (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .tx_clk        (tx_clk),
+    .tx_en         (tx_en),
+    .txd           (txd),
+    .path_enable   (path_enable),
+    .core_phase    (core_phase),
+    .tx_in         (tx_in),
+    .tx_load_phase (tx_load_phase),
+    .tx_ready      (tx_ready),
+    .tx_busy       (tx_busy)
+  );
 
 endmodule

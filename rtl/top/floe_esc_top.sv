@@ -3,7 +3,12 @@
 // Device top level, every package pin
 // ============================================================================
 
-module floe_esc_top (
+module floe_esc_top
+  import floe_esc_pkg::*;
+#(
+  parameter int POR_CYCLES      = 262144,
+  parameter int UP_DELAY_CYCLES = 10000
+) (
   // Clock and reset
   input  wire        clk25,
   input  wire        reset_n,
@@ -77,5 +82,393 @@ module floe_esc_top (
   input  wire [15:0] ch_z,
   output wire [15:0] ch_out
 );
+
+
+  // --------------------------------------------------------------------------
+  // Clocks and resets
+  // --------------------------------------------------------------------------
+  logic clk_core;
+  logic clk_cpu;
+  logic rst_core_n;
+  logic rst_cpu_n;
+  logic por_done;
+  logic cpu_reset_req;
+
+  clock_reset #(
+    .POR_CYCLES (POR_CYCLES)
+  ) clocks (
+    .clk25         (clk25),
+    .reset_n       (reset_n),
+    .cpu_reset_req (cpu_reset_req),
+    .clk_core      (clk_core),
+    .clk_cpu       (clk_cpu),
+    .rst_core_n    (rst_core_n),
+    .rst_cpu_n     (rst_cpu_n),
+    .por_done      (por_done)
+  );
+
+  // Slot grid phase, never reset after configuration
+  logic [1:0] core_phase = 2'd0;
+
+  always_ff @(posedge clk_core)
+    core_phase <= core_phase + 2'd1;
+
+  // --------------------------------------------------------------------------
+  // MII ports
+  // --------------------------------------------------------------------------
+  logic [NUM_PORTS-1:0] pin_rx_clk;
+  logic [NUM_PORTS-1:0] pin_rx_dv;
+  logic [NUM_PORTS-1:0] pin_rx_er;
+  logic [3:0]           pin_rxd [NUM_PORTS];
+  logic [NUM_PORTS-1:0] pin_tx_clk;
+  logic [NUM_PORTS-1:0] pin_tx_en;
+  logic [3:0]           pin_txd [NUM_PORTS];
+  logic [NUM_PORTS-1:0] pin_link;
+
+  assign pin_rx_clk = {p3_rx_clk, p2_rx_clk, p1_rx_clk, p0_rx_clk};
+  assign pin_rx_dv  = {p3_rx_dv,  p2_rx_dv,  p1_rx_dv,  p0_rx_dv};
+  assign pin_rx_er  = {p3_rx_er,  p2_rx_er,  p1_rx_er,  p0_rx_er};
+  assign pin_tx_clk = {p3_tx_clk, p2_tx_clk, p1_tx_clk, p0_tx_clk};
+  assign pin_link   = {p3_link,   p2_link,   p1_link,   p0_link};
+  assign pin_rxd[0] = p0_rxd;
+  assign pin_rxd[1] = p1_rxd;
+  assign pin_rxd[2] = p2_rxd;
+  assign pin_rxd[3] = p3_rxd;
+
+  assign p0_tx_en = pin_tx_en[0];
+  assign p1_tx_en = pin_tx_en[1];
+  assign p2_tx_en = pin_tx_en[2];
+  assign p3_tx_en = pin_tx_en[3];
+  assign p0_txd   = pin_txd[0];
+  assign p1_txd   = pin_txd[1];
+  assign p2_txd   = pin_txd[2];
+  assign p3_txd   = pin_txd[3];
+
+  nibble_t              rx_stream     [NUM_PORTS];
+  nibble_t              tx_stream     [NUM_PORTS];
+  logic [1:0]           rx_read_phase [NUM_PORTS];
+  logic [1:0]           tx_load_phase [NUM_PORTS];
+  logic [NUM_PORTS-1:0] rx_sof;
+  logic [NUM_PORTS-1:0] tx_ready;
+  logic [NUM_PORTS-1:0] tx_busy;
+  logic [NUM_PORTS-1:0] port_up;
+  logic [NUM_PORTS-1:0] link_up;
+  logic [NUM_PORTS-1:0] port_open;
+  logic [NUM_PORTS-1:0] ev_crc_err;
+  logic [NUM_PORTS-1:0] ev_rx_err;
+  logic [NUM_PORTS-1:0] ev_lost_link;
+  logic [NUM_PORTS-1:0] ev_underrun;
+
+  for (genvar i = 0; i < NUM_PORTS; i++) begin : ports
+    mii_port #(
+      .PORT            (i),
+      .UP_DELAY_CYCLES (UP_DELAY_CYCLES)
+    ) port (
+      .clk_core      (clk_core),
+      .rst_core_n    (rst_core_n),
+      .rx_clk        (pin_rx_clk[i]),
+      .rx_dv         (pin_rx_dv[i]),
+      .rx_er         (pin_rx_er[i]),
+      .rxd           (pin_rxd[i]),
+      .tx_clk        (pin_tx_clk[i]),
+      .tx_en         (pin_tx_en[i]),
+      .txd           (pin_txd[i]),
+      .link_pin      (pin_link[i]),
+      .core_phase    (core_phase),
+      .rx_read_phase (rx_read_phase[i]),
+      .rx_out        (rx_stream[i]),
+      .rx_sof        (rx_sof[i]),
+      .tx_in         (tx_stream[i]),
+      .tx_load_phase (tx_load_phase[i]),
+      .tx_ready      (tx_ready[i]),
+      .tx_busy       (tx_busy[i]),
+      .port_up       (port_up[i]),
+      .link_up       (link_up[i]),
+      .ev_crc_err    (ev_crc_err[i]),
+      .ev_rx_err     (ev_rx_err[i]),
+      .ev_lost_link  (ev_lost_link[i]),
+      .ev_underrun   (ev_underrun[i])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Port ring
+  // --------------------------------------------------------------------------
+  nibble_t     epu_in;
+  nibble_t     epu_out;
+  logic        port0_open;
+  logic [31:0] dl_control;
+
+  port_ring ring (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .rx            (rx_stream),
+    .rx_read_phase (rx_read_phase),
+    .tx            (tx_stream),
+    .tx_load_phase (tx_load_phase),
+    .tx_ready      (tx_ready),
+    .tx_busy       (tx_busy),
+    .port_up       (port_up),
+    .loop_ctrl     (dl_control[15:8]),
+    .port_open     (port_open),
+    .epu_in        (epu_in),
+    .epu_out       (epu_out),
+    .port0_open    (port0_open)
+  );
+
+  // --------------------------------------------------------------------------
+  // Frame processing
+  // --------------------------------------------------------------------------
+  logic [15:0]      station_addr;
+  fmmu_cfg_t        fmmu_cfg [NUM_FMMU];
+  sm_cfg_t          sm_cfg [NUM_SM];
+  logic [15:0]      irq_word;
+  logic [15:0]      quiet_time;
+
+  logic             a_req;
+  logic             a_we;
+  logic [15:0]      a_addr;
+  logic [7:0]       a_wdata;
+  logic             a_rvalid;
+  logic [7:0]       a_rdata;
+  logic             a_perr;
+  logic [3:0]       rmw_lock_valid;
+  logic [3:0][13:0] rmw_lock_word;
+
+  logic             reg_rd_req;
+  logic [11:0]      reg_rd_addr;
+  logic             reg_rd_hit;
+  logic [7:0]       reg_rdata;
+  logic             reg_wr_en;
+  logic [11:0]      reg_wr_addr;
+  logic [7:0]       reg_wr_data;
+
+  logic             fs_chk_valid;
+  logic [15:0]      fs_chk_addr;
+  logic             fs_chk_write;
+  logic             fs_res_hit;
+  logic             fs_res_allow;
+  logic [15:0]      fs_res_addr;
+
+  logic             frame_end_good;
+  logic             frame_end_bad;
+  logic             ev_epu_err;
+
+  epu processing (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .in             (epu_in),
+    .out            (epu_out),
+    .station_addr   (station_addr),
+    .fmmu_cfg       (fmmu_cfg),
+    .irq_word       (irq_word),
+    .quiet_time     (quiet_time),
+    .fwd_rule       (dl_control[0]),
+    .port0_open     (port0_open),
+    .a_req          (a_req),
+    .a_we           (a_we),
+    .a_addr         (a_addr),
+    .a_wdata        (a_wdata),
+    .a_rvalid       (a_rvalid),
+    .a_rdata        (a_rdata),
+    .a_perr         (a_perr),
+    .rmw_lock_valid (rmw_lock_valid),
+    .rmw_lock_word  (rmw_lock_word),
+    .reg_rd_req     (reg_rd_req),
+    .reg_rd_addr    (reg_rd_addr),
+    .reg_rd_hit     (reg_rd_hit),
+    .reg_rdata      (reg_rdata),
+    .reg_wr_en      (reg_wr_en),
+    .reg_wr_addr    (reg_wr_addr),
+    .reg_wr_data    (reg_wr_data),
+    .fs_chk_valid   (fs_chk_valid),
+    .fs_chk_addr    (fs_chk_addr),
+    .fs_chk_write   (fs_chk_write),
+    .fs_res_hit     (fs_res_hit),
+    .fs_res_allow   (fs_res_allow),
+    .fs_res_addr    (fs_res_addr),
+    .frame_end_good (frame_end_good),
+    .frame_end_bad  (frame_end_bad),
+    .ev_epu_err     (ev_epu_err)
+  );
+
+  // --------------------------------------------------------------------------
+  // Process memory
+  // --------------------------------------------------------------------------
+  // Port B is idle until the PDI bridge and io_engine are present.
+  logic        b_gnt;
+  logic        b_rvalid;
+  logic [31:0] b_rdata;
+  logic [3:0]  b_perr;
+
+  pmem memory (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .a_req          (a_req),
+    .a_we           (a_we),
+    .a_addr         (a_addr),
+    .a_wdata        (a_wdata),
+    .a_rvalid       (a_rvalid),
+    .a_rdata        (a_rdata),
+    .a_perr         (a_perr),
+    .b_req          (1'b0),
+    .b_we           (1'b0),
+    .b_word         (14'd0),
+    .b_be           (4'd0),
+    .b_wdata        (32'd0),
+    .b_gnt          (b_gnt),
+    .b_rvalid       (b_rvalid),
+    .b_rdata        (b_rdata),
+    .b_perr         (b_perr),
+    .rmw_lock_valid (rmw_lock_valid),
+    .rmw_lock_word  (rmw_lock_word)
+  );
+
+  // --------------------------------------------------------------------------
+  // SyncManagers
+  // --------------------------------------------------------------------------
+  // The port B check is idle like port B itself.
+  logic [7:0]        sm_status [NUM_SM];
+  logic [NUM_SM-1:0] sm_pdi_events;
+  logic [NUM_SM-1:0] sm_ecat_events;
+  logic              pb_res_hit;
+  logic              pb_res_allow;
+  logic [15:0]       pb_res_addr;
+
+  sm_bank syncmanagers (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .sm_cfg         (sm_cfg),
+    .fs_chk_valid   (fs_chk_valid),
+    .fs_chk_addr    (fs_chk_addr),
+    .fs_chk_write   (fs_chk_write),
+    .fs_res_hit     (fs_res_hit),
+    .fs_res_allow   (fs_res_allow),
+    .fs_res_addr    (fs_res_addr),
+    .frame_end_good (frame_end_good),
+    .frame_end_bad  (frame_end_bad),
+    .pb_chk_valid   (1'b0),
+    .pb_chk_addr    (16'd0),
+    .pb_chk_be      (4'd0),
+    .pb_chk_write   (1'b0),
+    .pb_res_hit     (pb_res_hit),
+    .pb_res_allow   (pb_res_allow),
+    .pb_res_addr    (pb_res_addr),
+    .pb_gnt         (b_gnt),
+    .sm_status      (sm_status),
+    .sm_pdi_events  (sm_pdi_events),
+    .sm_ecat_events (sm_ecat_events)
+  );
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+  logic        pdi_ack;
+  logic        pdi_hit;
+  logic [31:0] pdi_rdata;
+  logic [15:0] al_control;
+  logic        wdog_pd_expired;
+  logic        run_led;
+  logic        err_led;
+
+  // An elastic buffer underrun is counted as an RX error of its port.
+  // Without a forwarded-error marker detector ev_fwd_err stays low.
+  esc_regs registers (
+    .clk_core        (clk_core),
+    .rst_core_n      (rst_core_n),
+    .reg_rd_req      (reg_rd_req),
+    .reg_rd_addr     (reg_rd_addr),
+    .reg_rd_hit      (reg_rd_hit),
+    .reg_rdata       (reg_rdata),
+    .reg_wr_en       (reg_wr_en),
+    .reg_wr_addr     (reg_wr_addr),
+    .reg_wr_data     (reg_wr_data),
+    .frame_end_good  (frame_end_good),
+    .frame_end_bad   (frame_end_bad),
+    .pdi_req         (1'b0),
+    .pdi_we          (1'b0),
+    .pdi_addr        (10'd0),
+    .pdi_be          (4'd0),
+    .pdi_wdata       (32'd0),
+    .pdi_ack         (pdi_ack),
+    .pdi_hit         (pdi_hit),
+    .pdi_rdata       (pdi_rdata),
+    .station_addr    (station_addr),
+    .dl_control      (dl_control),
+    .al_control      (al_control),
+    .quiet_time      (quiet_time),
+    .fmmu_cfg        (fmmu_cfg),
+    .sm_cfg          (sm_cfg),
+    .irq_word        (irq_word),
+    .cpu_reset_req   (cpu_reset_req),
+    .link_up         (link_up),
+    .port_open       (port_open),
+    .sm_status       (sm_status),
+    .sm_pdi_events   (sm_pdi_events),
+    .sm_ecat_events  (sm_ecat_events),
+    .ev_crc_err      (ev_crc_err),
+    .ev_rx_err       (ev_rx_err | ev_underrun),
+    .ev_fwd_err      ('0),
+    .ev_lost_link    (ev_lost_link),
+    .ev_epu_err      (ev_epu_err),
+    .ev_pdi_err      (1'b0),
+    .pd_write_done   (1'b0),
+    .wdog_pd_expired (wdog_pd_expired),
+    .led_run         (run_led),
+    .led_err         (err_led)
+  );
+
+  // --------------------------------------------------------------------------
+  // LEDs
+  // --------------------------------------------------------------------------
+  // Link on, blinking off at about 12 Hz while frames are received
+  logic [22:0]          blink_count;
+  logic [NUM_PORTS-1:0] activity;
+  logic [NUM_PORTS-1:0] link_led;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      blink_count <= '0;
+      activity    <= '0;
+      link_led    <= '0;
+    end else begin
+      blink_count <= blink_count + 1'b1;
+      if (blink_count == '1) activity <= rx_sof;
+      else                   activity <= activity | rx_sof;
+      link_led <= port_up & ~(activity & {NUM_PORTS{blink_count[22]}});
+    end
+  end
+
+  assign led_link_act = link_led;
+  assign led_run      = run_led;
+  assign led_err      = err_led;
+
+  // --------------------------------------------------------------------------
+  // Units not present
+  // --------------------------------------------------------------------------
+  // Distributed clocks, I/O channels and the CPU subsystem drive their pins
+  // inactive. MDIO and the EEPROM lines are released to their pull-ups.
+  logic phy_reset_release;
+
+  assign phy_reset_release = por_done;
+
+  assign p0_phy_reset_n = phy_reset_release;
+  assign p1_phy_reset_n = phy_reset_release;
+  assign p2_phy_reset_n = phy_reset_release;
+  assign p3_phy_reset_n = phy_reset_release;
+
+  assign sync0      = 1'b0;
+  assign sync1      = 1'b0;
+  assign ch_out     = '0;
+  assign mdc        = 1'b0;
+
+  // Open-drain pads, so a high output releases SCL to its pull-up
+  assign eeprom_scl = 1'b1;
+
+  logic mdio_in;
+  logic eeprom_sda_in;
+
+  BB mdio_pad       (.I(1'b0), .T(1'b1), .O(mdio_in),       .B(mdio));
+  BB eeprom_sda_pad (.I(1'b0), .T(1'b1), .O(eeprom_sda_in), .B(eeprom_sda));
 
 endmodule

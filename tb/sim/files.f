@@ -1,0 +1,3 @@
+tb/sim/ecp5_io_regs.sv
+tb/sim/ecp5_pll.sv
+tb/sim/ecp5_io_buffers.sv
