@@ -970,7 +970,8 @@ Bit    Meaning
        access
 3      mailbox full
 5:4    three-buffer, index of the buffer with the newest complete data, 3
-       when no buffer has been completed since the last reset of the state
+       when no buffer has been completed since the last reset of the state;
+       3 in mailbox mode and while the SyncManager is disabled
 6      the reader is open
 7      the writer is open
 =====  ========================================================================

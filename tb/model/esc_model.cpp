@@ -608,7 +608,7 @@ void Model::sm_apply(int n, bool writer) {
 }
 
 uint8_t Model::sm_status(int n) const {
-  if (!sm_configured(n)) return 0;
+  if (!sm_configured(n)) return 0x30;
   const SyncManagerState& state = sm_[n];
   bool mailbox = (reg[0x0804 + 8 * n] & 3) == 2;
   bool ecat_writes = ((reg[0x0804 + 8 * n] >> 2) & 3) == 1;
@@ -618,7 +618,7 @@ uint8_t Model::sm_status(int n) const {
   if (state.irq_write) value |= 0x01;
   if (state.irq_read) value |= 0x02;
   if (mailbox && state.full) value |= 0x08;
-  if (!mailbox) value |= uint8_t(state.latest << 4);
+  value |= mailbox ? uint8_t(0x30) : uint8_t(state.latest << 4);
   if (state.opened[reader]) value |= 0x40;
   if (state.opened[writer]) value |= 0x80;
   return value;

@@ -1,0 +1,49 @@
+# ============================================================================
+# sim.mk
+# Top-level Verilator testbench against the reference model
+# ============================================================================
+
+SIM_DIR     := $(BUILD)/sim
+SIM_BIN     := $(SIM_DIR)/obj/Vtb_top
+SIM_JOBS    ?= 2
+SIM_SIM_FILES := $(shell grep -v '^\s*\(#\|$$\)' tb/sim/files.f)
+SIM_TB      := tb/top/tb_pkg.sv tb/top/tb_clock.sv tb/top/tb_mii_phy.sv tb/top/tb_top.sv
+SIM_CPP     := tb/top/tb_frames.cpp tb/model/esc_model.cpp tb/model/frames.cpp
+SIM_DEPS    := $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) tb/top/tb_tests.svh tb/top/tb_scenarios.svh $(SIM_CPP) \
+               tb/model/esc_model.h tb/model/frames.h rtl/files.f tb/sim/files.f
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+# Lint warnings of the RTL belong to lint-rtl. The RTL folders are also
+# library paths, so a unit file not yet in rtl/files.f is still found.
+$(SIM_BIN): $(SIM_DEPS) mk/sim.mk
+	@mkdir -p $(SIM_DIR)
+	verilator --binary --timing -j 4 --top-module tb_top --timescale 1ps/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
+	  -Itb/top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/tb/model" \
+	  --Mdir $(SIM_DIR)/obj -o Vtb_top \
+	  $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) $(addprefix $(CURDIR)/,$(SIM_CPP)) \
+	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }
+
+sim-build: $(SIM_BIN)
+
+# ----------------------------------------------------------------------------
+# Test sets
+# ----------------------------------------------------------------------------
+SIM_RUN := $(PYTHON) tb/top/run_sim.py --binary $(SIM_BIN) --out $(SIM_DIR) --jobs $(SIM_JOBS)
+
+.PHONY: sim-build sim-short sim-full sim-selftest
+
+sim-short: $(SIM_BIN)
+	$(SIM_RUN) --set short
+
+sim-full: $(SIM_BIN)
+	$(SIM_RUN) --set full
+
+# A wrong expected byte must make the run fail
+sim-selftest: $(SIM_BIN)
+	$(SIM_RUN) --selftest
+
+TEST_TARGETS += sim-short
+CI_TARGETS   += sim-short sim-selftest

@@ -1,0 +1,250 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_sim.py
+# Runs top-level test sets and judges their logs
+# ============================================================================
+
+import argparse
+import concurrent.futures
+import os
+import re
+import subprocess
+import sys
+
+CASES = "tests/cases/top"
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+DELAY_MEAN = re.compile(r"^DELAYMEAN \S+ (.+) (forwarding|processing) (-?[0-9.]+)$")
+NIBBLE_NS = 40.0
+TIMEOUT_S = 900
+
+
+# ----------------------------------------------------------------------------
+# Test lists
+# ----------------------------------------------------------------------------
+def read_list(path):
+    runs = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split()
+            if len(fields) < 2:
+                sys.exit(f"{path}:{number}: expected a test name and seeds")
+            name, seeds, plusargs = fields[0], fields[1], fields[2:]
+            if name.startswith("scn_"):
+                runs += scenario_runs(name[4:], seeds, plusargs)
+                continue
+            for seed in seeds.split(","):
+                if not seed.isdigit():
+                    sys.exit(f"{path}:{number}: bad seed '{seed}'")
+                runs.append((name, int(seed), plusargs))
+    if not runs:
+        sys.exit(f"{path}: no tests")
+    return runs
+
+
+# Protocol model scenarios with PDI operations or cycle times need the unit
+# testbenches, so they are listed and not run here.
+def scenario_runs(folder, seeds, plusargs):
+    directory = os.path.join("tests", "cases", folder)
+    files = sorted(name for name in os.listdir(directory) if name.endswith(".scn"))
+    if not files:
+        sys.exit(f"{directory}: no scenarios")
+    runs = []
+    for name in files:
+        path = os.path.join(directory, name)
+        with open(path) as handle:
+            words = [line.split()[0] for line in handle
+                     if line.strip() and not line.lstrip().startswith("#")]
+        if "pdi" in words or any(word.startswith("@") for word in words):
+            print(f"UNIT-LEVEL {path}: PDI or cycle-timed operations")
+            continue
+        for seed in seeds.split(","):
+            runs.append(("scn", int(seed), plusargs + [f"+scn={os.path.abspath(path)}"]))
+    return runs
+
+
+# ----------------------------------------------------------------------------
+# Log judgement
+# ----------------------------------------------------------------------------
+# A log passes only with a summary line, no FAIL line, at least one PASS
+# line and a summary that agrees with the lines.
+def judge(text, returncode):
+    lines = text.splitlines()
+    passes = sum(1 for line in lines if line.startswith("PASS "))
+    fails = [line for line in lines if line.startswith("FAIL ")]
+    summary = next((SUMMARY.match(line) for line in reversed(lines) if SUMMARY.match(line)), None)
+    reasons = []
+    if summary is None:
+        reasons.append("no summary line")
+    elif (int(summary.group(1)), int(summary.group(2))) != (passes, len(fails)):
+        reasons.append("summary disagrees with the PASS and FAIL lines")
+    if fails:
+        reasons.append(f"{len(fails)} failed checks, first: {fails[0]}")
+    if passes == 0:
+        reasons.append("no check passed")
+    if returncode != 0:
+        reasons.append(f"exit code {returncode}")
+    return reasons
+
+
+def delay_means(texts):
+    means = {"forwarding": [], "processing": []}
+    for text in texts:
+        for line in text.splitlines():
+            match = DELAY_MEAN.match(line)
+            if match:
+                means[match.group(2)].append(float(match.group(3)))
+    return means
+
+
+def judge_spread(means, minimum):
+    reasons = []
+    for kind, values in means.items():
+        if len(values) < minimum:
+            reasons.append(f"{kind}: {len(values)} power-up and link-up means, need {minimum}")
+            continue
+        spread = max(values) - min(values)
+        print(f"{kind} delay means over {len(values)} power-ups and link-ups: "
+              f"min {min(values):.2f} ns, max {max(values):.2f} ns, spread {spread:.2f} ns")
+        if spread > NIBBLE_NS:
+            reasons.append(f"{kind} mean delay spread {spread:.2f} ns exceeds {NIBBLE_NS} ns")
+    return reasons
+
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+def run_one(binary, out_dir, name, seed, plusargs):
+    scenario = next((arg.rsplit("/", 1)[-1][:-4] for arg in plusargs if arg.startswith("+scn=")), "")
+    log = os.path.join(out_dir, "logs", f"{name}{'_' + scenario if scenario else ''}_{seed}.log")
+    command = [binary, f"+test={name}", f"+seed={seed}"] + plusargs
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=TIMEOUT_S, cwd=out_dir)
+        text, code = result.stdout, result.returncode
+    except subprocess.TimeoutExpired as timeout:
+        text = (timeout.stdout or b"").decode(errors="replace") if isinstance(timeout.stdout, bytes) \
+            else (timeout.stdout or "")
+        text += f"\nrun_sim: time-out after {TIMEOUT_S} s\n"
+        code = -1
+    with open(log, "w") as handle:
+        handle.write(" ".join(command) + "\n" + text)
+    return name, seed, text, code, log
+
+
+def run_set(binary, out_dir, runs, jobs):
+    if not os.access(binary, os.X_OK):
+        print(f"FAIL simulator binary {binary} missing")
+        return 1, [], 0
+    os.makedirs(os.path.join(out_dir, "logs"), exist_ok=True)
+    passed, failed, texts = 0, 0, []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [pool.submit(run_one, binary, out_dir, *run) for run in runs]
+        for future in futures:
+            name, seed, text, code, log = future.result()
+            texts.append(text)
+            reasons = judge(text, code)
+            figures = [line for line in text.splitlines() if line.startswith(("DELAY", "CLOCKS"))]
+            for line in figures:
+                print("  " + line)
+            if reasons:
+                failed += 1
+                print(f"FAIL {name} seed {seed}: {'; '.join(reasons)} ({log})")
+            else:
+                passed += 1
+                print(f"PASS {name} seed {seed}")
+    return failed, texts, passed
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--set", choices=["short", "full"])
+    parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--judge", nargs="+", metavar="LOG",
+                        help="judge existing logs, spread included, as a set would")
+    parser.add_argument("--min-means", type=int, default=0)
+    args = parser.parse_args()
+    binary = os.path.abspath(args.binary)
+    out_dir = os.path.abspath(args.out)
+
+    if args.judge:
+        texts, failed = [], 0
+        for path in args.judge:
+            with open(path) as handle:
+                text = handle.read()
+            texts.append(text)
+            reasons = judge(text, 0)
+            if reasons:
+                failed += 1
+                print(f"FAIL {path}: {'; '.join(reasons)}")
+        reasons = judge_spread(delay_means(texts), args.min_means) if args.min_means else []
+        for reason in reasons:
+            print(f"FAIL {reason}")
+        failed += len(reasons)
+        print(f"{len(args.judge) + len(reasons) - failed} passed, {failed} failed")
+        return 1 if failed else 0
+
+    if args.selftest:
+        return selftest(binary, out_dir, args.jobs)
+
+    if not args.set:
+        parser.error("give --set, --selftest or --judge")
+    lst = os.path.join(CASES, f"{args.set}.lst")
+    runs = read_list(lst)
+    minimum = 8 if args.set == "full" else 2
+    failed, texts, passed = run_set(binary, out_dir, runs, args.jobs)
+    for reason in judge_spread(delay_means(texts), minimum):
+        print(f"FAIL {reason}")
+        failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or passed == 0 else 0
+
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+# The clean forwarding run must pass and the run with one wrong expected byte
+# must fail on that byte. The bad logs in tests/cases/top must be rejected.
+def selftest(binary, out_dir, jobs):
+    failed, passed = 0, 0
+    os.makedirs(os.path.join(out_dir, "logs"), exist_ok=True)
+    _, _, clean, code, log = run_one(binary, out_dir, "forward", 5, [])
+    if judge(clean, code):
+        print(f"FAIL selftest baseline: {'; '.join(judge(clean, code))} ({log})")
+        failed += 1
+    else:
+        print("PASS selftest baseline passes")
+        passed += 1
+    _, _, bad, code, log = run_one(binary, out_dir, "forward", 5, ["+corrupt_expected=20"])
+    if not judge(bad, code) or not re.search(r"^FAIL .*byte 20 is", bad, re.M):
+        print(f"FAIL selftest: a wrong expected byte was not caught ({log})")
+        failed += 1
+    else:
+        print("PASS selftest: a wrong expected byte is caught")
+        passed += 1
+
+    for name in sorted(os.listdir(CASES)):
+        if not name.startswith("bad_") or not name.endswith(".log"):
+            continue
+        with open(os.path.join(CASES, name)) as handle:
+            text = handle.read()
+        reasons = judge(text, 0)
+        if "spread" in name:
+            reasons += judge_spread(delay_means([text]), 2)
+        if reasons:
+            print(f"PASS selftest: {name} rejected ({reasons[0]})")
+            passed += 1
+        else:
+            print(f"FAIL selftest: {name} was accepted")
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed or passed == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
