@@ -206,13 +206,44 @@ ev_epu_err                 out    pulse, processing unit error
 sm_bank holds the buffer state of 16 SyncManagers and answers two check
 ports, one for the frame side and one for port B. A check carries the
 physical address of one planned access and whether it writes. The result
-comes one cycle later and gives whether the address lies in an enabled
+comes two cycles later and gives whether the address lies in an enabled
 SyncManager, whether the access is allowed, and the address redirected to the
-buffer that this side owns. Buffer ownership is taken at the check of the
-first byte. A frame-side completion (last byte) is held pending and applied
-on ``frame_end_good`` or dropped on ``frame_end_bad``. A port B completion is
-applied at once. The rules are fixed by the protocol models and
+buffer that this side owns. Checks can arrive back to back, one per cycle on
+each side, and each check is decided on the buffer state left by every
+earlier check. Buffer ownership is taken at the check of the first byte. A
+frame-side completion (last byte) is held pending and applied on
+``frame_end_good`` or dropped on ``frame_end_bad``. A port B completion is
+held until ``pb_gnt``. The rules are fixed by the protocol models and
 doc/specification.rst.
+
+The bank works in two stages. In the cycle in which a check arrives (compare
+stage) every SyncManager compares the address with bounds registered from
+``sm_cfg``, and the lowest-numbered hit is selected. In the next cycle (rule
+stage) the selected SyncManager applies the access rules to its buffer
+state, updates it, and the result is registered. ``pb_gnt``,
+``frame_end_good`` and ``frame_end_bad`` also act in the rule stage, one
+cycle after they arrive. Events are therefore ordered by the cycle in which
+they arrive at the ports, and within one cycle in the order of the following
+table, exactly as in a bank with one-cycle results.
+
+=====  ====================================================================
+Order  Event
+=====  ====================================================================
+1      port B completion held for ``pb_gnt``
+2      frame-side check
+3      port B check
+4      frame end, good or bad
+=====  ====================================================================
+
+A grant or frame end that arrives one cycle after a check, while that check
+is in the rule stage, is ordered after it. A frame end acts on the pending
+state from before the frame-side check of its own arrival cycle, so a
+completion checked in a frame-end cycle would be lost. epu never checks in a
+frame-end cycle, and sm_bank asserts this in simulation. A check in the cycle
+in which ``sm_cfg`` changes is answered from the previous configuration, and
+the change resets the buffer state after that check. The status bytes and
+events change two cycles after the event that changes them. The ports are
+listed in the following table.
 
 =========================  =====  ==========================================
 Signal                     Dir    Meaning
@@ -229,10 +260,12 @@ pb_chk_valid               in     port B check (PDI bridge, io_engine)
 pb_chk_addr[15:0]          in     byte address of the 32-bit word access
 pb_chk_be[3:0]             in     byte enables
 pb_chk_write               in     access writes
-pb_res_hit, pb_res_allow   out    as the frame side, one cycle later
+pb_res_hit, pb_res_allow   out    as the frame side, two cycles after
+                                  pb_chk_valid
 pb_res_addr[15:0]          out    redirected address
 pb_gnt                     in     pmem granted the checked port B access;
-                                  a port B completion is applied here
+                                  a held port B completion takes its place
+                                  in the order of this cycle
 sm_status[16][7:0]         out    status bytes (0x0805 + 8n)
 sm_pdi_events[15:0]        out    AL event bits for the SyncManagers
 sm_ecat_events[15:0]       out    ECAT event bits for the SyncManagers

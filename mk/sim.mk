@@ -21,7 +21,7 @@ $(SIM_BIN): $(SIM_DEPS) mk/sim.mk
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j 4 --top-module tb_top --timescale 1ps/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-	  -Itb/top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -CFLAGS "-O1 -std=c++17 -I$(CURDIR)/tb/model" \
+	  -Itb/top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -CFLAGS "-O0 -std=c++17 -I$(CURDIR)/tb/model" \
 	  --Mdir $(SIM_DIR)/obj -o Vtb_top \
 	  $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) $(addprefix $(CURDIR)/,$(SIM_CPP)) \
 	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }

@@ -38,13 +38,30 @@ module sm_bank
 );
 
   // ==========================================================================
+  // Event order
+  // ==========================================================================
+
+  // A check is compared in the cycle in which it arrives (compare stage) and
+  // decided against the buffer state in the next cycle (rule stage), and its
+  // result is registered at the end of the rule stage. Grant and frame end
+  // are taken into the rule stage one cycle after they arrive as well, so
+  // every event is ordered by its arrival cycle exactly as in a bank with
+  // one-cycle results. Within one arrival cycle the order is grant,
+  // frame-side check, port B check, frame end. A grant or frame end that
+  // arrives together with a check is therefore ordered before or after it
+  // as listed, and one that arrives in the next cycle, while the check is in
+  // the rule stage, is ordered after it. Status bytes and events follow the
+  // state, so they change two cycles after the event that changes them.
+
+  // ==========================================================================
   // SyncManagers
   // ==========================================================================
 
-  logic [NUM_SM-1:0] fs_hit, fs_lower, fs_win;
-  logic [NUM_SM-1:0] pb_hit, pb_lower, pb_win;
-  logic [15:0]       fs_target [NUM_SM];
-  logic [15:0]       pb_target [NUM_SM];
+  logic [NUM_SM-1:0] fs_hit, fs_select, fs_win;
+  logic [NUM_SM-1:0] pb_hit, pb_select, pb_win;
+  logic [1:0]        fs_step [NUM_SM];
+  logic [1:0]        pb_step [NUM_SM];
+  logic [15:0]       span [NUM_SM];
 
   for (genvar n = 0; n < NUM_SM; n++) begin : g_sm
     sm_unit u_sm (
@@ -54,21 +71,22 @@ module sm_bank
       .fs_valid       (fs_chk_valid),
       .fs_addr        (fs_chk_addr),
       .fs_write       (fs_chk_write),
-      .fs_lower       (fs_lower[n]),
       .fs_hit         (fs_hit[n]),
+      .fs_select      (fs_select[n]),
       .fs_win         (fs_win[n]),
-      .fs_target      (fs_target[n]),
+      .fs_step        (fs_step[n]),
       .frame_end_good (frame_end_good),
       .frame_end_bad  (frame_end_bad),
       .pb_valid       (pb_chk_valid),
-      .pb_addr        (pb_chk_addr),
+      .pb_word        (pb_chk_addr[15:2]),
       .pb_be          (pb_chk_be),
       .pb_write       (pb_chk_write),
-      .pb_lower       (pb_lower[n]),
       .pb_hit         (pb_hit[n]),
+      .pb_select      (pb_select[n]),
       .pb_win         (pb_win[n]),
-      .pb_target      (pb_target[n]),
+      .pb_step        (pb_step[n]),
       .pb_gnt         (pb_gnt),
+      .span           (span[n]),
       .status         (sm_status[n]),
       .pdi_event      (sm_pdi_events[n]),
       .ecat_event     (sm_ecat_events[n])
@@ -79,9 +97,10 @@ module sm_bank
   // Lowest-numbered hit
   // ==========================================================================
 
-  // A SyncManager handles the access only when no lower one hits. The hits
-  // below it are ORed in two kept levels of at most four inputs, because
-  // a shared prefix chain through all sixteen would be far deeper.
+  // The hits are registered in the compare stage. A SyncManager handles the
+  // access only when no lower one hits. The hits below it are ORed in two
+  // kept levels of at most four inputs, because a shared prefix chain
+  // through all sixteen would be far deeper.
   localparam int GROUPS = NUM_SM / 4;
 
   (* keep *) logic [GROUPS-1:0] fs_group_hit, pb_group_hit;
@@ -95,8 +114,8 @@ module sm_bank
     for (int n = 0; n < NUM_SM; n++) begin
       fs_near_hit[n] = |(fs_hit[4*(n/4) +: 4] & 4'((1 << (n % 4)) - 1));
       pb_near_hit[n] = |(pb_hit[4*(n/4) +: 4] & 4'((1 << (n % 4)) - 1));
-      fs_lower[n]    = fs_near_hit[n] || |(fs_group_hit & GROUPS'((1 << (n / 4)) - 1));
-      pb_lower[n]    = pb_near_hit[n] || |(pb_group_hit & GROUPS'((1 << (n / 4)) - 1));
+      fs_select[n]   = fs_hit[n] && !fs_near_hit[n] && !(|(fs_group_hit & GROUPS'((1 << (n / 4)) - 1)));
+      pb_select[n]   = pb_hit[n] && !pb_near_hit[n] && !(|(pb_group_hit & GROUPS'((1 << (n / 4)) - 1)));
     end
   end
 
@@ -104,21 +123,48 @@ module sm_bank
   // Results
   // ==========================================================================
 
-  // At most one SyncManager wins, so the redirected addresses are ORed
-  logic        fs_allowed, pb_allowed;
-  logic [15:0] fs_redirect, pb_redirect;
+  // The units answer without the priority, and the select applies it here
+  // inside the ORs, so the result path does not wait for the select to
+  // reach the units. At most one SyncManager is selected, and both
+  // redirected sums are formed from its length alone.
+  logic [15:0] fs_addr_q, pb_addr_q;
 
-  always_comb begin
-    fs_redirect = '0;
-    pb_redirect = '0;
-    for (int n = 0; n < NUM_SM; n++) begin
-      fs_redirect |= fs_win[n] ? fs_target[n] : 16'h0;
-      pb_redirect |= pb_win[n] ? pb_target[n] : 16'h0;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fs_addr_q <= '0;
+      pb_addr_q <= '0;
+    end else begin
+      fs_addr_q <= fs_chk_addr;
+      pb_addr_q <= pb_chk_addr;
     end
   end
 
-  assign fs_allowed = |fs_win;
-  assign pb_allowed = |pb_win;
+  logic        fs_allowed, pb_allowed;
+  logic [1:0]  fs_steps, pb_steps;
+  logic [15:0] fs_length, pb_length;
+
+  always_comb begin
+    fs_steps  = '0;
+    pb_steps  = '0;
+    fs_length = '0;
+    pb_length = '0;
+    for (int n = 0; n < NUM_SM; n++) begin
+      fs_steps  |= fs_select[n] ? fs_step[n] : 2'd0;
+      pb_steps  |= pb_select[n] ? pb_step[n] : 2'd0;
+      fs_length |= fs_select[n] ? span[n] : 16'd0;
+      pb_length |= pb_select[n] ? span[n] : 16'd0;
+    end
+  end
+
+  assign fs_allowed = |(fs_select & fs_win);
+  assign pb_allowed = |(pb_select & pb_win);
+
+  logic [15:0] fs_second, fs_third, pb_second, pb_third;
+
+  assign fs_second = fs_addr_q + fs_length;
+  assign fs_third  = fs_addr_q + {fs_length[14:0], 1'b0};
+  assign pb_second = pb_addr_q + pb_length;
+  assign pb_third  = pb_addr_q + {pb_length[14:0], 1'b0};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -129,12 +175,12 @@ module sm_bank
       pb_res_allow <= 1'b0;
       pb_res_addr  <= '0;
     end else begin
-      fs_res_hit   <= |fs_hit;
-      fs_res_allow <= !(|fs_hit) || fs_allowed;
-      fs_res_addr  <= fs_allowed ? fs_redirect : fs_chk_addr;
-      pb_res_hit   <= |pb_hit;
-      pb_res_allow <= !(|pb_hit) || pb_allowed;
-      pb_res_addr  <= pb_allowed ? pb_redirect : pb_chk_addr;
+      fs_res_hit   <= |fs_group_hit;
+      fs_res_allow <= !(|fs_group_hit) || fs_allowed;
+      fs_res_addr  <= fs_steps[0] ? fs_second : fs_steps[1] ? fs_third : fs_addr_q;
+      pb_res_hit   <= |pb_group_hit;
+      pb_res_allow <= !(|pb_group_hit) || pb_allowed;
+      pb_res_addr  <= pb_steps[0] ? pb_second : pb_steps[1] ? pb_third : pb_addr_q;
     end
   end
 
@@ -142,8 +188,10 @@ module sm_bank
   // Simulation checks
   // ==========================================================================
 
-  // The frame-end terms of sm_unit rely on this, and epu never checks in
-  // the cycle of a frame end because its checks run ahead of the data.
+  // Frame end acts on the pending bits from before the frame-side check of
+  // its own arrival cycle, so a completion checked in that cycle would be
+  // lost. epu never checks in a frame-end cycle because its checks run
+  // ahead of the data.
 `ifndef SYNTHESIS
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -11,27 +11,34 @@ module sm_unit
 
   input  sm_cfg_t     cfg,
 
-  // Frame side
+  // Frame side, compare stage
   input  logic        fs_valid,
   input  logic [15:0] fs_addr,
   input  logic        fs_write,
-  input  logic        fs_lower,
+
+  // Frame side, rule stage
   output logic        fs_hit,
+  input  logic        fs_select,
   output logic        fs_win,
-  output logic [15:0] fs_target,
+  output logic [1:0]  fs_step,
   input  logic        frame_end_good,
   input  logic        frame_end_bad,
 
-  // Port B
+  // Port B, compare stage
   input  logic        pb_valid,
-  input  logic [15:0] pb_addr,
+  input  logic [13:0] pb_word,
   input  logic [3:0]  pb_be,
   input  logic        pb_write,
-  input  logic        pb_lower,
+
+  // Port B, rule stage
   output logic        pb_hit,
+  input  logic        pb_select,
   output logic        pb_win,
-  output logic [15:0] pb_target,
+  output logic [1:0]  pb_step,
   input  logic        pb_gnt,
+
+  // Buffer length of the rule stage
+  output logic [15:0] span,
 
   // Status and events
   output logic [7:0]  status,
@@ -46,7 +53,7 @@ module sm_unit
   // Bounds are registered from sm_cfg, so the compares below see plain
   // registers. A check in the cycle in which sm_cfg changes is therefore
   // answered from the previous configuration, and the change resets the
-  // buffer state at the end of that cycle, after the check.
+  // buffer state after the check.
   logic [39:0] key;
   logic [39:0] key_q;
   logic        usable;
@@ -67,10 +74,10 @@ module sm_unit
   logic        irq_ecat;
   logic        irq_pdi;
   logic [15:0] start;
+  logic [15:0] length;
   logic [16:0] last;
   logic [16:0] end_visible;
   logic [17:0] end_range;
-  logic [15:0] delta [1:2];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -81,10 +88,10 @@ module sm_unit
       irq_ecat    <= 1'b0;
       irq_pdi     <= 1'b0;
       start       <= '0;
+      length      <= '0;
       last        <= '0;
       end_visible <= '0;
       end_range   <= '0;
-      delta       <= '{default: '0};
     end else begin
       key_q       <= key;
       active      <= usable;
@@ -93,12 +100,11 @@ module sm_unit
       irq_ecat    <= cfg.irq_ecat;
       irq_pdi     <= cfg.irq_pdi;
       start       <= cfg.phys_start;
+      length      <= cfg.length;
       last        <= 17'(cfg.phys_start) + 17'(cfg.length) - 17'd1;
       end_visible <= 17'(cfg.phys_start) + 17'(cfg.length);
       end_range   <= 18'(cfg.phys_start) + 18'(cfg.length)
                    + (cfg.mode == SM_MODE_BUFFERED ? {1'b0, cfg.length, 1'b0} : 18'd0);
-      delta[1]    <= cfg.length;
-      delta[2]    <= {cfg.length[14:0], 1'b0};
     end
   end
 
@@ -107,13 +113,14 @@ module sm_unit
   // ==========================================================================
 
   logic fs_above;
+  logic fs_inside;
   logic fs_visible;
   logic fs_first;
   logic fs_last;
 
   assign fs_above   = fs_addr >= start;
   assign fs_visible = fs_above && 17'(fs_addr) < end_visible;
-  assign fs_hit     = active && fs_above && 18'(fs_addr) < end_range;
+  assign fs_inside  = active && fs_above && 18'(fs_addr) < end_range;
   assign fs_first   = fs_addr == start;
   assign fs_last    = 17'(fs_addr) == last;
 
@@ -122,21 +129,19 @@ module sm_unit
   // ==========================================================================
 
   // Word compares once, then each byte lane from the low address bits
-  logic [13:0] word;
   logic        word_above_start, word_at_start;
   logic        word_below_visible, word_at_visible;
   logic        word_below_range, word_at_range;
   logic        word_at_last;
   logic [3:0]  byte_visible, byte_range, byte_first, byte_last;
 
-  assign word               = pb_addr[15:2];
-  assign word_above_start   = word > start[15:2];
-  assign word_at_start      = word == start[15:2];
-  assign word_below_visible = 15'(word) < end_visible[16:2];
-  assign word_at_visible    = 15'(word) == end_visible[16:2];
-  assign word_below_range   = 16'(word) < end_range[17:2];
-  assign word_at_range      = 16'(word) == end_range[17:2];
-  assign word_at_last       = 15'(word) == last[16:2];
+  assign word_above_start   = pb_word > start[15:2];
+  assign word_at_start      = pb_word == start[15:2];
+  assign word_below_visible = 15'(pb_word) < end_visible[16:2];
+  assign word_at_visible    = 15'(pb_word) == end_visible[16:2];
+  assign word_below_range   = 16'(pb_word) < end_range[17:2];
+  assign word_at_range      = 16'(pb_word) == end_range[17:2];
+  assign word_at_last       = 15'(pb_word) == last[16:2];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -154,13 +159,87 @@ module sm_unit
   logic       pb_first;
   logic       pb_last;
   logic       pb_outside;
+  logic       pb_inside_range;
 
   assign pb_inside      = pb_be & byte_visible;
   assign pb_any_visible = |pb_inside;
   assign pb_first       = |(pb_inside & byte_first);
   assign pb_last        = |(pb_inside & byte_last);
   assign pb_outside     = |(pb_be & ~byte_visible);
-  assign pb_hit         = active && |(pb_be & byte_range);
+  assign pb_inside_range = active && |(pb_be & byte_range);
+
+  // ==========================================================================
+  // Compare stage registers
+  // ==========================================================================
+
+  // A candidate is an access of this SyncManager's direction inside its
+  // visible range, so the rule stage only adds the buffer state and the
+  // priority across the bank. The pick copies add the check's valid bit for
+  // the state update, while the results are formed for every cycle.
+  logic fs_candidate_q, fs_pick_q, fs_first_q, fs_last_q, fs_write_q;
+  logic pb_candidate_q, pb_pick_q, pb_first_q, pb_last_q, pb_write_q;
+  logic pb_valid_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fs_hit         <= 1'b0;
+      fs_candidate_q <= 1'b0;
+      fs_pick_q      <= 1'b0;
+      fs_first_q     <= 1'b0;
+      fs_last_q      <= 1'b0;
+      fs_write_q     <= 1'b0;
+      pb_hit         <= 1'b0;
+      pb_candidate_q <= 1'b0;
+      pb_pick_q      <= 1'b0;
+      pb_first_q     <= 1'b0;
+      pb_last_q      <= 1'b0;
+      pb_write_q     <= 1'b0;
+      pb_valid_q     <= 1'b0;
+    end else begin
+      fs_hit         <= fs_inside;
+      fs_candidate_q <= fs_inside && fs_visible && fs_write == fs_writes;
+      fs_pick_q      <= fs_inside && fs_visible && fs_write == fs_writes && fs_valid;
+      fs_first_q     <= fs_first;
+      fs_last_q      <= fs_last;
+      fs_write_q     <= fs_write && fs_visible;
+      pb_hit         <= pb_inside_range;
+      pb_candidate_q <= pb_inside_range && pb_any_visible && pb_write == !fs_writes
+                     && !(pb_write && pb_outside);
+      pb_pick_q      <= pb_inside_range && pb_any_visible && pb_write == !fs_writes
+                     && !(pb_write && pb_outside) && pb_valid;
+      pb_first_q     <= pb_first;
+      pb_last_q      <= pb_last;
+      pb_write_q     <= pb_write && pb_any_visible;
+      pb_valid_q     <= pb_valid;
+    end
+  end
+
+  // Mode bits of the rule stage, one cycle behind the compare stage. The
+  // restart is set at reset because the first compare after reset always
+  // sees a changed configuration.
+  logic buffered_q;
+  logic fs_writes_q;
+  logic irq_ecat_q;
+  logic irq_pdi_q;
+  logic restart_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      span        <= '0;
+      buffered_q  <= 1'b0;
+      fs_writes_q <= 1'b0;
+      irq_ecat_q  <= 1'b0;
+      irq_pdi_q   <= 1'b0;
+      restart_q   <= 1'b1;
+    end else begin
+      span        <= length;
+      buffered_q  <= buffered;
+      fs_writes_q <= fs_writes;
+      irq_ecat_q  <= irq_ecat;
+      irq_pdi_q   <= irq_pdi;
+      restart_q   <= restart;
+    end
+  end
 
   // ==========================================================================
   // Buffer state
@@ -192,16 +271,41 @@ module sm_unit
   state_t granted;
   state_t state_next;
 
+  // Grant and frame end reach the rule stage one cycle after they arrive,
+  // together with the checks that arrived in the same cycle. Each is
+  // registered already combined with the state bit it acts on.
+  logic grant_due;
+  logic commit;
+  logic read_commit;
+  logic frame_end_q;
+  logic frame_end_bad_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      grant_due       <= 1'b0;
+      commit          <= 1'b0;
+      read_commit     <= 1'b0;
+      frame_end_q     <= 1'b0;
+      frame_end_bad_q <= 1'b0;
+    end else begin
+      grant_due       <= pb_gnt && state_next.pb_complete;
+      commit          <= frame_end_good && state_next.pending;
+      read_commit     <= frame_end_good && state_next.read_pending;
+      frame_end_q     <= frame_end_good || frame_end_bad;
+      frame_end_bad_q <= frame_end_bad;
+    end
+  end
+
   // Port B completion at its grant
   always_comb begin
     granted = state;
-    if (pb_gnt && state.pb_complete) begin
+    if (grant_due) begin
       granted.pb_complete = 1'b0;
-      if (!buffered) begin
-        granted.full = !fs_writes;
-        if (fs_writes) granted.event_read  = 1'b1;
-        else           granted.event_write = 1'b1;
-      end else if (!fs_writes) begin
+      if (!buffered_q) begin
+        granted.full = !fs_writes_q;
+        if (fs_writes_q) granted.event_read  = 1'b1;
+        else             granted.event_write = 1'b1;
+      end else if (!fs_writes_q) begin
         granted.newest      = state.write_buf;
         granted.write_buf   = state.spare_buf;
         granted.spare_buf   = state.write_buf;
@@ -214,82 +318,66 @@ module sm_unit
   end
 
   // Frame-side rule
-  logic       fs_allow;
+  logic       fs_ready;
   logic       fs_newest;
   logic [1:0] fs_buffer;
 
   always_comb begin
-    fs_allow = fs_visible && fs_write == fs_writes && !granted.pending;
+    fs_ready = !granted.pending;
     if (!granted.open_fs) begin
-      fs_allow = fs_allow && fs_first
-              && !(!buffered && (fs_write ? granted.full : !granted.full));
+      fs_ready = fs_ready && fs_first_q
+              && !(!buffered_q && (fs_write_q ? granted.full : !granted.full));
     end
-    fs_newest = buffered && !fs_write && fs_first && granted.new_data;
-    if (!buffered)      fs_buffer = 2'd0;
-    else if (fs_write)  fs_buffer = granted.write_buf;
-    else if (fs_newest) fs_buffer = granted.spare_buf;
-    else                fs_buffer = granted.read_buf;
+    fs_newest = buffered_q && !fs_write_q && fs_first_q && granted.new_data;
+    if (!buffered_q)     fs_buffer = 2'd0;
+    else if (fs_write_q) fs_buffer = granted.write_buf;
+    else if (fs_newest)  fs_buffer = granted.spare_buf;
+    else                 fs_buffer = granted.read_buf;
   end
 
-  // Both sums are formed beside the compare, so only the buffer select
-  // follows the rule
-  logic [15:0] fs_second, fs_third;
-
-  assign fs_second = fs_addr + delta[1];
-  assign fs_third  = fs_addr + delta[2];
-  assign fs_target = fs_buffer == 2'd0 ? fs_addr : fs_buffer == 2'd1 ? fs_second : fs_third;
+  assign fs_win  = fs_candidate_q && fs_ready;
+  assign fs_step = {fs_win && fs_buffer == 2'd2, fs_win && fs_buffer == 2'd1};
 
   // Port B rule, the enabled bytes of the visible range in ascending order
-  logic       pb_allow;
+  logic       pb_ready;
   logic       pb_newest;
   logic [1:0] pb_buffer;
 
   always_comb begin
-    pb_allow = pb_any_visible && pb_write == !fs_writes && !(pb_write && pb_outside);
+    pb_ready = 1'b1;
     if (!granted.open_pb) begin
-      pb_allow = pb_allow && pb_first
-              && !(!buffered && (pb_write ? granted.full : !granted.full));
+      pb_ready = pb_first_q && !(!buffered_q && (pb_write_q ? granted.full : !granted.full));
     end
-    pb_newest = buffered && !pb_write && pb_first && granted.new_data;
-    if (!buffered)      pb_buffer = 2'd0;
-    else if (pb_write)  pb_buffer = granted.write_buf;
-    else if (pb_newest) pb_buffer = granted.spare_buf;
-    else                pb_buffer = granted.read_buf;
+    pb_newest = buffered_q && !pb_write_q && pb_first_q && granted.new_data;
+    if (!buffered_q)     pb_buffer = 2'd0;
+    else if (pb_write_q) pb_buffer = granted.write_buf;
+    else if (pb_newest)  pb_buffer = granted.spare_buf;
+    else                 pb_buffer = granted.read_buf;
   end
 
-  logic [15:0] pb_second, pb_third;
-
-  assign pb_second = pb_addr + delta[1];
-  assign pb_third  = pb_addr + delta[2];
-  assign pb_target = pb_buffer == 2'd0 ? pb_addr : pb_buffer == 2'd1 ? pb_second : pb_third;
+  assign pb_win  = pb_candidate_q && pb_ready;
+  assign pb_step = {pb_win && pb_buffer == 2'd2, pb_win && pb_buffer == 2'd1};
 
   // ==========================================================================
   // Next state
   // ==========================================================================
 
-  // The takes come last, after the compare and the priority across the
-  // bank, so the next state is built for each of their four values and the
-  // takes only select. A frame-side check never falls in a frame-end cycle
-  // (asserted in sm_bank), so frame end uses the pending bits before it.
+  // The takes come last, so the next state is built for each of their four
+  // values and the takes only select. Frame end uses the pending bits from
+  // before the frame-side check of its own arrival cycle, which is safe
+  // because epu never checks in a frame-end cycle (asserted in sm_bank).
   logic fs_take;
   logic pb_take;
-  logic commit;
   logic commit_buffer;
   logic set_write_event;
   logic set_read_event;
-  logic frame_end;
 
-  assign fs_win  = fs_hit && !fs_lower && fs_allow;
-  assign pb_win  = pb_hit && !pb_lower && pb_allow;
-  assign fs_take = fs_valid && fs_win;
-  assign pb_take = pb_valid && pb_win;
+  assign fs_take = fs_pick_q && fs_select && fs_ready;
+  assign pb_take = pb_pick_q && pb_select && pb_ready;
 
-  assign frame_end       = frame_end_good || frame_end_bad;
-  assign commit          = frame_end_good && granted.pending;
-  assign commit_buffer   = commit && buffered;
-  assign set_write_event = commit && (buffered || fs_writes);
-  assign set_read_event  = (commit && !buffered && !fs_writes)
-                        || (frame_end_good && granted.read_pending);
+  assign commit_buffer   = commit && buffered_q;
+  assign set_write_event = commit && (buffered_q || fs_writes_q);
+  assign set_read_event  = (commit && !buffered_q && !fs_writes_q) || read_commit;
 
   state_t variant [4];
 
@@ -305,17 +393,17 @@ module sm_unit
       fs_taken          = v[0];
       pb_taken          = v[1];
       newest_taken      = (fs_taken && fs_newest) || (pb_taken && pb_newest);
-      clear_write_event = (fs_taken && fs_first && !fs_write) || (pb_taken && pb_first && !pb_write);
-      clear_read_event  = (fs_taken && fs_first && fs_write) || (pb_taken && pb_first && pb_write);
+      clear_write_event = (fs_taken && fs_first_q && !fs_write_q) || (pb_taken && pb_first_q && !pb_write_q);
+      clear_read_event  = (fs_taken && fs_first_q && fs_write_q) || (pb_taken && pb_first_q && pb_write_q);
 
-      next.open_fs      = !frame_end_bad && (fs_taken ? !fs_last : granted.open_fs);
-      next.pending      = !frame_end && (granted.pending
-                          || (fs_taken && fs_last && !(buffered && !fs_write)));
-      next.read_pending = !frame_end && (granted.read_pending
-                          || (fs_taken && fs_last && buffered && !fs_write));
-      next.open_pb      = pb_taken ? !pb_last : granted.open_pb;
-      next.pb_complete  = (pb_taken && pb_last) || (granted.pb_complete && !pb_valid);
-      next.full         = (commit && !buffered) ? fs_writes : granted.full;
+      next.open_fs      = !frame_end_bad_q && (fs_taken ? !fs_last_q : granted.open_fs);
+      next.pending      = !frame_end_q && (granted.pending
+                          || (fs_taken && fs_last_q && !(buffered_q && !fs_write_q)));
+      next.read_pending = !frame_end_q && (granted.read_pending
+                          || (fs_taken && fs_last_q && buffered_q && !fs_write_q));
+      next.open_pb      = pb_taken ? !pb_last_q : granted.open_pb;
+      next.pb_complete  = (pb_taken && pb_last_q) || (granted.pb_complete && !pb_valid_q);
+      next.full         = (commit && !buffered_q) ? fs_writes_q : granted.full;
       next.event_write  = set_write_event || (granted.event_write && !clear_write_event);
       next.event_read   = set_read_event || (granted.event_read && !clear_read_event);
 
@@ -328,7 +416,7 @@ module sm_unit
       next.newest    = commit_buffer ? granted.write_buf : granted.newest;
       next.new_data  = commit_buffer || (granted.new_data && !newest_taken);
 
-      variant[v] = restart ? STATE_RESET : next;
+      variant[v] = restart_q ? STATE_RESET : next;
     end
   end
 
@@ -346,12 +434,12 @@ module sm_unit
   logic writer_open;
   logic reader_open;
 
-  assign writer_open = fs_writes ? state.open_fs : state.open_pb;
-  assign reader_open = fs_writes ? state.open_pb : state.open_fs;
+  assign writer_open = fs_writes_q ? state.open_fs : state.open_pb;
+  assign reader_open = fs_writes_q ? state.open_pb : state.open_fs;
 
   assign status     = {writer_open, reader_open, state.newest, state.full, 1'b0,
                        state.event_read, state.event_write};
-  assign ecat_event = irq_ecat && (fs_writes ? state.event_read : state.event_write);
-  assign pdi_event  = irq_pdi && (fs_writes ? state.event_write : state.event_read);
+  assign ecat_event = irq_ecat_q && (fs_writes_q ? state.event_read : state.event_write);
+  assign pdi_event  = irq_pdi_q && (fs_writes_q ? state.event_write : state.event_read);
 
 endmodule
