@@ -157,6 +157,9 @@ datagram before the inconsistent one has been processed and stays processed,
 but the frame ends with a bad FCS, so its register writes and SyncManager
 completions are discarded (4.1, 6.4).
 
+A datagram whose header is ended by the frame end before byte 7 is never
+checked, and 2.6 gives what is sent for it.
+
 2.4 Regenerated FCS and frame length
 ------------------------------------
 
@@ -246,12 +249,32 @@ circulating frame destroyed (8.5)            byte 8 of the first datagram
                                              header
 frame longer than its headers                byte P+4
 truncated frame or odd nibble count          frame-end marker
+no byte after the SFD                        frame-end marker
 RX_ER inside a frame (9.2)                   the nibble received with RX_ER
 frame reaching 1523 bytes (9.2)              byte 1522
 elastic buffer empty or full (9.2)           the nibble not delivered
 port closing for loss of link or clock       the first nibble not sent at the
                                              TX that loses its source
 ===========================================  ==================================
+
+A frame that ends inside a datagram header is a truncated frame (2.4) and is
+cut on its frame-end marker. The processing unit works nibble by nibble with
+a latency of three nibbles, so every header byte that arrived has already
+left as processed when the end is seen. The ADP bytes sent carry the
+increment of 3.1, and the IRQ bytes sent carry the OR of 3.5. When byte 7
+arrived, the C bit (8.5) and the chain check (2.3) act as for a whole
+header. No memory, register or SyncManager access of that datagram is made,
+and its WKC is never reached.
+
+A frame can end with no byte after the SFD, because it holds only the
+preamble and SFD or because it ends inside a preamble that is still valid
+(2.5). The processing unit passes the nibbles it received and raises cut on
+the frame-end marker whatever DL control bit 0, because the type of such a
+frame is never known. The tail is 0xFFFFFFFF in both cases, since the FCS of
+no bytes is 0x00000000 and a cut before the SFD adds nothing else. The
+processing unit error counter does not count such a frame, and the
+receiving port counts it once as an invalid frame (9.2). A forwarded frame
+of this kind passes as received and gets no tail.
 
 A frame is discarded when the processing unit sends none of it. The
 processing unit keeps its output strobes, so its fixed latency still holds
@@ -818,7 +841,7 @@ so bits that no write-type FMMU maps keep their value.
 The physical accesses of one logical byte are ordered by the lowest FMMU
 number that maps into each physical byte, and then by physical address. The
 processing unit serves the first four of them. When more are needed, the
-rest are not accessed, their read bits keep the input value and their write
+rest are not accessed, their read bits replace nothing (5.3) and their write
 bits are not written, and the processing unit error counter is incremented
 once for that datagram. An LRW that needs a read and a write of one physical
 byte uses one access, with one read slot and one write slot (7.3).
@@ -832,7 +855,12 @@ of its own (section 6). A refused physical access reads and writes nothing.
 The output byte of a logical read is built by starting from the input byte
 and then, for FMMU 0 to 15 in ascending order, replacing every read-mapped
 bit with the physical bit it maps to. When two read-type FMMUs map different
-physical bits to one logical bit, the higher-numbered FMMU wins.
+physical bits to one logical bit, the higher-numbered FMMU wins. The merge
+follows the FMMU number and never the order of the physical accesses (5.2),
+which can place a higher-numbered FMMU in an earlier access. A read-mapped
+bit whose physical access was not served, was refused or showed a parity
+error replaces nothing. It keeps the value given by a lower-numbered FMMU, or
+the input value when no lower-numbered FMMU maps that logical bit.
 
 The value written to a physical byte is built by starting from its current
 value and then, for FMMU 0 to 15 in ascending order, replacing every
@@ -1054,9 +1082,9 @@ even number of ones. Parity is generated on every write and checked on every
 read. Configuration loads zero data with zero parity.
 
 A parity error on a frame-side read is handled as follows. The byte's read
-bits keep the input value, a read-modify-write of that byte is not written,
-the datagram is not counted by this slave (3.3) and the processing unit
-error counter increments once for the datagram. A parity error on a PDI
+bits are not replaced (3.4, 5.3), a read-modify-write of that byte is not
+written, the datagram is not counted by this slave (3.3) and the processing
+unit error counter increments once for the datagram. A parity error on a PDI
 read returns the stored data and increments the PDI error counter once for
 the access. A parity error on an io_engine read makes io_engine skip that
 output record (12.4) and increments the PDI error counter. The stored byte

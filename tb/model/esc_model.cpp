@@ -70,12 +70,18 @@ struct SmResult {
   uint16_t addr  = 0;
 };
 
+struct MappedBit {
+  int  fmmu     = 0;
+  int  physical = 0;
+  int  logical  = 0;
+  bool write    = false;
+};
+
 struct Access {
   uint16_t addr = 0;
   uint8_t  read_mask = 0;
   uint8_t  write_mask = 0;
-  // per FMMU bit lists in FMMU order: physical bit, logical bit, write
-  std::vector<std::array<int, 3>> bits;
+  std::vector<MappedBit> bits;          // in FMMU order
 };
 
 // Read and write outcome of one datagram
@@ -806,8 +812,8 @@ void Model::logical_byte(int cmd, uint32_t logical, uint8_t in_byte, uint8_t& ou
       }
       if (read) access->read_mask |= uint8_t(1u << p);
       if (write) access->write_mask |= uint8_t(1u << p);
-      if (read) access->bits.push_back({p, b, 0});
-      if (write) access->bits.push_back({p, b, 1});
+      if (read) access->bits.push_back({f, p, b, false});
+      if (write) access->bits.push_back({f, p, b, true});
     }
     std::sort(mine.begin(), mine.end(), [](const Access& x, const Access& y) { return x.addr < y.addr; });
     accesses.insert(accesses.end(), mine.begin(), mine.end());
@@ -819,19 +825,34 @@ void Model::logical_byte(int cmd, uint32_t logical, uint8_t in_byte, uint8_t& ou
   }
 
   // every read of this byte comes before its writes
+  struct ReadBit {
+    int fmmu;
+    int logical;
+    unsigned value;
+  };
+  std::vector<ReadBit> read_bits;
   for (const Access& access : accesses) {
     if (!access.read_mask) continue;
     uint8_t value;
     if (!frame_read(access.addr, value, result)) continue;
-    for (const auto& [p, b, is_write] : access.bits)
-      if (!is_write) out_byte = uint8_t((out_byte & ~(1u << b)) | (((value >> p) & 1u) << b));
+    for (const MappedBit& bit : access.bits)
+      if (!bit.write) read_bits.push_back({bit.fmmu, bit.logical, (value >> bit.physical) & 1u});
   }
+
+  // Merge by FMMU number, not by access order, so the highest FMMU that read
+  // a logical bit wins. A bit whose access was refused, showed a parity error
+  // or was not served replaces nothing.
+  std::stable_sort(read_bits.begin(), read_bits.end(),
+                   [](const ReadBit& x, const ReadBit& y) { return x.fmmu < y.fmmu; });
+  for (const ReadBit& bit : read_bits)
+    out_byte = uint8_t((out_byte & ~(1u << bit.logical)) | (bit.value << bit.logical));
 
   for (const Access& access : accesses) {
     if (!access.write_mask) continue;
     uint8_t data = 0;
-    for (const auto& [p, b, is_write] : access.bits)
-      if (is_write) data = uint8_t((data & ~(1u << p)) | (((in_byte >> b) & 1u) << p));
+    for (const MappedBit& bit : access.bits)
+      if (bit.write)
+        data = uint8_t((data & ~(1u << bit.physical)) | (((in_byte >> bit.logical) & 1u) << bit.physical));
     if (frame_write(access.addr, data, access.write_mask, result)) result.write_done = true;
   }
 }
@@ -859,6 +880,14 @@ bool Model::process(long long start_time_ns, bool fcs_good, bool port0_open, siz
   // an isolated segment is drained for the quiet time
   if (!port0_open && quiet_armed_ && start_time_ns < quiet_until_) {
     out.clear();
+    return false;
+  }
+
+  // Preamble and SFD only, or a preamble that ended before its SFD. The
+  // nibbles received pass and the cut on the frame-end marker adds the tail
+  // 0xFFFFFFFF, whatever DL control bit 0, because the type is never known.
+  if (n == 0) {
+    cut(0);
     return false;
   }
 
@@ -891,23 +920,28 @@ bool Model::process(long long start_time_ns, bool fcs_good, bool port0_open, siz
 
   size_t at = t + 4;
   bool first = true;
-  while (at + 8 <= n) {
+  while (at < n) {
     int cmd = in[at];
-    uint16_t adp = uint16_t(in[at + 2] | (in[at + 3] << 8));
-    uint16_t ado = uint16_t(in[at + 4] | (in[at + 5] << 8));
+    uint16_t adp = uint16_t(byte(at + 2) | (byte(at + 3) << 8));
+    uint16_t ado = uint16_t(byte(at + 4) | (byte(at + 5) << 8));
     uint32_t logical = uint32_t(adp) | (uint32_t(ado) << 16);
-    unsigned length_field = in[at + 6] | (in[at + 7] << 8);
+    unsigned length_field = byte(at + 6) | (byte(at + 7) << 8);
     size_t data_length = length_field & 0x7FF;
     bool more = (length_field & 0x8000) != 0;
     size_t end = at + data_length + 12;
 
+    // The ADP bytes leave as they pass, so a frame that ends inside the
+    // header still carries the increment in the bytes sent.
     bool auto_increment = cmd == kAprd || cmd == kApwr || cmd == kAprw || cmd == kArmw ||
                           cmd == kBrd || cmd == kBwr || cmd == kBrw;
     if (auto_increment) {
       uint16_t next = uint16_t(adp + 1);
-      out[at + 2] = uint8_t(next);
-      out[at + 3] = uint8_t(next >> 8);
+      if (at + 2 < n) out[at + 2] = uint8_t(next);
+      if (at + 3 < n) out[at + 3] = uint8_t(next >> 8);
     }
+
+    // length and M bit incomplete
+    if (at + 8 > n) break;
 
     // circulating bit of the first datagram while port 0 is closed
     if (first && !port0_open) {
@@ -930,13 +964,10 @@ bool Model::process(long long start_time_ns, bool fcs_good, bool port0_open, siz
       return false;
     }
 
-    // IRQ field
-    if (at + 10 <= n) {
-      uint16_t irq = uint16_t(in[at + 8] | (in[at + 9] << 8));
-      irq |= uint16_t(ecat_event() & reg16(0x0200));
-      out[at + 8] = uint8_t(irq);
-      out[at + 9] = uint8_t(irq >> 8);
-    }
+    // IRQ field, byte by byte as it passes
+    uint16_t irq = uint16_t(byte(at + 8) | (byte(at + 9) << 8));
+    irq |= uint16_t(ecat_event() & reg16(0x0200));
+    for (size_t i = 0; i < 2 && at + 8 + i < n; i++) out[at + 8 + i] = uint8_t(irq >> (8 * i));
 
     bool addressed = false;
     switch (cmd) {

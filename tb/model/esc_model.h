@@ -41,6 +41,8 @@ void  esc_model_in_cut(void* model, int at, int reason);
 // nibble. Returns the output length, or -1 if nothing is sent (closed input
 // port, or a frame discarded in the circulating quiet time). A cut frame
 // returns cut_at + 4. The receive checks count even at a closed port.
+// A processed frame with no byte after the SFD returns 4 (cut at 0, tail
+// 0xFFFFFFFF after the preamble nibbles), a forwarded one returns 0.
 int   esc_model_run(void* model, int in_port, long long start_time_ns);
 
 int   esc_model_out_byte(void* model, int index);

@@ -150,6 +150,7 @@ struct FrameBlock {
   FrameOptions options;
   std::string fcs = "good";
   int extra = 0;                     // zero bytes appended after the FCS
+  int truncate = -1;                 // bytes kept after the SFD, -1 keeps all
   bool raw = false;
   std::vector<uint8_t> payload;
   std::vector<Datagram> datagrams;
@@ -170,6 +171,10 @@ void parse_frame_line(FrameBlock& block, const std::vector<std::string>& words) 
     else if (key == "htype") block.options.header_type = int(number(value));
     else if (key == "hlen") block.options.header_length = int(number(value));
     else if (key == "extra") block.extra = int(number(value));
+    else if (key == "truncate") {
+      block.truncate = int(number(value));
+      if (block.truncate < 0) throw ParseError{"bad truncate '" + value + "'"};
+    }
     else if (key == "fcs") {
       if (value != "good" && value != "bad" && value != "marked" && value != "cut")
         throw ParseError{"bad fcs '" + value + "'"};
@@ -214,6 +219,8 @@ void run_frame(void* model, FrameBlock& block, Checker& check) {
     for (int i = 1; i <= 4; i++) frame[frame.size() - i] ^= 0xFF;
   if (block.extra < 0 || block.extra > 2000) throw ParseError{"bad extra"};
   frame.insert(frame.end(), size_t(block.extra), uint8_t(0));
+  if (block.truncate > int(frame.size())) throw ParseError{"truncate past the frame end"};
+  if (block.truncate >= 0) frame.resize(size_t(block.truncate));
 
   esc_model_in_clear(model);
   for (uint8_t byte : frame) esc_model_in_push(model, byte);
@@ -240,6 +247,7 @@ void run_frame(void* model, FrameBlock& block, Checker& check) {
   if (expect.fcs == "cut") {
     check.equal(esc_model_out_cut(model), 1, "cut");
     check.equal(esc_model_out_cut_at(model), expect.cut_at, "cut_at");
+    check.equal(length, expect.cut_at + 4, "cut frame length");
     // expected datagrams give the processed bytes, the input the rest
     std::vector<uint8_t> reference = frame;
     if (!expect.datagrams.empty()) {
@@ -258,6 +266,7 @@ void run_frame(void* model, FrameBlock& block, Checker& check) {
       check.equal(out[i], i < int(reference.size()) ? reference[i] : -1,
                   "byte " + std::to_string(i) + " before cut");
     if (floe::fcs_ok(out)) check.fail("cut frame has a good FCS");
+    if (!floe::fcs_complemented(out)) check.fail("cut tail is not the complemented FCS");
     return;
   }
   check.equal(esc_model_out_cut(model), 0, "cut");
