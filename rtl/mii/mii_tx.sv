@@ -146,23 +146,24 @@ module mii_tx
               hold_data <= tx_in.data;
               crc       <= CRC32_INIT;
               sfd_seen  <= tx_in.data == 4'hD;
-              odd       <= 1'b1;
+              odd       <= 1'b0;
               tx_state  <= TX_SEND;
             end
           end
 
           TX_SEND: begin
-            if (tx_in.stb && !tx_in.dv) begin
+            if (tx_in.stb && !tx_in.dv && !tx_in.cut) begin
               hold_en  <= 1'b0;
               tx_state <= TX_IDLE;
             end else if (!tx_in.stb || tx_in.cut) begin
-              // Cut: complete an open byte, then the inverted FCS, which is
-              // the CRC register itself
+              // Cut, also on the frame-end marker: complete an open byte,
+              // then the inverted FCS, which is the CRC register itself.
+              // Before the SFD no byte is open and the CRC is still all ones.
               tx_state <= TX_TAIL;
               hold_en  <= 1'b1;
               if (odd) begin
                 hold_data <= 4'h0;
-                fcs_shift <= sfd_seen ? crc32_nibble(crc, 4'h0) : crc;
+                fcs_shift <= crc32_nibble(crc, 4'h0);
                 tail_left <= 4'd8;
               end else begin
                 hold_data <= crc[3:0];
@@ -171,9 +172,12 @@ module mii_tx
               end
             end else begin
               hold_data <= tx_in.data;
-              odd       <= ~odd;
-              if (sfd_seen)               crc      <= crc32_nibble(crc, tx_in.data);
-              else if (tx_in.data == 4'hD) sfd_seen <= 1'b1;
+              if (sfd_seen) begin
+                crc <= crc32_nibble(crc, tx_in.data);
+                odd <= ~odd;
+              end else if (tx_in.data == 4'hD) begin
+                sfd_seen <= 1'b1;
+              end
             end
           end
 

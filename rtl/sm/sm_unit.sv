@@ -56,18 +56,23 @@ module sm_unit
   // buffer state after the check.
   logic [39:0] key;
   logic [39:0] key_q;
+  logic        configured;
   logic        usable;
   logic        restart;
 
   assign key = {cfg.phys_start, cfg.length, cfg.mode, cfg.direction,
                 cfg.irq_ecat, cfg.irq_pdi, cfg.wdog_enable, cfg.enable};
 
-  assign usable = cfg.enable && !cfg.pdi_deactivate && cfg.length != 16'd0
-               && (cfg.mode == SM_MODE_BUFFERED || cfg.mode == SM_MODE_MAILBOX)
-               && (cfg.direction == SM_DIR_READ || cfg.direction == SM_DIR_WRITE);
+  assign configured = cfg.enable && cfg.length != 16'd0
+                   && (cfg.mode == SM_MODE_BUFFERED || cfg.mode == SM_MODE_MAILBOX)
+                   && (cfg.direction == SM_DIR_READ || cfg.direction == SM_DIR_WRITE);
+  assign usable     = configured && !cfg.pdi_deactivate;
 
   assign restart = !usable || key != key_q;
 
+  // A deactivated SyncManager still guards its range and refuses every
+  // access there, so the hit takes guarding and the grant takes active.
+  logic        guarding;
   logic        active;
   logic        buffered;
   logic        fs_writes;
@@ -82,6 +87,7 @@ module sm_unit
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       key_q       <= '0;
+      guarding    <= 1'b0;
       active      <= 1'b0;
       buffered    <= 1'b0;
       fs_writes   <= 1'b0;
@@ -94,6 +100,7 @@ module sm_unit
       end_range   <= '0;
     end else begin
       key_q       <= key;
+      guarding    <= configured;
       active      <= usable;
       buffered    <= cfg.mode == SM_MODE_BUFFERED;
       fs_writes   <= cfg.direction == SM_DIR_WRITE;
@@ -120,7 +127,7 @@ module sm_unit
 
   assign fs_above   = fs_addr >= start;
   assign fs_visible = fs_above && 17'(fs_addr) < end_visible;
-  assign fs_inside  = active && fs_above && 18'(fs_addr) < end_range;
+  assign fs_inside  = guarding && fs_above && 18'(fs_addr) < end_range;
   assign fs_first   = fs_addr == start;
   assign fs_last    = 17'(fs_addr) == last;
 
@@ -166,16 +173,18 @@ module sm_unit
   assign pb_first       = |(pb_inside & byte_first);
   assign pb_last        = |(pb_inside & byte_last);
   assign pb_outside     = |(pb_be & ~byte_visible);
-  assign pb_inside_range = active && |(pb_be & byte_range);
+  assign pb_inside_range = guarding && |(pb_be & byte_range);
 
   // ==========================================================================
   // Compare stage registers
   // ==========================================================================
 
-  // A candidate is an access of this SyncManager's direction inside its
-  // visible range, so the rule stage only adds the buffer state and the
-  // priority across the bank. The pick copies add the check's valid bit for
-  // the state update, while the results are formed for every cycle.
+  // A candidate is an access of an active SyncManager in its direction
+  // inside its visible range, so the rule stage only adds the buffer state
+  // and the priority across the bank. The visible range lies inside the
+  // guarded range, so the candidate needs no range term of its own. The pick
+  // copies add the check's valid bit for the state update, while the results
+  // are formed for every cycle.
   logic fs_candidate_q, fs_pick_q, fs_first_q, fs_last_q, fs_write_q;
   logic pb_candidate_q, pb_pick_q, pb_first_q, pb_last_q, pb_write_q;
   logic pb_valid_q;
@@ -197,15 +206,15 @@ module sm_unit
       pb_valid_q     <= 1'b0;
     end else begin
       fs_hit         <= fs_inside;
-      fs_candidate_q <= fs_inside && fs_visible && fs_write == fs_writes;
-      fs_pick_q      <= fs_inside && fs_visible && fs_write == fs_writes && fs_valid;
+      fs_candidate_q <= active && fs_visible && fs_write == fs_writes;
+      fs_pick_q      <= active && fs_visible && fs_write == fs_writes && fs_valid;
       fs_first_q     <= fs_first;
       fs_last_q      <= fs_last;
       fs_write_q     <= fs_write && fs_visible;
       pb_hit         <= pb_inside_range;
-      pb_candidate_q <= pb_inside_range && pb_any_visible && pb_write == !fs_writes
+      pb_candidate_q <= active && pb_any_visible && pb_write == !fs_writes
                      && !(pb_write && pb_outside);
-      pb_pick_q      <= pb_inside_range && pb_any_visible && pb_write == !fs_writes
+      pb_pick_q      <= active && pb_any_visible && pb_write == !fs_writes
                      && !(pb_write && pb_outside) && pb_valid;
       pb_first_q     <= pb_first;
       pb_last_q      <= pb_last;

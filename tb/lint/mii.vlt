@@ -52,3 +52,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/floe_esc_top.sv" -match "*'pb_res_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/floe_esc_top.sv" -match "*'pdi_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/floe_esc_top.sv" -match "*'al_control'*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/floe_esc_top.sv" -match "*'wdog_pd_expired'*"
+
+// The pad buffers of MDIO and SDA are released and their inputs unused
+// until the MDIO and EEPROM masters exist.
+lint_off -rule PINCONNECTEMPTY -file "*rtl/top/floe_esc_top.sv" -match "*'O'*"
