@@ -1294,9 +1294,10 @@ none         none                      circulating frame destroyed or
 
 A frame that the receiving port cuts for RX_ER or for an elastic buffer
 fault is counted only in its RX error counter, not in its invalid frame
-counter. A
-forwarded frame is passed on unchanged, so a frame with a bad FCS is counted
-at every port it enters.
+counter. A marked frame that is also short, long, of an odd nibble count or
+of an invalid preamble is counted once, in the invalid frame counter, and
+not in the forwarded RX error counter. A forwarded frame is passed on
+unchanged, so a frame with a bad FCS is counted at every port it enters.
 
 9.3 Marked frames
 -----------------

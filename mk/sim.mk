@@ -6,6 +6,7 @@
 SIM_DIR     := $(BUILD)/sim
 SIM_BIN     := $(SIM_DIR)/obj/Vtb_top
 SIM_JOBS    ?= 2
+SIM_OPT     ?= -O0
 SIM_SIM_FILES := $(shell grep -v '^\s*\(#\|$$\)' tb/sim/files.f)
 SIM_TB      := tb/top/tb_pkg.sv tb/top/tb_clock.sv tb/top/tb_mii_phy.sv tb/top/tb_top.sv
 SIM_CPP     := tb/top/tb_frames.cpp tb/model/esc_model.cpp tb/model/frames.cpp
@@ -19,9 +20,9 @@ SIM_DEPS    := $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) tb/top/tb_tests.svh tb/to
 # library paths, so a unit file not yet in rtl/files.f is still found.
 $(SIM_BIN): $(SIM_DEPS) mk/sim.mk
 	@mkdir -p $(SIM_DIR)
-	verilator --binary --timing -j 4 --top-module tb_top --timescale 1ps/1ps \
+	verilator --binary --timing -j $(SIM_JOBS) --top-module tb_top --timescale 1ps/1ps \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-	  -Itb/top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -CFLAGS "-O0 -std=c++17 -I$(CURDIR)/tb/model" \
+	  -Itb/top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -CFLAGS "$(SIM_OPT) -std=c++17 -I$(CURDIR)/tb/model" \
 	  --Mdir $(SIM_DIR)/obj -o Vtb_top \
 	  $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) $(addprefix $(CURDIR)/,$(SIM_CPP)) \
 	  > $(SIM_DIR)/build.log 2>&1 || { tail -n 40 $(SIM_DIR)/build.log; exit 1; }

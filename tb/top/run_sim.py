@@ -62,6 +62,9 @@ def scenario_runs(folder, seeds, plusargs):
             continue
         for seed in seeds.split(","):
             runs.append(("scn", int(seed), plusargs + [f"+scn={os.path.abspath(path)}"]))
+    # A list line that runs nothing would pass unseen
+    if not runs:
+        sys.exit(f"{directory}: no scenario can run at the top level")
     return runs
 
 
@@ -116,9 +119,10 @@ def judge_spread(means, minimum):
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-def run_one(binary, out_dir, name, seed, plusargs):
+def run_one(binary, out_dir, name, seed, plusargs, label=""):
     scenario = next((arg.rsplit("/", 1)[-1][:-4] for arg in plusargs if arg.startswith("+scn=")), "")
-    log = os.path.join(out_dir, "logs", f"{name}{'_' + scenario if scenario else ''}_{seed}.log")
+    label = label or scenario
+    log = os.path.join(out_dir, "logs", f"{name}{'_' + label if label else ''}_{seed}.log")
     command = [binary, f"+test={name}", f"+seed={seed}"] + plusargs
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
@@ -208,8 +212,25 @@ def main():
 # ----------------------------------------------------------------------------
 # Self-test
 # ----------------------------------------------------------------------------
-# The clean forwarding run must pass and the run with one wrong expected byte
-# must fail on that byte. The bad logs in tests/cases/top must be rejected.
+# The clean forwarding run must pass, and every run of selftest.lst must fail
+# with its own message. The bad logs in tests/cases/top must be rejected.
+def read_selftest(path):
+    runs = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split(None, 3)
+            if len(fields) < 4 or not fields[1].isdigit():
+                sys.exit(f"{path}:{number}: expected a test, a seed, plusargs or '-' and a message")
+            plusargs = [] if fields[2] == "-" else fields[2].split(",")
+            runs.append((fields[0], int(fields[1]), plusargs, fields[3]))
+    if not runs:
+        sys.exit(f"{path}: no runs")
+    return runs
+
+
 def selftest(binary, out_dir, jobs):
     failed, passed = 0, 0
     os.makedirs(os.path.join(out_dir, "logs"), exist_ok=True)
@@ -220,13 +241,33 @@ def selftest(binary, out_dir, jobs):
     else:
         print("PASS selftest baseline passes")
         passed += 1
-    _, _, bad, code, log = run_one(binary, out_dir, "forward", 5, ["+corrupt_expected=20"])
-    if not judge(bad, code) or not re.search(r"^FAIL .*byte 20 is", bad, re.M):
-        print(f"FAIL selftest: a wrong expected byte was not caught ({log})")
-        failed += 1
-    else:
-        print("PASS selftest: a wrong expected byte is caught")
-        passed += 1
+
+    bad_runs = read_selftest(os.path.join(CASES, "selftest.lst"))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        futures = [(pool.submit(run_one, binary, out_dir, name, seed, plusargs, "selftest"), message)
+                   for name, seed, plusargs, message in bad_runs]
+        for future, message in futures:
+            name, seed, text, code, log = future.result()
+            caught = any(line.startswith("FAIL ") and message in line for line in text.splitlines())
+            if judge(text, code) and caught:
+                print(f"PASS selftest: {name} seed {seed} fails with '{message}'")
+                passed += 1
+            else:
+                print(f"FAIL selftest: {name} seed {seed} did not fail with '{message}' ({log})")
+                failed += 1
+
+    # A bad test list must stop the run before anything is simulated
+    for name in sorted(os.listdir(CASES)):
+        if not name.startswith("bad_") or not name.endswith(".lst"):
+            continue
+        try:
+            read_list(os.path.join(CASES, name))
+        except SystemExit as stop:
+            print(f"PASS selftest: {name} refused ({stop})")
+            passed += 1
+        else:
+            print(f"FAIL selftest: {name} was accepted")
+            failed += 1
 
     for name in sorted(os.listdir(CASES)):
         if not name.startswith("bad_") or not name.endswith(".log"):

@@ -184,7 +184,9 @@ module tb_mii_phy
     given.data       = desc.data;
     given.start_time = rx_current.start_time;
     given.tag        = desc.tag;
-    rx_frame(given, rx_current, desc.cut_min, desc.cut_max, desc.model_bad, desc.strict);
+    given.odd        = desc.odd;
+    rx_frame(given, rx_current, desc.cut_min, desc.cut_max, desc.model_bad, desc.strict,
+             desc.er_nibble);
   endfunction
 
   function automatic void finish_frame();

@@ -17,6 +17,7 @@ package tb_pkg;
   import "DPI-C" function int     esc_model_port_open(chandle model, int port);
   import "DPI-C" function void    esc_model_in_clear(chandle model);
   import "DPI-C" function void    esc_model_in_push(chandle model, int value);
+  import "DPI-C" function void    esc_model_in_cut(chandle model, int at, int reason);
   import "DPI-C" function int     esc_model_run(chandle model, int in_port, longint start_time_ns);
   import "DPI-C" function int     esc_model_out_byte(chandle model, int index);
   import "DPI-C" function int     esc_model_out_port(chandle model);
@@ -59,6 +60,7 @@ package tb_pkg;
   int     fail_count   = 0;
   int     quiet_checks = 0;     // frame matches counted, not printed one by one
   int     corrupt_at   = -1;    // +corrupt_expected: flip one expected byte
+  int     corrupt_reroute = -1; // +corrupt_reroute: same, first frame at a loop change
 
   function automatic void check(bit ok, string what);
     if (ok) begin
@@ -127,6 +129,10 @@ package tb_pkg;
     int      cut_min;        // testbench-imposed cut, nibble range after the SFD
     int      cut_max;
     bit      loose;          // may be missing, cut or appear at another port
+    bit      reroute;        // in flight at a loop change, leaves whole by one of ports
+    bit [3:0] ports;
+    bit      optional;       // one of its routes drops it
+    int      model_port;
     int      source_port;
     frame_t  source;         // received frame, its times fill in as it arrives
     string   tag;
@@ -138,6 +144,11 @@ package tb_pkg;
 
   // Frames that start inside a disruption window may be dropped or cut.
   bit loose_mode = 0;
+
+  // Frames that enter a port while a loop change settles may take the route
+  // of the loop state before the change or the one after it, but only whole.
+  bit       reroute_mode = 0;
+  bit [3:0] reroute_before;
 
   // Frames entering the ring from the testbench, with their RX_ER nibble
   typedef struct {
@@ -175,29 +186,28 @@ package tb_pkg;
   // A frame has entered the RX pins of a port. The model runs it and the
   // expected output goes to the queue of its TX port, ordered by start time.
   function automatic void rx_frame(frame_t frame, frame_t timing, int cut_min, int cut_max,
-                                   bit corrupt_for_model, bit strict = 1'b0);
+                                   bit corrupt_for_model, bit strict = 1'b0, int er_nibble = -1);
     frame_t result;
     int     length;
-    int     position;
 
     esc_model_in_clear(model);
     foreach (frame.data[i]) begin
-      // A frame with RX_ER is cut, so the model sees it with a bad FCS to
-      // drop its register writes and completions.
-      if (corrupt_for_model && i == frame.data.size() - 1)
+      // A frame cut by a stopped clock or a lost link is seen by the model
+      // with a bad FCS, so that its register writes and completions drop.
+      if (corrupt_for_model && er_nibble < 0 && i == frame.data.size() - 1)
         esc_model_in_push(model, int'(frame.data[i] ^ 8'h80));
       else
         esc_model_in_push(model, int'(frame.data[i]));
     end
+
+    // RX_ER cuts at its nibble and counts as an RX error. The model cuts
+    // whole bytes, so it gets the byte that holds the nibble as well.
+    if (er_nibble >= 0) esc_model_in_cut(model, (er_nibble + 1) / 2, 1);
     length = esc_model_run(model, frame.port, frame.start_time / 1000);
-    if (length < 0) return;
 
     result                 = new;
     result.id              = frame.id;
-    result.port            = esc_model_out_port(model);
-    result.processed       = esc_model_out_processed(model) != 0;
-    result.model_cut       = esc_model_out_cut(model) != 0;
-    result.cut_at          = esc_model_out_cut_at(model);
+    result.port            = -1;
     result.cut_min         = -1;
     result.cut_max         = -1;
     result.loose           = loose_mode && !strict;
@@ -205,8 +215,34 @@ package tb_pkg;
     result.source          = timing;
     result.start_time      = frame.start_time;
     result.tag             = frame.tag;
-    for (int i = 0; i < length; i++)
-      result.data.push_back(8'(esc_model_out_byte(model, i)));
+    if (length >= 0) begin
+      result.port      = esc_model_out_port(model);
+      result.processed = esc_model_out_processed(model) != 0;
+      result.model_cut = esc_model_out_cut(model) != 0;
+      result.cut_at    = esc_model_out_cut_at(model);
+      for (int i = 0; i < length; i++)
+        result.data.push_back(8'(esc_model_out_byte(model, i)));
+
+      // The model works on whole bytes. A processed frame with an odd
+      // nibble count ends as a truncated one, its open byte completed with a
+      // zero nibble, and counts a processing unit error.
+      if (frame.odd && result.processed &&
+          !(result.model_cut && result.cut_at < frame.data.size())) begin
+        if (!result.model_cut) esc_model_reg_event(model, 8'h50);
+        odd_tail(result, frame.data.size());
+      end
+    end
+    result.model_port = result.port;
+
+    if (reroute_mode && !strict && !result.loose) begin
+      if (!reroute(result, frame, corrupt_for_model)) return;
+      if (corrupt_reroute >= 0 && corrupt_reroute < result.data.size()) begin
+        result.data[corrupt_reroute] ^= 8'h01;
+        corrupt_reroute = -1;
+      end
+    end else if (length < 0) begin
+      return;
+    end
 
     if (cut_min >= 0) begin
       result.cut_min = cut_min;
@@ -222,16 +258,137 @@ package tb_pkg;
       fail($sformatf("model gave output port %0d for frame %0d", result.port, frame.id));
       return;
     end
-    position = expected[result.port].size();
-    while (position > 0 && expected[result.port][position-1].start_time > result.start_time)
-      position--;
-    expected[result.port].insert(position, result);
+    if (result.reroute) begin
+      for (int p = 0; p < 4; p++) if (result.ports[p]) enqueue(p, result);
+    end else begin
+      enqueue(result.port, result);
+    end
 
     if (deferred.size() != 0) begin
       frame_t waiting [$] = deferred;
       deferred.delete();
       foreach (waiting[k]) tx_frame(waiting[k]);
     end
+  endfunction
+
+  function automatic void odd_tail(frame_t result, int count);
+    int unsigned crc;
+    result.data = result.data[0 : count - 1];
+    result.data[count-1][7:4] = 4'h0;
+    crc = crc_register(result.data, count);
+    for (int i = 0; i < 4; i++) result.data.push_back(8'(crc >> (8 * i)));
+    result.model_cut = 1'b1;
+    result.cut_at    = count;
+  endfunction
+
+  function automatic void enqueue(int port, frame_t result);
+    int position = expected[port].size();
+    while (position > 0 && expected[port][position-1].start_time > result.start_time)
+      position--;
+    expected[port].insert(position, result);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Loop changes
+  // --------------------------------------------------------------------------
+  // Output port of a frame entering in_port under one loop state, -1 when it
+  // is dropped. Ring order 0, processing unit, 3, 1, 2.
+  function automatic int ring_route(bit [3:0] open, int in_port, output bit through_epu);
+    int order [5] = '{0, -1, 3, 1, 2};
+    int position = 0;
+    through_epu = 1'b0;
+    if (!open[in_port]) return -1;
+    while (order[position] != in_port) position++;
+    for (int step = 0; step < 5; step++) begin
+      position = (position + 1) % 5;
+      if (order[position] < 0) begin
+        if (through_epu) return -1;
+        through_epu = 1'b1;
+      end else if (open[order[position]]) begin
+        return order[position];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void start_reroute();
+    for (int p = 0; p < 4; p++) reroute_before[p] = esc_model_port_open(model, p) != 0;
+    reroute_mode = 1'b1;
+  endfunction
+
+  // The model routed the frame with its own loop state. The routes of the
+  // state before the change and of the present one are both allowed, and a
+  // route that drops the frame makes it optional. Returns 0 when nothing
+  // can leave.
+  function automatic bit reroute(frame_t result, frame_t frame, bit corrupt);
+    bit [3:0] now_open;
+    bit [3:0] states [2];
+    int       route;
+    bit       through_epu;
+
+    for (int p = 0; p < 4; p++) now_open[p] = esc_model_port_open(model, p) != 0;
+    states[0] = reroute_before;
+    states[1] = now_open;
+    result.reroute = 1'b1;
+    result.ports   = '0;
+    if (result.port >= 0 && result.port < 4) result.ports[result.port] = 1'b1;
+    else result.optional = 1'b1;
+
+    foreach (states[k]) begin
+      route = ring_route(states[k], frame.port, through_epu);
+      if (route < 0) begin
+        result.optional = 1'b1;
+        continue;
+      end
+      if (result.port < 0) begin
+        // The model dropped the frame. A forwarded frame passes unchanged.
+        if (through_epu || corrupt || frame.data.size() > 1522) begin
+          fail($sformatf("frame %0d (%s) in flight at a loop change: route to port %0d not predicted",
+                         frame.id, frame.tag, route));
+          continue;
+        end
+        result.data      = frame.data;
+        result.processed = 1'b0;
+        result.port      = route;
+      end else if (through_epu != result.processed) begin
+        fail($sformatf("frame %0d (%s) in flight at a loop change: route to port %0d not predicted",
+                       frame.id, frame.tag, route));
+        continue;
+      end
+      result.ports[route] = 1'b1;
+    end
+    return result.ports != 0;
+  endfunction
+
+  // A frame in flight at a loop change has not left this port. It fails
+  // once no allowed port is left and none of its routes dropped it.
+  function automatic void leave_port(frame_t want, int port, string where);
+    want.ports[port] = 1'b0;
+    if (want.ports != 0) return;
+    if (want.optional)
+      note($sformatf("%sframe %0d (%s) in flight at a loop change was dropped", where, want.id,
+                     want.tag));
+    else
+      fail($sformatf("%sframe %0d (%s, %0d bytes) in flight at a loop change left no port", where,
+                     want.id, want.tag, want.data.size()));
+  endfunction
+
+  // A matched frame in flight at a loop change leaves the other queues
+  function automatic void taken(frame_t want, int port);
+    if (!want.reroute) return;
+    if (port != want.model_port)
+      note($sformatf("frame %0d (%s) in flight at a loop change left port %0d, the model gave %0d",
+                     want.id, want.tag, port, want.model_port));
+    for (int p = 0; p < 4; p++) begin
+      if (p == port || !want.ports[p]) continue;
+      for (int k = 0; k < expected[p].size(); k++) begin
+        if (expected[p][k] == want) begin
+          expected[p].delete(k);
+          break;
+        end
+      end
+    end
+    want.ports = '0;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -290,7 +447,7 @@ package tb_pkg;
     foreach (got.data[i]) begin
       if (got.data[i] != want.data[i]) begin
         why = $sformatf("byte %0d is %02x, expected %02x (got %s... want %s...)", i,
-                        got.data[i], want.data[i], hex(got.data, i, 8), hex(want.data, i, 8));
+                        got.data[i], want.data[i], hex(got.data, i, 16), hex(want.data, i, 16));
         return 0;
       end
     end
@@ -334,14 +491,15 @@ package tb_pkg;
     int    found = -1;
     int    found_port = got.port;
 
-    // Own queue first, dropping loose frames that never arrived
+    // Own queue first, passing over loose frames and frames in flight at a
+    // loop change that never arrived here
     for (int k = 0; k < expected[got.port].size(); k++) begin
       if (frame_matches(got, expected[got.port][k], why)) begin
         found = k;
         break;
       end
       if (k == 0) first_why = why;
-      if (!expected[got.port][k].loose) break;
+      if (!expected[got.port][k].loose && !expected[got.port][k].reroute) break;
     end
 
     // A loose frame may have been rerouted by a port that closed
@@ -383,6 +541,7 @@ package tb_pkg;
       if (expected[got.port].size() != 0 && !expected[got.port][0].loose) begin
         if (expected[got.port][0].processed) processed_out[expected[got.port][0].tag] = got.data;
         record_delay(got, expected[got.port][0]);
+        taken(expected[got.port][0], got.port);
         void'(expected[got.port].pop_front());
       end
       return;
@@ -390,8 +549,11 @@ package tb_pkg;
 
     for (int k = 0; k < found; k++) begin
       if (found_port == got.port) begin
-        note($sformatf("loose frame %0d (%s) did not leave port %0d",
-                       expected[got.port][0].id, expected[got.port][0].tag, got.port));
+        if (expected[got.port][0].reroute)
+          leave_port(expected[got.port][0], got.port, "");
+        else
+          note($sformatf("loose frame %0d (%s) did not leave port %0d",
+                         expected[got.port][0].id, expected[got.port][0].tag, got.port));
         void'(expected[got.port].pop_front());
       end
     end
@@ -399,6 +561,7 @@ package tb_pkg;
       if (expected[got.port][0].processed) processed_out[expected[got.port][0].tag] = got.data;
       record_delay(got, expected[got.port][0]);
       quiet_checks++;
+      taken(expected[got.port][0], got.port);
       void'(expected[got.port].pop_front());
     end else begin
       note($sformatf("loose frame %0d left port %0d instead of %0d", expected[found_port][found].id,
@@ -413,7 +576,10 @@ package tb_pkg;
     while (deferred.size() != 0) tx_frame(deferred.pop_front(), 1'b1);
     for (int p = 0; p < 4; p++) begin
       while (expected[p].size() != 0) begin
-        if (!expected[p][0].loose) begin
+        if (expected[p][0].reroute) begin
+          if (expected[p][0].ports == 4'(1 << p) && !expected[p][0].optional) missing++;
+          leave_port(expected[p][0], p, {where, ": "});
+        end else if (!expected[p][0].loose) begin
           missing++;
           fail($sformatf("%s: frame %0d (%s, %0d bytes) never left port %0d", where,
                          expected[p][0].id, expected[p][0].tag, expected[p][0].data.size(), p));

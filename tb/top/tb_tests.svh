@@ -452,18 +452,25 @@ endtask
 // ----------------------------------------------------------------------------
 // Loop control through DL control (0x0101)
 // ----------------------------------------------------------------------------
+// Frames around the write are in flight while the change settles, so each
+// may take its old route or its new one, whole. Traffic after that is strict.
 task automatic loop_setting(int value, string label);
-  loose_mode = 1'b1;
+  start_reroute();
+  background(2, {label, ", before"});
   one(CMD_FPWR, phys(STATION, 16'h0101), '{8'(value)}, label);
+  background(2, {label, ", after"});
   wait_quiet();
   #(20_000_000);
   expect_drained(label);
+  reroute_mode = 1'b0;
   strict_traffic(label);
 endtask
 
 task automatic test_loop_ctrl();
   power_up(4'b1111);
   configure_station();
+  wait_quiet();
+  expect_drained("station address");
   loop_setting(8'hC0, "port 3 always closed");
   loop_setting(8'h00, "port 3 auto again");
   loop_setting(8'h0C, "port 1 always closed");
@@ -478,58 +485,94 @@ endtask
 // ----------------------------------------------------------------------------
 // Circulating frame with port 0 closed
 // ----------------------------------------------------------------------------
-task automatic test_circulating();
-  int     frames_before;
+task automatic circulate(string label);
+  int     start_count [4];
   longint last;
-  power_up(4'b1110);
-  frames_before = phy3.tx_frames;
+  start_count = '{phy0.tx_frames, phy1.tx_frames, phy2.tx_frames, phy3.tx_frames};
   tb_frame_clear();
   dg_zero(CMD_BRD, phys(0, 16'h1000), 8);
-  send_at(1, frame_now(), "circulating BRD");
+  send_at(1, frame_now(), label);
   #(300_000_000);
   last = last_tx_time();
   check($time - last > 200_000_000,
-        $sformatf("line quiet, last nibble sent %0.1f us ago", real'($time - last) / 1.0e6));
-  check(phy3.tx_frames - frames_before == 2,
-        $sformatf("processing unit output twice, saw %0d frames at port 3", phy3.tx_frames - frames_before));
+        $sformatf("%s: line quiet, last nibble sent %0.1f us ago", label, real'($time - last) / 1.0e6));
+
+  // Whole frame at TX2, processed at TX3, around again, then the fragment
+  // once more at TX3, TX1 and TX2 before it is discarded
+  check(phy3.tx_frames - start_count[3] == 2 && phy1.tx_frames - start_count[1] == 2 &&
+        phy2.tx_frames - start_count[2] == 3 && phy0.tx_frames == start_count[0],
+        $sformatf("%s: frames sent at ports 0 to 3: %0d %0d %0d %0d, expected 0 2 3 2", label,
+                  phy0.tx_frames - start_count[0], phy1.tx_frames - start_count[1],
+                  phy2.tx_frames - start_count[2], phy3.tx_frames - start_count[3]));
   wait_quiet();
-  expect_drained("circulating");
+  expect_drained(label);
+endtask
+
+task automatic test_circulating();
+  int quiet_us = 40;
+  void'($value$plusargs("quiet_us=%d", quiet_us));
+  power_up(4'b1110);
+  circulate("circulating BRD");
+
+  // A short quiet time, so the run goes on well past its end
+  set_link(0, 1'b1);
+  wait_ports(4'b1111, 150_000_000, "port 0 opens");
+  one(CMD_APWR, phys(0, 16'h0E00), le16(quiet_us), $sformatf("quiet time %0d us", quiet_us));
+  wait_quiet();
+  expect_drained("quiet time");
+  set_link(0, 1'b0);
+  wait_ports(4'b1110, 20_000_000, "port 0 closes");
+  circulate($sformatf("circulating BRD, %0d us quiet time", quiet_us));
 endtask
 
 // ----------------------------------------------------------------------------
 // Resets of single domains
 // ----------------------------------------------------------------------------
+longint cpu_reset_start = 0;
+longint cpu_reset_end   = 0;
+
 task automatic test_resets();
   int reset_count;
   power_up(4'b1111);
   configure_station();
   one(CMD_FPWR, phys(STATION, 16'h1000), pattern(16, 70), "memory before reset");
+  wait_quiet();
+  expect_drained("before reset_n");
 
-  // reset_n pin in mid-traffic, then a frame at the first core cycle after it
+  // reset_n pin in mid-traffic. The model closes every port at once, so
+  // it drops what arrives during the reset, as the design does.
   loose_mode = 1'b1;
   background(4, "before reset_n");
   #(rng_range(3_000, 15_000) * 1000);
   reset_n = 1'b0;
-  #(1_000_000);
+  for (int p = 0; p < 4; p++) model_port(p, 1'b0);
+  while (phy0.busy()) #(100_000);
+
+  // A frame is on the port 0 wire in the first core cycle after reset_n.
+  // Every port is down, so it and the frame behind it must leave no port.
+  tb_frame_clear();
+  dg_zero(CMD_APRD, phys(0, 16'h1000), 200);
+  send_at(0, frame_now(), "frame across the end of reset_n", 24, -1, -1, 0, -1, 0, 16, 1'b1);
+  #(4_000_000);
   reset_n = 1'b1;
   @(posedge dut.rst_core_n);
+  check(phy0.rx_source == 1, "a frame is on the port 0 wire as the core leaves reset");
+  loose_mode = 1'b0;
   model_core_reset();
   for (int p = 0; p < 4; p++) model_port(p, 1'b0);
   tb_frame_clear();
   dg_zero(CMD_APRD, phys(0, 16'h1000), 8);
-  send_at(0, frame_now(), "frame at the first cycle after reset_n", 24, -1, -1, 0, -1, 0, 16,
-          1'b1);
+  send_at(0, frame_now(), "frame behind it", 24, -1, -1, 0, -1, 0, 16, 1'b1);
   wait_ports(4'b1111, 150_000_000, "ports reopen after reset_n");
   wait_quiet();
   expect_drained("reset_n");
-  loose_mode = 1'b0;
   configure_station();
   one_read(CMD_FPRD, phys(STATION, 16'h1000), 16, "process memory kept over reset_n");
   one_read(CMD_FPRD, phys(STATION, 16'h0000), 16, "registers after reset_n");
   wait_quiet();
   expect_drained("after reset_n");
 
-  // CPU domain through 0x0041, with a frame at the cycle the reset ends
+  // CPU domain through 0x0041, with a frame sent as the reset ends
   reset_count = esc_model_pdi_resets(model);
   background(2, "before CPU reset");
   one(CMD_FPWR, phys(STATION, 16'h0041), '{8'h52}, "reset step R");
@@ -538,7 +581,9 @@ task automatic test_resets();
   fork
     begin
       @(negedge dut.rst_cpu_n);
+      cpu_reset_start = $time;
       @(posedge dut.rst_cpu_n);
+      cpu_reset_end = $time;
       one_read(CMD_FPRD, phys(STATION, 16'h0130), 6, "AL status at the end of the CPU reset");
       background(2, "after CPU reset");
     end
@@ -548,14 +593,19 @@ task automatic test_resets();
   join_any
   wait_quiet();
   check(esc_model_pdi_resets(model) == reset_count + 1, "model counted the CPU reset");
-  check(dut.rst_cpu_n === 1'b1, "CPU domain out of reset");
+  check(cpu_reset_start > 0 && cpu_reset_end > cpu_reset_start, "CPU domain entered and left reset");
+  check(cpu_reset_end - cpu_reset_start >= 1_000_000 && cpu_reset_end - cpu_reset_start <= 1_100_000,
+        $sformatf("CPU reset held for %0.1f ns, 100 core cycles expected",
+                  real'(cpu_reset_end - cpu_reset_start) / 1000.0));
   expect_drained("CPU reset");
 
-  // RX and TX domains of port 0 through link loss, a frame at the cycle the
-  // RX path leaves reset and one when the port opens
+  // RX and TX domains of port 0 through link loss, a frame at the first
+  // RX_CLK cycle after the RX path leaves reset and one when the port opens
   loose_mode = 1'b1;
   set_link(0, 1'b0);
   wait_ports(4'b1110, 20_000_000, "port 0 closed for the RX reset");
+  check(dut.ports[0].port.rx.rx_rst_n === 1'b0 && dut.ports[0].port.tx.tx_rst_n === 1'b0,
+        "RX and TX paths of port 0 in reset while it is down");
   wait_quiet();
   expect_drained("RX reset");
   loose_mode = 1'b0;
@@ -565,10 +615,31 @@ task automatic test_resets();
   dg_zero(CMD_APRD, phys(0, 16'h1000), 8);
   send_at(0, frame_now(), "frame as the RX path leaves reset", 24, -1, -1, 0, -1, 0, 16, 1'b1);
   @(posedge dut.port_up[0]);
+  check(dut.ports[0].port.tx.tx_rst_n === 1'b1, "TX path of port 0 out of reset when the port opens");
   for (int p = 0; p < 4; p++) model_port(p, dut.port_up[p]);
   one_read(CMD_APRD, phys(0, 16'h1000), 8, "frame as port 0 opens");
   wait_quiet();
   expect_drained("RX and TX reset");
+
+  // RX and TX domains of port 3 with traffic running as it opens again.
+  // Frames in flight when port_up rises may take the old route or the new.
+  loose_mode = 1'b1;
+  background(3, "before port 3 loss");
+  set_link(3, 1'b0);
+  wait_ports(4'b0111, 20_000_000, "port 3 closed");
+  wait_quiet();
+  expect_drained("port 3 loss");
+  loose_mode = 1'b0;
+  set_link(3, 1'b1);
+  @(posedge dut.ports[3].port.tx.tx_rst_n);
+  #(92_000_000);
+  start_reroute();
+  background(8, "port 3 opening");
+  wait_ports(4'b1111, 150_000_000, "port 3 reopens");
+  wait_quiet();
+  expect_drained("port 3 opening");
+  reroute_mode = 1'b0;
+  strict_traffic("port 3 open");
   note("the CPU domain holds no logic yet, and PDI accesses need the CPU, so the PDI side of the CPU reset is not reached");
   note("clk_osc (power-on counter) is reset only by configuration, and clk_core cannot be reset without clk_cpu");
 endtask
@@ -581,26 +652,34 @@ endtask
 // ----------------------------------------------------------------------------
 // Dispatch
 // ----------------------------------------------------------------------------
-task automatic run_test(string name);
-  case (name)
-    "smoke":        test_smoke();
-    "commands":     test_commands();
-    "forward":      test_forward();
-    "fmmu":         test_fmmu();
-    "syncman":      test_syncman();
-    "errors":       test_errors();
-    "delay":        test_delay();
-    "drift_fast":   test_drift(-100.0, 100.0);
-    "drift_slow":   test_drift(100.0, -100.0);
-    "rx_stop":      test_rx_stop();
-    "link_loss":    test_link_loss();
-    "late_links":   test_late_links();
-    "loop_ctrl":    test_loop_ctrl();
-    "circulating":  test_circulating();
-    "resets":             test_resets();
-    "scn":          test_scenarios();
-    default: begin
-      fail($sformatf("unknown test '%s'", name));
-    end
-  endcase
-endtask
+// Every test starts from its own initial block. Verilator inlines the tasks
+// of a timed process into one coroutine, and a single dispatcher holding
+// every test gave a function too large for gcc to optimise in CI time.
+`define TB_TEST(label, call) \
+  initial begin \
+    wait (started); \
+    if (selected == label) begin \
+      claimed = 1'b1; \
+      call; \
+      finish_run(); \
+    end \
+  end
+
+`TB_TEST("smoke",       test_smoke())
+`TB_TEST("commands",    test_commands())
+`TB_TEST("forward",     test_forward())
+`TB_TEST("fmmu",        test_fmmu())
+`TB_TEST("syncman",     test_syncman())
+`TB_TEST("errors",      test_errors())
+`TB_TEST("delay",       test_delay())
+`TB_TEST("drift_fast",  test_drift(-100.0, 100.0))
+`TB_TEST("drift_slow",  test_drift(100.0, -100.0))
+`TB_TEST("rx_stop",     test_rx_stop())
+`TB_TEST("link_loss",   test_link_loss())
+`TB_TEST("late_links",  test_late_links())
+`TB_TEST("loop_ctrl",   test_loop_ctrl())
+`TB_TEST("circulating", test_circulating())
+`TB_TEST("resets",      test_resets())
+`TB_TEST("scn",         test_scenarios())
+
+`undef TB_TEST

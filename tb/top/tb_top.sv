@@ -385,6 +385,10 @@ module tb_top;
   // --------------------------------------------------------------------------
   // Tests
   // --------------------------------------------------------------------------
+  string selected = "";
+  bit    started  = 1'b0;
+  bit    claimed  = 1'b0;
+
   `include "tb_tests.svh"
 
   // --------------------------------------------------------------------------
@@ -398,6 +402,7 @@ module tb_top;
     if (!$value$plusargs("test=%s", name)) name = "";
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("corrupt_expected=%d", corrupt_at)) ;
+    if ($value$plusargs("corrupt_reroute=%d", corrupt_reroute)) ;
     void'($value$plusargs("limit_us=%d", limit_us));
     rng_state = rng_state ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(rng_next());
@@ -415,8 +420,13 @@ module tb_top;
       join_none
     end
 
-    run_test(name);
-    finish_run();
+    selected = name;
+    started  = 1'b1;
+    #(1);
+    if (!claimed) begin
+      fail($sformatf("unknown test '%s'", name));
+      finish_run();
+    end
   end
 
   task automatic finish_run();
