@@ -137,8 +137,9 @@ following table.
      - rule, CPU not built
      - not built yet
    * - C3
-     - The circulating bit is seen 31 bytes after the preamble starts, so the
-       cut fragment keeps the bit set and circulates for ever.
+     - The circulating bit is seen 31 bytes after the preamble starts, so
+       about 30 bytes have already left. The cut fragment ends before the
+       bit, every slave forwards it, and it circulates for ever.
      - serious
      - Quiet time Q from 0x0E00 after a destroyed frame, during which every
        frame is discarded (specification 8.5).

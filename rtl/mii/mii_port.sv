@@ -36,6 +36,7 @@ module mii_port
 
   // Error events
   output logic        ev_crc_err,
+  output logic        ev_fwd_err,
   output logic        ev_rx_err,
   output logic        ev_lost_link,
   output logic        ev_underrun
@@ -117,6 +118,7 @@ module mii_port
     .rx_out        (rx_out),
     .rx_sof        (rx_sof),
     .ev_crc_err    (ev_crc_err),
+    .ev_fwd_err    (ev_fwd_err),
     .ev_rx_err     (ev_rx_err),
     .ev_underrun   (ev_underrun)
   );

@@ -28,6 +28,7 @@ module mii_rx
   output nibble_t     rx_out,
   output logic        rx_sof,
   output logic        ev_crc_err,
+  output logic        ev_fwd_err,
   output logic        ev_rx_err,
   output logic        ev_underrun
 );
@@ -127,6 +128,7 @@ module mii_rx
   logic wr_drop;
   logic idle_seen;
   logic rd_abort;
+  logic long_cut;
 
   wire frame_start = cap_valid && cap_dv && !wr_in_frame;
   wire start_ok    = frame_start && accept && idle_seen;
@@ -134,7 +136,7 @@ module mii_rx
   wire frame_end   = cap_valid && !cap_dv && wr_in_frame && wr_accept && !wr_drop && accept;
   wire wr_nibble   = (start_ok || frame_body) && !rd_abort;
 
-  assign wr_entry = {cap_dv, cap_dv & cap_er, cap_data};
+  assign wr_entry = {cap_dv, cap_dv & (cap_er | long_cut), cap_data};
   assign wr_en    = (wr_nibble || (frame_end && !rd_abort)) && !full;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -145,10 +147,8 @@ module mii_rx
       idle_seen   <= 1'b0;
       wptr        <= '0;
       rx_sof      <= 1'b0;
-      ev_rx_err   <= 1'b0;
     end else begin
-      rx_sof    <= start_ok;
-      ev_rx_err <= wr_nibble && cap_er;
+      rx_sof <= start_ok;
 
       if (wr_en) wptr <= wptr + 1'b1;
 
@@ -167,8 +167,8 @@ module mii_rx
           wr_in_frame <= 1'b1;
           if (frame_start) wr_accept <= start_ok;
 
-          // RX_ER or a full buffer ends the frame's writes
-          if ((wr_nibble && cap_er) || (wr_nibble && full)) wr_drop <= 1'b1;
+          // RX_ER, a long frame or a full buffer ends the frame's writes
+          if (wr_nibble && (cap_er || long_cut || full)) wr_drop <= 1'b1;
           else if (frame_start) wr_drop <= 1'b0;
         end
       end
@@ -178,36 +178,95 @@ module mii_rx
   end
 
   // --------------------------------------------------------------------------
-  // FCS check
+  // Frame checks
   // --------------------------------------------------------------------------
+  // CRC register values at the frame end of the two marked forms. A cut tail
+  // inverts all 32 FCS bits and leaves zero, and an inverted last nibble
+  // leaves 0x6306D2FF. Both follow from CRC32_RESIDUE by linearity.
+  localparam logic [31:0] RESIDUE_CUT       = 32'h0000_0000;
+  localparam logic [31:0] RESIDUE_PROCESSED = 32'h6306_D2FF;
+
+  localparam logic [11:0] PREAMBLE_NIBBLES = 12'd16;
+  localparam logic [11:0] FCS_NIBBLES      = 12'd8;
+  localparam logic [11:0] SHORT_NIBBLES    = 12'd128;   // 64 bytes
+  localparam logic [11:0] LONG_NIBBLES     = 12'd3044;  // first nibble of byte 1522
+
   logic [31:0] crc;
   logic        crc_sfd;
   logic        crc_odd;
-  logic        crc_count;
+  logic        frame_checked;
+  logic [11:0] nibble_count;
+  logic        preamble_bad;
+  logic        long_frame;
+  logic        rx_fault;
+
+  // nibble_count holds preamble nibbles up to 16 before the SFD and data
+  // nibbles up to the long frame limit after it.
+  assign long_cut = wr_in_frame && crc_sfd && !long_frame && nibble_count == LONG_NIBBLES;
+
+  // Frames are checked from a clean start whether the port is up or not, so
+  // a frame arriving during the set time is counted but never delivered.
+  wire check_start = frame_start && idle_seen;
+  wire check_open  = check_start || (wr_in_frame && frame_checked && !rx_fault && !long_frame);
+  wire rx_er_hit   = cap_valid && cap_dv && cap_er && check_open && !rd_abort;
+
+  wire nibble_fault = rx_er_hit || (wr_nibble && full) || rd_abort;
+
+  wire fcs_whole   = crc_sfd && !crc_odd && nibble_count >= FCS_NIBBLES;
+  wire fcs_good    = fcs_whole && crc == CRC32_RESIDUE;
+  wire fcs_marked  = fcs_whole && (crc == RESIDUE_CUT || crc == RESIDUE_PROCESSED);
+  wire short_frame = !crc_sfd || nibble_count < SHORT_NIBBLES;
+  wire invalid     = preamble_bad || short_frame || long_frame || crc_odd || !(fcs_good || fcs_marked);
+
+  // An RX_ER or elastic buffer cut is counted only as an RX error
+  wire counted = frame_checked && !rx_fault && !rd_abort;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      crc        <= CRC32_INIT;
-      crc_sfd    <= 1'b0;
-      crc_odd    <= 1'b0;
-      crc_count  <= 1'b0;
-      ev_crc_err <= 1'b0;
+      crc           <= CRC32_INIT;
+      crc_sfd       <= 1'b0;
+      crc_odd       <= 1'b0;
+      frame_checked <= 1'b0;
+      nibble_count  <= '0;
+      preamble_bad  <= 1'b0;
+      long_frame    <= 1'b0;
+      rx_fault      <= 1'b0;
+      ev_crc_err    <= 1'b0;
+      ev_fwd_err    <= 1'b0;
+      ev_rx_err     <= 1'b0;
     end else begin
       ev_crc_err <= 1'b0;
+      ev_fwd_err <= 1'b0;
+      ev_rx_err  <= rx_er_hit;
+
+      if (frame_start) rx_fault <= nibble_fault;
+      else if (nibble_fault) rx_fault <= 1'b1;
+
       if (cap_valid && path_enable) begin
         if (cap_dv && !wr_in_frame) begin
-          crc       <= CRC32_INIT;
-          crc_sfd   <= cap_data == 4'hD;
-          crc_odd   <= 1'b0;
-          crc_count <= start_ok;
+          crc           <= CRC32_INIT;
+          crc_sfd       <= cap_data == 4'hD;
+          crc_odd       <= 1'b0;
+          frame_checked <= check_start;
+          nibble_count  <= (cap_data == 4'hD) ? 12'd0 : 12'd1;
+          preamble_bad  <= cap_data != 4'h5 && cap_data != 4'hD;
+          long_frame    <= 1'b0;
         end else if (cap_dv && !crc_sfd) begin
           crc_sfd <= cap_data == 4'hD;
+          if (nibble_count >= PREAMBLE_NIBBLES || (cap_data != 4'h5 && cap_data != 4'hD))
+            preamble_bad <= 1'b1;
+          if (cap_data == 4'hD)
+            nibble_count <= '0;
+          else if (nibble_count < PREAMBLE_NIBBLES)
+            nibble_count <= nibble_count + 1'b1;
         end else if (cap_dv) begin
           crc     <= crc32_nibble(crc, cap_data);
           crc_odd <= ~crc_odd;
+          if (long_cut) long_frame <= 1'b1;
+          if (nibble_count != LONG_NIBBLES) nibble_count <= nibble_count + 1'b1;
         end else if (wr_in_frame) begin
-          ev_crc_err <= crc_count && accept &&
-                        !(crc_sfd && !crc_odd && crc == CRC32_RESIDUE);
+          ev_crc_err <= counted && invalid;
+          ev_fwd_err <= counted && fcs_marked && !invalid;
         end
       end
     end
