@@ -126,7 +126,9 @@ tx_busy                 out    a frame is being sent, cut tail included
 port_up                 out    link, RX_CLK and TX_CLK present for the set
                                time and both data paths out of reset
 link_up                 out    synchronized LINK pin
-ev_crc_err              out    pulse, frame ended with a bad FCS
+ev_crc_err              out    pulse, invalid frame (bad unmarked FCS,
+                               short, long, odd nibble count, bad preamble)
+ev_fwd_err              out    pulse, valid frame with a marked FCS
 ev_rx_err               out    pulse, RX_ER seen inside a frame
 ev_lost_link            out    pulse, port_up fell
 ev_underrun             out    pulse, elastic buffer ran empty inside a frame
@@ -183,18 +185,19 @@ fmmu_cfg[16]               in     committed FMMU configuration
 irq_word[15:0]             in     ECAT event request AND mask, OR-ed into
                                   every datagram's IRQ field
 quiet_time[15:0]           in     circulating-frame quiet time in microseconds
+fwd_rule                   in     DL control bit 0, cut non-EtherCAT frames
 port0_open                 in     from port_ring
 a_*                        out    port A request (3.5)
 a_rdata, a_perr            in     port A read data, PORTA_LATENCY later
-rmw_lock_valid[3:0]        out    words read for a partial write whose write
-rmw_lock_word[3:0][13:0]   out    has not yet been issued (3.5)
+rmw_lock_valid[7:0]        out    words of partial writes between their read
+rmw_lock_word[7:0][13:0]   out    and their write, RMW_LOCKS entries (3.5)
 reg_rd_req, reg_rd_addr    out    register read, address < 0x1000
 reg_rd_hit, reg_rdata      in     PORTA_LATENCY later; hit selects the
                                   register value over the memory value
 reg_wr_en, reg_wr_addr,    out    staged register write
 reg_wr_data
 fs_chk_*                   out    SyncManager check (3.4)
-fs_res_*                   in     SyncManager result, one cycle later
+fs_res_*                   in     SyncManager result, two cycles later
 frame_end_good             out    pulse after a frame with a good FCS ended
 frame_end_bad              out    pulse after any other processed frame ended
 ev_epu_err                 out    pulse, processing unit error
@@ -308,8 +311,8 @@ b_gnt                   out    access accepted this cycle
 b_rvalid                out    read data valid
 b_rdata[31:0]           out    read data
 b_perr[3:0]             out    parity error per byte
-rmw_lock_valid[3:0]     in     from epu
-rmw_lock_word[3:0]      in     from epu
+rmw_lock_valid[7:0]     in     from epu
+rmw_lock_word[7:0]      in     from epu
 ======================  =====  =============================================
 
 Port B waits, without accepting, in a cycle in which port A reaches the same
@@ -317,6 +320,14 @@ block word while either access writes, because the cross-port result of a
 DP16KD is undefined. It also waits while its word matches a valid
 ``rmw_lock_word``, so that a port B write can never fall between the read and
 the write of a partial frame-side write and be lost.
+
+epu drives one lock entry for each physical access of the two bytes whose
+read-modify-writes can overlap, so ``RMW_LOCKS`` is twice ``PHYS_PER_LOG``
+and no lock is ever dropped. A lock must be valid from two cycles after its
+read is issued, when the read reaches the block, up to and including the
+cycle in which its write is issued. In the cycle after that the write is in
+the first request stage, and the collision wait holds port B. epu raises each
+lock in the cycle of its read issue and drops it after its write issue.
 
 3.6 esc_regs
 ------------

@@ -17,6 +17,7 @@ package floe_esc_pkg;
   localparam int PMEM_BANKS   = 8;
   localparam int PMEM_DEPTH   = 2048;
   localparam int PHYS_PER_LOG = 4;       // physical bytes served per logical byte
+  localparam int RMW_LOCKS    = 8;       // read-modify-write lock entries, epu to pmem
 
   // --------------------------------------------------------------------------
   // Fixed latencies in clk_core cycles

@@ -30,8 +30,8 @@ module pmem
   output logic [3:0]  b_perr,
 
   // Partial writes in flight on port A
-  input  logic [3:0]        rmw_lock_valid,
-  input  logic [3:0][13:0]  rmw_lock_word
+  input  logic [RMW_LOCKS-1:0]        rmw_lock_valid,
+  input  logic [RMW_LOCKS-1:0][13:0]  rmw_lock_word
 );
 
   // ==========================================================================
@@ -99,8 +99,8 @@ module pmem
 
   always_comb begin
     b_locked = 1'b0;
-    for (int slot = 0; slot < 4; slot++) begin
-      if (rmw_lock_valid[slot] && rmw_lock_word[slot] == b_word) b_locked = 1'b1;
+    for (int entry = 0; entry < RMW_LOCKS; entry++) begin
+      if (rmw_lock_valid[entry] && rmw_lock_word[entry] == b_word) b_locked = 1'b1;
     end
   end
 

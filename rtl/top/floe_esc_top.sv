@@ -155,6 +155,7 @@ module floe_esc_top
   logic [NUM_PORTS-1:0] link_up;
   logic [NUM_PORTS-1:0] port_open;
   logic [NUM_PORTS-1:0] ev_crc_err;
+  logic [NUM_PORTS-1:0] ev_fwd_err;
   logic [NUM_PORTS-1:0] ev_rx_err;
   logic [NUM_PORTS-1:0] ev_lost_link;
   logic [NUM_PORTS-1:0] ev_underrun;
@@ -185,6 +186,7 @@ module floe_esc_top
       .port_up       (port_up[i]),
       .link_up       (link_up[i]),
       .ev_crc_err    (ev_crc_err[i]),
+      .ev_fwd_err    (ev_fwd_err[i]),
       .ev_rx_err     (ev_rx_err[i]),
       .ev_lost_link  (ev_lost_link[i]),
       .ev_underrun   (ev_underrun[i])
@@ -232,8 +234,8 @@ module floe_esc_top
   logic             a_rvalid;
   logic [7:0]       a_rdata;
   logic             a_perr;
-  logic [3:0]       rmw_lock_valid;
-  logic [3:0][13:0] rmw_lock_word;
+  logic [RMW_LOCKS-1:0]       rmw_lock_valid;
+  logic [RMW_LOCKS-1:0][13:0] rmw_lock_word;
 
   logic             reg_rd_req;
   logic [11:0]      reg_rd_addr;
@@ -372,7 +374,6 @@ module floe_esc_top
   logic        err_led;
 
   // An elastic buffer underrun is counted as an RX error of its port.
-  // Without a forwarded-error marker detector ev_fwd_err stays low.
   esc_regs registers (
     .clk_core        (clk_core),
     .rst_core_n      (rst_core_n),
@@ -408,7 +409,7 @@ module floe_esc_top
     .sm_ecat_events  (sm_ecat_events),
     .ev_crc_err      (ev_crc_err),
     .ev_rx_err       (ev_rx_err | ev_underrun),
-    .ev_fwd_err      ('0),
+    .ev_fwd_err      (ev_fwd_err),
     .ev_lost_link    (ev_lost_link),
     .ev_epu_err      (ev_epu_err),
     .ev_pdi_err      (1'b0),
@@ -465,10 +466,7 @@ module floe_esc_top
   // Open-drain pads, so a high output releases SCL to its pull-up
   assign eeprom_scl = 1'b1;
 
-  logic mdio_in;
-  logic eeprom_sda_in;
-
-  BB mdio_pad       (.I(1'b0), .T(1'b1), .O(mdio_in),       .B(mdio));
-  BB eeprom_sda_pad (.I(1'b0), .T(1'b1), .O(eeprom_sda_in), .B(eeprom_sda));
+  BB mdio_pad       (.I(1'b0), .T(1'b1), .O(), .B(mdio));
+  BB eeprom_sda_pad (.I(1'b0), .T(1'b1), .O(), .B(eeprom_sda));
 
 endmodule
