@@ -426,6 +426,11 @@ module tb_esc_regs;
     pulse_errors(3, 1, 3);
     pulse_errors(0, 4, 4);
     pulse_errors(0, 6, 5);
+
+    // Good frames without a counter write leave every group alone
+    frame_end(1'b1);
+    frame_end(1'b1);
+
     frame_read(12'h300, hit, data); check_eq("counter_invalid_frame_port0", data, 3);
     frame_read(12'h303, hit, data); check_eq("counter_rx_error_port1", data, 2);
     frame_read(12'h30A, hit, data); check_eq("counter_forwarded_port2", data, 5);
