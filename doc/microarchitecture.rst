@@ -221,9 +221,12 @@ doc/specification.rst.
 
 The bank works in two stages. In the cycle in which a check arrives (compare
 stage) every SyncManager compares the address with bounds registered from
-``sm_cfg``, and the lowest-numbered hit is selected. In the next cycle (rule
-stage) the selected SyncManager applies the access rules to its buffer
-state, updates it, and the result is registered. ``pb_gnt``,
+``sm_cfg``, adds its buffer length once and twice to the address for the
+redirection, and registers these sums with its hit, the lowest hit of each
+group of four and its decoded access kind. In the next cycle (rule stage)
+the lowest-numbered hit is selected, the selected SyncManager applies the
+access rules to its buffer state, updates it, picks its registered sum, and
+the result is registered. ``pb_gnt``,
 ``frame_end_good`` and ``frame_end_bad`` also act in the rule stage, one
 cycle after they arrive. Events are therefore ordered by the cycle in which
 they arrive at the ports, and within one cycle in the order of the following

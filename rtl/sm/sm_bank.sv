@@ -43,7 +43,9 @@ module sm_bank
 
   // A check is compared in the cycle in which it arrives (compare stage) and
   // decided against the buffer state in the next cycle (rule stage), and its
-  // result is registered at the end of the rule stage. Grant and frame end
+  // result is registered at the end of the rule stage. The compare stage
+  // also adds both buffer offsets for every SyncManager, so the rule stage
+  // only selects among registered sums. Grant and frame end
   // are taken into the rule stage one cycle after they arrive as well, so
   // every event is ordered by its arrival cycle exactly as in a bank with
   // one-cycle results. Within one arrival cycle the order is grant,
@@ -57,11 +59,10 @@ module sm_bank
   // SyncManagers
   // ==========================================================================
 
-  logic [NUM_SM-1:0] fs_hit, fs_select, fs_win;
-  logic [NUM_SM-1:0] pb_hit, pb_select, pb_win;
-  logic [1:0]        fs_step [NUM_SM];
-  logic [1:0]        pb_step [NUM_SM];
-  logic [15:0]       span [NUM_SM];
+  logic [NUM_SM-1:0] fs_inside, fs_select, fs_allow, fs_moved;
+  logic [NUM_SM-1:0] pb_inside, pb_select, pb_allow, pb_moved;
+  logic [15:0]       fs_target [NUM_SM];
+  logic [15:0]       pb_target [NUM_SM];
 
   for (genvar n = 0; n < NUM_SM; n++) begin : g_sm
     sm_unit u_sm (
@@ -71,22 +72,24 @@ module sm_bank
       .fs_valid       (fs_chk_valid),
       .fs_addr        (fs_chk_addr),
       .fs_write       (fs_chk_write),
-      .fs_hit         (fs_hit[n]),
+      .fs_inside      (fs_inside[n]),
       .fs_select      (fs_select[n]),
-      .fs_win         (fs_win[n]),
-      .fs_step        (fs_step[n]),
+      .fs_allow       (fs_allow[n]),
+      .fs_moved       (fs_moved[n]),
+      .fs_target      (fs_target[n]),
       .frame_end_good (frame_end_good),
       .frame_end_bad  (frame_end_bad),
       .pb_valid       (pb_chk_valid),
       .pb_word        (pb_chk_addr[15:2]),
+      .pb_byte        (pb_chk_addr[1:0]),
       .pb_be          (pb_chk_be),
       .pb_write       (pb_chk_write),
-      .pb_hit         (pb_hit[n]),
+      .pb_inside      (pb_inside[n]),
       .pb_select      (pb_select[n]),
-      .pb_win         (pb_win[n]),
-      .pb_step        (pb_step[n]),
+      .pb_allow       (pb_allow[n]),
+      .pb_moved       (pb_moved[n]),
+      .pb_target      (pb_target[n]),
       .pb_gnt         (pb_gnt),
-      .span           (span[n]),
       .status         (sm_status[n]),
       .pdi_event      (sm_pdi_events[n]),
       .ecat_event     (sm_ecat_events[n])
@@ -97,25 +100,38 @@ module sm_bank
   // Lowest-numbered hit
   // ==========================================================================
 
-  // The hits are registered in the compare stage. A SyncManager handles the
-  // access only when no lower one hits. The hits below it are ORed in two
-  // kept levels of at most four inputs, because a shared prefix chain
-  // through all sixteen would be far deeper.
+  // The priority is split over both stages. The compare stage registers,
+  // per group of four, whether the group hits and which member is its
+  // lowest hit, so the rule stage only masks the leads of higher groups.
+  // Mapping shares the OR of the lower groups between the selects, so the
+  // select of the top group can still be three LUTs deep.
   localparam int GROUPS = NUM_SM / 4;
 
-  (* keep *) logic [GROUPS-1:0] fs_group_hit, pb_group_hit;
-  (* keep *) logic [NUM_SM-1:0] fs_near_hit, pb_near_hit;
+  logic [GROUPS-1:0] fs_group_hit, pb_group_hit;
+  logic [NUM_SM-1:0] fs_lead, pb_lead;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fs_group_hit <= '0;
+      pb_group_hit <= '0;
+      fs_lead      <= '0;
+      pb_lead      <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        fs_group_hit[g] <= |fs_inside[4*g +: 4];
+        pb_group_hit[g] <= |pb_inside[4*g +: 4];
+      end
+      for (int n = 0; n < NUM_SM; n++) begin
+        fs_lead[n] <= fs_inside[n] && !(|(fs_inside[4*(n/4) +: 4] & 4'((1 << (n % 4)) - 1)));
+        pb_lead[n] <= pb_inside[n] && !(|(pb_inside[4*(n/4) +: 4] & 4'((1 << (n % 4)) - 1)));
+      end
+    end
+  end
 
   always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      fs_group_hit[g] = |fs_hit[4*g +: 4];
-      pb_group_hit[g] = |pb_hit[4*g +: 4];
-    end
     for (int n = 0; n < NUM_SM; n++) begin
-      fs_near_hit[n] = |(fs_hit[4*(n/4) +: 4] & 4'((1 << (n % 4)) - 1));
-      pb_near_hit[n] = |(pb_hit[4*(n/4) +: 4] & 4'((1 << (n % 4)) - 1));
-      fs_select[n]   = fs_hit[n] && !fs_near_hit[n] && !(|(fs_group_hit & GROUPS'((1 << (n / 4)) - 1)));
-      pb_select[n]   = pb_hit[n] && !pb_near_hit[n] && !(|(pb_group_hit & GROUPS'((1 << (n / 4)) - 1)));
+      fs_select[n] = fs_lead[n] && !(|(fs_group_hit & GROUPS'((1 << (n / 4)) - 1)));
+      pb_select[n] = pb_lead[n] && !(|(pb_group_hit & GROUPS'((1 << (n / 4)) - 1)));
     end
   end
 
@@ -123,10 +139,6 @@ module sm_bank
   // Results
   // ==========================================================================
 
-  // The units answer without the priority, and the select applies it here
-  // inside the ORs, so the result path does not wait for the select to
-  // reach the units. At most one SyncManager is selected, and both
-  // redirected sums are formed from its length alone.
   logic [15:0] fs_addr_q, pb_addr_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -139,32 +151,33 @@ module sm_bank
     end
   end
 
-  logic        fs_allowed, pb_allowed;
-  logic [1:0]  fs_steps, pb_steps;
-  logic [15:0] fs_length, pb_length;
+  // A target is the redirected address that a SyncManager would give and is
+  // valid only with its move bit, which includes the select. Pairs of
+  // SyncManagers are merged first and then two halves of the bank, so every
+  // result bit is three LUT levels behind the move bits.
+  localparam int PAIRS = NUM_SM / 2;
+
+  (* keep *) logic [PAIRS-1:0] fs_pair [16];
+  (* keep *) logic [PAIRS-1:0] pb_pair [16];
+  (* keep *) logic [1:0]       fs_half [16];
+  (* keep *) logic [1:0]       pb_half [16];
+  logic                        fs_move_any, pb_move_any;
 
   always_comb begin
-    fs_steps  = '0;
-    pb_steps  = '0;
-    fs_length = '0;
-    pb_length = '0;
-    for (int n = 0; n < NUM_SM; n++) begin
-      fs_steps  |= fs_select[n] ? fs_step[n] : 2'd0;
-      pb_steps  |= pb_select[n] ? pb_step[n] : 2'd0;
-      fs_length |= fs_select[n] ? span[n] : 16'd0;
-      pb_length |= pb_select[n] ? span[n] : 16'd0;
+    for (int b = 0; b < 16; b++) begin
+      for (int k = 0; k < PAIRS; k++) begin
+        fs_pair[b][k] = (fs_moved[2*k] && fs_target[2*k][b]) || (fs_moved[2*k+1] && fs_target[2*k+1][b]);
+        pb_pair[b][k] = (pb_moved[2*k] && pb_target[2*k][b]) || (pb_moved[2*k+1] && pb_target[2*k+1][b]);
+      end
+      for (int h = 0; h < 2; h++) begin
+        fs_half[b][h] = |fs_pair[b][4*h +: 4];
+        pb_half[b][h] = |pb_pair[b][4*h +: 4];
+      end
     end
   end
 
-  assign fs_allowed = |(fs_select & fs_win);
-  assign pb_allowed = |(pb_select & pb_win);
-
-  logic [15:0] fs_second, fs_third, pb_second, pb_third;
-
-  assign fs_second = fs_addr_q + fs_length;
-  assign fs_third  = fs_addr_q + {fs_length[14:0], 1'b0};
-  assign pb_second = pb_addr_q + pb_length;
-  assign pb_third  = pb_addr_q + {pb_length[14:0], 1'b0};
+  assign fs_move_any = |fs_moved;
+  assign pb_move_any = |pb_moved;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -176,11 +189,11 @@ module sm_bank
       pb_res_addr  <= '0;
     end else begin
       fs_res_hit   <= |fs_group_hit;
-      fs_res_allow <= !(|fs_group_hit) || fs_allowed;
-      fs_res_addr  <= fs_steps[0] ? fs_second : fs_steps[1] ? fs_third : fs_addr_q;
+      fs_res_allow <= !(|fs_group_hit) || |fs_allow;
+      for (int b = 0; b < 16; b++) fs_res_addr[b] <= fs_move_any ? |fs_half[b] : fs_addr_q[b];
       pb_res_hit   <= |pb_group_hit;
-      pb_res_allow <= !(|pb_group_hit) || pb_allowed;
-      pb_res_addr  <= pb_steps[0] ? pb_second : pb_steps[1] ? pb_third : pb_addr_q;
+      pb_res_allow <= !(|pb_group_hit) || |pb_allow;
+      for (int b = 0; b < 16; b++) pb_res_addr[b] <= pb_move_any ? |pb_half[b] : pb_addr_q[b];
     end
   end
 

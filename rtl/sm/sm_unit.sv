@@ -17,28 +17,28 @@ module sm_unit
   input  logic        fs_write,
 
   // Frame side, rule stage
-  output logic        fs_hit,
+  output logic        fs_inside,
   input  logic        fs_select,
-  output logic        fs_win,
-  output logic [1:0]  fs_step,
+  output logic        fs_allow,
+  output logic        fs_moved,
+  output logic [15:0] fs_target,
   input  logic        frame_end_good,
   input  logic        frame_end_bad,
 
   // Port B, compare stage
   input  logic        pb_valid,
   input  logic [13:0] pb_word,
+  input  logic [1:0]  pb_byte,
   input  logic [3:0]  pb_be,
   input  logic        pb_write,
 
   // Port B, rule stage
-  output logic        pb_hit,
+  output logic        pb_inside,
   input  logic        pb_select,
-  output logic        pb_win,
-  output logic [1:0]  pb_step,
+  output logic        pb_allow,
+  output logic        pb_moved,
+  output logic [15:0] pb_target,
   input  logic        pb_gnt,
-
-  // Buffer length of the rule stage
-  output logic [15:0] span,
 
   // Status and events
   output logic [7:0]  status,
@@ -120,7 +120,6 @@ module sm_unit
   // ==========================================================================
 
   logic fs_above;
-  logic fs_inside;
   logic fs_visible;
   logic fs_first;
   logic fs_last;
@@ -161,65 +160,118 @@ module sm_unit
     end
   end
 
-  logic [3:0] pb_inside;
+  logic [3:0] pb_lanes;
   logic       pb_any_visible;
   logic       pb_first;
   logic       pb_last;
   logic       pb_outside;
-  logic       pb_inside_range;
 
-  assign pb_inside      = pb_be & byte_visible;
-  assign pb_any_visible = |pb_inside;
-  assign pb_first       = |(pb_inside & byte_first);
-  assign pb_last        = |(pb_inside & byte_last);
+  assign pb_lanes       = pb_be & byte_visible;
+  assign pb_any_visible = |pb_lanes;
+  assign pb_first       = |(pb_lanes & byte_first);
+  assign pb_last        = |(pb_lanes & byte_last);
   assign pb_outside     = |(pb_be & ~byte_visible);
-  assign pb_inside_range = guarding && |(pb_be & byte_range);
+  assign pb_inside      = guarding && |(pb_be & byte_range);
+
+  // ==========================================================================
+  // Redirected addresses
+  // ==========================================================================
+
+  // Both buffer offsets are added in the compare stage for every
+  // SyncManager, so the rule stage only picks a registered sum.
+  logic [15:0] fs_second, fs_third;
+  logic [15:0] pb_second, pb_third;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      fs_second <= '0;
+      fs_third  <= '0;
+      pb_second <= '0;
+      pb_third  <= '0;
+    end else begin
+      fs_second <= fs_addr + length;
+      fs_third  <= fs_addr + {length[14:0], 1'b0};
+      pb_second <= {pb_word, pb_byte} + length;
+      pb_third  <= {pb_word, pb_byte} + {length[14:0], 1'b0};
+    end
+  end
 
   // ==========================================================================
   // Compare stage registers
   // ==========================================================================
 
   // A candidate is an access of an active SyncManager in its direction
-  // inside its visible range, so the rule stage only adds the buffer state
-  // and the priority across the bank. The visible range lies inside the
-  // guarded range, so the candidate needs no range term of its own. The pick
-  // copies add the check's valid bit for the state update, while the results
-  // are formed for every cycle.
+  // inside its visible range. The visible range lies inside the guarded
+  // range, so the candidate needs no range term of its own. The pick copies
+  // add the check's valid bit for the state update, while the results are
+  // formed for every cycle. The kind bits below are used for candidates
+  // only.
   logic fs_candidate_q, fs_pick_q, fs_first_q, fs_last_q, fs_write_q;
+  logic fs_open_first_q;
+  logic fs_mailbox_write_q, fs_mailbox_read_q;
+  logic fs_use_write_q, fs_use_newest_q, fs_use_read_q;
+
   logic pb_candidate_q, pb_pick_q, pb_first_q, pb_last_q, pb_write_q;
+  logic pb_open_first_q;
+  logic pb_mailbox_write_q, pb_mailbox_read_q;
+  logic pb_use_write_q, pb_use_newest_q, pb_use_read_q;
   logic pb_valid_q;
+
+  logic fs_candidate, pb_candidate;
+
+  assign fs_candidate = active && fs_visible && fs_write == fs_writes;
+  assign pb_candidate = active && pb_any_visible && pb_write == !fs_writes
+                     && !(pb_write && pb_outside);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      fs_hit         <= 1'b0;
-      fs_candidate_q <= 1'b0;
-      fs_pick_q      <= 1'b0;
-      fs_first_q     <= 1'b0;
-      fs_last_q      <= 1'b0;
-      fs_write_q     <= 1'b0;
-      pb_hit         <= 1'b0;
-      pb_candidate_q <= 1'b0;
-      pb_pick_q      <= 1'b0;
-      pb_first_q     <= 1'b0;
-      pb_last_q      <= 1'b0;
-      pb_write_q     <= 1'b0;
-      pb_valid_q     <= 1'b0;
+      fs_candidate_q     <= 1'b0;
+      fs_pick_q          <= 1'b0;
+      fs_first_q         <= 1'b0;
+      fs_last_q          <= 1'b0;
+      fs_write_q         <= 1'b0;
+      fs_open_first_q    <= 1'b0;
+      fs_mailbox_write_q <= 1'b0;
+      fs_mailbox_read_q  <= 1'b0;
+      fs_use_write_q     <= 1'b0;
+      fs_use_newest_q    <= 1'b0;
+      fs_use_read_q      <= 1'b0;
+      pb_candidate_q     <= 1'b0;
+      pb_pick_q          <= 1'b0;
+      pb_first_q         <= 1'b0;
+      pb_last_q          <= 1'b0;
+      pb_write_q         <= 1'b0;
+      pb_open_first_q    <= 1'b0;
+      pb_mailbox_write_q <= 1'b0;
+      pb_mailbox_read_q  <= 1'b0;
+      pb_use_write_q     <= 1'b0;
+      pb_use_newest_q    <= 1'b0;
+      pb_use_read_q      <= 1'b0;
+      pb_valid_q         <= 1'b0;
     end else begin
-      fs_hit         <= fs_inside;
-      fs_candidate_q <= active && fs_visible && fs_write == fs_writes;
-      fs_pick_q      <= active && fs_visible && fs_write == fs_writes && fs_valid;
-      fs_first_q     <= fs_first;
-      fs_last_q      <= fs_last;
-      fs_write_q     <= fs_write && fs_visible;
-      pb_hit         <= pb_inside_range;
-      pb_candidate_q <= active && pb_any_visible && pb_write == !fs_writes
-                     && !(pb_write && pb_outside);
-      pb_pick_q      <= active && pb_any_visible && pb_write == !fs_writes
-                     && !(pb_write && pb_outside) && pb_valid;
-      pb_first_q     <= pb_first;
-      pb_last_q      <= pb_last;
-      pb_write_q     <= pb_write && pb_any_visible;
-      pb_valid_q     <= pb_valid;
+      fs_candidate_q     <= fs_candidate;
+      fs_pick_q          <= fs_candidate && fs_valid;
+      fs_first_q         <= fs_first;
+      fs_last_q          <= fs_last;
+      fs_write_q         <= fs_write && fs_visible;
+      fs_open_first_q    <= fs_candidate && fs_first;
+      fs_mailbox_write_q <= !buffered && fs_write && fs_first;
+      fs_mailbox_read_q  <= !buffered && !fs_write && fs_first;
+      fs_use_write_q     <= buffered && fs_write;
+      fs_use_newest_q    <= buffered && !fs_write && fs_first;
+      fs_use_read_q      <= buffered && !fs_write && !fs_first;
+      pb_candidate_q     <= pb_candidate;
+      pb_pick_q          <= pb_candidate && pb_valid;
+      pb_first_q         <= pb_first;
+      pb_last_q          <= pb_last;
+      pb_write_q         <= pb_write && pb_any_visible;
+      pb_open_first_q    <= pb_candidate && pb_first;
+      pb_mailbox_write_q <= !buffered && pb_write && pb_first;
+      pb_mailbox_read_q  <= !buffered && !pb_write && pb_first;
+      pb_use_write_q     <= buffered && pb_write;
+      pb_use_newest_q    <= buffered && !pb_write && pb_first;
+      pb_use_read_q      <= buffered && !pb_write && !pb_first;
+      pb_valid_q         <= pb_valid;
     end
   end
 
@@ -234,14 +286,12 @@ module sm_unit
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      span        <= '0;
       buffered_q  <= 1'b0;
       fs_writes_q <= 1'b0;
       irq_ecat_q  <= 1'b0;
       irq_pdi_q   <= 1'b0;
       restart_q   <= 1'b1;
     end else begin
-      span        <= length;
       buffered_q  <= buffered;
       fs_writes_q <= fs_writes;
       irq_ecat_q  <= irq_ecat;
@@ -254,11 +304,13 @@ module sm_unit
   // Buffer state
   // ==========================================================================
 
+  // The three-buffer indices are held one-hot, so a rule reads buffer 1 or
+  // 2 from a single bit. newest stays binary because it is a status field.
   typedef struct packed {
     logic       full;
-    logic [1:0] write_buf;
-    logic [1:0] read_buf;
-    logic [1:0] spare_buf;
+    logic [2:0] write_buf;
+    logic [2:0] read_buf;
+    logic [2:0] spare_buf;
     logic [1:0] newest;
     logic       new_data;
     logic       open_fs;
@@ -271,10 +323,14 @@ module sm_unit
   } state_t;
 
   localparam state_t STATE_RESET = '{
-    full: 1'b0, write_buf: 2'd0, read_buf: 2'd1, spare_buf: 2'd2, newest: 2'd3,
+    full: 1'b0, write_buf: 3'b001, read_buf: 3'b010, spare_buf: 3'b100, newest: 2'd3,
     new_data: 1'b0, open_fs: 1'b0, open_pb: 1'b0, pending: 1'b0,
     read_pending: 1'b0, pb_complete: 1'b0, event_write: 1'b0, event_read: 1'b0
   };
+
+  function automatic logic [1:0] index(input logic [2:0] buffer);
+    return buffer == 3'b100 ? 2'd2 : buffer == 3'b010 ? 2'd1 : 2'd0;
+  endfunction
 
   state_t state;
   state_t granted;
@@ -284,6 +340,8 @@ module sm_unit
   // together with the checks that arrived in the same cycle. Each is
   // registered already combined with the state bit it acts on.
   logic grant_due;
+  logic grant_mailbox;
+  logic grant_swap;
   logic commit;
   logic read_commit;
   logic frame_end_q;
@@ -292,12 +350,16 @@ module sm_unit
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       grant_due       <= 1'b0;
+      grant_mailbox   <= 1'b0;
+      grant_swap      <= 1'b0;
       commit          <= 1'b0;
       read_commit     <= 1'b0;
       frame_end_q     <= 1'b0;
       frame_end_bad_q <= 1'b0;
     end else begin
       grant_due       <= pb_gnt && state_next.pb_complete;
+      grant_mailbox   <= pb_gnt && state_next.pb_complete && !buffered;
+      grant_swap      <= pb_gnt && state_next.pb_complete && buffered && !fs_writes;
       commit          <= frame_end_good && state_next.pending;
       read_commit     <= frame_end_good && state_next.read_pending;
       frame_end_q     <= frame_end_good || frame_end_bad;
@@ -315,7 +377,7 @@ module sm_unit
         if (fs_writes_q) granted.event_read  = 1'b1;
         else             granted.event_write = 1'b1;
       end else if (!fs_writes_q) begin
-        granted.newest      = state.write_buf;
+        granted.newest      = index(state.write_buf);
         granted.write_buf   = state.spare_buf;
         granted.spare_buf   = state.write_buf;
         granted.new_data    = 1'b1;
@@ -327,45 +389,64 @@ module sm_unit
   end
 
   // Frame-side rule
+  // A grant can swap the buffers of a frame-side reader, but never those of
+  // a frame-side writer, because a swap needs the PDI side to write.
+  logic       fs_blocked;
   logic       fs_ready;
+  logic       fs_win;
   logic       fs_newest;
-  logic [1:0] fs_buffer;
+  logic [2:1] fs_buffer;
 
   always_comb begin
-    fs_ready = !granted.pending;
-    if (!granted.open_fs) begin
-      fs_ready = fs_ready && fs_first_q
-              && !(!buffered_q && (fs_write_q ? granted.full : !granted.full));
-    end
-    fs_newest = buffered_q && !fs_write_q && fs_first_q && granted.new_data;
-    if (!buffered_q)     fs_buffer = 2'd0;
-    else if (fs_write_q) fs_buffer = granted.write_buf;
-    else if (fs_newest)  fs_buffer = granted.spare_buf;
-    else                 fs_buffer = granted.read_buf;
+    fs_blocked = !grant_mailbox && (fs_mailbox_write_q ? state.full : fs_mailbox_read_q && !state.full);
+    fs_ready   = !state.pending && (state.open_fs || (fs_first_q && !fs_blocked));
+    fs_win     = fs_select && !state.pending
+              && ((fs_candidate_q && state.open_fs) || (fs_open_first_q && !fs_blocked));
+    fs_newest  = fs_use_newest_q && (grant_swap || state.new_data);
+    fs_buffer  = ({2{fs_use_write_q}} & state.write_buf[2:1])
+               | ({2{fs_use_newest_q}} & (grant_swap ? state.write_buf[2:1]
+                                         : state.new_data ? state.spare_buf[2:1] : state.read_buf[2:1]))
+               | ({2{fs_use_read_q}} & state.read_buf[2:1]);
   end
 
-  assign fs_win  = fs_candidate_q && fs_ready;
-  assign fs_step = {fs_win && fs_buffer == 2'd2, fs_win && fs_buffer == 2'd1};
+  // Move and choice are kept as nets, so mapping cannot fold the buffer
+  // decision into every bit of the result select in the bank.
+  (* keep *) logic        fs_move;
+  (* keep *) logic [15:0] fs_choice;
+
+  assign fs_move   = fs_win && (fs_buffer[1] || fs_buffer[2]);
+  assign fs_choice = fs_buffer[1] ? fs_second : fs_third;
+  assign fs_allow  = fs_win;
+  assign fs_moved  = fs_move;
+  assign fs_target = fs_choice;
 
   // Port B rule, the enabled bytes of the visible range in ascending order
+  logic       pb_blocked;
   logic       pb_ready;
+  logic       pb_win;
   logic       pb_newest;
-  logic [1:0] pb_buffer;
+  logic [2:1] pb_buffer;
 
   always_comb begin
-    pb_ready = 1'b1;
-    if (!granted.open_pb) begin
-      pb_ready = pb_first_q && !(!buffered_q && (pb_write_q ? granted.full : !granted.full));
-    end
-    pb_newest = buffered_q && !pb_write_q && pb_first_q && granted.new_data;
-    if (!buffered_q)     pb_buffer = 2'd0;
-    else if (pb_write_q) pb_buffer = granted.write_buf;
-    else if (pb_newest)  pb_buffer = granted.spare_buf;
-    else                 pb_buffer = granted.read_buf;
+    pb_blocked = pb_mailbox_write_q && (grant_mailbox || state.full)
+              || pb_mailbox_read_q && (grant_mailbox || !state.full);
+    pb_ready   = state.open_pb || (pb_first_q && !pb_blocked);
+    pb_win     = pb_select && ((pb_candidate_q && state.open_pb) || (pb_open_first_q && !pb_blocked));
+    pb_newest  = pb_use_newest_q && (grant_swap || state.new_data);
+    pb_buffer  = ({2{pb_use_write_q}} & (grant_swap ? state.spare_buf[2:1] : state.write_buf[2:1]))
+               | ({2{pb_use_newest_q}} & (grant_swap ? state.write_buf[2:1]
+                                         : state.new_data ? state.spare_buf[2:1] : state.read_buf[2:1]))
+               | ({2{pb_use_read_q}} & state.read_buf[2:1]);
   end
 
-  assign pb_win  = pb_candidate_q && pb_ready;
-  assign pb_step = {pb_win && pb_buffer == 2'd2, pb_win && pb_buffer == 2'd1};
+  (* keep *) logic        pb_move;
+  (* keep *) logic [15:0] pb_choice;
+
+  assign pb_move   = pb_win && (pb_buffer[1] || pb_buffer[2]);
+  assign pb_choice = pb_buffer[1] ? pb_second : pb_third;
+  assign pb_allow  = pb_win;
+  assign pb_moved  = pb_move;
+  assign pb_target = pb_choice;
 
   // ==========================================================================
   // Next state
@@ -422,7 +503,7 @@ module sm_unit
                      : newest_taken ? granted.read_buf : granted.spare_buf;
       next.write_buf = !commit_buffer ? granted.write_buf
                      : newest_taken ? granted.read_buf : granted.spare_buf;
-      next.newest    = commit_buffer ? granted.write_buf : granted.newest;
+      next.newest    = commit_buffer ? index(granted.write_buf) : granted.newest;
       next.new_data  = commit_buffer || (granted.new_data && !newest_taken);
 
       variant[v] = restart_q ? STATE_RESET : next;
