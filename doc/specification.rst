@@ -1951,37 +1951,39 @@ m+1. The reset from 0x0041 lasts 100 core cycles.
 ============
 
 The rule groups of this specification and the tests that cover them are
-listed in the following table. No testbench exists yet for any of them, so
-every row is marked as not built. The units marked "not in release" are the
-distributed clocks, the I/O channels, io_engine and the CPU subsystem.
+listed in the following table. A row names the top-level tests (tb/top),
+unit benches (tb/unit) and reference model cases (tests/cases/model) that
+exercise it, which need not cover every item of its Test column. A row
+without a test is marked not built. The units marked "not in release" are
+the distributed clocks, the I/O channels, io_engine and the CPU subsystem.
 Every counterexample of the protocol models becomes a test in the row of the
 rule it breaks.
 
 =====  =================================  =======================================
-Ref.   Status                             Test
+Ref.   Tests run                          Test
 =====  =================================  =======================================
-2.1    not built                          frames with and without VLAN tag, every
+2.1    top forward, commands; model 07    frames with and without VLAN tag, every
                                           EtherType, type field and L, byte
                                           compare against the reference model
-2.3    not built                          chains with every inconsistency of 2.3,
+2.3    top errors; model 08               chains with every inconsistency of 2.3,
                                           cut position and counter
-2.4    not built                          N equal to, below and above P+4, odd
+2.4    top errors; model 05, 08           N equal to, below and above P+4, odd
                                           nibble counts, frames of 60 and 64
                                           bytes, bad input FCS marking
-2.5    not built                          non-EtherCAT frames and invalid
+2.5    top errors; model 07               non-EtherCAT frames and invalid
                                           preambles with DL control bit 0 at 0
                                           and 1
-2.6    not built                          every cut reason of the table, tail
+2.6    top errors; unit mii_ring          every cut reason of the table, tail
                                           value checked nibble for nibble
-3.2    not built                          each command addressed and not
+3.2    top commands; model 01             each command addressed and not
                                           addressed, ADP, data and WKC
-3.3    not built                          WKC with refused bytes, length 0, read
+3.3    top commands; model 11             WKC with refused bytes, length 0, read
                                           only registers and parity errors
 3.5    not built                          IRQ field against event request and
                                           mask changes during a frame
-3.6    not built                          reads after writes in one frame, plain
+3.6    model 05                           reads after writes in one frame, plain
                                           memory kept after a bad FCS
-4.1    not built                          frame and PDI writes to one register
+4.1    unit esc_regs                      frame and PDI writes to one register
                                           in one frame, commit cycle collisions,
                                           counter clear with an error in the
                                           commit cycle
@@ -1995,33 +1997,33 @@ Ref.   Status                             Test
                                           the non-owner, missing acknowledge
 4.11   not built                          MDIO ownership, read and write, read
                                           error
-4.15   not built                          ESC reset PDI sequences, broken and
+4.15   top resets; unit esc_regs          ESC reset PDI sequences, broken and
                                           mixed between sides
-5      not built                          FMMU bit mapping over every start and
+5      top fmmu; unit fmmu_bank           FMMU bit mapping over every start and
                                           stop bit, overlapping FMMUs, merged
                                           accesses, more than four physical bytes
-6      not built                          mailbox and three-buffer on both sides,
+6      top syncman; unit sm_bank          mailbox and three-buffer on both sides,
                                           bad frame drop, repeat, deactivate,
                                           configuration change, model
                                           counterexamples
-7.2    not built                          injected parity errors on port A and
+7.2    unit pmem                          injected parity errors on port A and
                                           port B
-7.4    not built                          port B access in every cycle of a
+7.4    unit pmem                          port B access in every cycle of a
                                           partial frame-side write, both orders
                                           accepted
-8.2    not built                          power-up with late links, link loss and
+8.2    top late_links, link_loss          power-up with late links, link loss and
                                           return, RX_CLK and TX_CLK stopped mid
                                           frame and restarted, set time
-8.3    not built                          every loop setting, auto close reopen by
+8.3    top loop_ctrl, in part             every loop setting, auto close reopen by
                                           frame and by write
-8.4    not built                          loop changes during traffic, no split
+8.4    top loop_ctrl                      loop changes during traffic, no split
                                           frame
-8.5    not built                          broken ring with circulating frames and
+8.5    top circulating; model 06, 14      broken ring with circulating frames and
                                           fragments, quiet time 0, 1000 and port
                                           0 reopening during it
-9      not built                          every error of 9.2 with its counter and
+9      top errors; unit mii_ring          every error of 9.2 with its counter and
                                           saturation, marked frame counting
-10     not built                          pin-to-pin delay of every nibble at
+10     top delay, drift_fast              pin-to-pin delay of every nibble at
                                           +100 and -100 ppm remote and local, over
                                           many link-ups, against 10.1
 11     not built, not in release          receive times with return delays before,
@@ -2042,7 +2044,7 @@ Ref.   Status                             Test
                                           the protected image
 13.7   not built, not in release          CPU reset in mid-traffic after changing
                                           initialized data, clean restart
-14     not built                          reset of each domain alone in
+14     top resets, in part                reset of each domain alone in
                                           mid-traffic and an access in the first
                                           cycle after each reset ends
 =====  =================================  =======================================
