@@ -43,6 +43,25 @@ module port_ring
   // --------------------------------------------------------------------------
   logic [NUM_PORTS-1:0] want_open;
   logic [NUM_PORTS-1:0] auto_closed;
+
+  // TX status registered
+  // The ports sit at the die edges and the ring in the middle, so their
+  // status is registered before the grant to keep the round trip out of one
+  // cycle. A TX turns busy only on a frame that the ring gave it, which
+  // sink_owned already covers, so the stale cycle never grants a busy TX.
+  logic [NUM_PORTS-1:0] tx_ready_q;
+  logic [NUM_PORTS-1:0] tx_busy_q;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tx_ready_q <= '0;
+      tx_busy_q  <= '1;
+    end else begin
+      tx_ready_q <= tx_ready;
+      tx_busy_q  <= tx_busy;
+    end
+  end
+
   logic [NUM_PORTS-1:0] port_up_q;
   logic [NUM_PORTS-1:0] good_frame;
   logic [NUM_NODES-1:0] sink_owned;
@@ -76,7 +95,7 @@ module port_ring
           auto_closed[i] <= 1'b0;
 
         // A change takes effect only between frames at this TX
-        if (!tx_busy[i] && !sink_owned[i])
+        if (!tx_busy_q[i] && !sink_owned[i])
           port_open[i] <= want_open[i];
       end
     end
@@ -161,7 +180,7 @@ module port_ring
     end
 
     for (int k = 0; k < NUM_PORTS; k++)
-      sink_free[k] = !sink_owned[k] && tx_ready[k] && !tx_busy[k];
+      sink_free[k] = !sink_owned[k] && tx_ready_q[k] && !tx_busy_q[k];
     sink_free[NODE_EPU] = !sink_owned[NODE_EPU];
 
     for (int s = 0; s < NUM_NODES; s++) begin
