@@ -83,4 +83,105 @@ of the SyncManager check, which now registers each SyncManager's candidate
 addresses, so the second stage only selects among registered values. The
 result is recorded as run B.
 
+The placement of seed 1 is shown below, colored by unit (processing unit
+red, SyncManagers green, registers yellow, ports and ring at the edges).
+
 .. image:: run_a_placement.png
+
+2 Run B, commit f4cffd8
+=======================
+
+2.1 Result
+----------
+
+With the SyncManager rule stage free of the adder, the SyncManager bank left
+the worst paths. Seed 2 met every constrained clock, clk_core at 103.56 MHz;
+seeds 3 and 4 missed clk_core in a new place. The results are given in the
+following table.
+
+=====  ===========  =========  =====  ==========  ==========================
+Seed   clk_core     clk_cpu    clk25  PHY clocks  Worst path
+=====  ===========  =========  =====  ==========  ==========================
+1      unfinished   no logic   -      -           still routing, see below
+2      103.56 MHz   no logic   pass   pass        port 3 RX to port 0 TX,
+                                                  9.66 ns
+3      89.46 MHz    no logic   pass   pass        port 0 TX state through
+                                                  the ring, 11.18 ns
+4      95.78 MHz    no logic   pass   pass        port 0 RX start to its
+                                                  buffer, 10.44 ns
+=====  ===========  =========  =====  ==========  ==========================
+
+Seed 1, the committed seed, was still in routing (router1 past iteration
+212,000, with its overuse no longer falling) after about 70 minutes, when
+this record was written, so it has no figures. The other seeds routed in
+20 to 30 minutes on the same loaded machine.
+
+The utilization is 27,966 TRELLIS_COMB (33.4%), 18,822 TRELLIS_FF (22.5%), 32
+DP16KD, 44 IOLOGIC and 140 I/O of 365 sites, the same on every seed. The
+register stage added to the SyncManager bank costs about 1,250 LUTs and
+640 flip-flops against run A. Hold was not checked, as in run A.
+
+2.2 Worst paths
+---------------
+
+The misses are routing across the die. Seed 3 reports 2.0 ns of logic and
+9.2 ns of routing on a path that leaves port 0's TX state at column 76, goes
+to a LUT at column 14 beside port 0's pins, back to the ring's grant logic at
+column 80 and on into port 0's TX hold enable::
+
+  Max frequency for clock '$glbnet$clk_core': 89.46 MHz (FAIL at 100.00 MHz)
+  routing 2.57 ns  (76,47) -> (14,47)
+  routing 3.08 ns  (14,47) -> (80,47)  ring.route
+
+The ring grants a frame start from tx_busy and tx_ready of the destination
+port in the same cycle, and ports 0 and 1 sit at the left edge while ports 2
+and 3 sit at the right edge, so the round trip does not fit one cycle.
+
+2.3 Crossings
+-------------
+
+The 41 rows of the MII ports and the core reset passed on every seed (seed 2:
+RX toggle 0.76 to 1.13 ns, RX data 1.24 to 1.38 ns, RX skew 0.31 to 0.54 ns,
+TX data 1.53 to 1.80 ns). The five rows of the unbuilt CPU and PDI parts
+failed with no routed arc, as in run A.
+
+2.4 Fix that followed
+---------------------
+
+port_ring now registers tx_busy and tx_ready before the grant and the loop
+change. A TX turns busy only on a frame that the ring has given it, which the
+ring's own sink ownership already covers, so the stale cycle cannot grant a
+busy port. The result is recorded as run C.
+
+The placement of seed 2 is shown below.
+
+.. image:: run_b_seed2_placement.png
+
+3 Run C, commit c7cead5
+=======================
+
+Run C placed and routed the commit with the registered TX status. Seeds 2
+and 4 missed clk_core by 0.05 and 0.07 ns. Seeds 1 and 3 were still in
+routing when this record was written. The results are given in the
+following table.
+
+=====  ===========  ==========================================================
+Seed   clk_core     Worst path
+=====  ===========  ==========================================================
+1      unfinished   still routing
+2      99.46 MHz    fmmu_bank per-datagram window to its per-byte valid flag,
+                    10.05 ns
+3      unfinished   still routing
+4      99.31 MHz    port 3 TX status into the ring's loop state, 10.07 ns
+=====  ===========  ==========================================================
+
+Every other constrained clock passed on seeds 2 and 4, and the 41 built
+crossing rows passed. The port-to-ring round trip of run B is gone from the
+worst paths. clk_core is now within 0.1 ns of 100 MHz on both finished
+seeds but not met, so the target stays open. The next fixes are a register
+between each port's status and the ring's loop state, and one more stage in
+the FMMU window compare, whose 16 to 32 cycles of planning time allow it.
+
+The placement of seed 2 is shown below.
+
+.. image:: run_c_seed2_placement.png

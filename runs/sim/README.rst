@@ -49,3 +49,11 @@ The spread of the means is 34.66 ns against the 10 ns that specification
 so the remote clock phase does not average out. Neither figure includes
 routed delays, and the RX capture can move by up to one core cycle with
 them, so the processing limit is not shown to hold on the routed design.
+
+2 Full set, commit c7cead5
+==========================
+
+The same set was run on commit c7cead5, which registers the TX status in the
+ring. It ended with "47 passed, 0 failed" and the same delay figures: 355.6
+ns processing and 239.0 ns forwarding at most, and spreads of the means of
+34.66 ns and 24.81 ns over 32 power-ups and link-ups.

@@ -54,8 +54,10 @@ Other targets, run outside CI:
 
 ## Status
 
-Figures below come from commit f4cffd8 unless a line names another, and
-each names the record it comes from.
+Figures below come from commit f4cffd8 unless a line names another commit,
+and each names the record it comes from. Commit c7cead5 changed only the
+ring's TX status register after that; the full simulation set was run again
+on it with the same result (47 passed, 0 failed, same delay figures).
 
 | Target | Status | Figure | Record |
 |---|---|---|---|
@@ -64,15 +66,15 @@ each names the record it comes from.
 | Processing delay at most 360 ns | met in RTL simulation only | max 355.6 ns | runs/sim |
 | Forwarding delay at most 320 ns | met in RTL simulation only | max 239.0 ns | runs/sim |
 | Mean delay repeats within 40 ns | met in RTL simulation only | spread 34.66 ns processing, 24.81 ns forwarding over 32 power-ups and link-ups | runs/sim |
-| clk_core 100 MHz, full device | open | run B, see runs/full | runs/full |
-| PHY clocks and clk25, 25 MHz | met | every seed of runs A and B | runs/full |
+| clk_core 100 MHz, full device | open | run C (c7cead5): 99.46 and 99.31 MHz on seeds 2 and 4, seeds 1 and 3 unfinished; run B (f4cffd8): 103.56 MHz on seed 2, 89.46 and 95.78 MHz on seeds 3 and 4 | runs/full |
+| PHY clocks and clk25, 25 MHz | met | every finished seed of runs A, B and C | runs/full |
 | clk_cpu 50 MHz | not built | no logic on the clock | runs/full |
 | Hold | not checked | nextpnr 0.11.1 gives no hold report that can be trusted as a pass | runs/full |
 | Crossing bounds (finding R7) | met for every built crossing | 41 rows pass, 5 rows of unbuilt parts fail with no data | runs/full |
 | Units at 133 MHz out of context | 4 of 6 | epu 122.07 MHz and sm_bank 118.22 MHz miss | runs/ooc |
 | Protocol models | met | both models pass, eight unfixed rules fail in `make model-bad` | runs/model |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
-| CI | passes on a clean clone | about 27 minutes, over the 20-minute aim | |
+| CI | passes on a clean clone of f4cffd8 | 1,760 s (29 minutes) on a loaded machine, over the 20-minute aim | |
 
 ## Known issues
 
@@ -90,9 +92,13 @@ tests/cases/unit/known_misses.lst.
    full-size report fails it with no net; MDC is low, MDIO and EEPROM SDA
    are released and SCL is high. Commands at 0x0500 and 0x0510 end at once
    with an error bit.
-4. clk_core misses 100 MHz on the full device in run A (97.15 to 99.92 MHz on
-   four seeds, worst path in the SyncManager rule stage); run B after the
-   fix is recorded in runs/full.
+4. clk_core misses 100 MHz on the full device. Run A missed on all four seeds
+   in the SyncManager rule stage; after that fix, run B met it on one seed of
+   four (103.56 MHz) and missed on cross-die paths between the ports and the
+   ring; after registering the TX status, run C reached 99.46 and 99.31 MHz
+   on the two seeds that finished. The committed seed 1 did not finish
+   routing in runs B and C within about 70 minutes. The target is not met on
+   the committed seed, which a release needs.
 5. epu (122.07 MHz) and sm_bank (118.22 MHz) miss the 133 MHz out-of-context
    target, a third above the core clock, so their margin in the full device
    is small.
@@ -132,5 +138,5 @@ tests/cases/unit/known_misses.lst.
 17. tests/cases/pipeline/pb_commit_at_grant.scn is replayed by neither
     testbench; the rule it covers is checked directly by the sm_bank unit
     bench.
-18. CI takes about 27 minutes on this machine, over the 20-minute aim, mostly
+18. CI took 29 minutes on this machine under load, over the 20-minute aim, mostly
     in the top-level build and the mutation baselines.
