@@ -160,27 +160,29 @@ The placement of seed 2 is shown below.
 3 Run C, commit c7cead5
 =======================
 
-Run C placed and routed the commit with the registered TX status. Seeds 2
-and 4 missed clk_core by 0.05 and 0.07 ns. Seeds 1 and 3 were still in
-routing when this record was written. The results are given in the
-following table.
+Run C placed and routed the commit with the registered TX status. All four
+seeds finished and all missed clk_core, seeds 2 and 4 by 0.05 and 0.07 ns.
+The results are given in the following table.
 
 =====  ===========  ==========================================================
 Seed   clk_core     Worst path
 =====  ===========  ==========================================================
-1      unfinished   still routing
+1      94.40 MHz    port 0 RX read start to its RX_ER capture, 10.59 ns
 2      99.46 MHz    fmmu_bank per-datagram window to its per-byte valid flag,
                     10.05 ns
-3      unfinished   still routing
+3      96.96 MHz    port 0 port_up to its elastic buffer LUT RAM, 10.31 ns
 4      99.31 MHz    port 3 TX status into the ring's loop state, 10.07 ns
 =====  ===========  ==========================================================
 
-Every other constrained clock passed on seeds 2 and 4, and the 41 built
+Every other constrained clock passed on every seed, and the 41 built
 crossing rows passed. The port-to-ring round trip of run B is gone from the
-worst paths. clk_core is now within 0.1 ns of 100 MHz on both finished
-seeds but not met, so the target stays open. The next fixes are a register
-between each port's status and the ring's loop state, and one more stage in
-the FMMU window compare, whose 16 to 32 cycles of planning time allow it.
+worst paths. Three of the four worst paths now lie in or next to a port's
+core-side logic, whose I/O registers sit at the die edge while its elastic
+buffer and control are pulled toward the middle. The target stays open. The
+next fixes are a register between each port's status and the ring's loop
+state, placing each port's elastic buffer and read control beside its
+capture registers, and one more stage in the FMMU window compare, whose 16
+to 32 cycles of planning time allow it.
 
 The placement of seed 2 is shown below.
 

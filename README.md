@@ -66,7 +66,7 @@ on it with the same result (47 passed, 0 failed, same delay figures).
 | Processing delay at most 360 ns | met in RTL simulation only | max 355.6 ns | runs/sim |
 | Forwarding delay at most 320 ns | met in RTL simulation only | max 239.0 ns | runs/sim |
 | Mean delay repeats within 40 ns | met in RTL simulation only | spread 34.66 ns processing, 24.81 ns forwarding over 32 power-ups and link-ups | runs/sim |
-| clk_core 100 MHz, full device | open | run C (c7cead5): 99.46 and 99.31 MHz on seeds 2 and 4, seeds 1 and 3 unfinished; run B (f4cffd8): 103.56 MHz on seed 2, 89.46 and 95.78 MHz on seeds 3 and 4 | runs/full |
+| clk_core 100 MHz, full device | open | run C (c7cead5): 94.40, 99.46, 96.96 and 99.31 MHz on seeds 1 to 4; run B (f4cffd8): 103.56 MHz on seed 2, 89.46 and 95.78 MHz on seeds 3 and 4, seed 1 unfinished | runs/full |
 | PHY clocks and clk25, 25 MHz | met | every finished seed of runs A, B and C | runs/full |
 | clk_cpu 50 MHz | not built | no logic on the clock | runs/full |
 | Hold | not checked | nextpnr 0.11.1 gives no hold report that can be trusted as a pass | runs/full |
@@ -95,10 +95,11 @@ tests/cases/unit/known_misses.lst.
 4. clk_core misses 100 MHz on the full device. Run A missed on all four seeds
    in the SyncManager rule stage; after that fix, run B met it on one seed of
    four (103.56 MHz) and missed on cross-die paths between the ports and the
-   ring; after registering the TX status, run C reached 99.46 and 99.31 MHz
-   on the two seeds that finished. The committed seed 1 did not finish
-   routing in runs B and C within about 70 minutes. The target is not met on
-   the committed seed, which a release needs.
+   ring; after registering the TX status, run C reached 94.40, 99.46, 96.96
+   and 99.31 MHz on seeds 1 to 4, with the worst paths in the ports' core
+   logic, the ring's loop state and the FMMU window. The committed seed 1
+   did not finish routing in run B within about 70 minutes. The target is
+   not met on the committed seed, which a release needs.
 5. epu (122.07 MHz) and sm_bank (118.22 MHz) miss the 133 MHz out-of-context
    target, a third above the core clock, so their margin in the full device
    is small.
