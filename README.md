@@ -74,7 +74,7 @@ on it with the same result (47 passed, 0 failed, same delay figures).
 | Units at 133 MHz out of context | 4 of 6 | epu 122.07 MHz and sm_bank 118.22 MHz miss | runs/ooc |
 | Protocol models | met | both models pass, eight unfixed rules fail in `make model-bad` | runs/model |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
-| CI | passes on a clean clone of f4cffd8 | 1,760 s (29 minutes) on a loaded machine, over the 20-minute aim | |
+| CI | passes on a clean clone of d27da0b | 1,511 s (25 minutes) on a loaded machine, over the 20-minute aim | |
 
 ## Known issues
 
@@ -139,5 +139,5 @@ tests/cases/unit/known_misses.lst.
 17. tests/cases/pipeline/pb_commit_at_grant.scn is replayed by neither
     testbench; the rule it covers is checked directly by the sm_bank unit
     bench.
-18. CI took 29 minutes on this machine under load, over the 20-minute aim, mostly
+18. CI took 25 minutes on this machine under load, over the 20-minute aim, mostly
     in the top-level build and the mutation baselines.
