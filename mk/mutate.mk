@@ -4,10 +4,11 @@
 # ============================================================================
 
 MUTATION_TABLE := tests/cases/mutations/table.tsv
+MUTATE_JOBS    ?= 4
 
 .PHONY: mutate-ci
 
 mutate-ci:
-	$(PYTHON) scripts/mutate.py --table $(MUTATION_TABLE) run
+	$(PYTHON) scripts/mutate.py --table $(MUTATION_TABLE) run --jobs $(MUTATE_JOBS)
 
 CI_TARGETS += mutate-ci

@@ -10,7 +10,7 @@ SIM_OPT     ?= -O0
 SIM_SIM_FILES := $(shell grep -v '^\s*\(#\|$$\)' tb/sim/files.f)
 SIM_TB      := tb/top/tb_pkg.sv tb/top/tb_clock.sv tb/top/tb_mii_phy.sv tb/top/tb_top.sv
 SIM_CPP     := tb/top/tb_frames.cpp tb/model/esc_model.cpp tb/model/frames.cpp
-SIM_DEPS    := $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) tb/top/tb_tests.svh tb/top/tb_scenarios.svh $(SIM_CPP) \
+SIM_DEPS    := $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) $(wildcard tb/top/*.svh) $(SIM_CPP) \
                tb/model/esc_model.h tb/model/frames.h rtl/files.f tb/sim/files.f
 
 # ----------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import glob
 import os
 import random
@@ -330,6 +331,43 @@ def run_command(command, directory, log_path, timeout):
     return status, time.time() - start
 
 
+def run_mutant(row, root, work, args):
+    """Builds and checks one mutant, returning its verdict and report line."""
+    target = os.path.join(work, row["id"])
+    copy_tree(root, target)
+    path = os.path.join(target, row["file"])
+    if not os.path.exists(path):
+        return "error", (f"{row['id']} ERROR line gone: {row['file']} no longer exists. Delete the row "
+                         f"and draw a replacement with 'mutate.py draw'.")
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    original = unescape(row["original"])
+    if row["line"] > len(lines) or lines[row["line"] - 1] != original:
+        return "error", (f"{row['id']} ERROR line gone: {row['file']}:{row['line']} no longer reads "
+                         f"'{original.strip()}'. Delete the row and draw a replacement with "
+                         f"'mutate.py draw'; rows are never edited to follow a moved line.")
+    lines[row["line"] - 1] = unescape(row["mutated"])
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines))
+
+    log_path = os.path.join(target, "mutant.log")
+    if kind_of(row["file"]) == "rtl":
+        status, _ = run_command(BUILD_CHECK, target, log_path, args.timeout)
+        if status != 0:
+            return "error", (f"{row['id']} ERROR does not build ({BUILD_CHECK}, status {status}). "
+                             f"Delete the row and draw a replacement.")
+    status, seconds = run_command(row["check"], target, log_path, args.timeout)
+    if not args.keep:
+        shutil.rmtree(os.path.join(target, "build"), ignore_errors=True)
+    if status is None:
+        return "error", f"{row['id']} ERROR '{row['check']}' timed out after {args.timeout} s"
+    if status == 0:
+        return "survived", (f"{row['id']} SURVIVED {row['file']}:{row['line']} {row['operator']} "
+                            f"'{row['check']}' ({seconds:.0f} s)")
+    return "caught", (f"{row['id']} CAUGHT   {row['file']}:{row['line']} {row['operator']} "
+                      f"'{row['check']}' ({seconds:.0f} s)")
+
+
 def run(args):
     rows = read_table(args.table)
     if not rows:
@@ -346,71 +384,41 @@ def run(args):
 
     # Baseline
     # Every check must pass on the unmutated tree, or a failure would say
-    # nothing about the mutant.
+    # nothing about the mutant. Each check runs in a copy of its own, so the
+    # checks can run side by side.
     active = [row for row in selected if row["status"] == "active"]
     checks = sorted({row["check"] for row in active})
-    baseline = os.path.join(work, "baseline")
-    if checks:
+
+    def baseline_check(index, check):
+        baseline = os.path.join(work, f"baseline{index}")
         copy_tree(root, baseline)
-    for check in checks:
         status, seconds = run_command(check, baseline, os.path.join(baseline, "mutant.log"), args.timeout)
         if status != 0:
-            print(f"baseline ERROR '{check}' fails on the unmutated tree "
-                  f"(status {status}), see {baseline}/mutant.log")
-            errors += 1
-        else:
-            print(f"baseline ok    '{check}' ({seconds:.0f} s)")
+            return False, (f"baseline ERROR '{check}' fails on the unmutated tree "
+                           f"(status {status}), see {baseline}/mutant.log")
+        return True, f"baseline ok    '{check}' ({seconds:.0f} s)"
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda item: baseline_check(*item), enumerate(checks)))
+    for passed, line in results:
+        print(line, flush=True)
+        errors += 0 if passed else 1
 
     for row in selected:
         if row["status"] == "equivalent":
             print(f"{row['id']} EQUIVALENT {row['file']}:{row['line']} ({row['note']})")
-            continue
-        if errors and not args.keep_going:
+    runnable = [row for row in active]
+    if errors and not args.keep_going:
+        for row in runnable:
             print(f"{row['id']} NOT RUN (baseline failed)")
-            continue
-        target = os.path.join(work, row["id"])
-        copy_tree(root, target)
-        path = os.path.join(target, row["file"])
-        if not os.path.exists(path):
-            print(f"{row['id']} ERROR line gone: {row['file']} no longer exists. Delete the row "
-                  f"and draw a replacement with 'mutate.py draw'.")
-            errors += 1
-            continue
-        with open(path) as handle:
-            lines = handle.read().split("\n")
-        original = unescape(row["original"])
-        if row["line"] > len(lines) or lines[row["line"] - 1] != original:
-            print(f"{row['id']} ERROR line gone: {row['file']}:{row['line']} no longer reads "
-                  f"'{original.strip()}'. Delete the row and draw a replacement with "
-                  f"'mutate.py draw'; rows are never edited to follow a moved line.")
-            errors += 1
-            continue
-        lines[row["line"] - 1] = unescape(row["mutated"])
-        with open(path, "w") as handle:
-            handle.write("\n".join(lines))
-
-        log_path = os.path.join(target, "mutant.log")
-        if kind_of(row["file"]) == "rtl":
-            status, _ = run_command(BUILD_CHECK, target, log_path, args.timeout)
-            if status != 0:
-                print(f"{row['id']} ERROR does not build ({BUILD_CHECK}, status {status}). "
-                      f"Delete the row and draw a replacement.")
-                errors += 1
-                continue
-        status, seconds = run_command(row["check"], target, log_path, args.timeout)
-        if status is None:
-            print(f"{row['id']} ERROR '{row['check']}' timed out after {args.timeout} s")
-            errors += 1
-        elif status == 0:
-            print(f"{row['id']} SURVIVED {row['file']}:{row['line']} {row['operator']} "
-                  f"'{row['check']}' ({seconds:.0f} s)")
-            survived += 1
-        else:
-            print(f"{row['id']} CAUGHT   {row['file']}:{row['line']} {row['operator']} "
-                  f"'{row['check']}' ({seconds:.0f} s)")
-            caught += 1
-        if not args.keep:
-            shutil.rmtree(os.path.join(target, "build"), ignore_errors=True)
+        runnable = []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda row: run_mutant(row, root, work, args), runnable))
+    for verdict, line in results:
+        print(line, flush=True)
+        errors += verdict == "error"
+        survived += verdict == "survived"
+        caught += verdict == "caught"
 
     verdict = "FAIL" if survived or errors else "PASS"
     print(f"mutate: {verdict} {caught} caught, {survived} survived, {errors} errors, "
@@ -432,6 +440,7 @@ def main():
     p_run.add_argument("--timeout", type=int, default=1200)
     p_run.add_argument("--keep", action="store_true", help="keep mutant build folders")
     p_run.add_argument("--keep-going", action="store_true", help="run mutants after a baseline error")
+    p_run.add_argument("--jobs", type=int, default=1, help="mutants checked side by side")
     args = parser.parse_args()
     return draw(args) if args.command == "draw" else run(args)
 

@@ -682,4 +682,10 @@ endtask
 `TB_TEST("resets",      test_resets())
 `TB_TEST("scn",         test_scenarios())
 
+// Unit groups at the top level
+`include "tb_tests_delay.svh"
+`include "tb_tests_dc.svh"
+`include "tb_tests_io.svh"
+`include "tb_tests_cpu.svh"
+
 `undef TB_TEST

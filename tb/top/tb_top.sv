@@ -23,6 +23,8 @@ module tb_top;
   logic       mdc, eeprom_scl, sync0, sync1, led_run, led_err;
   logic [3:0] led_link_act;
   logic [15:0] ch_out;
+  logic [15:0] ch_a = '0, ch_b = '0, ch_z = '0;
+  logic        latch0 = 1'b0, latch1 = 1'b0;
 
   pullup (mdio);
   pullup (eeprom_sda);
@@ -61,14 +63,14 @@ module tb_top;
     .eeprom_sda     (eeprom_sda),
     .sync0          (sync0),
     .sync1          (sync1),
-    .latch0         (1'b0),
-    .latch1         (1'b0),
+    .latch0         (latch0),
+    .latch1         (latch1),
     .led_run        (led_run),
     .led_err        (led_err),
     .led_link_act   (led_link_act),
-    .ch_a           (16'h0),
-    .ch_b           (16'h0),
-    .ch_z           (16'h0),
+    .ch_a           (ch_a),
+    .ch_b           (ch_b),
+    .ch_z           (ch_z),
     .ch_out         (ch_out)
   );
 
@@ -381,6 +383,12 @@ module tb_top;
   task automatic configure_station();
     one(CMD_APWR, phys(0, 16'h0010), le16(STATION), "set station address");
   endtask
+
+  // --------------------------------------------------------------------------
+  // Channel, DC and CPU-side models
+  // --------------------------------------------------------------------------
+  `include "tb_env_io.svh"
+  `include "tb_env_cpu.svh"
 
   // --------------------------------------------------------------------------
   // Tests
