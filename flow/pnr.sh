@@ -17,12 +17,17 @@ mkdir -p "$dir"
 pnr_status=0
 if [ $check_only = 0 ]; then
   rm -f "$dir"/{report.json,routed.json,floe_esc.config,floe_esc.bit,placement.png}
+
+  # A seed that has not routed in PNR_TIMEOUT seconds fails with status 124.
+  # Such a seed points at congestion, so its router progress lines are kept.
+  timeout "${PNR_TIMEOUT:-5400}" \
   nextpnr-ecp5 $PNR_PART --json "$FLOW_JSON" --lpf "$FLOW_LPF" \
     --seed "$seed" --placer "$PNR_PLACER" --router "$PNR_ROUTER" --threads "$PNR_THREADS" \
     --report "$dir/report.json" --detailed-timing-report \
     --write "$dir/routed.json" --textcfg "$dir/floe_esc.config" \
     -q -l "$dir/nextpnr.log" || pnr_status=$?
   echo "nextpnr exit status $pnr_status" > "$dir/nextpnr.status"
+  [ $pnr_status = 124 ] && echo "nextpnr: FAIL not finished in ${PNR_TIMEOUT:-5400} s" >> "$dir/nextpnr.status"
 
   if [ -f "$dir/floe_esc.config" ]; then
     ecppack --compress "$dir/floe_esc.config" "$dir/floe_esc.bit" || pnr_status=1

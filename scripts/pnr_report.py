@@ -13,7 +13,12 @@ MAIN_RESOURCES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT1
                   "ALU54B", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "EHXPLLL", "DCCA")
 
 FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-HOLD_LINE = re.compile(r"Hold/min time violation")
+HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
+HOLD_LINE = re.compile(r"Hold/min time violation for (path|clock) '(.*)")
+HOLD_SLACK = re.compile(r":\s*(-?[0-9.]+) ns")
+RELATED_FMAX = re.compile(r"Max frequency for (posedge|negedge) (\S+) -> (posedge|negedge) (\S+)\s*:")
+CROSS_REPORT = re.compile(r"Critical path report for cross-domain path '(?:posedge|negedge) ([^']+)' -> "
+                          r"'(?:posedge|negedge) ([^']+)'")
 
 
 def read_clocks(path):
@@ -38,10 +43,14 @@ def main():
     args = parser.parse_args()
     problems = []
 
-    with open(args.report) as handle:
-        report = json.load(handle)
-    with open(args.log, errors="replace") as handle:
-        log = handle.read().splitlines()
+    try:
+        with open(args.report) as handle:
+            report = json.load(handle)
+        with open(args.log, errors="replace") as handle:
+            log = handle.read().splitlines()
+    except (OSError, ValueError) as error:
+        print(f"pnr_report: FAIL {error}")
+        return 1
     for section in ("utilization", "fmax", "critical_paths"):
         if section not in report:
             problems.append(f"{args.report}: section {section} missing")
@@ -98,20 +107,56 @@ def main():
     # ------------------------------------------------------------------------
     # Hold
     # ------------------------------------------------------------------------
-    # This nextpnr prints same-clock hold (min-delay) violations but has no
-    # line for a clean hold check, so a missing violation is not a pass.
-    holds = [line for line in log if HOLD_LINE.search(line)]
+    # nextpnr computes hold (min-delay) slack only between registers of one
+    # clock net and prints only the violations, as Info lines. A register on a
+    # clock derived through logic is a cross-domain path to it, timed for
+    # setup with clk-to-clk and clk-skew rows but never for hold, so every
+    # such pair fails here.
+    violations = []
+    announced = 0
+    for line in log:
+        if m := HOLD_COUNT.search(line):
+            announced += int(m[1])
+        elif m := HOLD_LINE.search(line):
+            slack = HOLD_SLACK.search(line)
+            violations.append((float(slack[1]) if slack else float("nan"), line.split("Info: ", 1)[-1].strip()))
+    derived = set()
+    current = None
+    for line in log:
+        if m := RELATED_FMAX.search(line):
+            derived.add((m[2], m[4]))
+        if m := CROSS_REPORT.search(line):
+            current = (m[1], m[2])
+        elif current and ("clk-to-clk" in line or "clk-skew" in line):
+            derived.add(current)
+        elif not line.startswith("Info:  ") and "Critical path report" not in line:
+            current = None
+    if announced and not violations:
+        problems.append(f"{args.log}: {announced} hold violations announced but none parsed")
+
     print("\nHold")
-    if holds:
-        problems.append(f"nextpnr reports hold violations: {holds[0].strip()}")
-        for line in holds[:10]:
-            print(f"  {line.strip()}")
-        print("  hold: FAIL")
-    else:
-        print("  hold: NOT CHECKED. nextpnr printed no hold violation. This build prints one")
-        print("  only when it finds it and its hold check has not been seen to fire on a")
-        print("  known-bad case, so no hold pass is claimed. Crossings between clocks are")
-        print("  bounded by check_crossings.py only.")
+    print(f"  {'clock':<11} {'result':<6}  note")
+    for clock, regex, mhz in read_clocks(args.clocks):
+        nets = [net for net in fmax if regex.search(net)]
+        from_here = sorted(f"{a} -> {b}" for a, b in derived if any(regex.search(n) for n in (a, b)))
+        if len(nets) != 1:
+            print(f"  {clock:<11} {'FAIL':<6}  no single clock net to check")
+        elif violations:
+            print(f"  {clock:<11} {'FAIL':<6}  {len(violations)} violations in the design, clock not named")
+        elif from_here:
+            print(f"  {clock:<11} {'FAIL':<6}  derived clock pair not hold-checked: {from_here[0]}")
+        else:
+            print(f"  {clock:<11} {'PASS':<6}  no min-delay violation printed")
+    for slack, text in sorted(violations)[:10]:
+        print(f"  {text}")
+    if violations:
+        worst = min(slack for slack, _ in violations)
+        problems.append(f"nextpnr reports {len(violations)} hold violations, worst {worst:.3f} ns")
+    for launch, capture in sorted(derived):
+        problems.append(f"clock {capture} is derived from {launch} through logic, "
+                        f"and nextpnr checks no hold between them")
+    hold_verdict = "FAIL" if violations or derived else "PASS"
+    print(f"  hold: {hold_verdict} ({len(violations)} violations, {len(derived)} derived clock pairs)")
 
     # ------------------------------------------------------------------------
     # Worst paths
@@ -140,7 +185,7 @@ def main():
     for line in problems:
         print(line)
     verdict = "FAIL" if problems else "PASS"
-    print(f"pnr_report: {verdict} setup and utilization, {len(problems)} problems, hold not checked")
+    print(f"pnr_report: {verdict} setup, hold and utilization, {len(problems)} problems")
     return 1 if problems else 0
 
 

@@ -99,6 +99,18 @@ module mii_rx
   wire [3:0] cap_data = rx_cap[3:0];
 
   // --------------------------------------------------------------------------
+  // Port status and read abort, registered
+  // --------------------------------------------------------------------------
+  // port_up comes from the port state logic and is registered here, beside
+  // the capture registers, so that it reaches the buffer write enable from
+  // one flip-flop. The write side also sees a read abort one cycle late,
+  // which keeps the read pointer compare out of the write enable. The one
+  // nibble that can be written in that cycle is dropped by a second pointer
+  // copy on the read side.
+  logic up;
+  logic abort_seen;
+
+  // --------------------------------------------------------------------------
   // Elastic buffer storage
   // --------------------------------------------------------------------------
   // Entry {dv, cut, data}. An entry with dv low is the frame end.
@@ -131,13 +143,13 @@ module mii_rx
   logic long_cut;
 
   wire frame_start = cap_valid && cap_dv && !wr_in_frame;
-  wire start_ok    = frame_start && accept && idle_seen;
-  wire frame_body  = cap_valid && cap_dv && wr_in_frame && wr_accept && !wr_drop && accept;
-  wire frame_end   = cap_valid && !cap_dv && wr_in_frame && wr_accept && !wr_drop && accept;
-  wire wr_nibble   = (start_ok || frame_body) && !rd_abort;
+  wire start_ok    = frame_start && up && idle_seen;
+  wire frame_body  = cap_valid && cap_dv && wr_in_frame && wr_accept && !wr_drop && up;
+  wire frame_end   = cap_valid && !cap_dv && wr_in_frame && wr_accept && !wr_drop && up;
+  wire wr_nibble   = (start_ok || frame_body) && !abort_seen;
 
   assign wr_entry = {cap_dv, cap_dv & (cap_er | long_cut), cap_data};
-  assign wr_en    = (wr_nibble || (frame_end && !rd_abort)) && !full;
+  assign wr_en    = (wr_nibble || (frame_end && !abort_seen)) && !full;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -173,7 +185,7 @@ module mii_rx
         end
       end
 
-      if (rd_abort) wr_drop <= 1'b1;
+      if (abort_seen) wr_drop <= 1'b1;
     end
   end
 
@@ -208,9 +220,9 @@ module mii_rx
   // a frame arriving during the set time is counted but never delivered.
   wire check_start = frame_start && idle_seen;
   wire check_open  = check_start || (wr_in_frame && frame_checked && !rx_fault && !long_frame);
-  wire rx_er_hit   = cap_valid && cap_dv && cap_er && check_open && !rd_abort;
+  wire rx_er_hit   = cap_valid && cap_dv && cap_er && check_open && !abort_seen;
 
-  wire nibble_fault = rx_er_hit || (wr_nibble && full) || rd_abort;
+  wire nibble_fault = rx_er_hit || (wr_nibble && full) || abort_seen;
 
   wire fcs_whole   = crc_sfd && !crc_odd && nibble_count >= FCS_NIBBLES;
   wire fcs_good    = fcs_whole && crc == CRC32_RESIDUE;
@@ -219,7 +231,7 @@ module mii_rx
   wire invalid     = preamble_bad || short_frame || long_frame || crc_odd || !(fcs_good || fcs_marked);
 
   // An RX_ER or elastic buffer cut is counted only as an RX error
-  wire counted = frame_checked && !rx_fault && !rd_abort;
+  wire counted = frame_checked && !rx_fault && !abort_seen;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -295,10 +307,20 @@ module mii_rx
   // The strobe leaves one cycle after the read, so the read cycle is the
   // one before rx_read_phase.
   wire start_now = rd_state == RD_IDLE && pending && wait_count == '0 &&
-                   next_phase == rx_read_phase && accept;
+                   next_phase == rx_read_phase && up;
   wire read_slot = start_now || (rd_state == RD_FRAME && slot);
 
-  assign rd_abort = read_slot && (!accept || empty);
+  assign rd_abort = read_slot && (!up || empty);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      up         <= 1'b0;
+      abort_seen <= 1'b0;
+    end else begin
+      up         <= accept;
+      abort_seen <= rd_abort;
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -330,7 +352,7 @@ module mii_rx
         if (rd_abort) begin
           // Cut at once and never replay what is left
           rx_out      <= '{stb: 1'b1, dv: 1'b1, cut: 1'b1, data: 4'h0};
-          ev_underrun <= accept;
+          ev_underrun <= up;
           rptr        <= wptr;
           rd_state    <= RD_END;
         end else begin
@@ -355,10 +377,13 @@ module mii_rx
         endcase
 
         // Port closed: drop what is buffered between frames
-        if (!accept && rd_state != RD_FRAME && rd_state != RD_END) begin
+        if (!up && rd_state != RD_FRAME && rd_state != RD_END) begin
           pending <= 1'b0;
           rptr    <= wptr;
         end
+
+        // Nibble written in the cycle of an abort
+        if (abort_seen) rptr <= wptr;
       end
     end
   end

@@ -44,33 +44,38 @@ module port_ring
   logic [NUM_PORTS-1:0] want_open;
   logic [NUM_PORTS-1:0] auto_closed;
 
-  // TX status registered
+  // Port status registered
   // The ports sit at the die edges and the ring in the middle, so their
-  // status is registered before the grant to keep the round trip out of one
-  // cycle. A TX turns busy only on a frame that the ring gave it, which
-  // sink_owned already covers, so the stale cycle never grants a busy TX.
-  logic [NUM_PORTS-1:0] tx_ready_q;
+  // status is registered before the grant and the loop state to keep the
+  // round trip out of one cycle. A TX turns busy only on a frame that the
+  // ring gave it, which sink_owned already covers, so the stale cycle never
+  // grants a busy TX. A port opens or closes one cycle after port_up
+  // changes, between frames as before.
+  logic [NUM_PORTS-1:0] tx_free_q;
   logic [NUM_PORTS-1:0] tx_busy_q;
+  logic [NUM_PORTS-1:0] port_up_q;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      tx_ready_q <= '0;
-      tx_busy_q  <= '1;
+      tx_free_q <= '0;
+      tx_busy_q <= '1;
+      port_up_q <= '0;
     end else begin
-      tx_ready_q <= tx_ready;
-      tx_busy_q  <= tx_busy;
+      tx_free_q <= tx_ready & ~tx_busy;
+      tx_busy_q <= tx_busy;
+      port_up_q <= port_up;
     end
   end
 
-  logic [NUM_PORTS-1:0] port_up_q;
+  logic [NUM_PORTS-1:0] port_up_prev;
   logic [NUM_PORTS-1:0] good_frame;
   logic [NUM_NODES-1:0] sink_owned;
 
   always_comb begin
     for (int i = 0; i < NUM_PORTS; i++) begin
       case (loop_ctrl[2*i +: 2])
-        LOOP_AUTO:       want_open[i] = port_up[i];
-        LOOP_AUTO_CLOSE: want_open[i] = port_up[i] && !auto_closed[i];
+        LOOP_AUTO:       want_open[i] = port_up_q[i];
+        LOOP_AUTO_CLOSE: want_open[i] = port_up_q[i] && !auto_closed[i];
         LOOP_OPEN:       want_open[i] = 1'b1;
         default:         want_open[i] = 1'b0;
       endcase
@@ -81,15 +86,15 @@ module port_ring
   // a cut has been received on it.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      port_open   <= '0;
-      auto_closed <= '0;
-      port_up_q   <= '0;
+      port_open    <= '0;
+      auto_closed  <= '0;
+      port_up_prev <= '0;
     end else begin
-      port_up_q <= port_up;
+      port_up_prev <= port_up_q;
       for (int i = 0; i < NUM_PORTS; i++) begin
         if (loop_ctrl[2*i +: 2] != LOOP_AUTO_CLOSE)
           auto_closed[i] <= 1'b0;
-        else if (port_up_q[i] && !port_up[i])
+        else if (port_up_prev[i] && !port_up_q[i])
           auto_closed[i] <= 1'b1;
         else if (good_frame[i])
           auto_closed[i] <= 1'b0;
@@ -180,7 +185,7 @@ module port_ring
     end
 
     for (int k = 0; k < NUM_PORTS; k++)
-      sink_free[k] = !sink_owned[k] && tx_ready_q[k] && !tx_busy_q[k];
+      sink_free[k] = !sink_owned[k] && tx_free_q[k];
     sink_free[NODE_EPU] = !sink_owned[NODE_EPU];
 
     for (int s = 0; s < NUM_NODES; s++) begin

@@ -187,3 +187,133 @@ to 32 cycles of planning time allow it.
 The placement of seed 2 is shown below.
 
 .. image:: run_c_seed2_placement.png
+
+4 Run D, commit b3be930 with the port status registers
+======================================================
+
+4.1 Changes
+-----------
+
+Run D placed and routed commit b3be930 with three changes to the frame path
+and the flow, none of which moves a frame delay:
+
+* mii_rx registers port_up beside its capture registers, and its write side
+  sees a read abort one cycle late, so the read pointer compare no longer
+  reaches the elastic buffer write enable. A nibble written in the cycle of
+  an abort is dropped by a second pointer copy in the next cycle.
+* port_ring takes port_up through a register into its loop state and
+  registers tx_ready and tx_busy as one free flag per port.
+* pnr.sh stops a seed that has not finished in 5,400 s, and pnr_report.py
+  reports hold per clock (doc/clocks.rst 2.6).
+
+``make sim-short`` passed 18 of 18 tests with the same delays as before
+(processing 272.8 to 355.6 ns, forwarding up to 239.0 ns), and the mii_ring
+unit testbench passed 66 checks. Out of context at 133 MHz mii_port reached
+208.07 MHz and port_ring 141.26 MHz.
+
+4.2 Result
+----------
+
+Seeds 1 to 3 met 100 MHz in clk_core, and seed 4 missed it by 0.35 ns in the
+processing unit. The results are given in the following table.
+
+=====  ===========  ======  ========  ==============================================
+Seed   clk_core     Hold    Router1   Worst path of clk_core
+=====  ===========  ======  ========  ==============================================
+1      101.90 MHz   pass    405 s     processing unit parse state to the port A
+                                      address enable, 9.81 ns
+2      104.59 MHz   pass    547 s     port 3 RX output register into the ring's
+                                      frame grant, 9.56 ns
+3      106.56 MHz   pass    544 s     SyncManager rule stage to fs_res_addr,
+                                      9.38 ns
+4      96.58 MHz    pass    385 s     processing unit parse state to the port A
+                                      address enable, 10.35 ns
+=====  ===========  ======  ========  ==============================================
+
+The worst paths before and after the change are compared in the following
+table.
+
+=====  ===========  ==========================  ===========  ========================
+Seed   Run C        Run C worst path            Run D        Run D worst path
+=====  ===========  ==========================  ===========  ========================
+1      94.40 MHz    port 0 RX start to RX_ER    101.90 MHz   processing unit
+2      99.46 MHz    fmmu_bank window            104.59 MHz   ring frame grant
+3      96.96 MHz    port 0 port_up to buffer    106.56 MHz   sm_bank rule stage
+4      99.31 MHz    port 3 TX status to ring    96.58 MHz    processing unit
+=====  ===========  ==========================  ===========  ========================
+
+Seed 4 reports 1.84 ns of logic and 8.52 ns of routing. The path starts at a
+processing unit register in the middle of the die (column 69) and crosses to
+column 91 for the port A request::
+
+  Max frequency for clock '$glbnet$clk_core': 96.58 MHz (FAIL at 100.00 MHz)
+  routing 2.57 ns  (60,29) -> (78,64)  processing.plan_cur
+  routing 1.18 ns  (89,62) -> (91,71)  processing.a_req -> a_addr.CE
+
+No path of the ports or the ring misses on any seed. Every other constrained
+clock passed on every seed, and nextpnr printed no hold violation and found no
+derived clock on any seed. The utilization is 27,978 TRELLIS_COMB (33.5%),
+18,838 TRELLIS_FF (22.5%), 32 DP16KD, 8 TRELLIS_RAMW, 44 IOLOGIC and 140 I/O,
+16 flip-flops more than run B.
+
+The 41 built crossing rows passed on every seed (seed 1: RX toggle 0.79 to
+0.94 ns, RX data 1.24 to 1.59 ns, RX skew 0.36 to 0.73 ns, TX data 1.55 to
+1.93 ns, TX skew 0.68 to 1.06 ns). The five rows of the unbuilt CPU and PDI
+parts failed with no routed arc, and clk_cpu has no logic, so pnr.sh ends
+with FAIL on every seed, as in the earlier runs.
+
+4.3 Seed 1 of run B
+-------------------
+
+The router log of run B seed 1 shows congestion from its first arcs. Router1
+ripped up 625 of its first 1,000 arcs (seeds 2 to 4: 2 to 49), took 2,450 s
+for the first 141,000 arcs and was at 317,000 arcs with 12,583 arcs left and
+rising when it was stopped, after 3,766 s of routing::
+
+  Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+  Info:       1000 |      625        374 |  625   374 |    120784|       7.63       7.63|
+  Info:     301000 |   111721     186595 |  408   592 |      7744|       2.63    3016.01|
+  Info:     317000 |   122104     192212 |  652   348 |     12583|      62.87    3766.31|
+
+The same netlist and seed were routed again with router2, which writes a
+congestion map per iteration. It had 35,268 overused wires after its first
+iteration and none after its 39th, in 217 s, but reached only 68.52 MHz in
+clk_core, so it is no replacement for router1. Its map spreads the overuse
+over the middle of the die, where the processing unit and the ESC registers
+mix, and rows 45 to 59 hold a third of it. The nets with the most overuse
+after its second iteration are given in the following table.
+
+=====================================================  ========  ======
+Net                                                    Overuse   Fanout
+=====================================================  ========  ======
+registers.read_addr[0][17]                             403       664
+registers.read_addr[0][16]                             385       664
+core reset, the inverted rst_core_n into every LSR     316       10,789
+registers.frame_end                                    177       400
+registers.read_addr[0][15]                             173       334
+=====================================================  ========  ======
+
+The cause is therefore two kinds of high-fanout net on general routing. The
+core reset reaches 10,789 LSR inputs in run B and 10,805 in run D (processing
+unit 5,050, SyncManagers 3,032, registers 1,353, ports 1,202, ring 100),
+since nextpnr promotes only clock nets to the global network. The register file's read address bits fan
+out to up to 904 LUTs each. With the placement of seed 1 these nets crowd the
+middle of the die, and router1 rips them up on every pass. In run D seed 1
+routed in 405 s, but the same nets remain, so the stall can return on
+another seed or netlist. A seed that does
+not route now fails after 5,400 s with its router log kept. A registered copy
+of the core reset per unit and duplicated read address registers in the
+register file are the fixes, and neither is made in this run.
+
+4.4 Not checked
+---------------
+
+The placement of seed 1 is shown below. A same-clock hold violation reported
+by nextpnr has been seen only in a log excerpt, because no real one could be
+built (doc/clocks.rst 2.6). nextpnr names only the worst path of each
+clock, so the other endpoints behind the miss of seed 4 are not known. Its
+slack histogram puts 219 to 435 endpoints between -0.35 and 1.63 ns, and
+some of them may lie in the ports or the ring. The paths of the processing
+unit and the SyncManager bank were not changed in this run.
+
+.. image:: run_d_seed1_placement.png

@@ -54,6 +54,23 @@ expect fail "needs 1000 MHz"         pnr $cases/clocks_too_fast.tsv  $cases/fixt
 expect fail "hold violations"        pnr $cases/clocks_fixture.tsv   $cases/hold_violation.txt
 
 # ----------------------------------------------------------------------------
+# Hold on a routed design
+# ----------------------------------------------------------------------------
+# nextpnr routes the derived-clock case without a hold line and exits 0, so
+# the report must fail it on its own.
+hold_case() {
+  TMPDIR=/tmp yosys -q -l $out/hold.log -p "read_verilog $cases/hold_derived_clock.v" \
+    -p "synth_ecp5 -nowidelut -top hold_derived_clock -json $out/hold.json" &&
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --placer static --threads 1 \
+    --json $out/hold.json --lpf $cases/hold_derived_clock.lpf \
+    --report $out/hold_report.json -q -l $out/hold_pnr.log &&
+  $PYTHON scripts/pnr_report.py --report $out/hold_report.json --log $out/hold_pnr.log \
+    --clocks $cases/clocks_hold.tsv
+}
+
+expect fail "clock clk_fabric is derived from clk" hold_case
+
+# ----------------------------------------------------------------------------
 # Synthesis check
 # ----------------------------------------------------------------------------
 synth() {
