@@ -147,19 +147,42 @@ from the held data to its capture register, and the skew is the larger of
      - 10.0
      -
      -
-   * - pdi_req, pdi_ack
-     - clk_cpu and clk_core
-     - PDI bridge request and acknowledge (not built)
+   * - pdi_req
+     - clk_cpu to clk_core
+     - cpu.bridge.pdi_request to cpu.bridge_core.pdi_req_sync1
+     - two flip-flops
+     - 5.0
+     -
+     -
+   * - pdi_ack
+     - clk_core to clk_cpu
+     - cpu.bridge_core.pdi_ack to cpu.bridge.pdi_ack_sync1
      - two flip-flops
      - 5.0
      -
      -
    * - pdi_data
-     - clk_cpu and clk_core
-     - PDI bridge address and data (not built)
+     - clk_cpu to clk_core and back
+     - cpu.bridge.pdi_*_hold to cpu.bridge_core.pdi_*_cap, and
+       cpu.bridge_core.pdi_*_hold to cpu.bridge.pdi_*_cap
      - bundled, held stable
      -
      - 10.0
+     -
+   * - cpu_irq
+     - clk_core to clk_cpu
+     - al_irq of esc_regs to cpu.irq_sync.sync1
+     - sync_2ff
+     - 5.0
+     -
+     -
+   * - cpu_state
+     - clk_cpu to clk_core, clk_core to clk_cpu
+     - cpu.in_reset to cpu.cpu_reset_sync.sync1, and rst_core_n to
+       cpu.core_reset_sync.sync1
+     - sync_2ff
+     - 5.0
+     -
      -
    * - level_sync
      - any to clk_core
@@ -209,6 +232,16 @@ clock-to-output of rx_tog and its route. The toggle bound of 3 ns takes its
 share of those 5 ns. The data bound of 3 ns keeps rx_cap beside the I/O
 cells, so that the skew bound can be met with the synchronizer placed beside
 rx_cap.
+
+Behind rx_cap the write side of the elastic buffer works from registers that
+sit beside it. port_up is registered inside mii_rx (up) before it gates a
+buffer write or a read start, and the write side sees a read abort one cycle
+late (abort_seen). The read pointer compare therefore never reaches the
+buffer write enable in the same cycle. A nibble written in the cycle of an
+abort is dropped by a second copy of the write pointer into the read pointer
+in the next cycle, while the read side waits in its cut state. A port opens
+and closes one cycle later than before, and no frame delay changes, because
+the read start is still counted from the first captured nibble.
 
 2.3 TX phase and midpoint update
 --------------------------------
@@ -260,9 +293,59 @@ them short and has no further timing role. Level inputs pass sync_2ff, whose
 output may lag by one cycle of the receiving clock. The LINK pins have no
 source clock, so they form no routed crossing.
 
-The PDI bridge is not built. The specification gives it a four-phase request
-and acknowledge handshake, each direction through two flip-flops, with the
-address, byte enables and data held stable across the crossing.
+2.5 CPU and core
+----------------
+
+The PDI bridge crosses between clk_cpu and clk_core with a four-phase
+handshake. The clk_cpu side loads pdi_we_hold, pdi_word_hold, pdi_be_hold
+and pdi_wdata_hold and raises pdi_request in the same cycle. The clk_core
+side sees the request through pdi_req_sync1 and pdi_req_sync2, captures the
+held values into its pdi_*_cap registers one cycle after pdi_req_sync2 and
+only then drives port B. The held values change on the same clk_cpu edge as
+the request and are captured at least two clk_core cycles (20 ns) after the
+request reaches pdi_req_sync1, so the 10 ns data bound leaves at least 10 ns
+of margin. The return path is built the same way. pdi_rdata_hold and
+pdi_refused_hold are loaded on the clk_core edge on which pdi_ack rises, and
+the clk_cpu side captures them one cycle after pdi_ack_sync2, at least 40 ns
+later. Each side lowers its signal only
+after it has seen the other side's change, so neither the request nor the
+held data can change while the other side can sample it.
+
+al_irq and the clk_core reset state reach clk_cpu through sync_2ff, and the
+CPU domain state (in_reset, a clk_cpu register) reaches clk_core through
+sync_2ff as cpu_in_reset. Each is a level that the receiving side may see
+one cycle late, which only delays an interrupt, a refusal or the AL status
+rule (doc/specification.rst 12.5) by that cycle.
+
+2.6 Hold
+--------
+
+nextpnr-ecp5 0.11.1 computes hold (min-delay) slack only between registers
+clocked by one clock net. It prints nothing for a clean check and, for a
+failing one, Info lines of the following form, with no dedicated option and
+no error of its own::
+
+  Info: 1 Hold/min time violations (showing 10 worst paths):
+  Info: Hold/min time violation for path 'a.Q' -> 'b.M': -0.120 ns
+
+A register on a clock derived through logic forms a cross-domain path with
+its source clock. nextpnr times that path for setup with clk-to-clk and
+clk-skew rows and a line "Max frequency for posedge a -> posedge b", but
+never for hold, and exits 0 even when the capture clock is several
+nanoseconds late against the data. scripts/pnr_report.py therefore fails a
+run on any hold violation line and on any derived clock pair, and prints a
+hold row for every clock of flow/clocks.tsv. The design has no derived
+clock, since every clock enters a global network from a pin or the PLL.
+Crossings between unrelated clocks carry no hold relation and are bounded
+by scripts/check_crossings.py.
+
+The derived-clock case of tests/cases/flow (hold_derived_clock.v) is placed
+and routed by the flow self-test, which requires the report to fail it. No
+same-net violation could be built on this device. With two registers placed
+one to 110 tiles apart on one fabric clock net, the data route exceeded the
+difference of their clock routes by about 0.4 ns in every placement tried,
+against a hold time of 0.23 ns, so nextpnr's violation lines have been seen
+only in the committed log excerpt hold_violation.txt.
 
 3 Resets
 ========
@@ -389,6 +472,10 @@ records their results in runs/
    * - ``make flow-selftest``
      - the crossing check fails on a bad bound, an unmatched row, an
        unlisted crossing and an unparsed line (tests/cases/flow)
+   * - ``make full``, scripts/pnr_report.py
+     - hold of every clock on every seed (2.6)
+   * - ``make flow-selftest``, hold_derived_clock.v
+     - the hold report fails a routed register on a derived clock
    * - tb/top/tb_tests.svh, link_loss
      - link loss, RX_CLK and TX_CLK stopped in mid-traffic, port
        reopening

@@ -208,8 +208,10 @@ PDI SyncManager completion                in the cycle in which port B grants th
 ---------------------------------
 
 Port A carries the frame side and never waits. Port B is granted by pmem in
-a cycle of its own choosing, and every outcome below follows from that. The
-outcomes are given in the following table.
+a cycle of its own choosing, at the earliest two cycles after its request,
+and every outcome below follows from that. A PDI word access can take
+several port B accesses (5.6), and each of them meets port A as the table
+gives. The outcomes are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +236,10 @@ outcomes are given in the following table.
        frame sees the old or the new value, and tests must accept both.
    * - port B reaches another word
      - no interaction
+   * - a PDI word access split over two words, or over a SyncManager and
+       plain memory, while a frame accesses those words
+     - each port B access is ordered on its own, so the frame can see one
+       part of the word before the PDI access and the other part after it
    * - clk_core in reset
      - port B grants nothing
 
@@ -365,10 +371,15 @@ and 5.3).
        byte
    * - logical byte i writes a physical byte that logical byte i+1 reads
      - the read of byte i+1 sees the write of byte i
+   * - up to sixteen FMMUs map one logical byte into at most four physical
+       bytes
+     - every FMMU is served, with one access per physical byte that merges
+       the bits of all its FMMUs
    * - one logical byte needs more than four physical bytes
      - the first four, by lowest FMMU number and then by physical address,
-       are served. The rest are not accessed, their read bits keep the input
-       value and the processing unit error counter counts once for the
+       are served. The rest are not accessed, so each logical bit returns
+       the value of the highest-numbered served FMMU that reads it, or the
+       input value. The processing unit error counter counts once for the
        datagram.
    * - the physical byte lies in a SyncManager
      - each physical access is checked on its own, and a refused access
@@ -410,8 +421,8 @@ and follows 5.1.
        reads 1
    * - PDI writes AL status after a frame has read AL status and before that
        frame's commit
-     - the AL status event is set by the write and then cleared by the
-       commit, so the change is not signalled (6.5)
+     - the AL status event is set by the write and stays set after the
+       commit, because the frame did not see the change (6.5)
    * - writes to 0x0041 from both sides
      - one sequence in the order in which the writes take effect. A write of
        any other value by either side restarts it.
@@ -421,9 +432,9 @@ and follows 5.1.
 
 The EEPROM master (0x0500) and the MDIO master (0x0510) are each owned by one
 side at a time, and only the owner can start a command (doc/specification.rst
-4.10 and 4.11). Neither master is built. esc_regs holds their registers and
-ownership bits, and every command ends at once with an error bit set and
-busy never set. The outcomes are given in the following table.
+4.10 and 4.11). esc_regs holds their registers and ownership bits, and each
+master runs one command at a time. The outcomes are given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -447,8 +458,11 @@ busy never set. The outcomes are given in the following table.
      - the command runs to its end. Writes to the command and data registers
        are ignored while busy, and the new owner reads the result.
    * - one frame changes ownership and writes a command
-     - not ordered by the specification, so the master must not do both in
-       one frame
+     - the ownership from before the commit judges the command, so a frame
+       that forces ownership and writes a command in the same commit is
+       ignored while the PDI owned the interface
+   * - a command is written while busy is 1
+     - ignored, and busy, the result and the error bits are unchanged
    * - reads by either side
      - always allowed
    * - clk_core reset
@@ -460,9 +474,14 @@ busy never set. The outcomes are given in the following table.
 5.6 io_engine and the PDI bridge on port B
 ------------------------------------------
 
-io_engine and the PDI bridge share port B, and neither is built. Which of
-them is served first is not fixed by the specification. The outcomes are
-given in the following table.
+io_engine and the PDI bridge share port B through pb_mux. A PDI word access
+is handled as byte accesses in ascending address order over its enabled
+bytes (doc/specification.rst 6.1). Reads enable the bytes they need, and a
+disabled byte is not accessed and reads 0. The access ends with one
+acknowledge that carries the read data, a refused flag per byte and a
+parity error flag per byte. An access to 0x0000 to 0x0FFF is not checked
+against the SyncManagers, and its bytes are never refused. The outcomes
+where requests meet are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +490,29 @@ given in the following table.
    * - Case
      - Outcome
    * - both request port B in the same cycle
-     - the order is free, and each word access is atomic
+     - io_engine is served first. Accesses are served one at a time, so the
+       PDI bridge waits for each io_engine access, and for a whole burst
+       when io_engine issues its next request in the cycle after each
+       acknowledge.
+   * - a word access of one requester and one of the other on the same
+       bytes
+     - ordered wholly before or after each other, because an access runs
+       to its acknowledge before the next one starts
+   * - a word with bytes in a SyncManager and bytes in plain memory, or in
+       two SyncManagers
+     - each byte is decided by the lowest-numbered SyncManager that
+       contains it, and plain bytes are never refused
+   * - a word with bytes in the hidden buffers of a three-buffer
+       SyncManager (S+B to S+3B-1)
+     - those bytes are refused, and the other bytes are handled as usual
+   * - a three-buffer SyncManager whose length or start is not a multiple
+       of four
+     - every byte of the visible range is reachable, because a word whose
+       redirected bytes straddle two words is served by two port B
+       accesses
+   * - a word holds the last byte of a SyncManager
+     - the completion is applied once, in the cycle in which port B grants
+       the last port B access of that SyncManager's bytes
    * - the firmware reads a record copy (0xFE00 + 16c or 0xFF00 + 4c) while
        io_engine rewrites it
      - the copy can hold words of two record times, because a record spans
@@ -519,36 +560,71 @@ built, and 0x0900 to 0x09FF is plain memory in this release.
 6.2 Encoder events
 ------------------
 
-Each channel repeats its oldest event in every input record until the master
-acknowledges it (doc/specification.rst 12.2 and 12.3). The I/O channels and
-io_engine are not built. The master must do the following:
+Each channel repeats its oldest event (the head) in every input record until
+the master acknowledges it (doc/specification.rst 12.2 and 12.3). The master
+must do the following:
 
 1. Read the sequence number (byte 13 of the channel's input record at 16c in
-   the SyncManager 3 buffer). The value 0 means no event.
+   the SyncManager 3 buffer). The value 0 means no event. A number that
+   differs from the last head seen is a new event, because consecutive heads
+   always carry consecutive numbers.
 2. Write that number into byte 1 of the channel's output record (4c in the
-   SyncManager 2 buffer). The next event appears in the first input record
-   written after the output record is applied. A number that is not the
-   oldest event's is ignored, so a repeated or late acknowledge is harmless.
+   SyncManager 2 buffer). The head is popped when that record is applied,
+   and the next event is the head of every input record whose record time
+   follows the apply. A number that is not the head's is ignored, so a
+   repeated or late acknowledge is harmless.
 3. Extend the 40-bit time of the event to 64 bits with the current system
    time T as T - ((T - t40) modulo 2^40), which holds while the event is
    younger than 2^40 ns (18.3 min).
-4. Set the clear bit of the overflow flag (output byte 0 bit 1) only after
-   it has seen the flag (input status bit 1), and return it to 0 once the
-   flag reads 0. A clear bit left at 1 can erase a later overflow before any
-   input record shows it.
+4. To clear the overflow flag (input status bit 1), change the clear bit
+   (output byte 0 bit 1) from 0 to 1 once for each time the flag is seen
+   set. Only that change clears the flag, so a bit held at 1 in later
+   records cannot erase an overflow that occurs after it. The bit must
+   return to 0 in an applied record before the next clear. The quadrature
+   error flag (status bit 2) and its clear bit (byte 0 bit 2) work the same
+   way.
 
 A lost frame only delays an event, because the event stays in the input
-record until its acknowledge is applied. The records exist only while
-SyncManager 3 is an active three-buffer with the master reading and at least
-256 bytes, and SyncManager 2 an active three-buffer with the master writing
-and at least 64 bytes.
+record until its acknowledge is applied. One record can both acknowledge
+the head and clear a flag, and both take effect. The outcomes where an
+event and a record meet are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - a latch and the apply of a record that pops the head fall in the same
+       cycle
+     - both take effect, and the new event is shown from the first record
+       time at least four cycles after its latch cycle
+   * - a latch finds 512 events while a record pops one in the same cycle
+     - the latch is dropped and sets the overflow flag
+   * - a flag is set in the cycle in which a record clears it
+     - the flag stays set
+   * - a record with a parity error or a refused byte
+     - the record is skipped, and its acknowledge and clear bits are not
+       processed
+   * - a record applied while the outputs are held at 0
+       (doc/specification.rst 12.5)
+     - the acknowledge and clear bits are processed, and the output value is
+       not
+
+The records exist only while SyncManagers 2 and 3 fit them as
+doc/specification.rst 12.3 gives: lengths of exactly 64 and 256 bytes,
+starts at multiples of 4, three-buffer mode, SyncManager 3 read and
+SyncManager 2 written by the master with its PDI event enabled (control byte
+0x64). The firmware refuses SAFE-OP for any other setting.
 
 6.3 Outputs and their safe value
 --------------------------------
 
-Every channel output is 0 unless the firmware has set the OP enable (AL
-status equal to OP) and the process data watchdog is running
-(doc/specification.rst 12.5). The master must do the following to drive the
+Every channel output is 0 unless AL status is OP, the process data watchdog
+is running, the PDI watchdog has not expired and the sticky safe state is
+clear (doc/specification.rst 12.5). The sticky safe state is set by either
+watchdog expiry, a CPU reset or leaving OP, and only the firmware's next
+change to OP clears it. The master must do the following to drive the
 outputs:
 
 1. Set the watchdog trigger (+4 bit 6) of SyncManager 2, or set the process
@@ -559,15 +635,16 @@ outputs:
 3. Complete at least one SyncManager 2 buffer in SAFE-OP before it requests
    OP.
 4. Send a new output record after every return to OP. An output record
-   applied while the outputs are held at 0 updates nothing, so the outputs
-   stay at 0 until the next record.
+   applied while the outputs are held at 0 sets no output, so the outputs
+   stay at 0 until the next record. Its acknowledge and clear bits still
+   take effect (6.2).
 
 The outputs fall to 0 in the same clk_core cycle when OP is left, the process
 data watchdog expires, the PDI watchdog expires or the CPU domain is reset.
 After a process data watchdog expiry in OP the firmware moves to SAFE-OP with
 code 0x001B, and the master acknowledges the error (AL control bit 4) with
 its next request. With distributed clocks the new value reaches the pins at
-the next SYNC0. The outputs are driven 0 in this release.
+the next SYNC0.
 
 6.4 Ring size and the circulating quiet time
 --------------------------------------------
@@ -585,7 +662,107 @@ destroyed frame can then circulate for ever.
 6.5 Status events
 -----------------
 
-A frame read clears the AL status and DL status events only at its commit,
-so a change between the read and the commit is not signalled (5.4). A master
-that waits for a state change must therefore read AL status again rather
-than wait for the event alone.
+A frame read clears the AL status or DL status event at its commit, and only
+when no change reached the register after the read took its value
+(doc/specification.rst 4.7). A change that the frame did not see keeps the
+event set, so the IRQ field of later frames still shows it where the ECAT
+event mask allows (5.4). A DL status change
+in the very cycle of the read both shows in the data and keeps the event,
+so the master can see one event more than there were changes, but never one
+fewer.
+
+The DC latch, SYNC0 and SYNC1 bits (ECAT event bit 0, AL event bits 1 to 3)
+follow the status of the distributed clock unit and are cleared through its
+own registers. The CPU interrupt follows the AL event request and mask with
+one cycle of delay.
+
+7 SII EEPROM and CoE
+====================
+
+7.1 EEPROM image
+----------------
+
+The SII EEPROM is a 4 KB (32 Kbit) I2C device with two address bytes. Its
+image is generated by scripts/sii_image.py from fw/sii/terminal.json into
+build/fw/sii_eeprom.hex, one byte per line, and bytes past the end marker
+are 0xFF. The generator refuses a source with a missing field, a string
+longer than 255 bytes, an unknown name or a PDO whose bits differ from its
+SyncManager length. The fixed area is laid out as the following table gives
+(word addresses, 16-bit little-endian words). The firmware reads words 0 to
+15 at start (doc/specification.rst 13.4), and the hardware loads nothing.
+
+=========  ====================================  ===============================
+Words      Content                               Value
+=========  ====================================  ===============================
+0          PDI control                           0, not used by this terminal
+1          PDI configuration                     0, not used
+2          SYNC pulse length, 10 ns units        1000 (10 us)
+3          PDI configuration 2                   0, not used
+4          configured station alias              0
+5, 6       reserved                              0
+7          checksum in the low byte              CRC-8 of words 0 to 6
+8, 9       vendor ID                             0
+10, 11     product code                          1
+12, 13     revision                              0x00010000
+14, 15     serial number                         0
+16 to 19   delays, reserved                      0
+20 to 23   bootstrap mailbox offsets and sizes   0, no bootstrap
+24, 25     receive mailbox offset and size       0x1000, 128
+26, 27     send mailbox offset and size          0x1080, 128
+28         mailbox protocols                     0x0004 (CoE)
+29 to 61   reserved                              0
+62         EEPROM size in Kbit, less 1           31
+63         version                               1
+=========  ====================================  ===============================
+
+The checksum is the CRC-8 with polynomial 0x07 and initial value 0xFF, not
+reflected, over the 14 bytes of words 0 to 6 taken low byte first. The
+categories follow from word 64, each as a type word, a length word (in
+words) and its data, and the list ends with the type 0xFFFF. They are listed
+in the following table.
+
+=========  ==========  ===================================================
+Type       Length      Content
+=========  ==========  ===================================================
+10         47 words    strings 1 to 5: "floe-esc", "floe-esc EtherCAT
+                       encoder terminal", "Encoder terminals", "Channel
+                       outputs", "Channel inputs"
+30         16 words    general, described below
+40         2 words     FMMU usage: outputs, inputs, mailbox status, unused
+41         16 words    SyncManagers 0 to 3, 8 bytes each
+50         836 words   TxPDO 0x1A00, SyncManager 3, 208 entries
+51         388 words   RxPDO 0x1600, SyncManager 2, 96 entries
+=========  ==========  ===================================================
+
+The general category holds the group (string 3), order (string 1) and name
+(string 2) indices in bytes 0, 2 and 3, CoE details 0x01 (SDO only) in byte
+5 and 0 in every other byte. The SyncManager category gives each
+SyncManager its start, length, control byte, enable 1 and type, as follows:
+SyncManager 0 at 0x1000, 128 bytes, 0x26, mailbox out; SyncManager 1 at
+0x1080, 128 bytes, 0x22, mailbox in; SyncManager 2 at 0x1100, 64 bytes,
+0x64, outputs; SyncManager 3 at 0x1200, 256 bytes, 0x20, inputs. These
+values meet the checks of doc/specification.rst 13.5. The PDO entries are
+those of objects 0x1600 and 0x1A00 in doc/specification.rst 13.6.3, with
+the data types BOOLEAN, UNSIGNED8, UNSIGNED32 and UNSIGNED40 and the index
+0 for a gap. The PDO flags and the entry name indices are 0.
+
+7.2 Mailbox and CoE
+-------------------
+
+The firmware serves the CoE mailbox of doc/specification.rst 13.6 in PRE-OP,
+SAFE-OP and OP. The master must do the following:
+
+1. Set SyncManagers 0 and 1 as the mailboxes of doc/specification.rst 13.5,
+   with lengths from 32 to 256 bytes that are multiples of 4, before it
+   requests PRE-OP.
+2. Write each request as a whole buffer and read each reply before its next
+   request, because the firmware takes one request at a time.
+3. Give each new request a counter from 1 to 7 different from the last one,
+   or 0. A request with the same non-zero counter as the last one is taken
+   as a repeat and not answered.
+4. Expect a value longer than B1 - 16 bytes to arrive in segments, which
+   0x2000 always needs.
+
+With the SII mailbox length of 128 bytes, a normal download carries up to
+112 bytes, a download segment up to 119 bytes, the first reply of an upload
+up to 112 bytes and an upload segment up to 119 bytes.

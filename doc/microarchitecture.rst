@@ -170,9 +170,38 @@ FCS. Its output strobe follows its input strobe by exactly ``EPU_LATENCY``
 (12) cycles for every nibble, frame-end marker included.
 
 fmmu_bank is instantiated inside epu. At each logical datagram header it
-computes, per FMMU, the window of datagram byte indices it covers; per data
-byte it returns up to ``PHYS_PER_LOG`` (4) physical accesses, lowest FMMU
-first, and an overflow flag when more were needed.
+computes, per FMMU, the window of datagram byte indices it covers, its
+physical base and its bit masks for the first, last and inner bytes, in three
+cycles from ``dg_start``. The configuration is sampled at ``dg_start``, so a
+datagram keeps the mapping it started with. For each data byte it returns up
+to ``PHYS_PER_LOG`` (4) physical accesses in the order of
+doc/specification.rst 5.2 and an overflow flag when more were needed. Each
+FMMU offers two candidates per byte, part 0 at base + index and part 1 at
+base + index + 1, so a byte has up to 32 candidates. The per-byte pipeline
+is given in the following table, with cycle 0 the cycle of ``step``.
+
+=======  ==================================================================
+Cycles   Stage
+=======  ==================================================================
+0        window compares, logical mask, wrap point (part 1 at 0x0000)
+1        physical masks, valid candidates
+2 to 4   round 0: first candidate leads access 0, its address is selected
+         and every candidate with that address joins it
+5 to 13  rounds 1 to 3 on the candidates left, one access each
+14       per group of four FMMUs, highest writer of each physical bit and
+         highest served reader of each logical bit
+15       the same among the groups, response registered
+=======  ==================================================================
+
+``rsp_step`` follows ``step`` by 16 cycles. epu steps data byte N at cycle 1
+of byte N-4, so the response arrives at cycle 1 of byte N-2 as the
+SyncManager checks need. The rounds and the assembly copies hold a byte for
+at most eight cycles, so steps must be at least eight cycles apart, and a
+step in the cycle of ``dg_start`` or the two after it would see the previous
+window. epu meets both rules because it
+steps once per byte at cycle 1 and raises ``dg_start`` at cycle 5, and
+fmmu_bank asserts both in simulation. Candidates left after the fourth round
+are not served and raise ``rsp_overflow``.
 
 The ports of epu are listed in the following table.
 
@@ -222,11 +251,14 @@ doc/specification.rst.
 The bank works in two stages. In the cycle in which a check arrives (compare
 stage) every SyncManager compares the address with bounds registered from
 ``sm_cfg``, adds its buffer length once and twice to the address for the
-redirection, and registers these sums with its hit, the lowest hit of each
-group of four and its decoded access kind. In the next cycle (rule stage)
-the lowest-numbered hit is selected, the selected SyncManager applies the
-access rules to its buffer state, updates it, picks its registered sum, and
-the result is registered. ``pb_gnt``,
+redirection, and registers each sum as its XOR with the address, together
+with its hit, the lowest hit of each group of four and its decoded access
+kind. In the next cycle (rule stage) every group lead applies the access
+rules as if its group were selected and picks its registered XOR term, which
+is zero when the access is not moved. The leads are one-hot within a group,
+so each group merges by OR, and the first hitting group gives the result,
+which is registered. Only the selected SyncManager updates its buffer state.
+``pb_gnt``,
 ``frame_end_good`` and ``frame_end_bad`` also act in the rule stage, one
 cycle after they arrive. Events are therefore ordered by the cycle in which
 they arrive at the ports, and within one cycle in the order of the following
@@ -248,8 +280,19 @@ completion checked in a frame-end cycle would be lost. epu never checks in a
 frame-end cycle, and sm_bank asserts this in simulation. A check in the cycle
 in which ``sm_cfg`` changes is answered from the previous configuration, and
 the change resets the buffer state after that check. The status bytes and
-events change two cycles after the event that changes them. The ports are
-listed in the following table.
+events change two cycles after the event that changes them.
+
+A port B check decides the enabled bytes of one SyncManager at a time. When
+an enabled byte lies in a guarded range, the lowest-numbered SyncManager
+that guards any enabled byte is selected, and ``pb_res_lanes`` holds the
+enabled bytes in its range, hidden buffers included. ``pb_res_allow`` holds
+its visible bytes when its rule grants the access, and never a hidden byte.
+When no enabled byte is guarded, ``pb_res_hit`` is 0 and ``pb_res_lanes``
+and ``pb_res_allow`` both equal ``pb_chk_be``. Every allowed byte lane i is
+redirected to ``pb_res_addr + i``, which can lie in the next word when the
+buffer length is not a multiple of four. A held port B completion is
+dropped by the next port B check, so ``pb_gnt`` must come before it. The
+ports are listed in the following table.
 
 =========================  =====  ==========================================
 Signal                     Dir    Meaning
@@ -262,16 +305,18 @@ fs_res_hit                 out    address lies in an enabled SyncManager
 fs_res_allow               out    access may be performed
 fs_res_addr[15:0]          out    redirected physical address
 frame_end_good/bad         in     from epu
-pb_chk_valid               in     port B check (PDI bridge, io_engine)
-pb_chk_addr[15:0]          in     byte address of the 32-bit word access
-pb_chk_be[3:0]             in     byte enables
+pb_chk_valid               in     port B check, from pb_mux
+pb_chk_addr[15:0]          in     byte address of the word, bits 1:0 zero
+pb_chk_be[3:0]             in     bytes still to be decided
 pb_chk_write               in     access writes
-pb_res_hit, pb_res_allow   out    as the frame side, two cycles after
-                                  pb_chk_valid
-pb_res_addr[15:0]          out    redirected address
-pb_gnt                     in     pmem granted the checked port B access;
-                                  a held port B completion takes its place
-                                  in the order of this cycle
+pb_res_hit                 out    an enabled byte lies in a guarded range,
+                                  two cycles after pb_chk_valid
+pb_res_lanes[3:0]          out    enabled bytes that this check decides
+pb_res_allow[3:0]          out    of those, the bytes that may be accessed
+pb_res_addr[15:0]          out    redirected address of byte lane 0
+pb_gnt                     in     last pmem access of the decided bytes
+                                  granted; a held port B completion takes
+                                  its place in the order of this cycle
 sm_status[16][7:0]         out    status bytes (0x0805 + 8n)
 sm_pdi_events[15:0]        out    AL event bits for the SyncManagers
 sm_ecat_events[15:0]       out    ECAT event bits for the SyncManagers
@@ -306,13 +351,14 @@ a_wdata[7:0]            in     write data
 a_rvalid                out    read data valid, PORTA_LATENCY after a read
 a_rdata[7:0]            out    read data
 a_perr                  out    parity error on a_rdata
-b_req, b_we             in     port B access, held until b_gnt
+b_req, b_we             in     port B access, held unchanged until b_gnt
 b_word[13:0]            in     word address (byte address bits [15:2])
 b_be[3:0]               in     byte enables of a write
 b_wdata[31:0]           in     write data
-b_gnt                   out    access accepted this cycle
-b_rvalid                out    read data valid
-b_rdata[31:0]           out    read data
+b_gnt                   out    access accepted this cycle, never in the
+                               first cycle of a request
+b_rvalid                out    read data valid, 4 cycles after b_gnt
+b_rdata[31:0]           out    read data, all four bytes
 b_perr[3:0]             out    parity error per byte
 rmw_lock_valid[7:0]     in     from epu
 rmw_lock_word[7:0]      in     from epu
@@ -323,6 +369,19 @@ block word while either access writes, because the cross-port result of a
 DP16KD is undefined. It also waits while its word matches a valid
 ``rmw_lock_word``, so that a port B write can never fall between the read and
 the write of a partial frame-side write and be lost.
+
+Both compares are made one cycle ahead and registered. In cycle n-1 the
+pending request is compared with the port A request of that cycle and with
+the lock entries of that cycle, and ``b_gnt`` in cycle n depends only on
+these registers and on the request having been present in cycle n-1 without
+a grant. A request is therefore granted two cycles after it is first
+presented at the earliest, and a granted access reaches its blocks in the
+next cycle, together with the port A access issued in cycle n-1. The
+registered lock compare holds port B from the cycle after a lock entry
+becomes valid to the cycle after it drops, so a lock must be valid from one
+cycle after its read is issued up to one cycle before its write is issued.
+epu holds each lock from its read issue to its write issue, which covers
+that window.
 
 epu drives one lock entry for each physical access of the two bytes whose
 read-modify-writes can overlap, so ``RMW_LOCKS`` is twice ``PHYS_PER_LOG``
@@ -343,6 +402,118 @@ Bytes of the window without logic are plain memory in pmem, so epu reads and
 writes pmem for every address and takes ``reg_rdata`` instead where
 ``reg_rd_hit`` is set.
 
+The frame-side read takes the register value in its third stage, two cycles
+after ``reg_rd_req``. A frame read of DL status or AL status stages the
+clear of its event in that cycle, and any set of the event from that cycle
+to the commit drops the staged clear (finding L4). The staged clear is
+dropped at every frame end, good or bad.
+
+The ports added for the distributed clocks, the CPU subsystem, io_engine and
+the two masters are listed in the following table. Every port is in
+clk_core. The EEPROM and MDIO inputs are pins, which each master passes
+through two flip-flops with ``async_reg``.
+
+=====================  =====  ===============================================
+Signal                 Dir    Meaning
+=====================  =====  ===============================================
+latch_event            in     dc_unit, a latch status bit is set, level
+sync0_event            in     dc_unit, SYNC0 status, level
+sync1_event            in     dc_unit, SYNC1 status, level
+cpu_in_reset           in     CPU domain in reset, level
+outputs_enable         out    to io_engine, outputs allowed (spec. 4.9)
+al_irq                 out    AL event request AND mask not zero, register
+eeprom_scl_oe          out    1 pulls SCL low
+eeprom_sda_oe          out    1 pulls SDA low
+eeprom_sda_in          in     SDA pin
+mdc                    out    MDC pin
+mdio_oe, mdio_out      out    MDIO driven while mdio_oe is 1
+mdio_in                in     MDIO pin
+=====================  =====  ===============================================
+
+The registers of 0x0500 and 0x0510, their ownership and the command checks
+stay in esc_regs. eeprom_master and mdio_master receive a start pulse in the
+cycle in which an owner write of a valid command takes effect, together
+with the address and data as they are after that write, and report busy, a
+done pulse and the result, which esc_regs loads in the done cycle. Both
+masters are clocked by clk_core and count their bus timing from it.
+
+outputs_enable and the safe state are loaded from the next value of AL
+status, of both watchdogs and of the safe state itself. esc_regs_watchdog
+therefore gives its next running and expired values beside the registered
+ones. The AL status next value also carries the CPU reset hold, which is
+``cpu_in_reset`` or the 0x0041 request and its 100-cycle count.
+
+3.7 cpu_subsystem
+-----------------
+
+cpu_subsystem (rtl/cpu) holds the RV32IM core, its 128 KB RAM, the
+peripherals, the CPU reset sequence and both sides of the PDI bridge. All of
+it runs in clk_cpu except cpu_bridge_core, which is port B client 1 in
+clk_core. The behaviour seen by the firmware is fixed in
+doc/specification.rst 13 and the crossings in doc/clocks.rst 2.5. The ports
+are listed in the following table.
+
+=====================  =====  ===============================================
+Signal                 Dir    Meaning
+=====================  =====  ===============================================
+clk_cpu, rst_cpu_n     in     CPU clock, reset request from clock_reset
+clk_core, rst_core_n   in     core clock and reset
+pb_req, pb_we          out    port B client 1, request held until pb_ack
+pb_addr[15:0]          out    byte address, bits 1:0 zero
+pb_be[3:0]             out    byte enables, 1111 for every read
+pb_wdata[31:0]         out    write data
+pb_ack                 in     access done, one-cycle pulse
+pb_rdata[31:0]         in     read data, valid with pb_ack
+pb_refused[3:0]        in     refused bytes, valid with pb_ack
+pb_perr[3:0]           in     parity errors, not used
+al_irq                 in     AL event request AND mask not zero, clk_core
+cpu_in_reset           out    CPU domain in reset, clk_core level
+=====================  =====  ===============================================
+
+The parameter FW_HEX names the image, one 32-bit little-endian word per line
+with word 0 first, which $readmemh loads into the RAM in synthesis and
+simulation. In simulation the plusarg ``+firmware=<path>`` takes precedence.
+FW_PROTECT_END is the end of the protected image in bytes.
+
+The pipeline has five stages. The RAM address register of port A is the
+fetch stage, and the instruction leaves the RAM output straight into decode,
+which reads the register file (distributed RAM) with a bypass from
+write-back. Execute forwards from memory and write-back, resolves branches,
+decides every exception and interrupt, writes the CSRs and issues RAM and
+peripheral accesses, so a store can never be undone by an older
+instruction. A taken branch, a jump, MRET, FENCE.I and a trap redirect the
+fetch from a register one cycle later, so they cost two cycles. The
+forwarding selects of execute are decided one cycle ahead from the stage
+registers. A load result is forwarded from write-back only, so a dependent
+instruction right after a load waits one cycle. That stall is decided after
+the RAM output, too late to hold the fetch address, so the fetch goes on and
+the waiting instruction is kept in a skid register. Both measures keep the
+RAM output and the execute stage away from the fetch address, which was the
+critical path (59.27 MHz out of context before, 72.46 MHz after). ESC accesses are made from the memory stage and
+hold the pipeline until the bridge answers. Multiply and divide hold the
+execute stage in cpu_muldiv, which forms the 64-bit product from four
+18 x 18 multiplies (four MULT18X18D) in three cycles and divides one bit per
+cycle in 34 cycles.
+
+The RAM is one inferred 32768 x 32 memory with byte write enables. Yosys maps
+it to 64 DP16KD in 16384 x 1 mode, two blocks deep per data bit, so only a
+2:1 mux follows the blocks. Port A only fetches, and port B serves loads and
+stores. The image reaches the INITVAL parameters of every block.
+
+The source files are listed in the following table.
+
+======================  =====================================================
+File                    Contents
+======================  =====================================================
+cpu_subsystem.sv        reset sequence, reset cause, peripherals,
+                        synchronizers, instances
+cpu_core.sv             pipeline, decoder, CSRs, traps
+cpu_muldiv.sv           multiplier and divider
+cpu_ram.sv              128 KB RAM and its image
+cpu_bridge.sv           PDI bridge, clk_cpu side
+cpu_bridge_core.sv      PDI bridge, clk_core side
+======================  =====================================================
+
 4 Port A Schedule
 =================
 
@@ -362,6 +533,67 @@ low nibble, which leaves the epu at cycle 12. A read whose word has a write of
 the previous byte still to come takes the data of that write (write bypass).
 The access plan of a byte (addresses, masks, SyncManager results) is complete
 before its cycle 0.
+
+4.1 Port B
+----------
+
+pb_mux serves the two port B clients in clk_core, io_engine as client 0 and
+the core side of the PDI bridge as client 1. It takes one access at a time
+and runs it to its acknowledge before it takes the next. When both request
+in the same cycle, client 0 is taken. Client 1 therefore waits while client 0
+issues a new request in the cycle after each acknowledge. Each client has the
+signals in the following table.
+
+====================  =====  ================================================
+Signal                Dir    Meaning
+====================  =====  ================================================
+req                   in     access requested, held until ack
+we                    in     access writes
+addr[15:0]            in     byte address, bits 1:0 zero
+be[3:0]               in     enabled bytes, for reads and writes
+wdata[31:0]           in     write data
+ack                   out    one-cycle pulse, access done
+rdata[31:0]           out    read data with ack. A refused or disabled byte
+                             reads 0.
+refused[3:0]          out    with ack, per byte, the SyncManager check
+                             refused the byte (nothing written, 0 read)
+perr[3:0]             out    with ack, parity error per byte read
+====================  =====  ================================================
+
+An access with no enabled byte is acknowledged without any other action. An
+access to 0x0000 to 0x0FFF is presented for one cycle on the PDI ports of
+esc_regs and dc_unit (``regs_*`` and ``dc_*``, ack one cycle later) and is
+also made on pmem at its own word, without a SyncManager check. A write
+goes to both. A read returns the register word when either unit answers
+with its hit and the pmem word otherwise, masked to the enabled bytes.
+
+Every other access runs in rounds. A round checks the bytes still open on
+sm_bank, which decides the bytes of one SyncManager, or all of them when
+none is hit (3.4). The refused bytes of the round are added to ``refused``,
+and the allowed bytes are accessed at the redirected address. When
+``pb_res_addr[1:0]`` is not zero, the allowed bytes straddle two words, and
+the round makes two pmem accesses, first at ``pb_res_addr[15:2]`` and then
+at the next word, with data and enables shifted by whole bytes. Read data
+is shifted back and merged. The grant of the last pmem access of a round
+with a SyncManager hit is passed to sm_bank as ``pb_gnt``, so a held
+completion is applied exactly once, and the next round starts after it. A
+word reaches at most four rounds, one per byte, and two when it lies in one
+SyncManager and plain memory.
+
+The cycles of one round in the best case are given in the following table.
+pmem adds a wait for every collision and lock.
+
+=========================  =========================================
+Step                       Cycles
+=========================  =========================================
+check to result            3
+pmem request to grant      2 per access
+grant to read data         5 per read access, merge included
+=========================  =========================================
+
+For a word that needs one round and one access, the acknowledge therefore
+comes 11 cycles after the first cycle of a read request and 6 cycles after
+that of a write request.
 
 5 Implemented Registers
 =======================
@@ -405,8 +637,8 @@ Address        Size  Register                    ECAT        PDI       Reset
 0x0440         2     Watchdog status PD          R           R         live
 0x0442         1     Watchdog counter PD         R/W clear   R         0
 0x0443         1     Watchdog counter PDI        R/W clear   R         0
-0x0500         16    SII EEPROM interface        see 0x0500  see       0
-0x0510         8     MII management interface    see 0x0510  see       0
+0x0500         16    SII EEPROM interface        owner       owner     0x0502: 0x00C0
+0x0510         8     MII management interface    owner       owner     0x0510: 0x0002
 0x0600         256   FMMU 0 to 15, 16 B each     R/W commit  R         0
 0x0800         128   SyncManager 0 to 15         R/W commit  R         0
 0x0E00         2     Circulating quiet time, us  R/W commit  R/W       1000
@@ -419,4 +651,8 @@ the commit. DL control bit 0 (forwarding rule) is 1 at reset, so non-EtherCAT
 frames are destroyed (cut) by the processing unit. The ESC reset PDI register
 resets the CPU domain when the bytes 0x52, 0x45, 0x53 are written in three
 consecutive writes. The distributed clock registers from 0x0900 are plain
-memory until the distributed clock unit is present.
+memory until the distributed clock unit is present. At 0x0500 and 0x0510
+"owner" means that the side that owns the interface writes the command and
+data bytes, while each side writes only its own ownership byte (0x0500 and
+0x0516 by frame commit, 0x0501 and 0x0517 by the PDI). Every other byte of
+both blocks resets to 0.

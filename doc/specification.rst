@@ -479,11 +479,11 @@ Address        Size  Register                      ECAT        PDI       Reset
 0x0440         2     Watchdog status PD            R           R         live
 0x0442         1     Watchdog counter PD           R/W clear   R         0
 0x0443         1     Watchdog counter PDI          R/W clear   R         0
-0x0500         16    SII EEPROM interface          4.10        4.10      0
-0x0510         8     MII management interface      4.11        4.11      0
+0x0500         16    SII EEPROM interface          4.10        4.10      4.10
+0x0510         8     MII management interface      4.11        4.11      4.11
 0x0600         256   FMMU 0 to 15                  R/W commit  R         0
 0x0800         128   SyncManager 0 to 15           R/W commit  R         0
-0x0900         256   Distributed clocks            11.8        11.8      0
+0x0900         256   Distributed clocks            11.6        11.6      0
 0x0E00         2     Circulating quiet time (us)   R/W commit  R/W       1000
 0x0F80         128   User RAM                      R/W         R/W       none
 0x1000         60K   Process memory                R/W         R/W       none
@@ -568,10 +568,17 @@ AL status (0x0130) is written by the firmware. Bits 3:0 are the current
 state, bit 4 is the error indication and bit 5 shows that the device
 identification is loaded. Every PDI write to AL status sets the AL status
 event (ECAT event bit 3). A frame read of AL status clears it at the commit.
-AL status code (0x0134) holds the code of the last error (13.5). A reset of
-the CPU domain sets AL status to 0x0001 and AL status code to 0 in the cycle
-in which the reset is asserted, so the master sees the restart and the
-outputs fall to their safe value (12.5).
+AL status code (0x0134) holds the code of the last error (13.5).
+
+While the CPU domain is in reset, AL status reads 0x0001 (INIT) and AL status
+code reads 0, and PDI writes to both registers are ignored. The code is
+cleared because the restarted firmware has no record of the error it
+reported. The CPU domain counts as in reset in every cycle in which
+cpu_in_reset is 1, in the cycle after the third step of ESC reset PDI (4.15)
+and in the 100 cycles after that, which cover the cycles before cpu_in_reset
+rises. AL status shows INIT from the cycle after the first such cycle, so the
+master sees the restart and the outputs fall to their safe value (4.9). After
+the reset the values stay until the firmware writes them.
 
 4.7 Events
 ----------
@@ -583,7 +590,7 @@ ECAT event mask (0x0200) has the same bit set.
 =======  ======================================================================
 Bit      Source
 =======  ======================================================================
-0        DC latch event (11.5)
+0        DC latch event (11.5), a level from the distributed clock unit
 2        DL status event (4.5)
 3        AL status event (4.6)
 4 to 11  SyncManager 0 to 7 event for the frame side (6.5)
@@ -596,9 +603,9 @@ drives the CPU interrupt (13.3). Its bits are listed in the following table.
 Bit       Source
 ========  =====================================================================
 0         AL control event (4.6)
-1         DC latch event (11.5)
-2         SYNC0 event (11.5)
-3         SYNC1 event (11.5)
+1         DC latch event (11.5), a level
+2         SYNC0 event (11.5), a level
+3         SYNC1 event (11.5), a level
 4         SyncManager activation changed, set when a commit changes byte +6
           of any SyncManager, cleared when the PDI reads byte +6 of any
           SyncManager
@@ -607,8 +614,23 @@ Bit       Source
 8 to 23   SyncManager 0 to 15 event for the PDI side (6.5)
 ========  =====================================================================
 
-The CPU interrupt is requested while the AL event request AND the AL event
-mask (0x0204) is not zero.
+The DC bits follow the latch and SYNC status of the distributed clock unit
+in the same cycle and are cleared there, through its own registers (11.5).
+The CPU interrupt (al_irq) is a register. It is 1 in the cycle after a cycle
+in which the AL event request AND the AL event mask (0x0204) is not zero.
+
+A frame read of DL status or AL status clears its event at the commit only
+when the event was not set again after the read. The read takes the register
+value in the second cycle after its request (reg_rd_req), and a set in that
+cycle or later, up to and including the commit cycle, keeps the event. A PDI
+write of AL status granted in the cycle after the read request, or earlier,
+is in the value read, so its event is cleared at the commit. A write granted
+two or more cycles after the request is not in the value read, and the event
+stays set after the commit. A DL status change that appears in the cycle in
+which the read takes the value also keeps the event, although the read shows
+it, so the master then sees one more event than changes. When one frame
+reads a register twice, the later read decides. A frame that ends bad or cut
+clears nothing.
 
 4.8 Error counters
 ------------------
@@ -636,29 +658,72 @@ Address         Counter                           Clear group
 
 Both watchdogs count ticks of (divider + 2) x 40 ns, where divider is the
 value of 0x0400. The reset value gives 100 us per tick and 100 ms for each
-watchdog. A watchdog time of 0 disables that watchdog. A disabled watchdog
-counts as running. A change of the divider or a time takes effect at the next
-restart.
+watchdog. The divider and the watchdog time are taken at each restart, so a
+change of either takes effect at the next restart. A restart with a time of 0
+disables the watchdog until the next restart. A disabled watchdog never
+expires.
 
 The process data watchdog restarts at the commit of every good frame that
 wrote at least one byte into an enabled SyncManager whose watchdog trigger
-(+4 bit 6) is set. After reset it is expired until the first restart, unless
-its time is 0. The PDI watchdog restarts on every PDI access by the PDI
-bridge, whether refused or not, and also counts as expired after reset until
-the first access. Accesses by io_engine do not restart it.
+(+4 bit 6) is set. The PDI watchdog restarts on every PDI access by the PDI
+bridge, whether refused or not. Accesses by io_engine do not restart it. Both
+watchdogs are expired from reset until their first restart.
 
-The state of the process data watchdog is given by 0x0440 bit 0 (1 running,
-0 expired) and that of the PDI watchdog by DL status bit 1. When a watchdog
-expires, its counter (0x0442 or 0x0443) increments once, and for the process
-data watchdog AL event bit 6 is set. The outputs fall to their safe value at
-the same cycle (12.5).
+The process data watchdog is running while it is enabled and not expired.
+0x0440 bit 0 reads 0 while it is expired and 1 otherwise, so a disabled
+watchdog reads 1 although it is not running. DL status bit 1 reads 0 while
+the PDI watchdog is expired and 1 otherwise. When a watchdog expires, its
+counter (0x0442 or 0x0443) increments once, and for the process data
+watchdog AL event bit 6 is set.
+
+The outputs may be driven only while every condition in the following table
+holds. esc_regs gives the result to io_engine as outputs_enable.
+
+=======================  ======================================================
+Condition                Register that shows it
+=======================  ======================================================
+state is OP              AL status (0x0130) bits 3:0 equal 8
+process data watchdog    running, which needs a time other than 0 at its last
+                         restart
+PDI watchdog             not expired, DL status bit 1 is 1
+safe state               clear
+=======================  ======================================================
+
+The safe state is a flag in clk_core that keeps the outputs off after a fault
+until the firmware has confirmed OP again. It is set by a clk_core reset and
+in every cycle in which one of the following happens:
+
+* the process data watchdog stops running, because it expires or because a
+  restart disables it,
+* the PDI watchdog expires,
+* the CPU domain is in reset (4.6),
+* AL status bits 3:0 change from 8 to another value.
+
+It is cleared by a PDI write to 0x0130 whose bits 3:0 are 8, granted in a
+cycle in which none of these happens. A write of OP while AL status is
+already OP clears it too. A process data watchdog that is expired when the
+firmware writes OP does not set the safe state again, so the outputs follow
+once the next restart makes the watchdog run.
+
+outputs_enable is a register, loaded from the next value of every register
+in the table, so it falls at the same clock edge as the cause. It is 0 in
+the first cycle in which AL status reads other than OP, in which the process
+data watchdog stops running (0x0440 bit 0 reads 0 from the same cycle when it
+expires), in which DL status bit 1 reads 0, and in the cycle after
+cpu_in_reset is first 1, which is also the first cycle in which AL status
+reads 0x0001. For a PDI write of AL status granted in cycle t, AL status and
+outputs_enable change in cycle t + 1. io_engine forces every output to 0 and
+clears its staging register from the cycle in which outputs_enable is 0
+(12.5).
 
 4.10 SII EEPROM interface
 -------------------------
 
-The EEPROM interface at 0x0500 drives an I2C EEPROM with two address bytes at
-400 kHz. Either the master or the firmware owns it, and only the owner can
-start a command. The registers are listed in the following table.
+The EEPROM interface at 0x0500 drives a 24Cxx-type I2C EEPROM with two
+address bytes, from the 24C32 (4 KB) to the 24C512 (64 KB), with its address
+pins A2 to A0 tied low. SCL runs at 400 kHz. Either the master or the
+firmware owns the interface, and only the owner can start a command. The
+registers are listed in the following table.
 
 ========  ====  ===========  ========  ========================================
 Address   Size  ECAT         PDI       Content
@@ -667,39 +732,99 @@ Address   Size  ECAT         PDI       Content
                                        force ECAT ownership
 0x0501    1     R            R/W       bit 0 PDI takes control
 0x0502    2     owner W      owner W   control and status
-0x0504    4     owner W      owner W   EEPROM word address
+0x0504    4     owner W      owner W   EEPROM word address A
 0x0508    8     owner W      owner W   data
 ========  ====  ===========  ========  ========================================
 
 The PDI owns the interface while 0x0500 bit 0 is 1, 0x0500 bit 1 is 0 and
 0x0501 bit 0 is 1. Otherwise the master owns it. A write by the side that
 does not own the interface is ignored. Both sides can always read every
-byte. Frame writes take effect at the commit, as for every register.
+byte. Frame writes take effect at the commit, as for every register. A write
+is one PDI access or the commit of one frame.
 
 The control and status word at 0x0502 holds the fields in the following
-table.
+table. Its reset value is 0x00C0.
 
 ========  =====================================================================
 Bits      Meaning
 ========  =====================================================================
-0         write enable, must be 1 in the same write that starts a write
-          command, and is cleared when the command ends
+0         write enable, must be written 1 in the same write that starts a
+          write command, and is cleared when any command ends or is refused
 6         1, eight bytes are read per read command
 7         1, two address bytes
-10:8      command, 0 idle, 1 read, 2 write, 4 reload
+10:8      command, written 1 read, 2 write, 4 reload. Reads the running
+          command while busy and 0 otherwise
 11, 12    checksum and device information errors, always 0
-13        command error, the device did not acknowledge or the command is
-          not supported
-14        write enable error, a write command without write enable
+13        command error
+14        write enable error
 15        busy
 ========  =====================================================================
 
-A read command reads eight bytes from word address A into 0x0508 to
-0x050F. A write command writes the two bytes at 0x0508 and 0x0509 to word
-address A. A reload command is not supported and sets bit 13 at once. Writes
-to 0x0502 to 0x050F while busy is 1 are ignored. A new command clears bits 13
-and 14. The firmware, not the hardware, loads the EEPROM content at start
-(13.5).
+A write of a command other than 0 starts it or refuses it in the cycle in
+which the write takes effect. Read (1) starts, and so does write (2) when
+bit 0 is 1 in the same write. A write command without write enable is
+refused with bit 14. Reload (4) and the reserved values 3, 5, 6 and 7 are
+refused with bit 13, because the firmware, not the hardware, loads the
+EEPROM content at start (13.5). A refused command sets its bit, clears the
+other one and never sets busy. A started command clears bits 13 and 14 and
+sets busy from the cycle in which the write takes effect. Writes to 0x0502
+to 0x050F while busy is 1 are ignored, commands included. A command uses the
+address and data written together with it.
+
+The byte address is 2A, of which bits 15:0 are sent. Bits 31:15 of A are
+ignored, and an EEPROM smaller than 64 KB ignores the upper address bits it
+does not have. A read command is a random read followed by a sequential
+read: START, device address 0xA0, address bits 15:8, address bits 7:0, a
+repeated START, 0xA1, eight data bytes, STOP. The master acknowledges the
+first seven data bytes and not the eighth. Byte k goes to 0x0508 + k. A
+write command sends START, 0xA0, the two address bytes, the bytes at 0x0508
+and 0x0509, and STOP, so word A receives them in that order. It then polls
+for the end of the EEPROM's internal write with START, 0xA0 and STOP until
+the EEPROM acknowledges. Bytes are sent MSB first.
+
+A byte that the master sends and the EEPROM does not acknowledge ends the
+command with a STOP after the acknowledge bit and sets bit 13. A write whose
+polls stay unacknowledged for 400 polls (12 ms) also ends with bit 13. When
+busy falls, bits 13 and 15 and, after a read without error, 0x0508 to
+0x050F change in the same cycle, and bit 0 and bits 10:8 return to 0. A read
+that ends with bit 13 leaves the data bytes as they were.
+
+The bus timing is built from segments of 50 core cycles (500 ns), as the
+following table gives. Every symbol begins with SCL pulled low and SDA held
+at its previous level for one segment. SDA then takes its first value for
+two segments with SCL low and two with SCL high. START and STOP add their
+second value with SCL still high. SCL therefore runs at 400 kHz with 1.5 us
+low and 1.0 us high. The master samples SDA at the end of segment 3, 500 ns
+after it releases SCL, through a two flip-flop synchronizer. The master does
+not read SCL back, so a slave that stretches the clock is not supported. A
+24Cxx EEPROM never does.
+
+========  ========  ============  ============  ================================
+Symbol    Segments  SCL low       SDA value 1   SDA value 2
+========  ========  ============  ============  ================================
+bit       5         0 to 2        1 to 4        none
+START     7         0 to 2        1 to 4, high  5 and 6, low
+STOP      8         0 to 2        1 to 4, low   5 to 7, high
+========  ========  ============  ============  ================================
+
+A byte is nine bit symbols, the ninth being the acknowledge. busy is 1 for
+exactly the cycles given in the following table, counted from the cycle in
+which the command takes effect. SCL and SDA come from registers, so each pin
+changes one cycle after the step that sets it.
+
+==============================================  ===============  ============
+Command                                         Segments         Cycles
+==============================================  ===============  ============
+read                                            562              28,100
+write, first poll acknowledged                  300              15,000
+write, each further poll                        60               3,000
+device address not acknowledged                 60               3,000
+first command after a clk_core reset, added     53               2,650
+==============================================  ===============  ============
+
+A clk_core reset abandons a transfer and releases both lines. The first
+command after it begins with nine bit symbols with SDA released and a STOP,
+to free a bus that the EEPROM may hold in the middle of a byte.
 
 4.11 MII management interface
 -----------------------------
@@ -719,11 +844,52 @@ Address   Size  ECAT         PDI       Content
 ========  ====  ===========  ========  ========================================
 
 The PDI owns the interface while 0x0516 bit 0 is 0 and 0x0517 bit 0 is 1.
-Otherwise the master owns it. The control and status word holds bit 0 write
-enable, bit 1 (1, the PDI can take the interface), bits 9:8 command (0 none,
-1 read, 2 write), bit 13 read error, bit 14 command error and bit 15 busy. A
-read error is set when MDIO is high in the second turnaround bit. A write
-command without write enable sets bit 14 and is not started.
+Otherwise the master owns it. Writes by the other side are ignored, and both
+sides can always read. The control and status word at 0x0510 holds the
+fields in the following table. Its reset value is 0x0002.
+
+========  =====================================================================
+Bits      Meaning
+========  =====================================================================
+0         write enable, must be written 1 in the same write that starts a
+          write command, and is cleared when any command ends or is refused
+1         1, the PDI can take the interface
+9:8       command, written 1 read, 2 write. Reads the running command while
+          busy and 0 otherwise
+13        read error
+14        command error
+15        busy
+========  =====================================================================
+
+A write of a command other than 0 starts it or refuses it in the cycle in
+which the write takes effect, as for the EEPROM (4.10). Read (1) starts, and
+so does write (2) when bit 0 is 1 in the same write. A write command without
+write enable and the reserved value 3 are refused with bit 14 and never set
+busy. A started or refused command clears bits 13 and 14 first. Writes to
+0x0510 to 0x0515 while busy is 1 are ignored, commands included. A command
+uses the PHY address, register address and data written together with it,
+so one 32-bit PDI write to 0x0510 can set them and start it.
+
+A command sends one [802.3] clause 22 frame of 64 bits, MSB first within
+each field: 32 preamble ones, start 01, opcode 10 for a read or 01 for a
+write, the PHY address, the register address, the turnaround and 16 data
+bits. A write drives the turnaround as 10 and the data from 0x0514. A read
+releases MDIO from the first turnaround bit on. Every bit lasts 40 core
+cycles, with MDC low for 20 cycles and high for 20, so MDC runs at 2.5 MHz.
+MDIO changes at the falling MDC edge, 200 ns before the rising edge. The
+master samples MDIO through a two flip-flop synchronizer in the cycle in
+which it raises MDC, so it sees the pin about 20 ns before the rising edge
+and 380 ns after the previous one. MDC and MDIO come from registers and
+change one cycle after the step that sets them. Between commands MDC is low
+and MDIO is released.
+
+busy is 1 for exactly 2,560 cycles (25.6 us) from the cycle in which the
+command takes effect. A read error (bit 13) is set when MDIO is 1 in the
+second turnaround bit, which is what an absent PHY gives. When busy falls,
+bits 13 and 15 change in the same cycle, bit 0 and bits 9:8 return to 0, and
+after a read without error 0x0514 holds the 16 data bits. A read with error
+leaves 0x0514 as it was. A clk_core reset abandons a frame, drives MDC low
+and releases MDIO.
 
 4.12 FMMU registers
 -------------------
@@ -839,11 +1005,14 @@ reads the byte first and writes back the merged value (read-modify-write),
 so bits that no write-type FMMU maps keep their value.
 
 The physical accesses of one logical byte are ordered by the lowest FMMU
-number that maps into each physical byte, and then by physical address. The
-processing unit serves the first four of them. When more are needed, the
-rest are not accessed, their read bits replace nothing (5.3) and their write
-bits are not written, and the processing unit error counter is incremented
-once for that datagram. An LRW that needs a read and a write of one physical
+number that maps into each physical byte, and then by physical address, so
+that 0x0000 comes before 0xFFFF where one FMMU straddles the top of the
+memory. All sixteen FMMUs can map into one logical byte. The processing unit
+serves the first four physical accesses, however many FMMUs map into each of
+them, so every FMMU is served when the logical byte needs at most four
+physical bytes. When more are needed, the rest are not accessed, their read
+bits replace nothing (5.3) and their write bits are not written, and the
+processing unit error counter is incremented once for that datagram. An LRW that needs a read and a write of one physical
 byte uses one access, with one read slot and one write slot (7.3).
 
 Every physical access is checked against the SyncManagers as a byte access
@@ -898,7 +1067,17 @@ holds. In mailbox mode only buffer 0 is used.
 
 When the ranges of two active SyncManagers overlap, the lowest-numbered one
 that contains the address handles the access. A PDI word access is handled
-as byte accesses in ascending address order over its enabled bytes.
+as byte accesses in ascending address order over its enabled bytes, and each
+byte is decided on its own. A byte of the word that lies in no guarded range
+is plain memory and is never refused, a byte in the hidden buffers is
+refused, and the bytes of one SyncManager follow its rules in 6.3. Because
+a rule decides the whole access of a side at its first byte, the visible
+bytes of one SyncManager in one word are either all granted or all refused.
+
+Every length B and start S is allowed in both modes. The redirected bytes of
+a PDI word can then straddle two words of the buffer, and every one of them
+is still reached. A completion by a PDI word (6.4) takes effect once, when
+the last byte of the buffer is granted.
 
 A refused frame-side byte is not accessed and does not count for the WKC. A
 refused PDI byte returns 0 on a read and is not written, and every PDI
@@ -1113,12 +1292,20 @@ writes, because the cross-port result of a DP16KD is undefined. It also
 waits while its word matches a valid rmw_lock_word, which epu holds from
 the read of a read-modify-write until that write has reached the block.
 
+Both waits are decided from registers. The collision with the port A access
+and the match against the lock entries are compared one cycle before the
+grant, so a port B request is granted two cycles after it is first presented
+at the earliest, and a lock entry must be valid from one cycle after the
+read of its read-modify-write is issued up to one cycle before its write is
+issued.
+
 The outcome seen by both sides is that every frame-side byte access,
-read-modify-write included, is atomic. A PDI access to the same word is
+read-modify-write included, is atomic. A port B access to the same word is
 ordered wholly before or wholly after it, and a PDI write can never fall
 between the read and the write of a partial frame-side write. Which of the
 two orders occurs for accesses in the same few cycles is free, and tests
-must accept both.
+must accept both. A PDI word access that needs two port B accesses (6.1) is
+ordered against the frame side per port B access, not as a whole.
 
 8 Ports, Ring and Loop Control
 ==============================
@@ -1347,36 +1534,102 @@ The limits are the specification's:
 10.2 Budget
 -----------
 
-The delay of a nibble is made of the steps in the following table, in
-nanoseconds. TX_CLK is locked to the oscillator, so TX edges keep a fixed
-place on the core cycle grid, and the rounding to the slot grid is 0 to 30
-ns in 10 ns steps.
+The delay of a nibble is counted in core cycles from the RTL, stage by stage,
+as the following table gives in nanoseconds for zero routing delay. TX_CLK is
+locked to the oscillator, so TX edges keep a fixed place on the core cycle
+grid for the life of a link, while the remote RX_CLK moves across it.
 
-================================================  =======  =======  =======  =======
-Step                                              Fwd min  Fwd max  Prc min  Prc max
-================================================  =======  =======  =======  =======
-RX edge to nibble captured in the core            25       35       25       35
-Elastic margin, one nibble                        40       40       40       40
-Rounding to the destination slot grid             0        30       0        30
-Ring switch and TX pipeline, 2 cycles             20       20       20       20
-Processing unit pipeline, 12 cycles               0        0        120      120
-Holding register to TX output register edge       15       25       15       25
-TX output register edge to PHY sampling edge      40       40       40       40
-Total                                             140      190      260      310
-Limit                                                      320               360
-================================================  =======  =======  =======  =======
+==================================================  ======  =======  =======  =======  =======
+Step                                                Cycles  Fwd min  Fwd max  Prc min  Prc max
+==================================================  ======  =======  =======  =======  =======
+RX edge to the first core edge after it                     0        10       0        10
+Synchronizer and capture (rx_tog_sync2, rx_cap)     2       20       20       20       20
+Elastic buffer write                                1       10       10       10       10
+Elastic margin                                      4       40       40       40       40
+Elastic buffer output register (rx_out)             1       10       10       10       10
+Rounding to the read phase                          0 to 3  0        30       0        30
+Drift over the longest frame at 200 ppm                     -24.5    24.5     -24.5    24.5
+Ring registers                                      2       20       20       20       20
+Processing unit pipeline (EPU_LATENCY)              12      0        0        120      120
+TX holding register load                            1       10       10       10       10
+Holding register to TX output register edge                 20       30       20       30
+TX output register edge to PHY sampling edge        4       40       40       40       40
+Total, zero routing delay                                   145.5    244.5    265.5    364.5
+Limit                                                                320               360
+==================================================  ======  =======  =======  =======  =======
 
-The first row holds the RX input registers in the I/O cells, which serve as
-the nibble hold register, with the toggle flipping on the same RX_CLK edge.
-The toggle passes two synchronizer flip-flops and the capture register takes
-the held nibble on the next core edge, which lies 20 to 30 ns after the RX
-edge, plus about 5 ns of RX_CLK insertion and toggle routing. A separate
-hold register loaded from the input register would change one RX_CLK period
-later and put this row at 60 to 70 ns, so it is not used. The holding
-register row spans the 10 ns uncertainty of the measured TX phase, because
-the core updates the holding register at the cycle midway between two TX
-edges as measured to the nearest core cycle. The margins are 130 ns
-forwarding and 50 ns processing.
+The first row and the rounding together never exceed one slot (40 ns),
+because the read starts at the first cycle of the read phase after the
+start count, so both maxima are reached at once when the first preamble
+nibble is sampled just after an edge of that grid. The elastic margin is
+the start count RX_START_CYCLES (6) less the write and output register
+cycles. The drift row holds the last FCS nibble of a 1522-byte frame, 3059
+nibbles after the first preamble nibble, at 8 ps per nibble for a remote
+clock 100 ppm fast against a core 100 ppm slow (or the reverse for the
+minimum). The holding register is loaded at the core cycle that mii_tx
+measured to lie midway between two TX edges. With zero routing delay it
+changes 10 to 20 ns after a TX edge and waits 20 to 30 ns for the next one.
+The maxima are bounds that are approached but never reached, since the
+first core edge after an RX edge and the TX edge before a core edge both
+lie strictly later.
+
+The routed design adds the delay from the RX edge to the toggle at
+rx_tog_sync1 (a) and subtracts the delay from the TX edge to the toggle at
+tx_tog_sync1 (g), because a late TX toggle moves the measured load cycle and
+with it the whole read grid. Each of a and g holds the insertion delay of
+its PHY clock, the clock-to-output of the toggle flip-flop (0.395 ns) and
+its route. The clock-to-output cancels. nextpnr 0.11.1 times the global
+clock networks as ideal and reports no insertion delay, so the RX_CLK and
+TX_CLK insertion delays are assumed equal, since both clocks enter on
+PCLKT pins and reach a global network through a DCC in the same way. The
+routed terms of run C (runs/full, seeds 1 to 4) are given in the following
+table, taken from the crossing check.
+
+=========================================  ==============  ==============
+Routed term                                Port 0 to 3     Any RX to TX
+=========================================  ==============  ==============
+RX toggle route to rx_tog_sync1            0.775 to 1.124  0.764 to 1.136
+TX toggle route to tx_tog_sync1            0.914 to 0.923  0.771 to 1.164
+a less g, worst seed                       +0.20           +0.36
+Holding register to TX output register     1.537 to 1.830  1.477 to 1.970
+=========================================  ==============  ==============
+
+The holding register route only has to meet the setup of the TX output
+register within the 20 ns left before the TX edge, so it does not enter the
+delay. The bounds with routed delays are given in the following table.
+
+========================================================  ==========  ==========
+Bound                                                     Forwarding  Processing
+========================================================  ==========  ==========
+zero routing delay                                        244.5       364.5
+routed, run C                                             244.9       364.7
+routed, at the crossing bounds (toggle at most 3.0 ns)    247.5       367.5
+limit                                                     320         360
+========================================================  ==========  ==========
+
+Forwarding meets its limit with 72 ns to spare. Processing does not meet
+360 ns even with zero routing delay. One core cycle must come out of the
+processing route. The elastic margin can give it, because it needs only
+three cycles. A capture falls on the first core edge after its toggle, so
+nibble i is captured at most 4i plus the drift plus one cycle after the
+first nibble, which is less than 3.45 cycles late over 3059 nibbles at
+200 ppm and therefore at most three whole cycles late. With RX_START_CYCLES
+at 5 a nibble is read no earlier than the first cycle in which it can be
+read, the processing bound falls to 354.5 ns (354.7 ns routed in run C and
+357.5 ns at the crossing bounds), and the forwarding bound to 234.5 ns. The
+minima fall by the same 10 ns.
+
+The delay_worst test of the top-level testbench builds the maximum on
+purpose, with a remote clock at +100 ppm against a local one at -100 ppm,
+the TX edge 0.3 ns before a core edge, the first preamble nibble sampled
+0.5 ns after an edge of the rounding grid and one 1486-byte LRW in a 1522-byte
+VLAN-tagged frame. It measured 363.7 ns processing and 243.7 ns forwarding,
+0.8 ns below the bounds as the chosen phases predict, and so fails the
+processing limit. The delay_margin test builds the minimum the other way
+round and measured 266.3 ns and 146.3 ns, with one cycle of elastic margin
+left at the last nibble. With RX_START_CYCLES at 5 the same tests measured
+353.7 ns, 233.7 ns, 256.3 ns and 136.3 ns, with no cycle of margin left and
+no elastic buffer underrun.
 
 10.3 Repeatability
 ------------------
@@ -1387,11 +1640,48 @@ reached the core (doc/microarchitecture.rst 2.3). From there the ring, the
 processing unit and the TX step exactly four core cycles per nibble. Within
 one link the delay of a frame varies with the phase of the remote clock
 against the core grid, by the capture spread and the rounding, over 40 ns.
-The remote clock drifts against the core, so over many frames the phases are
-spread evenly and the mean is set by the fixed pipeline. The only term fixed
-at link-up is the measured TX phase, which moves the mean by at most 10 ns
-between link-ups. The mean therefore repeats within 10 ns, inside the 40 ns
-limit.
+The remote clock drifts against the core, so once the traffic has moved the
+remote phase across a whole slot, the first row and the rounding of 10.2
+average half a slot (20 ns). With the terms of 10.2 the mean delay is then
+
+    mean = 23 cycles + 2.5 slots - lead + drift mean (processing)
+    mean = 11 cycles + 2.5 slots - lead + drift mean (forwarding)
+
+which is 330 ns less the lead and 210 ns less the lead at zero routing
+delay. The lead is the time from a TX edge to the holding register update,
+10 to 20 ns, and it is the only term fixed at link-up, so it moves the mean
+by at most 10 ns between link-ups. The drift mean is the drift of the
+average nibble of the traffic, for example 0.7 ns for 72-byte frames and
+12.3 ns for the longest frame at 200 ppm. It depends on the oscillator
+offsets and the frame lengths, not on the link-up. The remote phase moves
+across one slot in 40 ns divided by the frequency offset, which is 200 us
+at 200 ppm and 400 us at 100 ppm, and a mean taken over less traffic keeps
+part of the rounding of the frames it holds.
+
+The mean repeatability was measured by the delay_repeat test over 32
+power-ups and link-ups (eight seeds with one power-up and three link-ups
+each). Each run sets the local oscillator and the remote clocks 75 to 100
+ppm apart in opposite directions, and each link-up draws new PHY phases and
+a new remote offset and sends 72-byte frames for exactly one sweep of the
+remote phase across a slot (27 to 36 frames). The results are given in the
+following table.
+
+===========  =========  =========  ========  ================
+Delay        Lowest     Highest    Spread    Predicted spread
+===========  =========  =========  ========  ================
+processing   309.13 ns  319.67 ns  10.54 ns  9.51 ns
+forwarding   191.00 ns  197.12 ns  6.12 ns   6.19 ns
+===========  =========  =========  ========  ================
+
+The predicted spread holds the lead and the drift mean of each link-up.
+The processing spread exceeds the 10 ns of the lead by 0.54 ns. Each mean
+differs from the value predicted by its measured lead and drift mean by
+-0.92 to +1.15 ns (forwarding -0.83 to +0.81 ns), because one sweep samples
+the slot in 27 to 36 steps of 1.1 to 1.5 ns, so the rounding does not average
+to exactly half a slot. A mean over finite traffic therefore repeats within
+10 ns plus that sampling residual, inside the 40 ns limit. The spread of
+34.66 ns recorded earlier (runs/sim) came from link-ups with eight frames
+each, whose means held the rounding of those few frames.
 
 The start is set by counting core cycles from the first nibble, never by a
 fill level. A fill level is known only in whole nibbles, 40 ns apart, and is
@@ -1428,53 +1718,92 @@ table below.
 
 The columns give the node delay with the usual EtherCAT PHY at the limits
 of 10.1, with the [802.3] PHY maxima at the same limits, and with the usual
-EtherCAT PHY at the design maxima of 10.2.
+EtherCAT PHY at the routed maxima of 10.2 (run C), rounded up to whole
+nanoseconds. The design column exceeds the first for processing while the
+processing bound of 10.2 exceeds its limit.
 
 =====================================  =============  =============  =============
 Node delay, MDI to MDI                 EtherCAT PHY   802.3 PHY      Design
 =====================================  =============  =============  =============
-processing (PHY RX + ESC + PHY TX)     670 ns         820 ns         620 ns
-forwarding (PHY RX + ESC + PHY TX)     630 ns         780 ns         500 ns
-one node in a line, both directions    1300 ns        1600 ns        1120 ns
+processing (PHY RX + ESC + PHY TX)     670 ns         820 ns         675 ns
+forwarding (PHY RX + ESC + PHY TX)     630 ns         780 ns         555 ns
+one node in a line, both directions    1300 ns        1600 ns        1230 ns
 =====================================  =============  =============  =============
 
 11 Distributed Clocks
 =====================
 
-The distributed clock unit is specified here and is not built in this
-release. Until it is present, 0x0900 to 0x09FF is plain memory.
+The distributed clock unit (dc_unit, clk_core) keeps local time and system
+time, stamps the start of frames at every port and at the processing unit,
+compares the system time that the master distributes with its own, and
+generates SYNC0, SYNC1 and the LATCH timestamps ([ECATFPGA] 2.9, [DL] clause
+on distributed clocks).
 
 11.1 Local time and system time
 -------------------------------
 
 Local time is a 64-bit count of nanoseconds that gains 10 every core cycle.
-The drift loop makes it gain 9 or 11 on chosen cycles. System time is local
-time plus the system time offset (0x0920), and it is the time that every
-capture, compare and read uses ([ECATFPGA] 2.9, [DL] clause on distributed
-clocks). The time register is updated by a single 64-bit add. Wherever an add
-or compare is split into registered halves, the upper half takes its carry
-one cycle late, so every capture and compare uses an aligned copy in which
-the low half is delayed one cycle to match. A value captured in the cycle
-after the low half wraps is therefore never 2^32 ns early.
+On cycles that the drift loop chooses it gains 9 or 11 instead, so it never
+steps by more than 1 ns away from 10. System time is local time plus the
+system time offset (0x0920). Both are 0 after reset.
+
+Every time register of the unit (system time, and the copies of local and
+system time at the fixed offsets of 11.2 and 11.5) gains its step through
+one 64-bit add in the same cycle, so no register is ever split into halves
+and no value is ever torn at a 2^32 ns wrap. The output system_time is the
+registered system time of the current cycle. The SYNC compares are split
+into a registered compare of each half, and both halves are taken from the
+same register in the same cycle.
+
+A commit that writes any byte of the offset in cycle c changes system time
+by the difference from cycle c+4 on, and local time does not move. The
+commit also clears the drift loop (11.4). Time is set only in this way.
 
 11.2 Receive times
 ------------------
 
-Each port records, for every frame it receives, the local time of the first
-preamble nibble. The recorded value is the local time of the core cycle in
-which the first nibble is captured, minus the fixed 30 ns from the RX edge to
-the capture, plus the slot rounding of 11.3.
+The start time of a frame at port p is the local time of the cycle in which
+its first nibble (preamble or SFD) leaves the elastic buffer on the slot grid,
+which is the first strobe of the frame on rx_stream[p], less 90 ns. The
+capture register takes the nibble 25 to 35 ns after the RX edge (10.2), 30 ns
+on average, and the elastic buffer starts reading RX_START_CYCLES (6) plus r
+cycles after the capture, where r is the slot rounding of 11.3. The start
+time is therefore the local time of the capture less 30 ns plus 10 r ns,
+whenever local time gains 10 in every cycle between the two. It carries the
+capture spread of plus or minus 5 ns.
 
-Each port RX path walks the datagram headers of every frame it receives and
-marks a frame that holds a BWR to 0x0900, or an FPWR to 0x0900 whose ADP
-equals the committed station address. When a marked frame ends good at that
-port, its start time becomes the port receive time (0x0900 + 4p, low 32
-bits). The frame returns at ports 1 to 3 anywhere from before to long after
-it ends at port 0, behind other frames, so each port keeps the start time of
-its own marked frame and never copies the latest frame start. The processing
-unit receive time (0x0918) is the 64-bit start time of the same frame at the
-port by which it entered the processing unit, committed at that frame's good
-end. Other commands to 0x0900 do not latch receive times.
+Each port walks the headers of every frame on its stream, with the rules of
+2.1 and 2.2, as follows:
+
+* The EtherType at byte 12 and 13 must be 0x88A4, or 0x8100 followed by
+  0x88A4 at byte 16 and 17. The EtherCAT header type must be 1.
+* Datagrams are followed by their length and M bit. The walk ends at the
+  first datagram with M equal to 0 or at the frame end.
+* A datagram marks the frame when its command is BWR, or FPWR with ADP equal
+  to the committed station address (0x0010), its ADO is 0x0900 and its
+  length is at least 1. The decision is made at header byte 7.
+
+A marked frame is kept when its frame-end marker arrives with no error pulse
+of that port (invalid frame, forwarded error, RX_ER or elastic buffer
+underrun) between its rx_sof and its frame-end marker, no nibble with cut
+set, and a rounding measured in range (11.3). Its start time then becomes
+the receive time of the port (0x0900 + 4p, low 32 bits) and its rounding is
+reported in 0x0938 + p. Both change in the cycle after the frame-end marker.
+A frame returns at ports 1 to 3 anywhere from before to long after it ends
+at port 0, behind other frames, so each port keeps the time of its own marked
+frame and never copies the latest frame start.
+
+The processing unit walks epu_in the same way. port_ring registers the RX
+stream once before epu_in, so the processing unit takes the start time from
+local time of the cycle before its first strobe, and its value equals the
+receive time of the port by which the frame entered. A marked frame sets the
+processing unit receive time (0x0918, 64 bits) in the cycle after
+frame_end_good and is dropped at frame_end_bad. When every port is closed and
+the frame enters from the processing unit output, the time refers to that
+pass at epu_in.
+
+Other commands to 0x0900 latch nothing, and the data that a frame writes to
+0x0900 to 0x0903 is discarded.
 
 11.3 Slot correction
 --------------------
@@ -1487,6 +1816,12 @@ is mandatory for port receive times, for the processing unit receive time
 and for the receive time that the drift loop uses (11.4). The rounding of
 each port for the frame that set its receive time is also reported in
 0x0938 + p, in nanoseconds.
+
+The unit measures r as the number of cycles from the rx_sof pulse to the
+first strobe of the frame, less 5. A frame met on the grid without rounding
+has its first strobe 5 cycles after rx_sof. A frame whose count lies outside
+5 to 8, or whose first strobe has no rx_sof before it, never sets a receive
+time.
 
 With the correction, every receive time refers to the instant at which the
 frame takes its place on the slot grid. From that instant the processing and
@@ -1519,160 +1854,370 @@ each link is left only with the capture part of u, which lies within 10 ns
 at each end. doc/interface.rst states this condition for the master, and the
 budget of 11.7 assumes it.
 
+The TX holding register phase (tx_load_phase) is known only to the nearest
+core cycle, and the slot grid of the destination already follows it. The part
+of P that it leaves open lies within the 10 ns of that cycle and is unknown
+to the controller, so it is not reported.
+
 11.4 Drift compensation
 -----------------------
 
-The master sends the system time of the reference clock with an ARMW or FRMW
-to 0x0910. The reference slave reads its system time at its corrected
-processing unit receive time of that frame. Every other slave does not write
-0x0910 but compares the received value plus the system time delay (0x0928)
-with its own system time at its corrected processing unit receive time of
-the same frame. The signed difference is stored in 0x092C (bit 31 sign, 1
-when local time is ahead, bits 30:0 magnitude, saturating) and drives the
-drift loop. The loop is a proportional-integral filter that sets on which
-cycles local time gains 9 or 11 instead of 10, so local time never steps by
-more than 1 ns per cycle. The comparison is made only when the frame ends
-good.
+The master reads the system time of the reference clock with an ARMW or FRMW
+to 0x0910, and the same datagram carries it to every later slave. Let S be
+the system time at the corrected processing unit receive time of a frame,
+which is the value of 0x0918 that the frame would set plus the offset. A
+frame-side read of 0x0910 to 0x0917 returns the bytes of S of the frame that
+reads, so the reference answers with the time at which the frame reached
+it.
 
-A write to 0x0910 by any command other than ARMW and FRMW, committed at the
-frame end, sets local time so that system time equals the written value and
-clears the drift loop state.
+Every frame-side write to 0x0910 to 0x0917, of any command, is a compare and
+never sets time. The received value R holds the bytes that the frame wrote,
+and every byte it did not write is taken from S. The compare is 64 bits wide
+when the frame wrote any byte of 0x0914 to 0x0917 and 32 bits wide otherwise.
+The difference D = S - (R + delay) is taken modulo 2^w for the width w and
+read as a signed w-bit number, with the system time delay of 0x0928. A
+4-byte write therefore compares modulo 2^32 and never meets a stale upper
+half. The compare is made only for a frame that ends good. With
+frame_end_good in cycle c, 0x092C shows the result from cycle c+3 in sign
+and magnitude form: bit 31 is 1 when D is above 0 (local time ahead), and
+bits 30:0 hold the magnitude of D saturated at 2^31 - 1.
+
+Each result drives a proportional-integral loop. Let m be the magnitude of D
+saturated at 2^31 - 1 and s its sign. The loop holds a phase correction P in nanoseconds
+and a rate F in units of 2^-32 ns per cycle, both saturating at
+plus or minus 2^31 - 1. It updates them once per compare, and the new
+values hold from cycle c+9, as follows.
+
+    P = P + s * floor(m * Gp / 2^(16 + dp))
+    F = F + s * floor(m * Gi / 2^di)
+
+The gains are the terminal's registers in the following table. The four
+products are formed in four MULT18X18D blocks.
+
+=========  ===========================  ======  ========  =================
+Register   Field                        Symbol  Reset     Gain at reset
+=========  ===========================  ======  ========  =================
+0x0930     rate gain                    Gi      0x29F1    Gi / 2^di = 671.06
+0x0934     phase depth, bits 3:0        dp      0         Gp / 2^(16+dp) =
+                                                          1/8
+0x0935     rate depth, bits 3:0         di      4
+0x0936     phase gain                   Gp      0x2000
+=========  ===========================  ======  ========  =================
+
+Every cycle a 32-bit accumulator adds the magnitude of F, and its carry asks for one step
+against F (9 when F is above 0, 11 when below). A nonzero P asks for one step
+towards zero (9 when P is above 0, 11 when below) and is moved by one when the
+step is taken. A phase step is taken at most every second cycle and never in
+the cycles c+7 to c+9 around an update. When both ask for the same step, one step is taken
+and the phase waits. Opposite requests cancel, local time gains 10 and both
+count as served. 0x0932 shows F / 2^12 saturated to 16 bits, in units of
+2^-20 ns per cycle (about 0.095 ppm).
+
+The gains at reset follow from the loop per compare interval T. With
+a = Gp / 2^(16+dp) and b = T Gi / 2^(32+di), the error after each compare
+obeys the characteristic polynomial z^2 - (2 - a - b) z + (1 - a). For
+T = 100,000 cycles (1 ms) the reset values give a = 1/8 and b = 1/64, with
+poles of magnitude 0.935 and a damping of 0.52. The loop is stable while
+b < 4 - 2a, which holds for compare intervals up to 240 ms. The phase term
+does not depend on T. The interval model tests/cases/dc/dc_loop_model.py
+follows these equations bit for bit at each compare, adds the oscillator
+error and a capture error of plus or minus 5 ns at each end of the compare,
+and gives the figures in the following table, for an initial error of 1 us
+and compares every 1 ms.
+
+=======================  ==============  ==============  =================
+Reference against local  Within 20 ns    Within 10 ns    Error after that
+=======================  ==============  ==============  =================
++100 ppm                 62 ms           69 ms           6 ns at most
+-100 ppm                 58 ms           81 ms           6 ns at most
+=======================  ==============  ==============  =================
+
+A commit that writes any byte of the system time offset (0x0920) clears P,
+F, the accumulator and 0x092C, as the standard ESC clears its filters on
+that write. A compare still in the pipeline at that commit is dropped.
 
 11.5 SYNC and LATCH
 -------------------
 
-SYNC0 and SYNC1 are generated when system time reaches the start time
-(0x0990) and then every cycle time (0x09A0, 0x09A4) after it. SYNC1 follows
-SYNC0 by the SYNC1 cycle time when that is not 0. A pulse lasts the pulse
-length of 0x0982 in units of 10 ns, and 0 gives an acknowledged mode in
-which the pulse stays until the PDI reads the SYNC status (0x098E, 0x098F).
-Each pulse sets AL event bit 2 or 3. The pin changes at the core cycle at
-which the aligned system time is at or past the compare value, so a SYNC
-edge lies 0 to 10 ns after its nominal time.
+The cyclic unit runs while bit 0 of the activation register (0x0981) is 1.
+Let t0 be the next SYNC0 time (0x0990). SYNC0 starts in the first cycle whose
+system time is at or past t0, so its pin edge lies 0 to 10 ns after t0 in
+system time. The compare runs 20 ns ahead of the pin register, so when local
+time gains 9 or 11 in the two cycles before, the start can move by one cycle.
+In the start cycle sync0_pulse is high for one cycle, the SYNC0 pin rises and
+0x0990 advances by the SYNC0 cycle time (0x09A0). A cycle time of 0 gives a
+single SYNC0, after which the schedule waits until 0x0981 or any byte of
+0x0990 is written again. A write of 0x0990 takes effect at once, also while
+the unit runs. The master must write a start time in the future, because a
+start time in the past gives one SYNC0 every second cycle until 0x0990 has
+passed system time.
 
-LATCH0 and LATCH1 pass a two flip-flop synchronizer. An edge is timestamped
-with the aligned system time of the cycle in which it is seen, minus the
-fixed 20 ns of the synchronizer, and stored in the positive or negative edge
-register of that input. The latch control registers (0x09A8, 0x09A9) choose
-single or continuous mode per edge. Every stored edge sets the latch status
-bit (0x09AE, 0x09AF), ECAT event bit 0 and AL event bit 1.
+Each SYNC0 at t0 sets the next SYNC1 time (0x0998) to t0 plus the SYNC1 cycle
+time (0x09A4), and SYNC1 starts, once, in the first cycle whose system time
+is at or past it. A SYNC1 cycle time of 0 starts SYNC1 in the SYNC0 start
+cycle. A SYNC0 before the pending SYNC1 replaces it, so a SYNC1 cycle time at
+or above a nonzero SYNC0 cycle time gives no SYNC1.
+
+The outputs follow the activation bits: bit 1 enables SYNC0 and bit 2 enables
+SYNC1, each together with bit 0. A disabled output keeps its pin low and sets
+no status. sync0_active, which io_engine uses to stage outputs, is bit 0 and
+bit 1 together. A pin stays high for the pulse length (0x0982) in 10 ns
+cycles, and a later start in that time restarts the count. A pulse length of
+0 selects acknowledged mode, in which the pin stays high until a PDI read of
+the word at 0x098C and falls in the cycle after it. Each enabled start sets
+bit 0 of its status byte (0x098E for SYNC0, 0x098F for SYNC1). A PDI read of
+the word at 0x098C clears both status bits, and a start in the same cycle
+wins. Frame reads have no side effect. The SYNC0 and SYNC1 events of AL event
+request bits 2 and 3 follow the status bits.
+
+Bit 0 of the cyclic unit control (0x0980) gives the SYNC registers 0x0981,
+0x0990, 0x09A0 and 0x09A4 to the PDI. While it is 1, the PDI writes them and
+the frame side only reads them, and while it is 0 the reverse holds. Bits 4
+and 5 do the same for latch0 control (0x09A8) and latch1 control (0x09A9).
+The other bits of 0x0980 read 0.
+
+LATCH0 and LATCH1 pass a two flip-flop synchronizer. An edge is stamped with
+the system time of the cycle in which the synchronized level first differs
+from its value one cycle before, less the fixed 20 ns of the synchronizer.
+The pin edge therefore lies 0 to 10 ns after its stamp, and one cycle later
+when the first flip-flop resolves late. The cycle after reset takes no edge,
+so a pin already high is not stamped. Positive edges go to 0x09B0 (LATCH0)
+and 0x09C0 (LATCH1), and negative edges to 0x09B8 and 0x09C8. The edge modes
+are set by the latch control registers as the following table gives.
+
+=====  ======================================================================
+Bit    Latch control (0x09A8, 0x09A9)
+=====  ======================================================================
+0      positive edge: 0 continuous, 1 single event
+1      negative edge: 0 continuous, 1 single event
+=====  ======================================================================
+
+In continuous mode every edge overwrites its time register and no status bit
+is set. In single event mode the first edge after arming is stored and sets
+its status bit, and later edges of that polarity are ignored until a read of
+the first byte of its time register re-arms it. A frame-side read of 0x09B0,
+0x09B8, 0x09C0 or 0x09C8 re-arms at the commit of that frame, and a PDI read
+of the word at one of these addresses re-arms at once. An edge in the re-arm
+cycle is stored. Switching an edge to continuous clears its status bit. The
+latch status registers hold the bits in the following table.
+
+=====  ======================================================================
+Bit    Latch status (0x09AE, 0x09AF)
+=====  ======================================================================
+0      positive edge stored in single event mode
+1      negative edge stored in single event mode
+2      synchronized pin level
+=====  ======================================================================
+
+The DC latch event of ECAT event request bit 0 and AL event request bit 1 is
+the OR of bits 0 and 1 of both status registers.
 
 11.6 Register map
 -----------------
 
 The distributed clock registers follow the standard ESC layout and are
-listed in the following table. The ECAT side writes at the commit, and the
-PDI side reads every register and writes none except where noted.
+listed in the following table. "W commit" takes effect in the cycle after
+frame_end_good (4.1), and a PDI write takes effect at once. When both fall in
+one cycle the commit is applied last. "SYNC" and "LATCH" mark the registers
+that 0x0980 gives to one side (11.5). Every byte of 0x0900 to 0x09FF that the
+table does not list is plain memory.
 
-======  ====  ============================================  ==========  ======
-Addr.   Size  Register                                      ECAT        PDI
-======  ====  ============================================  ==========  ======
-0x0900  4     receive time port 0, a write latches          R/W commit  R
-              (11.2)
-0x0904  4     receive time port 1                           R           R
-0x0908  4     receive time port 2                           R           R
-0x090C  4     receive time port 3                           R           R
-0x0910  8     system time, read or drift compare (11.4)     R/W commit  R
-0x0918  8     receive time processing unit                  R           R
-0x0920  8     system time offset                            R/W commit  R
-0x0928  4     system time delay                             R/W commit  R
-0x092C  4     system time difference                        R           R
-0x0930  2     speed counter start                           R/W commit  R
-0x0932  2     speed counter difference                      R           R
-0x0934  1     system time difference filter depth           R/W commit  R
-0x0935  1     speed counter filter depth                    R/W commit  R
-0x0938  4     receive slot rounding, port 0 to 3, in ns     R           R
-0x0980  1     cyclic unit control                           R/W commit  R
-0x0981  1     activation, bit 0 cyclic, bit 1 SYNC0, bit 2  R/W commit  R
-              SYNC1
-0x0982  2     pulse length of SYNC signals                  R           R
-0x098E  1     SYNC0 status, cleared by a PDI read           R           R
-0x098F  1     SYNC1 status, cleared by a PDI read           R           R
-0x0990  8     start time, then next SYNC0 time              R/W commit  R
-0x0998  8     next SYNC1 time                               R           R
-0x09A0  4     SYNC0 cycle time                              R/W commit  R
-0x09A4  4     SYNC1 cycle time                              R/W commit  R
-0x09A8  1     latch0 control                                R/W commit  R
-0x09A9  1     latch1 control                                R/W commit  R
-0x09AE  1     latch0 status                                 R           R
-0x09AF  1     latch1 status                                 R           R
-0x09B0  8     latch0 time positive edge                     R           R
-0x09B8  8     latch0 time negative edge                     R           R
-0x09C0  8     latch1 time positive edge                     R           R
-0x09C8  8     latch1 time negative edge                     R           R
-======  ====  ============================================  ==========  ======
+======  ====  ==================================  ==========  ========  ==========
+Addr.   Size  Register                            ECAT        PDI       Reset
+======  ====  ==================================  ==========  ========  ==========
+0x0900  4     receive time port 0, a BWR or       R/W commit  R         0
+              FPWR latches (11.2)
+0x0904  4     receive time port 1                 R           R         0
+0x0908  4     receive time port 2                 R           R         0
+0x090C  4     receive time port 3                 R           R         0
+0x0910  8     system time, read or compare        R/W commit  R         live
+              (11.4)
+0x0918  8     receive time processing unit        R           R         0
+0x0920  8     system time offset                  R/W commit  R         0
+0x0928  4     system time delay                   R/W commit  R         0
+0x092C  4     system time difference              R           R         0
+0x0930  2     rate gain Gi (speed counter start)  R/W commit  R         0x29F1
+0x0932  2     rate F / 2^12 (speed counter        R           R         0
+              difference)
+0x0934  1     phase depth dp, bits 3:0            R/W commit  R         0
+0x0935  1     rate depth di, bits 3:0             R/W commit  R         4
+0x0936  2     phase gain Gp                       R/W commit  R         0x2000
+0x0938  4     receive slot rounding, port 0 to    R           R         0
+              3, in ns
+0x0980  1     cyclic unit control, bits 0, 4, 5   R/W commit  R         0
+0x0981  1     activation, bits 2:0 (SYNC)         R/W commit  R/W       0
+0x0982  2     pulse length of SYNC signals        R           R/W       0
+0x098E  1     SYNC0 status, bit 0                 R           R         0
+0x098F  1     SYNC1 status, bit 0                 R           R         0
+0x0990  8     start time, then next SYNC0 time    R/W commit  R/W       0
+              (SYNC)
+0x0998  8     next SYNC1 time                     R           R         0
+0x09A0  4     SYNC0 cycle time (SYNC)             R/W commit  R/W       0
+0x09A4  4     SYNC1 cycle time (SYNC)             R/W commit  R/W       0
+0x09A8  1     latch0 control, bits 1:0 (LATCH)    R/W commit  R/W       0
+0x09A9  1     latch1 control, bits 1:0 (LATCH)    R/W commit  R/W       0
+0x09AE  1     latch0 status                       R           R         0
+0x09AF  1     latch1 status                       R           R         0
+0x09B0  8     latch0 time positive edge           R           R         0
+0x09B8  8     latch0 time negative edge           R           R         0
+0x09C0  8     latch1 time positive edge           R           R         0
+0x09C8  8     latch1 time negative edge           R           R         0
+======  ====  ==================================  ==========  ========  ==========
 
+Register bits that the table does not name read 0. Registers 0x0936 and
+0x0938 are specific to this terminal and are plain memory on other slaves.
 The pulse length at 0x0982 is written by the firmware from the SII EEPROM
-through the PDI. Register 0x0938 is specific to this terminal and is plain
-memory on other slaves.
+through the PDI.
+
+The frame side reads one byte per access with the latency of esc_regs
+(PORTA_LATENCY, 5 cycles), and reg_rd_hit is set only for the bytes in the
+table. A frame-side read of 0x0910 to 0x0917 returns S of 11.4, and the
+write data of 0x0900 to 0x0903 is not stored. The PDI side reads whole 32-bit
+words, and a word that holds at least one byte of the table is a hit with
+its other bytes at 0. A PDI read of 0x0910 returns the live system time of
+the request cycle, and a PDI read of 0x0914 returns the upper half of the
+system time held by the last PDI read of 0x0910, so the pair is never torn.
+Other 64-bit registers are read in two words or eight bytes without such a
+hold. A latch time in continuous mode or 0x0990 and 0x0998 of a running unit
+can change between the two reads, and the reader must read the upper half
+again to detect it.
 
 11.7 Error budget
 -----------------
 
 Local system time must track a reference that drifts 100 ppm to within 20
-ns once compensation settles. With the slot correction of 11.3 and a master
-that applies the reported rounding and takes the delay as the mean of at
-least 16 latch telegrams, the terms in the following table remain. Each is
-the worst case, and they are added without credit for averaging.
+ns once compensation settles. The budget below assumes the slot correction
+of 11.3 and a master that meets doc/interface.rst, which applies the reported
+rounding, takes each link delay as the mean of at least 16 latch telegrams and
+sends the compare every 1 ms. Terminal B lies k links behind the reference A
+in a line. Let c be the capture part of a start time (plus or minus 5 ns, 11.2)
+and g the sub-cycle TX holding register phase of a port (plus or minus 5 ns,
+11.3). Following the derivation of 11.3, the error of B is
 
-==============================================================  ========
-Term                                                            Bound
-==============================================================  ========
-capture part of u at the two ends of a link, halved             5 ns
-TX holding register phase of two slaves, halved difference      5 ns
-local time resolution of 10 ns at the compare                   5 ns
-drift loop step of 1 ns per cycle                               1 ns
-drift loop residual at 100 ppm after settling, 1 ms telegrams   2 ns
-Total                                                           18 ns
-==============================================================  ========
+    E = c(A0) - c(B0) + sum over the links of ((g(next) - g(prev)) / 2
+        + (c(prev, 1) - c(next, 0)) / 2)
 
-The drift loop residual is a design figure that the DC test must confirm.
-Without the reported rounding the link term grows to 20 ns and the total to
-33 ns, so the target is not met by the correction alone at 0, 40 or 80 ppm.
-The tests of 15 run at those three offsets, with and without a master that
-applies the rounding.
+plus the terms of the drift loop. c(B0) appears twice, once in the compare
+and once in the last link. Two cases bound the terms. When the clock phases
+of neighbours and of the master move across the 10 ns capture window between
+telegrams, the c terms are spread evenly, the mean of the latch telegrams
+removes them from the delays and the loop averages them in the compare. When
+two clocks differ by a multiple of 10 ppm, or by less than about 0.1 ppm,
+the phase stays put over the telegrams that are averaged and every c term is
+a static error. The terms are listed in the following table, each at its
+worst case and added without credit for averaging.
+
+==================================================  ==============  ==============
+Term                                                Phases move     Phases static
+==================================================  ==============  ==============
+capture part at the two ends of each link, halved   0               5 ns per link
+TX holding register phase, halved difference        5 ns per link   5 ns per link
+capture part of the compare at A and B              in the loop     10 ns
+                                                    residual
+local time resolution of 10 ns                      5 ns            5 ns
+drift loop step of 1 ns per cycle                   1 ns            1 ns
+drift loop residual at 100 ppm (11.4 model)         6 ns            2 ns
+Total for k links                                   12 + 5k ns      18 + 10k ns
+==================================================  ==============  ==============
+
+The target of 20 ns is therefore met for one link (17 ns) when the phases
+move, and for no link when they are static (28 ns for one link). Three
+terminals in a line with the first as reference give k = 2, which is 22 ns
+with moving phases and 38 ns with static ones, so that case is not covered.
+Both per-link terms come from the 10 ns core cycle at which the RX toggle and
+the TX phase toggle are sampled. Sampling each toggle on both clock edges
+would halve them and bring three terminals to 17 ns with moving phases. The
+TX phase is not reported, because only its whole-cycle part is known (11.3).
+The drift loop residual is a model figure that the top-level DC test must
+confirm, and the top-level tests must run the 100 ppm reference with a line
+of three terminals, the first the reference, at moving and at static phases.
 
 12 I/O Channels and Process Data
 ================================
 
-The I/O channels and io_engine are specified here and are not built in this
-release.
+The sixteen channels and io_engine are in clk_core. io_engine reaches the
+process memory as a PDI-side client of port B, so the buffers of
+SyncManagers 2 and 3 are redirected by the SyncManager check exactly as for
+the PDI bridge (6.1).
 
 12.1 Channel
 ------------
 
 Each of the 16 channels has inputs A, B and Z and one output. Every input
 passes a two flip-flop synchronizer and a fixed four-sample filter at 100
-MHz. The filtered value changes when four consecutive samples agree on the
-new value, so a pulse shorter than 40 ns is ignored and the filtered edge
-lies 60 ns after the pin edge.
+MHz. The filter compares the synchronizer output with its three previous
+samples, and the filtered value takes a new level at the end of the cycle in
+which all four samples agree on it. That cycle is the latch cycle of the
+edge. The channel timing is given in the following table.
+
+==========================================  ==================================
+Quantity                                    Value
+==========================================  ==================================
+pulse that never passes the filter          shorter than 30 ns
+pulse that always passes the filter         40 ns or longer
+pin edge to change of the filtered value    50 to 60 ns
+latch time                                  system time of the latch cycle
+                                            minus 50 ns
+pin edge after the latch time               more than 0 and at most 10 ns
+==========================================  ==================================
+
+The latch time is the system time of the cycle at whose end the first
+synchronizer flip-flop could not yet have taken the edge, which is the
+convention of the LATCH inputs (11.5). An edge inside the setup window of a
+clock edge can be taken one cycle later.
 
 The channel keeps a 32-bit quadrature count with four counts per encoder
-period. A change of A alone or B alone counts +1 when A leads B and -1 when
-B leads A. A change of A and B in the same sample is not counted and sets
-the quadrature error flag. The count wraps modulo 2^32.
+period. A change of the filtered A alone or B alone counts +1 when A leads
+B, which is A rising while B is 0, B rising while A is 1, A falling while B
+is 1 or B falling while A is 0, and -1 in the other four cases. A change of
+A and B in the same latch cycle is not counted and sets the quadrature error
+flag. The count wraps modulo 2^32 and changes at the end of the latch cycle,
+together with the filtered value.
 
-On every rising edge of the filtered Z the channel latches the count, as
-updated in the same cycle, and the aligned system time of that cycle minus
-60 ns. The latch becomes an event in the channel event FIFO.
+On every rising edge of the filtered Z the channel latches the count as
+updated in the latch cycle, so an A or B change in the same cycle is
+included, together with the latch time. The latch becomes an event in the
+channel event FIFO.
+
+A clk_core reset clears the count, both flags and the FIFO. For the first
+four cycles after the reset the filtered values take the sampled levels
+without counting or latching, so a level that is already high at reset
+release is never taken for an edge.
 
 12.2 Event FIFO and sequence numbers
 ------------------------------------
 
-The event FIFO holds 512 entries of 72 bits. An entry holds the 32-bit
-latched count, the low 40 bits of the latch time and an 8-bit sequence
-number kept beside it. Sequence numbers run from 1 to 255 and then wrap to
-1, and 0 means "no event".
+Each channel has an event FIFO of 512 entries of 72 bits in two DP16KD
+blocks. An entry holds the 32-bit latched count and the low 40 bits of the
+latch time. The 8-bit sequence number is kept beside the FIFO as the number
+of the head, because consecutive entries carry consecutive numbers. Sequence
+numbers run from 1 to 255 and then wrap to 1, and 0 means "no event". The
+first event after a clk_core reset is number 1, and a dropped latch takes no
+number.
 
-Events are never lost between the FIFO and the master. The oldest entry (the
-head) is repeated in every input record until the master acknowledges its
-sequence number in the output record. The head is popped when an output
-record is applied whose acknowledge equals the head sequence number, and
-the next entry then appears in the next input record. An acknowledge that
-does not equal the head sequence number is ignored. A latch that finds the
-FIFO full is dropped and sets the overflow flag. The flag stays set until an
-output record with its clear bit set is applied, so the master always learns
-that events were lost.
+The oldest entry (the head) is repeated in every input record until the
+master acknowledges its sequence number in an applied output record. The
+head is popped when a record is applied whose acknowledge equals the head
+sequence number while the FIFO holds an event, and the next entry is the
+head of every later input record. An acknowledge that does not equal the
+head sequence number is ignored, which includes 0 and the repeat of an
+acknowledge that was already applied. Every event is therefore shown until
+it is acknowledged and is popped exactly once, under one sequence number.
+An event is shown in every input record whose record time (12.4) is at least
+four cycles after its latch cycle.
+
+A latch is dropped, and sets the overflow flag, when the FIFO holds 512
+entries in the cycle after its latch cycle, even if a pop falls in the same
+cycle.
+
+The overflow flag is cleared only by a 0-to-1 change of the clear overflow
+bit between two applied output records of the channel. A clear bit that
+stays 1 in later records clears nothing, so an overflow that occurs after
+the change stays set until the master returns the bit to 0 and sets it
+again. The quadrature error flag and its clear bit follow the same rule.
+Skipped records (12.4) do not count as applied. After a clk_core reset the
+previous clear bits count as 0. A flag that is set in the cycle of its clear
+stays set.
 
 A reader extends the 40-bit time t40 to 64 bits with the current system time
 T by
@@ -1687,11 +2232,36 @@ which is exact while the event is younger than 2^40 ns, about 18 minutes.
 io_engine writes one 16-byte input record per channel into the buffer of
 SyncManager 3 and reads one 4-byte output record per channel from the
 buffer of SyncManager 2. Records are placed in channel order, so channel c
-starts at 16c in the input buffer and at 4c in the output buffer. io_engine
-runs only while SyncManager 3 is an active three-buffer SyncManager with the
-master reading and B at least 256, and SyncManager 2 is an active
-three-buffer SyncManager with the master writing and B at least 64. The
-input record is laid out as the following table gives.
+starts at 16c in the input buffer and at 4c in the output buffer.
+
+io_engine runs only while both SyncManagers fit the records. The committed
+configuration must then be as the following table gives. Every condition is
+read from the SyncManager registers (4.13).
+
+=========================  =========================  =========================
+Field                      SyncManager 2 (outputs)    SyncManager 3 (inputs)
+=========================  =========================  =========================
+start (+0)                 a multiple of 4            a multiple of 4
+length (+2)                exactly 64                 exactly 256
+mode (+4 bits 1:0)         0, three-buffer            0, three-buffer
+direction (+4 bits 3:2)    1, master writes           0, master reads
+PDI event (+4 bit 5)       1                          any
+enable (+6 bit 0)          1                          1
+PDI deactivate (+7 bit 0)  0                          0
+=========================  =========================  =========================
+
+With any other configuration io_engine writes no record, reads no buffer
+and ignores its triggers. A length above the record length would leave a
+buffer that never completes, so the frame side would keep reading the first
+buffer with a good working counter. The firmware therefore refuses the
+change to SAFE-OP for any configuration that does not fit (13.5), with AL
+status code 0x001D when SyncManager 2 does not fit and 0x001E when
+SyncManager 3 does not. The PDI event of SyncManager 2 is the signal that
+starts the output read (12.4), and the standard control byte 0x64 sets it.
+The copy area 0xFE00 to 0xFF43 must lie outside every SyncManager.
+
+The input record is laid out as the following table gives. Offsets 4 to 13
+are 0 when status bit 0 is 0.
 
 ======  ====  =================================================================
 Offset  Size  Content
@@ -1702,8 +2272,12 @@ Offset  Size  Content
 13      1     sequence number of the head event, 0 when the FIFO is empty
 14      1     status: bit 0 event valid, bit 1 overflow, bit 2 quadrature
               error, bits 3 to 5 filtered A, B and Z, bit 6 output state
-15      1     number of events in the FIFO, saturating at 255
+              (ch_out_pin), bit 7 0
+15      1     number of events in the FIFO, head included, saturating at 255
 ======  ====  =================================================================
+
+Every field is sampled in the record time of 12.4, and the head fields are
+those of the head in that cycle.
 
 The output record is laid out as the following table gives.
 
@@ -1711,45 +2285,122 @@ The output record is laid out as the following table gives.
 Offset  Size  Content
 ======  ====  =================================================================
 0       1     bit 0 output value, bit 1 clear overflow, bit 2 clear
-              quadrature error
+              quadrature error, bits 7:3 ignored
 1       1     acknowledged sequence number
 2       2     reserved, ignored
 ======  ====  =================================================================
 
 io_engine also writes every input record to 0xFE00 + 16c and every applied
-output record to 0xFF00 + 4c, as plain memory, so the firmware can serve the
-channel objects (13.6) without taking a SyncManager buffer.
+output record to 0xFF00 + 4c, all four bytes as read, as plain memory, so
+the firmware can serve the channel objects (13.6) without taking a
+SyncManager buffer. After each job it writes the status word at 0xFF40,
+which the firmware reads to follow the SyncManager 2 completions. Its fields
+are given in the following table. Both counts are 0 after a clk_core reset
+and wrap modulo 2^16.
+
+=====  ========================================================================
+Bits   Content
+=====  ========================================================================
+15:0   number of output jobs that applied their records
+31:16  number of input jobs that wrote their records
+=====  ========================================================================
 
 12.4 io_engine timing
 ---------------------
 
-io_engine reads the output buffer as soon as the frame side completes the
-SyncManager 2 buffer in a good frame, as a PDI-side reader through port B.
-Without distributed clocks the outputs change when that read ends. With
-distributed clocks (SYNC0 active in 0x0981) the value waits in a staging
-register and is loaded to the pins on the next SYNC0. A record with a parity
-error is skipped, so the outputs and the staging register keep their state.
+io_engine runs one job at a time on port B and keeps one access
+outstanding. An output job reads the output records, and an input job
+writes the input records. Each access is a 32-bit word access with every
+byte enabled.
 
-io_engine writes all input records through port B into the SyncManager 3
-buffer at each SYNC0 with distributed clocks, or at each frame start at the
-processing unit input without them. The record time is the start of that
-write.
+An output job is due while the PDI event of SyncManager 2 is set. That event
+is set at the commit of a good frame that completed the SyncManager 2
+buffer and is cleared when the check of the first byte of a PDI read of that
+buffer is taken (6.5), so io_engine reads the buffer as soon as the frame
+side completes it, and a completion that arrives during a read is followed
+by another read. The job reads the 16 words of the buffer in ascending
+order. In the cycle after the acknowledge of the last word (the apply cycle)
+it applies every record that was read without a parity error and without a
+refused byte. A record that fails either check is skipped and changes
+nothing. The job then writes each applied record to its copy and writes the
+status word. When the first word is refused the job ends without applying,
+and no output job starts again until the event has dropped, because the
+event would otherwise start the same refused read at once.
+
+Applying a record of channel c pops the head when the acknowledge matches
+(12.2), acts on the clear bits and loads the output value into the staging
+register of channel c. Without distributed clocks it also loads the value
+into the output. With distributed clocks (sync0_active, 0x0981 bits 0 and 1
+set) every output is loaded from its staging register at each SYNC0.
+
+An input job is due at each SYNC0 while sync0_active is set, and at each
+frame start at the processing unit input while it is not. A trigger that
+arrives while an input job is due is merged into it. The record time is the
+cycle in which the input job starts, which is the cycle after the trigger
+when io_engine is idle. Every input field is sampled in that cycle. The job
+writes the 64 words of the records in ascending order into the SyncManager
+3 buffer at its start address, then the same 64 words to 0xFE00, then the
+status word. A refused write is not repeated.
+
+When both jobs are due, the output job starts first unless the previous job
+was an output job. io_engine checks the rule of 12.3 at the start of each
+job and at every acknowledge of a buffer access, and ends the job after the
+acknowledge at which the rule no longer holds, without applying or writing
+further.
+
+The output edges have a fixed timing, given in the following table in
+clk_core cycles. Cycle X is the cycle of the event, and the new value is on
+ch_out_pin, the output register of io_engine, from the cycle given. The
+staging register changes in the cycle after the apply cycle.
+
+==========================================  ==========================
+Event in cycle X                            New ch_out_pin from cycle
+==========================================  ==========================
+acknowledge of the last word of an output   X + 2
+job, sync0_active clear
+SYNC0 (sync0_pulse), sync0_active set       X + 1
+outputs_enable 0 (12.5)                     X + 1, every output 0
+==========================================  ==========================
+
+A record applied in the cycle of a SYNC0 reaches the outputs at the next
+SYNC0. After sync0_active is set the first SYNC0 loads the value last
+applied, so the outputs do not step back.
+
+Let N be the longest port B access in cycles, from the first cycle of the
+request to the cycle of its acknowledge, including every wait for the PDI
+bridge and for port A (7.4). An input job then ends at most 129 N + 5
+cycles after its record time, with the last word of the SyncManager 3
+buffer written by 64 N + 5 cycles. An output job takes at most 33 N + 35
+cycles from its start. In the worst case a SYNC0 finds an output job just
+started, so its input records are written within 162 N + 40 cycles of the
+SYNC0. This is within a 100 us cycle for every N up to 61 cycles, and takes
+19.8 us for N = 12, the length of a port B read that does not wait.
 
 12.5 Safe value
 ---------------
 
-Every output is at its safe value 0 unless both of the following hold:
+Every output is at its safe value 0 unless all of the following hold:
 
-* the firmware has set the OP enable, which is AL status bits 3:0 equal to 8
-  (OP),
-* the process data watchdog is running (4.9).
+* AL status bits 3:0 equal 8 (OP), as set by the firmware,
+* the process data watchdog is running or disabled (4.9),
+* the PDI watchdog has not expired (4.9),
+* the sticky safe state is clear.
 
-When either condition drops, when the CPU domain is reset or when the PDI
-watchdog expires, every output goes to 0 and the staging register is cleared
-in the same clk_core cycle. Every signal of this rule is in clk_core. A
-reset of the CPU domain sets AL status to INIT (4.6), so the OP enable stays
-off until the restarted firmware sets it again. An output record applied
-while the outputs are held safe updates nothing.
+The sticky safe state is set when either watchdog expires, when the CPU
+domain is reset and when AL status leaves OP. It is cleared only when the
+firmware writes AL status OP again after it was set. A master that keeps
+sending after a trip therefore cannot drive the outputs again, and neither
+can a firmware that hangs in OP, until the firmware has re-entered OP. A
+reset of the CPU domain also sets AL status to INIT (4.6).
+
+esc_regs forms this rule in clk_core as the level outputs_enable. In every
+cycle in which outputs_enable is 0, every output and every staging register
+are cleared, so both are 0 from the next cycle (12.4), whatever else happens
+in that cycle. A record applied while outputs_enable is 0 changes neither
+the outputs nor the staging registers, but its acknowledge and clear bits
+are processed as in 12.2, so the event FIFOs drain in SAFE-OP. When
+outputs_enable returns to 1 the outputs stay 0 until the next applied
+record, and with distributed clocks until the SYNC0 after it.
 
 13 CPU Subsystem
 ================
@@ -1759,122 +2410,544 @@ The CPU subsystem is specified here and is not built in this release.
 13.1 Memory map
 ---------------
 
-The core is RV32IM with machine mode only, in clk_cpu at 50 MHz. Its memory
-map is listed in the following table.
+The core is RV32IM with machine mode only, in clk_cpu at 50 MHz. It executes
+every RV32I and M instruction with a five-stage pipeline (fetch, decode,
+execute, memory, write-back) and starts at address 0 after every reset. Its
+memory map is listed in the following table. An access outside every listed
+range raises a load access fault (cause 5) or a store access fault (cause 7),
+and an instruction fetched from outside the RAM raises an instruction access
+fault (cause 1).
 
-===========================  =====================================================
-Range                        Content
-===========================  =====================================================
-0x0000_0000 to 0x0001_FFFF   RAM, 128 KB, instruction fetch and data
-0x1000_0000 to 0x1000_FFFF   ESC address space through the PDI bridge
-0x2000_0000 to 0x2000_00FF   timer (mtime, mtimecmp), interrupt pending and
-                             enable, PDI bridge status
-===========================  =====================================================
+===========================  =========================================  ================
+Range                        Content                                    Accesses
+===========================  =========================================  ================
+0x0000_0000 to 0x0001_FFFF   RAM, 128 KB, instruction fetch and data    every size
+0x1000_0000 to 0x1000_FFFF   ESC address space at 0x1000_0000 plus the  every size
+                             ESC byte address, through the PDI bridge
+                             (13.2)
+0x2000_0000 to 0x2000_0023   peripherals                                loads of every
+                                                                        size, word
+                                                                        stores
+===========================  =========================================  ================
 
-The protected image occupies the RAM from address 0 to PROTECT_END, which
-the build sets from the end of the load copy of initialized data, rounded up
-to 256 bytes. The data port cannot write the protected image. A store into it
-is dropped and raises a store access fault.
+Every load and store must be naturally aligned in every range: a halfword at
+an even address and a word at a multiple of four. Any other access raises a
+load address misaligned (cause 4) or store address misaligned (cause 6)
+exception and accesses nothing. A byte or halfword store to a peripheral
+raises a store access fault.
+
+The peripheral registers are listed in the following table. Every one of
+them except the reset cause returns to its reset value on every CPU reset.
+
+============  ===============================================  =====  ===========
+Address       Register                                         Acc.   Reset
+============  ===============================================  =====  ===========
+0x2000_0000   mtime bits 31:0, microseconds                    R/W    0
+0x2000_0004   mtime bits 63:32                                 R/W    0
+0x2000_0008   mtimecmp bits 31:0                               R/W    0xFFFFFFFF
+0x2000_000C   mtimecmp bits 63:32                              R/W    0xFFFFFFFF
+0x2000_0010   PDI bridge status: bit 0 refused (sticky, write  R/W1C  0
+              1 to clear), bit 1 clk_core in reset (live)
+0x2000_0014   CPU watchdog time in microseconds, 0 is off      R/W    0
+0x2000_0018   CPU watchdog kick, any written value             W      reads 0
+0x2000_001C   reset cause: bit 0 reset pin or PLL lock, bit 1  R/W1C  see 13.7
+              ESC reset PDI (0x0041), bit 2 CPU watchdog
+0x2000_0020   PROTECT_END                                      R      build value
+============  ===============================================  =====  ===========
+
+mtime counts once every 50 clk_cpu cycles, so it counts microseconds. A
+store to one half of mtime replaces that half and the count of that cycle is
+lost. Reading the two halves is not atomic, so the firmware reads the upper
+half again to detect a carry.
+
+The CPU watchdog counts microseconds while its time is not 0. A write of the
+time or a kick restarts the count from 0. When the count reaches the time,
+the CPU domain is reset (13.7), between time and time + 1 microseconds after
+the last write or kick.
+
+The protected image occupies the RAM from address 0 up to PROTECT_END - 1.
+The build sets PROTECT_END from the end of the load copy of initialized
+data, rounded up to 256 bytes, and the top level passes it to the CPU
+subsystem as FW_PROTECT_END. A store into the protected image is dropped and
+raises a store access fault (cause 7, mtval the address). Fetches and loads
+of the protected image are not restricted.
 
 13.2 PDI bridge
 ---------------
 
-The PDI bridge carries one 32-bit access at a time to port B, with a
+The PDI bridge carries one 32-bit access at a time from the memory stage of
+the core to port B, where it is client 1 behind io_engine. It uses a
 four-phase request and acknowledge handshake in which each direction passes
-two flip-flops and the address, byte enables and data are held stable across
-the crossing. The CPU waits until the access ends. A word load reads four
-bytes. A byte or halfword store writes its bytes with byte enables, and a
-byte or halfword load reads the whole word. Accesses must be word-aligned,
-and an unaligned one raises an access fault.
+two flip-flops, and the address, byte enables and data are held stable
+across the crossing. The instruction waits in the memory stage until the
+access ends, so the instructions behind it wait too. Each access size maps
+to one port B word access, as the following table gives.
 
-An access goes through the SyncManager check of port B like every PDI access
-(6.1). While clk_core is in reset the bridge refuses every request at once.
-A refused access returns 0 on a read, writes nothing and sets the refused
-bit of the PDI bridge status.
+===================  ==========================  ============================
+Instruction          Port B access               Result
+===================  ==========================  ============================
+LW                   read, byte enables 1111     the word
+LH, LHU, LB, LBU     read, byte enables 1111     the addressed bytes of the
+                                                 word, sign or zero extended
+SW                   write, byte enables 1111    none
+SH                   write, byte enables 0011    none
+                     or 1100
+SB                   write, one byte enable      none
+misaligned (13.1)    none                        cause 4 or 6
+===================  ==========================  ============================
 
-13.3 Interrupts
----------------
+Note that a byte or halfword load checks and reads all four bytes of its word
+against the SyncManagers (6.1), so it takes part in the buffer exchange of
+every byte of the word.
 
-The machine external interrupt is requested while the AL event request AND
-the AL event mask is not zero (4.7). It reaches clk_cpu through a two
-flip-flop synchronizer. The machine timer interrupt is the standard mtime
-and mtimecmp comparison at 1 MHz.
+An access holds its instruction in the memory stage for 8 + ceil((L + 1) /
+2) clk_cpu cycles, where L is the number of clk_core cycles from pb_req to
+pb_ack. With L = 3 this is 10 cycles. The request takes two clk_core
+flip-flops and a capture cycle to reach port B, and the acknowledge takes
+two clk_cpu flip-flops and a result register to return. The figure was
+measured in simulation for L from 1 to 12, and for L of 1, 3 and 4 at five
+further phases of clk_core against clk_cpu with the same result. A synchronizer flip-flop that resolves
+late in hardware adds up to one clk_cpu cycle.
+
+A byte that port B refuses (pb_refused) reads 0 and is not written, and it
+sets the refused bit of the PDI bridge status. The access then ends
+normally and raises no exception. While clk_core is in reset, as seen
+through two clk_cpu flip-flops, the bridge refuses every request at once.
+The access ends after two cycles in the memory stage, reads 0, writes
+nothing and sets the refused bit. A request made before the bridge has seen
+the reset, or in flight when the reset begins, stays pending and is carried
+out after clk_core leaves reset, so a write in flight can take effect twice.
+
+A CPU reset does not reset the clk_cpu side of the handshake. An access that
+the bridge has requested is completed on the clk_core side whole, and its
+acknowledge is dropped. The first access after the CPU reset waits until
+request and acknowledge are both low again.
+
+13.3 Traps, interrupts and CSRs
+-------------------------------
+
+The core implements the machine-mode CSRs of the following table. Any other
+CSR address raises an illegal instruction exception, and so does an
+instruction that would write a read-only CSR (address bits 11:10 equal to
+3). CSRRS and CSRRC with rs1 equal to x0, and their immediate forms with 0,
+do not write. Every CSR returns to the value in the Reset column on a CPU
+reset.
+
+================  ======  =========================================  ==========
+CSR               Addr.   Content                                    Reset
+================  ======  =========================================  ==========
+mstatus           0x300   bit 3 MIE, bit 7 MPIE, bits 12:11 MPP      0x1800
+                          read as 3, other bits read 0
+misa              0x301   0x40001100 (RV32IM), writes ignored        0x40001100
+mie               0x304   bit 7 MTIE, bit 11 MEIE, other bits 0      0
+mtvec             0x305   trap address, bits 1:0 read 0 (direct)     0
+mstatush          0x310   reads 0, writes ignored                    0
+mscratch          0x340   32 bits                                    0
+mepc              0x341   bits 1:0 read 0                            0
+mcause            0x342   32 bits                                    0
+mtval             0x343   32 bits                                    0
+mip               0x344   bit 7 MTIP, bit 11 MEIP, writes ignored    live
+mcycle, mcycleh   0xB00,  clk_cpu cycles, 64 bits                    0
+                  0xB80
+minstret,         0xB02,  instructions retired, 64 bits              0
+minstreth         0xB82
+cycle, cycleh     0xC00,  read-only copies of mcycle                 0
+                  0xC80
+instret,          0xC02,  read-only copies of minstret               0
+instreth          0xC82
+mvendorid,        0xF11   0, read-only                               0
+marchid, mimpid,  to
+mhartid           0xF14
+================  ======  =========================================  ==========
+
+The trap causes are listed in the following table, interrupts first and then
+the exceptions in order of priority. An exception is raised by the
+instruction in the execute stage, which then has no effect.
+
+==========  ====================================  ===========================
+mcause      Trap                                  mtval
+==========  ====================================  ===========================
+0x8000000B  machine external interrupt            0
+0x80000007  machine timer interrupt               0
+1           instruction access fault, fetch       the instruction address
+            outside the RAM
+2           illegal instruction, including an     the instruction
+            unknown CSR or a read-only CSR write
+11          ECALL                                 0
+3           EBREAK                                the instruction address
+0           jump or taken branch to an address    the target address
+            that is not a multiple of four
+4, 6        load or store address misaligned      the access address
+5, 7        load or store access fault, unmapped  the access address
+            address, sub-word peripheral store,
+            store into the protected image
+==========  ====================================  ===========================
+
+On a trap mepc takes the address of the instruction in execute, mcause and
+mtval are written, MPIE takes MIE, MIE is cleared and execution continues
+at mtvec. MRET sets MIE to MPIE, sets MPIE to 1 and continues at mepc. ECALL
+and EBREAK do not retire. FENCE and WFI execute as instructions without an
+effect. FENCE.I refetches the instructions that follow it, so a store ahead
+of it that changes the next instruction takes effect.
+
+The machine external interrupt is pending (MEIP) while the AL event request
+AND the AL event mask is not zero (al_irq, 4.7). al_irq reaches clk_cpu
+through a two flip-flop synchronizer and one register, so MEIP follows it
+within three clk_cpu cycles. The machine timer interrupt is pending (MTIP)
+while mtime is at least mtimecmp, and it follows a change of either within
+two clk_cpu cycles. An interrupt is taken when MIE is set and an interrupt is both
+pending and enabled in mie, the external one first. It is taken on the
+instruction in the execute stage, which is not executed and whose address
+goes to mepc. An interrupt waits while an ESC access is in the memory stage
+and while a multiply or divide is under way.
+
+Every instruction takes one clk_cpu cycle except the following. A multiply
+takes 3 cycles and a divide or remainder 34 cycles in the execute stage. An
+instruction that uses the result of the load just before it waits one cycle.
+A taken branch, a jump, MRET, FENCE.I and a trap cost two cycles more. An
+ESC access takes the time given in 13.2.
+
+Division by zero gives a quotient of all ones and a remainder equal to the
+dividend, and the signed overflow -2^31 / -1 gives -2^31 with a remainder
+of 0.
 
 13.4 EEPROM and MDIO access
 ---------------------------
 
 The EEPROM and MDIO masters are in clk_core at 0x0500 and 0x0510, so both
 the master and the firmware use them through their registers (4.10, 4.11).
+The firmware never uses the MDIO master.
+
 At start the firmware offers nothing and waits for the master to offer the
-EEPROM through 0x0500 bit 0. It then takes the EEPROM with 0x0501 bit 0,
-loads the station alias, the identity and the SYNC pulse length, and hands
-the EEPROM back by clearing 0x0501 bit 0.
+EEPROM. It looks for the offer in every pass of its main loop and runs the
+state machine and the mailbox meanwhile. When 0x0500 bits 1:0 read 01, it
+takes the EEPROM by writing 1 to 0x0501 and makes four read commands, at
+word addresses 0, 4, 8 and 12, which return words 0 to 15. A command is
+started by writing the word address to 0x0504 and then 0x0100 to 0x0502, and
+it has ended when 0x0502 bit 15 (busy) reads 0. A command that ends with bit
+13 or bit 14 set, or that stays busy for more than 20 ms, is tried again,
+and the load fails after three tries of one command. The firmware writes 0
+to 0x0501 after the last command, whether the load succeeded or failed. When
+the master takes the EEPROM back during the load (0x0500 bit 0 cleared or
+bit 1 set), the firmware writes 0 to 0x0501, waits for a new offer and
+starts again from word 0.
+
+The load succeeds when all four commands ended without an error bit and the
+low byte of word 7 equals the CRC-8 of words 0 to 6 (polynomial 0x07,
+initial value 0xFF, not reflected, bytes taken low byte first). Only then
+are the values in the following table applied. A failed load applies nothing
+and is not repeated.
+
+=======  ============================  ========================================
+Words    Content                       Use
+=======  ============================  ========================================
+2        SYNC pulse length, 10 ns      written to 0x0982 through the PDI
+4        configured station alias      written to 0x0012
+8, 9     vendor ID                     0x1018:01
+10, 11   product code                  0x1018:02
+12, 13   revision                      0x1018:03
+14, 15   serial number                 0x1018:04
+=======  ============================  ========================================
+
+Until a load succeeds, and for good when the master never offers the
+EEPROM, the entries of 0x1018:01 to 0x1018:04 read 0, 0x0012 and 0x0982
+keep their values and the terminal otherwise works normally. The EEPROM
+content is laid out in doc/interface.rst section 7.
 
 13.5 EtherCAT state machine
 ---------------------------
 
 The firmware runs the EtherCAT state machine ([ECATFPGA] 2.11, [DL] clause
-on the application layer interface). On every AL control event it reads AL
-control, which clears the event, and answers by writing AL status and AL
-status code within 1 ms. The accepted transitions and their checks are
-listed in the following table. Every other requested change is refused.
+on the application layer interface) in a polling loop and does not use the
+CPU interrupt. Each pass reads the AL event request (0x0220). When bit 0 is
+set it reads AL control (0x0120), which clears the event, and handles the
+request in the same pass. A pass makes at most about 210 PDI accesses, most
+of them the two mailbox buffers of 13.6, so with up to 2 us per access it
+lasts at most about 0.5 ms and every AL control event is answered within
+1 ms. The 2 us figure is assumed, because the PDI bridge is not built.
 
-==============================  ===============================================
-Transition                      Check
-==============================  ===============================================
+The accepted transitions and their checks are listed in the following table.
+Every other requested change is refused with the code of the table.
+
+==============================  =============================================  ========
+Transition                      Check                                          Code
+==============================  =============================================  ========
 any state to INIT               none
-INIT to PRE-OP                  SyncManagers 0 and 1 are valid mailboxes
-INIT to BOOT                    SyncManagers 0 and 1 are valid mailboxes
-PRE-OP to SAFE-OP               SyncManagers 2 and 3 fit the records (12.3)
-SAFE-OP to OP                   at least one SyncManager 2 completion since
-                                entering SAFE-OP
-OP to SAFE-OP                   none
-OP to PRE-OP                    none
-SAFE-OP to PRE-OP               none
-BOOT to INIT                    none
-==============================  ===============================================
+INIT to PRE-OP                  SyncManagers 0 and 1 are valid mailboxes       0x0016
+PRE-OP to SAFE-OP               SyncManagers 0 and 1 are valid mailboxes,      0x0016
+                                SyncManager 2 and 0x1C12:00 = 1 fit the        0x001D
+                                outputs, SyncManager 3 and 0x1C13:00 = 1 fit   0x001E
+                                the inputs
+SAFE-OP to OP                   a SyncManager 2 completion since SAFE-OP was   0x0019
+                                entered, process data watchdog running         0x001B
+                                (0x0440 bit 0)
+OP to SAFE-OP, OP to PRE-OP,    none
+SAFE-OP to PRE-OP
+any state to BOOT               refused, no bootstrap protocol                 0x0011
+INIT to SAFE-OP, INIT to OP,    refused                                        0x0011
+PRE-OP to OP
+state 0, 5 to 7, 9 to 15        refused                                        0x0012
+==============================  =============================================  ========
 
-A refused change leaves the state as it is, sets the error indication (AL
-status bit 4) and writes the code to AL status code. The codes are 0x0011
-invalid requested state change, 0x0012 unknown requested state, 0x0016
-invalid mailbox configuration, 0x001D invalid output configuration, 0x001E
-invalid input configuration, 0x0019 no valid outputs and 0x001B process data
-watchdog. While the error indication is set, a request without the error
-acknowledge bit is ignored. A request with it clears the indication and the
-code and is then handled as any request. When the process data watchdog
-expires in OP, the firmware changes to SAFE-OP with the error indication and
-code 0x001B. BOOT serves no bootstrap protocol in this release, and mailbox
-requests in BOOT are answered with a mailbox error.
+The SyncManager checks are listed in the following table. Bits 4 to 6 of the
+control byte (event enables and watchdog trigger) are not checked. A length
+other than exactly the record length of 12.3 is refused for SyncManagers 2
+and 3, because io_engine writes and reads whole record sets and a longer
+buffer would never complete.
+
+===================  ==================  ==================  =================  =================
+Item                 SyncManager 0       SyncManager 1       SyncManager 2      SyncManager 3
+===================  ==================  ==================  =================  =================
+mode (+4 bits 1:0)   2, mailbox          2, mailbox          0, three-buffer    0, three-buffer
+direction (+4 3:2)   1, master writes    0, master reads     1, master writes   0, master reads
+length B             32 to 256, a        32 to 256, a        exactly 64         exactly 256
+                     multiple of 4       multiple of 4
+start S              a multiple of 4     a multiple of 4     a multiple of 4    a multiple of 4
+bytes used           S to S+B-1          S to S+B-1          S to S+3B-1        S to S+3B-1
+bytes used within    0x1000 to 0xFDFF    0x1000 to 0xFDFF    0x1000 to 0xFDFF   0x1000 to 0xFDFF
+no overlap with      SyncManager 1       SyncManager 0       0, 1 and 3         0, 1 and 2
+===================  ==================  ==================  =================  =================
+
+Every SyncManager of the table must also have +6 bit 0 at 1 and +7 bit 0 at
+0. The upper bound 0xFDFF keeps the buffers below the io_engine copies of
+12.3. The firmware reads the SyncManager registers only when it checks a
+transition, so a change made later is not seen until the next one.
+
+A refused change sets the error indication (AL status bit 4) and writes the
+code to AL status code. It leaves the state as it is, except in OP, where it
+changes to SAFE-OP. While the error indication is set, a request without the
+error acknowledge bit (AL control bit 4) is ignored. A request with it
+clears the indication and the code and is then handled as any request. AL
+control bit 5 (device identification) is ignored and AL status bit 5 stays
+0.
+
+The firmware writes AL status code and then AL status, each as one
+halfword, so a master that sees the error indication also sees its code. It
+writes them only when the state, the error indication or the code changes,
+so a request for the current state without an acknowledge writes nothing.
+AL status with state OP is written only on the change from SAFE-OP to OP.
+The sticky safe state of 12.5 is therefore cleared only by a real entry into
+OP, and never by the firmware in OP. At start the firmware writes code 0 and
+AL status INIT.
+
+A SyncManager 2 completion is seen through the io_engine status word at
+0xFF40, whose bits 15:0 count the applied output records. The firmware reads
+the count when it enters SAFE-OP and in every pass in SAFE-OP, and any change
+counts as a completion. io_engine must therefore count every output record
+it reads after a completion, also while the outputs are held at their safe
+value, which they always are in SAFE-OP.
+
+In every pass in OP the firmware reads 0x0440 bit 0. When it reads 0 (the
+process data watchdog expired), the firmware changes to SAFE-OP with the
+error indication and code 0x001B. The outputs have already fallen to their
+safe value in the cycle of the expiry (12.5). A change from INIT to PRE-OP
+starts the mailbox service of 13.6 and any change to INIT stops it.
+
+The firmware starts the CPU watchdog (peripheral 0x14) with 100 ms and kicks
+it in every pass. A trap of the core stops the firmware in a loop, so the
+CPU watchdog then resets the CPU domain and AL status returns to INIT (4.6).
 
 13.6 CoE SDO server
 -------------------
 
-The firmware serves CoE SDO requests through the mailboxes of SyncManager 0
-(master to slave) and SyncManager 1 (slave to master) in PRE-OP, SAFE-OP and
-OP. It serves expedited and normal upload and expedited download. Segmented
-transfers are answered with abort code 0x05040001. The object dictionary is
-listed in the following table.
+The firmware serves CoE SDO requests (IEC 61158-6-12, Application layer
+protocol specification, Type 12 elements, clause on CoE) through the
+mailboxes of SyncManager 0 (master to slave, length B0) and SyncManager 1
+(slave to master, length B1) in PRE-OP, SAFE-OP and OP. Every message starts
+with the mailbox header in the following table, and a CoE message continues
+with the two-byte CoE header (bits 8:0 number, bits 15:12 service).
 
-============  =======================  ========  ==============================
-Index         Object                   Access    Value
-============  =======================  ========  ==============================
-0x1000        device type              RO        0x00001389
-0x1008        device name              RO        "floe-esc"
-0x1018        identity, 4 entries      RO        vendor, product, revision and
-                                                 serial from the SII EEPROM
-0x1C00        SyncManager types        RO        1, 2, 3, 4
-0x1C12        RxPDO assignment         RO        one entry, 0x1600
-0x1C13        TxPDO assignment         RO        one entry, 0x1A00
-0x6000 + c    channel c inputs         RO        count, status, event count,
-                                                 event time, sequence number
-0x7000 + c    channel c outputs        RO        output value, acknowledge
-============  =======================  ========  ==============================
+======  ====  =================================================================
+Offset  Size  Field
+======  ====  =================================================================
+0       2     length of the data after the header, in bytes
+2       2     address, 0 in every reply
+4       1     bits 5:0 channel, bits 7:6 priority, 0 in every reply
+5       1     bits 3:0 type (0 error, 3 CoE), bits 6:4 counter
+======  ====  =================================================================
 
-The record layouts of 12.3 are fixed, so the PDO mapping objects are not in
-the dictionary. The channel objects are read from the copies at 0xFE00 and
-0xFF00 (12.3). A missing index is answered with abort code 0x06020000, a
-missing subindex with 0x06090011 and a write to a read-only entry with
-0x06010002.
+13.6.1 Mailbox transport
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In every pass the firmware first compares the repeat request of SyncManager
+1 (+6 bit 1) with its repeat acknowledge (+7 bit 1). When they differ it
+writes its last reply again if SyncManager 1 is empty, and then sets the
+acknowledge equal to the request (6.6). It then writes a reply that waits
+for SyncManager 1 to empty. Only when no reply waits does it look at
+SyncManager 0, and when the mailbox is full it reads all B0 bytes as word
+loads in ascending order, each word once, so the last word empties the
+mailbox. A reply is written as all B1 bytes in ascending word order, padded
+with 0, because only the last byte hands the buffer to the master. One
+request is therefore handled at a time, and the master must read each reply
+before its next request is taken.
+
+A request is checked in the order of the following table, and the first
+failing check decides the answer. A mailbox error reply has type 0, length
+4, and data 0x0001 followed by the detail code.
+
+=============================================  ==============================
+Request                                        Answer
+=============================================  ==============================
+length above B0 - 6                            mailbox error, detail 0x0008
+counter not 0 and equal to that of the last    none, it is a repeat
+request
+type other than 3 (CoE)                        mailbox error, detail 0x0002
+length below 2                                 mailbox error, detail 0x0006
+CoE service other than 2 (SDO request)         mailbox error, detail 0x0004
+length below 10                                mailbox error, detail 0x0006
+SDO request                                    SDO response, CoE service 3
+=============================================  ==============================
+
+The counter of the last request is cleared on entering PRE-OP from INIT.
+Replies carry counters 1 to 7 in turn, starting with 1 after that entry.
+
+13.6.2 SDO transfers
+~~~~~~~~~~~~~~~~~~~~
+
+The SDO services are listed in the following table by the command byte that
+follows the CoE header. A transfer in progress ends when a new upload or
+download starts, on an abort from either side and when the mailbox service
+stops. Complete access (command bit 4) is refused with 0x06010000, and block
+transfers and the SDO information service are not served.
+
+===========  ==================  ==============================================
+Command      Request             Reply
+===========  ==================  ==============================================
+0x23 to      expedited download  0x60 after the write. Bits 3:2 give the
+0x2F                             number of unused bytes of the 4-byte field
+                                 when bit 0 is set, and the entry size counts
+                                 when it is not.
+0x21         normal download     4-byte size, then up to B0 - 16 data bytes.
+                                 0x60. Segments follow when the size exceeds
+                                 the data sent.
+0x00 to      download segment    bit 4 toggle, bits 3:1 unused bytes, bit 0
+0x1F                             last. The data is the message length less 3,
+                                 or 7 less the unused bytes when the length is
+                                 10. 0x20 with the toggle.
+0x40         upload              a value of 1 to 4 bytes is expedited (0x43
+                                 with bits 3:2 unused bytes). A longer value
+                                 gives 0x41, its size and the first B1 - 16
+                                 bytes, and segments follow when it does not
+                                 fit.
+0x60, 0x70   upload segment      toggle in bit 4. The reply carries up to B1 -
+                                 9 bytes, padded to 7 with bits 3:1 giving the
+                                 padding, and bit 0 set on the last segment.
+0x80         abort               ends the transfer, no reply
+===========  ==================  ==============================================
+
+The first segment of a transfer has toggle 0. A download is written to the
+entry only when its last byte has arrived, so an aborted download changes
+nothing. An upload takes a copy of the whole value when it starts, so its
+segments are consistent. The abort codes are given in the following table.
+
+===========  ==================================================================
+Code         Cause
+===========  ==================================================================
+0x05030000   segment with the wrong toggle
+0x05040001   segment without a transfer in progress, normal download without
+             a size, block transfer and other unknown commands
+0x06010000   complete access
+0x06010002   download to a read-only entry
+0x06020000   index not in the dictionary
+0x06070012   download longer than the entry, or segments past the size given
+0x06070013   download shorter than the entry, or last segment before the size
+             given
+0x06090011   subindex not in the object
+0x06090030   value outside the allowed values of the entry
+0x08000022   download to an entry writable only in PRE-OP, in SAFE-OP or OP
+===========  ==================================================================
+
+No entry is write-only, so 0x06010001 is never sent, and 0x08000000 is sent
+only for a write to an entry without a store, which the dictionary does not
+hold.
+
+13.6.3 Object dictionary
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The objects are listed in the following table, c being the channel number 0
+to 15. Access RO is read-only, RW is writable in PRE-OP, SAFE-OP and OP, and
+RW-P is writable in PRE-OP only. The size of a download must equal the size
+of a numeric entry, and a VISIBLE_STRING download may have any size from 1
+to its capacity. Strings are uploaded without a terminating zero. A missing
+subindex between the listed ones (0x1C32:03, 0x1C32:05 to 0x1C32:09) does
+not exist.
+
+===========  =======  ==========================  ==============  ======  ===================================
+Index        Sub      Name                        Type            Access  Value
+===========  =======  ==========================  ==============  ======  ===================================
+0x1000       0        device type                 UNSIGNED32      RO      0x00001389
+0x1001       0        error register              UNSIGNED8       RO      1 while the AL status error
+                                                                          indication is set, else 0
+0x1008       0        device name                 VISIBLE_STRING  RO      "floe-esc"
+0x1009       0        hardware version            VISIBLE_STRING  RO      "1"
+0x100A       0        software version            VISIBLE_STRING  RO      "1.0"
+0x1018       0        identity, entries           UNSIGNED8       RO      4
+0x1018       1 to 4   vendor ID, product code,    UNSIGNED32      RO      from the SII EEPROM (13.4), 0
+                      revision, serial number                             until loaded
+0x1600       0        RxPDO mapping, entries      UNSIGNED8       RO      96
+0x1600       1+6c     channel c output            UNSIGNED32      RO      0x70000101 + 0x10000 c
+             2+6c     channel c clear overflow                            0x70000201 + 0x10000 c
+             3+6c     channel c clear quadrature                          0x70000301 + 0x10000 c
+             4+6c     gap of 5 bits                                       0x00000005
+             5+6c     channel c acknowledge                               0x70000408 + 0x10000 c
+             6+6c     gap of 16 bits                                      0x00000010
+0x1A00       0        TxPDO mapping, entries      UNSIGNED8       RO      208
+0x1A00       1+13c    channel c count             UNSIGNED32      RO      0x60000120 + 0x10000 c
+             2+13c    channel c latched count                             0x60000220 + 0x10000 c
+             3+13c    channel c latch time                                0x60000328 + 0x10000 c
+             4+13c    channel c sequence number                           0x60000408 + 0x10000 c
+             5+13c    channel c status bits 0-6                           0x60000501 + 0x10000 c
+             to                                                           to 0x60000B01 + 0x10000 c
+             11+13c
+             12+13c   gap of 1 bit                                        0x00000001
+             13+13c   channel c event count                               0x60000C08 + 0x10000 c
+0x1C00       0        SyncManager types, entries  UNSIGNED8       RO      4
+0x1C00       1 to 4   type of SyncManager 0 to 3  UNSIGNED8       RO      1, 2, 3, 4
+0x1C12       0        RxPDO assignment, entries   UNSIGNED8       RW-P    1 at reset, 0 or 1 allowed
+0x1C12       1        assigned RxPDO              UNSIGNED16      RW-P    0x1600, only 0x1600 allowed
+0x1C13       0        TxPDO assignment, entries   UNSIGNED8       RW-P    1 at reset, 0 or 1 allowed
+0x1C13       1        assigned TxPDO              UNSIGNED16      RW-P    0x1A00, only 0x1A00 allowed
+0x1C32       0        output sync, highest sub    UNSIGNED8       RO      10
+0x1C32       1        synchronization type        UNSIGNED16      RO      2 (DC SYNC0) when 0x0981 bits 0 and
+                                                                          1 are set, else 0 (free run)
+0x1C32       2        cycle time, ns              UNSIGNED32      RW-P    0 at reset, any value, shared with
+                                                                          0x1C33:02
+0x1C32       4        supported sync types        UNSIGNED16      RO      0x0005 (bit 0 free run, bit 2 DC
+                                                                          SYNC0)
+0x1C32       10       SYNC0 cycle time, ns        UNSIGNED32      RO      0x09A0
+0x1C33       0-10     input sync                  as 0x1C32       as      as 0x1C32
+                                                                  0x1C32
+0x2000       0        terminal label              VISIBLE_STRING  RW      capacity 512, 347 bytes of text at
+                                                                          reset
+0x6000+c     0        channel c inputs, entries   UNSIGNED8       RO      12
+0x6000+c     1        count                       UNSIGNED32      RO      input copy bytes 0 to 3
+0x6000+c     2        latched count               UNSIGNED32      RO      input copy bytes 4 to 7
+0x6000+c     3        latch time                  UNSIGNED40      RO      input copy bytes 8 to 12
+0x6000+c     4        sequence number             UNSIGNED8       RO      input copy byte 13
+0x6000+c     5-11     event valid, overflow,      BOOLEAN         RO      input copy byte 14, bits 0 to 6
+                      quadrature error, A, B, Z,
+                      output state
+0x6000+c     12       event count                 UNSIGNED8       RO      input copy byte 15
+0x7000+c     0        channel c outputs, entries  UNSIGNED8       RO      4
+0x7000+c     1-3      output, clear overflow,     BOOLEAN         RO      output copy byte 0, bits 0 to 2
+                      clear quadrature error
+0x7000+c     4        acknowledge                 UNSIGNED8       RO      output copy byte 1
+===========  =======  ==========================  ==============  ======  ===================================
+
+The channel objects are read at each upload from the io_engine copies, the
+input copy at 0xFE00 + 16c and the output copy at 0xFF00 + 4c (12.3), and
+can hold words of two record times (doc/interface.rst 5.6). The mapping
+objects describe the fixed records of 12.3 and are read-only. The PDO
+assignment can be written only with its one allowed content, so a master
+that clears sub 0, writes sub 1 and sets sub 0 again in PRE-OP is served,
+and a sub 0 left at 0 refuses the change to SAFE-OP (13.5). The channels
+have no settings in 12.1, so there are no 0x8000 + c objects.
+
+The terminal label and the other writable values are kept in RAM. The label
+is initialized data, so every CPU reset returns it to its text (13.7), which
+makes it a direct check of the start-up copy. It is the object that needs a
+segmented upload at every allowed B1, because its text is longer than 256 -
+16 bytes.
 
 13.7 Protected image and CPU reset
 ----------------------------------
@@ -1888,7 +2961,29 @@ A CPU reset must not corrupt the RAM. Every register that drives the CPU RAM
 is reset synchronously to clk_cpu. The RAM clock enables and write enables
 are dropped one clk_cpu cycle before the reset is asserted and restored one
 cycle after it is released, so no RAM port sees a change of address, data or
-enable in a cycle in which it can write.
+enable in a cycle in which it can write (14.3).
+
+The sources of a CPU reset are listed in the following table. The reset
+cause register (13.1) is 1 after configuration and is changed only as the
+table gives and by the firmware, which clears a bit by writing 1 to it.
+
+============================  ===================  ==============================
+Source                        Length               Reset cause
+============================  ===================  ==============================
+reset pin, PLL lock or the    while the source     set to 1 when the reset ends,
+power-on counter (14.1)       lasts                because clk_core was also in
+                                                   reset during it
+ESC reset PDI (0x0041, 4.15)  100 clk_core cycles  bit 1 set when the reset ends
+CPU watchdog expiry (13.1)    50 clk_cpu cycles    bit 2 set at the expiry
+============================  ===================  ==============================
+
+A CPU reset returns the pipeline, the CSRs (13.3) and the peripheral
+registers except the reset cause (13.1) to their reset values, so the
+watchdog is off after it. The RAM keeps its content, and the clk_cpu side of
+the PDI bridge handshake completes an access in flight (13.2). cpu_in_reset,
+the state of the CPU domain seen in clk_core, is high from the cycle in which
+the RAM enables drop to the cycle in which they return, delayed by two
+clk_core flip-flops. esc_regs uses it to hold AL status at INIT (12.5).
 
 14 Resets
 =========
@@ -1942,10 +3037,32 @@ frame that starts in that cycle is handled whole.
 14.3 CPU reset sequence
 -----------------------
 
-A CPU reset from 0x0041, from the reset pin or from PLL lock follows the
-order of 13.7. The RAM enables drop in clk_cpu cycle n, the reset is asserted
-in cycle n+1, and after the release in cycle m the enables return in cycle
-m+1. The reset from 0x0041 lasts 100 core cycles.
+Every CPU reset follows the order of 13.7. rst_cpu_n from the clock and
+reset block and the watchdog expiry only request a reset. rst_cpu_n is
+sampled by two clk_cpu flip-flops, and the request is the OR of that sample
+and the watchdog hold count, both clk_cpu registers. The sequence is listed
+in the following table, where the request rises in cycle n - 1 and falls in
+cycle m - 1.
+
+==========  ============  ================  ====================================
+Cycle       RAM enables   Domain reset      Pipeline and peripherals
+==========  ============  ================  ====================================
+n - 1       on            low               running, request seen
+n           off           low               running, no RAM access takes effect
+n + 1       off           high              in reset
+m           off           low               still held in reset
+m + 1       on            low               first fetch, from address 0
+==========  ============  ================  ====================================
+
+The pipeline and peripheral registers are reset synchronously from n + 1 to
+m, and the sequence registers themselves start from their configuration
+value and are never reset, so the sequence also runs at power-up. A request
+must last at least two cycles, or the enables drop for one cycle while the
+pipeline runs on. Every source meets this, because rst_cpu_n leaves a two
+flip-flop reset synchronizer and the watchdog hold lasts 50 cycles.
+The reset from 0x0041 lasts 100 clk_core cycles, which is 50 clk_cpu cycles
+between n + 1 and m. A loss of PLL lock can disturb clk_cpu before cycle n,
+and the order is not guaranteed in that case.
 
 15 Test Plan
 ============

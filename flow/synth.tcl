@@ -14,7 +14,9 @@ set stat_file $::env(SYNTH_STAT)
 # ----------------------------------------------------------------------------
 # Read and elaborate
 # ----------------------------------------------------------------------------
-read_slang -D SYNTHESIS --top $top $cells {*}$rtl_files
+# Top-level parameters such as the firmware image come as slang -G options
+set params [expr {[info exists ::env(SYNTH_PARAMS)] ? $::env(SYNTH_PARAMS) : ""}]
+read_slang -D SYNTHESIS {*}$params --top $top $cells {*}$rtl_files
 hierarchy -check -top $top
 check -initdrv
 

@@ -17,8 +17,13 @@ PNR_PART  := $(PNR_DEVICE) --package $(PNR_PACKAGE) --speed $(PNR_SPEED)
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(FLOW_JSON): $(RTL_FILES) rtl/files.f $(SYNTH_SCRIPT) $(SYNTH_CELLS)
+# The firmware image goes into the CPU RAM's initial values.
+FLOW_FW_HEX := $(BUILD)/fw/firmware.hex
+FLOW_FW_END := $(BUILD)/fw/protect_end.txt
+
+$(FLOW_JSON): $(RTL_FILES) rtl/files.f $(SYNTH_SCRIPT) $(SYNTH_CELLS) $(FLOW_FW_HEX) $(FLOW_FW_END)
 	@mkdir -p $(FLOW_DIR)
+	SYNTH_PARAMS='-G {FW_HEX="$(abspath $(FLOW_FW_HEX))"} -G FW_PROTECT_END='$$(cat $(FLOW_FW_END)) \
 	SYNTH_TOP=$(RTL_TOP) SYNTH_FILES="$(RTL_FILES)" SYNTH_CELLS=$(SYNTH_CELLS) SYNTH_JSON=$@ \
 	SYNTH_STAT=$(FLOW_DIR)/synth_stat.txt TMPDIR=/tmp \
 	  yosys -q -l $(FLOW_DIR)/synth.log -c $(SYNTH_SCRIPT) \

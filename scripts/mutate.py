@@ -307,12 +307,17 @@ def copy_tree(root, target):
 
     # Synthesis results are reused so that a constraint mutant does not
     # resynthesize. make still rebuilds them when a mutated source is newer.
-    source = os.path.join(root, "build", "flow")
-    if os.path.isdir(source):
-        os.makedirs(os.path.join(target, "build", "flow"))
-        for name in ("floe_esc.json", "synth.log", "synth_stat.txt", "synth.ok"):
+    # The firmware image is an input of synthesis, so it comes along.
+    for folder, names in (("flow", ("floe_esc.json", "synth.log", "synth_stat.txt", "synth.ok")),
+                          ("fw", ("firmware.elf", "firmware.bin", "firmware.hex", "firmware.sym",
+                                  "protect_end.txt", "size.txt", "sii_eeprom.hex"))):
+        source = os.path.join(root, "build", folder)
+        if not os.path.isdir(source):
+            continue
+        os.makedirs(os.path.join(target, "build", folder))
+        for name in names:
             if os.path.exists(os.path.join(source, name)):
-                shutil.copy2(os.path.join(source, name), os.path.join(target, "build", "flow", name))
+                shutil.copy2(os.path.join(source, name), os.path.join(target, "build", folder, name))
 
 
 def run_command(command, directory, log_path, timeout):

@@ -346,8 +346,10 @@ module epu
   end
 
   // Plans of bytes not yet complete are dropped at the frame end and at a
-  // cut, because the cut nibble is not valid data.
-  assign kill = marker_in || (nibble_in && tag.cut && decoding);
+  // cut, because the cut nibble is not valid data. While decoding, only an
+  // input cut or a pending cut can raise tag.cut, so kill is taken from
+  // those two directly to keep the parser off the port A issue path.
+  assign kill = marker_in || (nibble_in && decoding && (in.cut || cut_pending));
 
   // The quiet time starts in the cycle in which the cut is raised.
   assign quiet_start = quiet_arm && (nibble_in || marker_in);
@@ -683,10 +685,10 @@ module epu
   logic [ACCESSES-1:0][23:0] map_write_sel;
   logic                      map_overflow;
 
-  // Step for data byte N at cycle 4 of byte N-4. fmmu_bank answers thirteen
+  // Step for data byte N at cycle 1 of byte N-4. fmmu_bank answers sixteen
   // cycles later, eight checks follow with their results two cycles after
   // each, and the plan is complete at the end of cycle 5 of byte N-1.
-  assign plan_step = byte_cycle == 3'd4 && ctx_step && decoding;
+  assign plan_step = byte_cycle == 3'd1 && ctx_step && decoding;
 
   fmmu_bank u_fmmu_bank (
     .clk_core      (clk_core),
@@ -926,6 +928,8 @@ module epu
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
+    logic read_issue;
+    read_issue = 1'b0;
     if (!rst_core_n) begin
       a_req       <= 1'b0;
       a_we        <= 1'b0;
@@ -945,20 +949,19 @@ module epu
       read_meta[0] <= '0;
       for (int s = 1; s <= 5; s++) read_meta[s] <= read_meta[s-1];
 
-      // Reads of this byte
+      // Reads of this byte. Only the request bits wait for kill.
       if (byte_cycle == 3'd7 || byte_cycle <= 3'd2) begin
-        if (plan_cur.acc[read_slot].valid && plan_cur.acc[read_slot].need_rd && !kill) begin
-          a_req                   <= 1'b1;
-          a_addr                  <= plan_cur.acc[read_slot].addr;
-          reg_rd_req              <= plan_cur.acc[read_slot].is_reg;
-          reg_rd_addr             <= plan_cur.acc[read_slot].addr[11:0];
-          read_meta[0].issue      <= 1'b1;
-          read_meta[0].frame_read <= plan_cur.acc[read_slot].rd;
-          read_meta[0].slot       <= read_slot;
-          read_meta[0].is_reg     <= plan_cur.acc[read_slot].is_reg;
-          read_meta[0].bypass_en  <= plan_cur.acc[read_slot].bypass_en;
-          read_meta[0].bypass_sel <= plan_cur.acc[read_slot].bypass_sel;
-        end
+        read_issue              = plan_cur.acc[read_slot].valid && plan_cur.acc[read_slot].need_rd && !kill;
+        a_req                   <= read_issue;
+        a_addr                  <= plan_cur.acc[read_slot].addr;
+        reg_rd_req              <= read_issue && plan_cur.acc[read_slot].is_reg;
+        reg_rd_addr             <= plan_cur.acc[read_slot].addr[11:0];
+        read_meta[0].issue      <= read_issue;
+        read_meta[0].frame_read <= plan_cur.acc[read_slot].rd;
+        read_meta[0].slot       <= read_slot;
+        read_meta[0].is_reg     <= plan_cur.acc[read_slot].is_reg;
+        read_meta[0].bypass_en  <= plan_cur.acc[read_slot].bypass_en;
+        read_meta[0].bypass_sel <= plan_cur.acc[read_slot].bypass_sel;
       // Writes of the previous byte
       end else begin
         if (plan_prev.acc[write_slot].valid && plan_prev.acc[write_slot].wr) begin
@@ -1280,6 +1283,8 @@ module epu
         else $error("epu: plan written after cycle 5, too late for the shift in cycle 6");
       assert (!read_meta[PORTA_LATENCY].issue || a_rvalid)
         else $error("epu: port A read data missing");
+      assert (kill == (marker_in || (nibble_in && tag.cut && decoding)))
+        else $error("epu: short form of kill differs from the parser cut");
     end
   end
 `endif

@@ -21,7 +21,7 @@ module fmmu_bank
   input  logic                          step,
   input  logic [11:0]                   step_index,
 
-  // Physical accesses of the byte, lowest FMMU first
+  // Physical accesses of the byte, in the order of specification 5.2
   output logic                          rsp_step,
   output logic [11:0]                   rsp_index,
   output logic [PHYS_PER_LOG-1:0]       rsp_valid,
@@ -35,41 +35,17 @@ module fmmu_bank
   output logic                          rsp_overflow
 );
 
-  localparam int LATENCY    = 13;
-  localparam int CANDIDATES = 6;
+  localparam int LATENCY = 16;
+  localparam int SLOTS   = PHYS_PER_LOG;
 
-  // --------------------------------------------------------------------------
-  // Candidate lists
-  // --------------------------------------------------------------------------
-  // A tag names one candidate access: FMMU number and which of its two
-  // physical bytes.
-  typedef struct packed {
-    logic [3:0]                 count;
-    logic                       overflow;
-    logic [CANDIDATES-1:0][4:0] tag;
-  } list_t;
-
-  function automatic list_t merge(input list_t a, input list_t b);
-    list_t      result;
-    logic [4:0] sum;
-    sum = {1'b0, a.count} + {1'b0, b.count};
-    result.count    = (sum > 5'(CANDIDATES)) ? 4'(CANDIDATES) : sum[3:0];
-    result.overflow = a.overflow | b.overflow | (sum > 5'(CANDIDATES));
-    for (int j = 0; j < CANDIDATES; j++) begin
-      if (j < int'(a.count))
-        result.tag[j] = a.tag[j];
-      else if (j - int'(a.count) < CANDIDATES)
-        result.tag[j] = b.tag[j - int'(a.count)];
-      else
-        result.tag[j] = '0;
-    end
-    return result;
-  endfunction
+  // Each FMMU offers two candidate physical bytes for a logical byte: part 0
+  // at base + index and part 1 at base + index + 1. Candidates are taken in
+  // the order FMMU 0 to 15, and within one FMMU by ascending address.
 
   // --------------------------------------------------------------------------
   // Per-datagram stage, three cycles
   // --------------------------------------------------------------------------
-  logic                dg_step1, dg_step2;
+  logic                dg_step1, dg_step2, dg_step3;
   logic [15:0]         dg_addr1;
   logic signed [33:0]  first_diff  [NUM_FMMU];
   logic signed [18:0]  last_diff   [NUM_FMMU];
@@ -77,26 +53,35 @@ module fmmu_bank
   logic [15:0]         byte_delta  [NUM_FMMU];
   logic [15:0]         last_offset [NUM_FMMU];
   logic                use1        [NUM_FMMU];
-
-  logic [15:0]         base        [NUM_FMMU];
   logic [2:0]          shift       [NUM_FMMU];
-  logic [11:0]         win_lo      [NUM_FMMU];
-  logic [11:0]         win_hi      [NUM_FMMU];
-  logic                win_en      [NUM_FMMU];
-  logic                start_cut   [NUM_FMMU];
-  logic                stop_cut    [NUM_FMMU];
   logic [2:0]          start_bit   [NUM_FMMU];
   logic [2:0]          stop_bit    [NUM_FMMU];
   logic                map_read    [NUM_FMMU];
   logic                map_write   [NUM_FMMU];
 
+  logic [15:0]         base        [NUM_FMMU];
+  logic [15:0]         base1       [NUM_FMMU];
+  logic [3:0][7:0]     mask_kind   [NUM_FMMU];  // logical mask by {last, first}
+  logic [3:0]          any0        [NUM_FMMU];  // part 0 used, by {last, first}
+  logic [3:0]          any1        [NUM_FMMU];
+  logic [7:0]          high_bits   [NUM_FMMU];  // logical bits that land in part 1
+  logic [11:0]         win_lo      [NUM_FMMU];
+  logic [11:0]         win_hi      [NUM_FMMU];
+  logic [11:0]         wrap_index  [NUM_FMMU];
+  logic                win_en      [NUM_FMMU];
+  logic                start_cut   [NUM_FMMU];
+  logic                stop_cut    [NUM_FMMU];
+  logic                wrap_near   [NUM_FMMU];
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       dg_step1 <= 1'b0;
       dg_step2 <= 1'b0;
+      dg_step3 <= 1'b0;
     end else begin
       dg_step1 <= dg_start;
       dg_step2 <= dg_step1;
+      dg_step3 <= dg_step2;
     end
   end
 
@@ -119,292 +104,409 @@ module fmmu_bank
                           && ((fmmu_cfg[n].type_read & dg_read) || (fmmu_cfg[n].type_write & dg_write));
       end
 
-      // Last byte and physical base. An FMMU that starts more than 64 KB
-      // before the datagram or past index 2047 never reaches it, so the rest
-      // fits 19 bits.
+      // Last byte, physical base and the bit masks. An FMMU that starts more
+      // than 64 KB before the datagram or past index 2047 never reaches it,
+      // so the rest fits 19 bits.
       if (dg_step1) begin
+        logic [7:0]  first_mask, last_mask;
+        logic [15:0] spread;
         far[n]       <= first_diff[n] > 34'sd2047 || first_diff[n] < -34'sd65536;
         last_diff[n] <= first_diff[n][18:0] + $signed({3'd0, last_offset[n]});
         base[n]      <= dg_addr1 + byte_delta[n];
+        first_mask = 8'hFF << start_bit[n];
+        last_mask  = 8'hFF >> (3'd7 - stop_bit[n]);
+        for (int kind = 0; kind < 4; kind++) begin
+          logic [7:0] mask;
+          mask = 8'hFF;
+          if (kind[0]) mask = mask & first_mask;
+          if (kind[1]) mask = mask & last_mask;
+          spread             = {8'd0, mask} << shift[n];
+          mask_kind[n][kind] <= mask;
+          any0[n][kind]      <= spread[7:0] != 8'd0;
+          any1[n][kind]      <= spread[15:8] != 8'd0;
+        end
+        high_bits[n] <= 8'hFF << (4'd8 - {1'b0, shift[n]});
       end
 
-      // Window of datagram byte indices
+      // Window of datagram byte indices, second key and the wrap point
       if (dg_step2) begin
-        win_lo[n]    <= first_diff[n][33] ? 12'd0 : first_diff[n][11:0];
-        start_cut[n] <= !first_diff[n][33];
-        win_hi[n]    <= (last_diff[n] > 19'sd2047) ? 12'd2047 : last_diff[n][11:0];
-        stop_cut[n]  <= !(last_diff[n] > 19'sd2047);
-        win_en[n]    <= use1[n] && !far[n] && !last_diff[n][18];
+        win_lo[n]     <= first_diff[n][33] ? 12'd0 : first_diff[n][11:0];
+        start_cut[n]  <= !first_diff[n][33];
+        win_hi[n]     <= (last_diff[n] > 19'sd2047) ? 12'd2047 : last_diff[n][11:0];
+        stop_cut[n]   <= !(last_diff[n] > 19'sd2047);
+        win_en[n]     <= use1[n] && !far[n] && !last_diff[n][18];
+        base1[n]      <= base[n] + 16'd1;
+        wrap_index[n] <= ~base[n][11:0];
+        wrap_near[n]  <= base[n][15:12] == 4'hF;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Per-byte stage 0a, window compares
+  // Window flags for the next step
   // --------------------------------------------------------------------------
-  logic [LATENCY-1:0]  step_pipe;
-  logic [11:0]         index_a, index_b;
-  logic                inside_a [NUM_FMMU];
-  logic                first_a  [NUM_FMMU];
-  logic                last_a   [NUM_FMMU];
+  // Steps come with consecutive indices from 0, so the window flags of the
+  // next step are compared and registered between steps, away from the
+  // shared index. They are ready one cycle after the per-datagram stage.
+  logic [11:0]         next_index;
+  logic                started  [NUM_FMMU];
+  logic                ended    [NUM_FMMU];
+  logic                first_f  [NUM_FMMU];
+  logic                last_f   [NUM_FMMU];
+  logic                end_f    [NUM_FMMU];
+  logic                swap_f   [NUM_FMMU];
+
+  always_ff @(posedge clk_core) begin
+    if (dg_step2)  next_index <= '0;
+    else if (step) next_index <= next_index + 12'd1;
+
+    for (int n = 0; n < NUM_FMMU; n++) begin
+      if (dg_step2) begin
+        started[n] <= 1'b0;
+        ended[n]   <= 1'b0;
+      end else if (step) begin
+        if (first_f[n]) started[n] <= 1'b1;
+        if (end_f[n])   ended[n]   <= 1'b1;
+      end
+
+      first_f[n] <= start_cut[n] && next_index == win_lo[n];
+      end_f[n]   <= next_index == win_hi[n];
+      last_f[n]  <= stop_cut[n] && next_index == win_hi[n];
+      swap_f[n]  <= wrap_near[n] && next_index == wrap_index[n];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Step pipeline
+  // --------------------------------------------------------------------------
+  logic [LATENCY-1:0] step_pipe;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) step_pipe <= '0;
     else             step_pipe <= {step_pipe[LATENCY-2:0], step};
   end
 
+  // --------------------------------------------------------------------------
+  // Per-byte stage W, window flags and logical masks
+  // --------------------------------------------------------------------------
+  logic [11:0]         index_w;
+  logic                inside_w [NUM_FMMU];
+  logic [1:0]          kind_w   [NUM_FMMU];
+  logic [7:0]          mask_w   [NUM_FMMU];
+  logic                swap_w   [NUM_FMMU];
+
+  // The flags hold still from one cycle after a step to the next step, so
+  // stage W loads every cycle and stage M takes it in the cycle after the step.
   always_ff @(posedge clk_core) begin
-    if (step) begin
-      index_a <= step_index;
-      for (int n = 0; n < NUM_FMMU; n++) begin
-        inside_a[n] <= win_en[n] && step_index >= win_lo[n] && step_index <= win_hi[n];
-        first_a[n]  <= start_cut[n] && step_index == win_lo[n];
-        last_a[n]   <= stop_cut[n] && step_index == win_hi[n];
-      end
+    index_w <= step_index;
+    for (int n = 0; n < NUM_FMMU; n++) begin
+      inside_w[n] <= win_en[n] && (started[n] || first_f[n] || !start_cut[n]) && !ended[n];
+      kind_w[n]   <= {last_f[n], first_f[n]};
+      mask_w[n]   <= mask_kind[n][{last_f[n], first_f[n]}];
+      swap_w[n]   <= swap_f[n];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Per-byte stage 0b, bit masks
+  // Per-byte stage M, physical masks and candidates
   // --------------------------------------------------------------------------
-  logic [7:0] mask0 [NUM_FMMU];
-  logic [7:0] mask1 [NUM_FMMU];
-  logic       valid0 [NUM_FMMU];
-  logic       valid1 [NUM_FMMU];
+  // Part 0 of a byte at 0xFFFF has part 1 at 0x0000, which comes first.
+  logic [11:0]         index_m;
+  logic [NUM_FMMU-1:0] valid0_m, valid1_m, swap_m;
+  logic [7:0]          phys0_m  [NUM_FMMU];   // write-mapped physical bits
+  logic [7:0]          phys1_m  [NUM_FMMU];
+  logic [7:0]          read0_m  [NUM_FMMU];   // read-mapped logical bits per part
+  logic [7:0]          read1_m  [NUM_FMMU];
 
   always_ff @(posedge clk_core) begin
     if (step_pipe[0]) begin
-      index_b <= index_a;
+      index_m <= index_w;
       for (int n = 0; n < NUM_FMMU; n++) begin
-        logic [7:0]  log_mask;
         logic [15:0] spread;
-        log_mask = 8'hFF;
-        if (first_a[n]) log_mask = log_mask & (8'hFF << start_bit[n]);
-        if (last_a[n])  log_mask = log_mask & (8'hFF >> (3'd7 - stop_bit[n]));
-        spread    = {8'd0, log_mask} << shift[n];
-        mask0[n]  <= spread[7:0];
-        mask1[n]  <= spread[15:8];
-        valid0[n] <= inside_a[n] && spread[7:0] != 8'd0;
-        valid1[n] <= inside_a[n] && spread[15:8] != 8'd0;
+        logic [7:0]  read_bits;
+        spread      = {8'd0, mask_w[n]} << shift[n];
+        read_bits   = map_read[n] ? mask_w[n] : 8'h00;
+        valid0_m[n] <= inside_w[n] && any0[n][kind_w[n]];
+        valid1_m[n] <= inside_w[n] && any1[n][kind_w[n]];
+        swap_m[n]   <= swap_w[n];
+        phys0_m[n]  <= map_write[n] ? spread[7:0]  : 8'h00;
+        phys1_m[n]  <= map_write[n] ? spread[15:8] : 8'h00;
+        read0_m[n]  <= read_bits & ~high_bits[n];
+        read1_m[n]  <= read_bits & high_bits[n];
       end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Compaction tree, first six candidates
-  // --------------------------------------------------------------------------
-  list_t leaf [NUM_FMMU];
-  list_t level_b [8];
-  list_t level_c [4];
-  list_t level_d [2];
-  list_t level_e;
-
-  always_comb begin
-    for (int n = 0; n < NUM_FMMU; n++) begin
-      leaf[n]          = '0;
-      leaf[n].count    = {3'b000, valid0[n]} + {3'b000, valid1[n]};
-      leaf[n].tag[0]   = {4'(n), !valid0[n]};
-      leaf[n].tag[1]   = {4'(n), 1'b1};
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    for (int m = 0; m < 8; m++) level_b[m] <= merge(leaf[2*m], leaf[2*m+1]);
-    for (int m = 0; m < 4; m++) level_c[m] <= merge(level_b[2*m], level_b[2*m+1]);
-    for (int m = 0; m < 2; m++) level_d[m] <= merge(level_c[2*m], level_c[2*m+1]);
-    level_e <= merge(level_d[0], level_d[1]);
-  end
-
-  // --------------------------------------------------------------------------
-  // Candidate lookup and physical address
-  // --------------------------------------------------------------------------
-  logic [CANDIDATES-1:0]       pick_valid;
-  logic [CANDIDATES-1:0][15:0] pick_base;
-  logic [CANDIDATES-1:0][11:0] pick_offset;
-  logic [CANDIDATES-1:0][7:0]  pick_mask;
-  logic [CANDIDATES-1:0][2:0]  pick_shift;
-  logic [CANDIDATES-1:0]       pick_read;
-  logic [CANDIDATES-1:0]       pick_write;
-  logic                        pick_overflow;
-
-  always_ff @(posedge clk_core) begin
-    if (step_pipe[5]) begin
-      pick_overflow <= level_e.overflow;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        logic [3:0] n;
-        logic       part;
-        n    = level_e.tag[j][4:1];
-        part = level_e.tag[j][0];
-        pick_valid[j]  <= j < int'(level_e.count);
-        pick_base[j]   <= base[n];
-        pick_offset[j] <= index_b + {11'd0, part};
-        pick_mask[j]   <= part ? mask1[n] : mask0[n];
-        pick_shift[j]  <= shift[n];
-        pick_read[j]   <= map_read[n];
-        pick_write[j]  <= map_write[n];
-      end
-    end
-  end
-
-  logic [CANDIDATES-1:0]       cand_valid;
-  logic [CANDIDATES-1:0][15:0] cand_addr;
-  logic [CANDIDATES-1:0][7:0]  cand_mask;
-  logic [CANDIDATES-1:0][2:0]  cand_shift;
-  logic [CANDIDATES-1:0]       cand_read;
-  logic [CANDIDATES-1:0]       cand_write;
-  logic                        cand_overflow;
-  logic [11:0]                 cand_index;
-
-  always_ff @(posedge clk_core) begin
-    if (step_pipe[6]) begin
-      cand_overflow <= pick_overflow;
-      cand_index    <= index_b;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        cand_valid[j] <= pick_valid[j];
-        cand_addr[j]  <= pick_base[j] + {4'd0, pick_offset[j]};
-        cand_mask[j]  <= pick_mask[j];
-        cand_shift[j] <= pick_shift[j];
-        cand_read[j]  <= pick_read[j];
-        cand_write[j] <= pick_write[j];
-      end
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Merge of candidates that reach one physical byte
-  // --------------------------------------------------------------------------
-  // same[j][i] marks an earlier candidate i with the address of candidate j.
-  logic [CANDIDATES-1:0][CANDIDATES-1:0] same;
+  // Masks for the assembly stages, kept past the next byte's stage M
+  logic [11:0]         index_late;
+  logic [7:0]          phys0_late [NUM_FMMU];
+  logic [7:0]          phys1_late [NUM_FMMU];
+  logic [7:0]          read0_late [NUM_FMMU];
+  logic [7:0]          read1_late [NUM_FMMU];
 
   always_ff @(posedge clk_core) begin
     if (step_pipe[7]) begin
-      for (int j = 0; j < CANDIDATES; j++)
-        for (int i = 0; i < CANDIDATES; i++)
-          same[j][i] <= i < j && cand_valid[i] && cand_addr[i] == cand_addr[j];
+      index_late <= index_m;
+      phys0_late <= phys0_m;
+      phys1_late <= phys1_m;
+      read0_late <= read0_m;
+      read1_late <= read1_m;
     end
   end
 
-  // Each candidate joins the access of the first candidate with its address.
-  // Accesses are numbered in the order of their first candidates.
-  logic [CANDIDATES-1:0][2:0]              rank;
-  logic [3:0]                              leaders;
-  logic [CANDIDATES-1:0][CANDIDATES-1:0]   same_q;
-  logic [CANDIDATES-1:0][PHYS_PER_LOG-1:0] member_of;
-  logic                                    member_overflow;
+  // --------------------------------------------------------------------------
+  // Slot rounds, three cycles each
+  // --------------------------------------------------------------------------
+  // Round k takes the first remaining candidate as the leader of access k,
+  // selects its physical address and removes every candidate with that
+  // address. What is left after the last round is not served. Entry k of
+  // the member, key and open arrays holds accesses 0 to k-1.
+  logic [NUM_FMMU-1:0]            remain0 [SLOTS+1];
+  logic [NUM_FMMU-1:0]            remain1 [SLOTS+1];
+  logic [NUM_FMMU-1:0]            swap_r  [SLOTS+1];
+  logic [NUM_FMMU-1:0]            lead0   [SLOTS];
+  logic [NUM_FMMU-1:0]            lead1   [SLOTS];
+  logic                           open_r  [SLOTS];
+  logic [15:0]                    key_r   [SLOTS];
+  logic [SLOTS-1:0][NUM_FMMU-1:0] member0 [SLOTS+1];
+  logic [SLOTS-1:0][NUM_FMMU-1:0] member1 [SLOTS+1];
+  logic [SLOTS-1:0][15:0]         keys    [SLOTS+1];
+  logic [SLOTS-1:0]               opened  [SLOTS+1];
 
-  always_ff @(posedge clk_core) begin
-    if (step_pipe[8]) begin
-      logic [3:0] count;
-      count = '0;
-      for (int j = 0; j < CANDIDATES; j++) begin
-        rank[j]   <= count[2:0];
-        if (cand_valid[j] && same[j] == '0) count = count + 4'd1;
+  assign remain0[0] = valid0_m;
+  assign remain1[0] = valid1_m;
+  assign swap_r[0]  = swap_m;
+  assign member0[0] = '0;
+  assign member1[0] = '0;
+  assign keys[0]    = '0;
+  assign opened[0]  = '0;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_round
+    // Leader. The lowest set bit of the candidates in order is found with a
+    // subtract, which runs on the carry chain instead of a long priority chain.
+    logic [2*NUM_FMMU-1:0] order, below, first;
+
+    always_comb begin
+      for (int n = 0; n < NUM_FMMU; n++) begin
+        order[2*n]     = swap_r[k][n] ? remain1[k][n] : remain0[k][n];
+        order[2*n + 1] = swap_r[k][n] ? remain0[k][n] : remain1[k][n];
       end
-      leaders <= count;
-      same_q  <= same;
+      below = order - 1'b1;
+      first = order & ~below;
     end
-  end
 
-  always_ff @(posedge clk_core) begin
-    if (step_pipe[9]) begin
-      for (int j = 0; j < CANDIDATES; j++) begin
-        logic [2:0] group_rank;
-        group_rank = rank[j];
-        for (int i = CANDIDATES - 1; i >= 0; i--)
-          if (same_q[j][i]) group_rank = rank[i];
-        for (int k = 0; k < PHYS_PER_LOG; k++)
-          member_of[j][k] <= cand_valid[j] && group_rank == 3'(k);
+    always_ff @(posedge clk_core) begin
+      if (step_pipe[1 + 3*k]) begin
+        for (int n = 0; n < NUM_FMMU; n++) begin
+          lead0[k][n] <= swap_r[k][n] ? first[2*n + 1] : first[2*n];
+          lead1[k][n] <= swap_r[k][n] ? first[2*n] : first[2*n + 1];
+        end
+        open_r[k] <= order != '0;
       end
-      member_overflow <= cand_overflow || leaders > 4'(PHYS_PER_LOG);
     end
-  end
 
-  // Bits that each candidate reads (logical) and writes (physical). A
-  // logical bit read by several served candidates goes to the highest FMMU,
-  // which is the last of them.
-  logic [CANDIDATES-1:0][7:0]              read_bits;
-  logic [CANDIDATES-1:0][7:0]              write_bits;
-  logic [CANDIDATES-1:0][PHYS_PER_LOG-1:0] member_q;
-  logic                                    overflow_q;
-
-  always_ff @(posedge clk_core) begin
-    if (step_pipe[10]) begin
-      for (int j = 0; j < CANDIDATES; j++) begin
-        logic [7:0] logical;
-        for (int b = 0; b < 8; b++) logical[b] = cand_mask[j][3'(b) + cand_shift[j]];
-        read_bits[j]  <= (cand_read[j] && member_of[j] != '0) ? logical : 8'h00;
-        write_bits[j] <= cand_write[j] ? cand_mask[j] : 8'h00;
+    // Address of the leader
+    always_ff @(posedge clk_core) begin
+      if (step_pipe[2 + 3*k]) begin
+        logic [15:0] key;
+        key = '0;
+        for (int n = 0; n < NUM_FMMU; n++)
+          key = key | ({16{lead0[k][n]}} & base[n]) | ({16{lead1[k][n]}} & base1[n]);
+        key_r[k] <= key;
       end
-      member_q   <= member_of;
-      overflow_q <= member_overflow;
+    end
+
+    // Members and the remaining candidates
+    always_ff @(posedge clk_core) begin
+      if (step_pipe[3 + 3*k]) begin
+        logic [NUM_FMMU-1:0] same0, same1;
+        for (int n = 0; n < NUM_FMMU; n++) begin
+          same0[n] = base[n] == key_r[k];
+          same1[n] = base1[n] == key_r[k];
+        end
+        remain0[k+1]    <= remain0[k] & ~same0;
+        remain1[k+1]    <= remain1[k] & ~same1;
+        swap_r[k+1]     <= swap_r[k];
+        member0[k+1]    <= member0[k];
+        member1[k+1]    <= member1[k];
+        keys[k+1]       <= keys[k];
+        opened[k+1]     <= opened[k];
+        member0[k+1][k] <= remain0[k] & same0;
+        member1[k+1][k] <= remain1[k] & same1;
+        keys[k+1][k]    <= key_r[k];
+        opened[k+1][k]  <= open_r[k];
+      end
     end
   end
 
-  // Per access: members share one address, and where members overlap on a
-  // bit the highest FMMU wins, so only its shift is selected.
+  // --------------------------------------------------------------------------
+  // Assembly stage A, claims per group of four FMMUs
+  // --------------------------------------------------------------------------
+  // A physical bit goes to the highest FMMU of its access that writes it, and
+  // a logical bit to the highest FMMU that reads it from a served access.
+  // Stage A picks within groups of four FMMUs and stage B among the groups.
+  localparam int GROUPS = NUM_FMMU / 4;
+
+  logic [SLOTS-1:0][15:0]                 addr_a;
+  logic [SLOTS-1:0]                       valid_a, read_a, write_a;
+  logic                                   overflow_a;
+  logic [11:0]                            index_a;
+  logic [SLOTS-1:0][7:0][GROUPS-1:0]      wr_hit_a;
+  logic [SLOTS-1:0][7:0][GROUPS-1:0][2:0] wr_shift_a;
+  logic [7:0][GROUPS-1:0]                 rd_hit_a;
+  logic [7:0][GROUPS-1:0][1:0]            rd_slot_a;
+  logic [7:0][GROUPS-1:0][2:0]            rd_shift_a;
+
   always_ff @(posedge clk_core) begin
-    if (step_pipe[11]) begin
-      logic [7:0][CANDIDATES-1:0] read_top;
+    if (step_pipe[1 + 3*SLOTS]) begin
+      logic [SLOTS-1:0][NUM_FMMU-1:0] in0, in1;
+      logic [NUM_FMMU-1:0]            served0, served1;
+      logic [NUM_FMMU-1:0][1:0]       slot0, slot1;
+      in0 = member0[SLOTS];
+      in1 = member1[SLOTS];
+
+      index_a    <= index_late;
+      overflow_a <= (remain0[SLOTS] | remain1[SLOTS]) != '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        logic rd, wr;
+        rd = 1'b0;
+        wr = 1'b0;
+        for (int n = 0; n < NUM_FMMU; n++) begin
+          rd = rd | ((in0[k][n] | in1[k][n]) & map_read[n]);
+          wr = wr | ((in0[k][n] | in1[k][n]) & map_write[n]);
+        end
+        valid_a[k] <= opened[SLOTS][k];
+        read_a[k]  <= rd;
+        write_a[k] <= wr;
+        addr_a[k]  <= keys[SLOTS][k] + {4'd0, index_late};
+      end
+
+      // Writes
+      for (int k = 0; k < SLOTS; k++)
+        for (int q = 0; q < 8; q++)
+          for (int g = 0; g < GROUPS; g++) begin
+            logic       hit;
+            logic [2:0] pick;
+            hit  = 1'b0;
+            pick = '0;
+            for (int n = 4*g; n < 4*g + 4; n++)
+              if ((in0[k][n] && phys0_late[n][q]) || (in1[k][n] && phys1_late[n][q])) begin
+                hit  = 1'b1;
+                pick = shift[n];
+              end
+            wr_hit_a[k][q][g]   <= hit;
+            wr_shift_a[k][q][g] <= pick;
+          end
+
+      // Reads
+      for (int n = 0; n < NUM_FMMU; n++) begin
+        served0[n] = 1'b0;
+        served1[n] = 1'b0;
+        slot0[n]   = '0;
+        slot1[n]   = '0;
+        for (int k = 0; k < SLOTS; k++) begin
+          served0[n] = served0[n] | in0[k][n];
+          served1[n] = served1[n] | in1[k][n];
+          slot0[n]   = slot0[n] | (in0[k][n] ? 2'(k) : 2'd0);
+          slot1[n]   = slot1[n] | (in1[k][n] ? 2'(k) : 2'd0);
+        end
+      end
+      for (int b = 0; b < 8; b++)
+        for (int g = 0; g < GROUPS; g++) begin
+          logic       hit;
+          logic [1:0] slot;
+          logic [2:0] pick;
+          hit  = 1'b0;
+          slot = '0;
+          pick = '0;
+          for (int n = 4*g; n < 4*g + 4; n++)
+            if ((read0_late[n][b] && served0[n]) || (read1_late[n][b] && served1[n])) begin
+              hit  = 1'b1;
+              slot = read1_late[n][b] ? slot1[n] : slot0[n];
+              pick = shift[n];
+            end
+          rd_hit_a[b][g]   <= hit;
+          rd_slot_a[b][g]  <= slot;
+          rd_shift_a[b][g] <= pick;
+        end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assembly stage B, outputs
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk_core) begin
+    if (step_pipe[2 + 3*SLOTS]) begin
+      rsp_index    <= index_a;
+      rsp_overflow <= overflow_a;
+      for (int k = 0; k < SLOTS; k++) begin
+        rsp_valid[k] <= valid_a[k];
+        rsp_addr[k]  <= addr_a[k];
+        rsp_read[k]  <= read_a[k];
+        rsp_write[k] <= write_a[k];
+      end
+
+      // Logical bit b is physical bit b + shift
+      for (int k = 0; k < SLOTS; k++)
+        for (int q = 0; q < 8; q++) begin
+          logic       hit;
+          logic [2:0] pick;
+          hit  = 1'b0;
+          pick = '0;
+          for (int g = 0; g < GROUPS; g++)
+            if (wr_hit_a[k][q][g]) begin
+              hit  = 1'b1;
+              pick = wr_shift_a[k][q][g];
+            end
+          rsp_write_en[k][q]         <= hit;
+          rsp_write_sel[k][3*q +: 3] <= 3'(q) - pick;
+        end
+
       for (int b = 0; b < 8; b++) begin
-        logic higher;
-        higher = 1'b0;
-        for (int j = CANDIDATES - 1; j >= 0; j--) begin
-          read_top[b][j] = read_bits[j][b] && !higher;
-          higher         = higher || read_bits[j][b];
-        end
-      end
-
-      rsp_overflow <= overflow_q;
-      rsp_index    <= cand_index;
-      for (int k = 0; k < PHYS_PER_LOG; k++) begin
-        logic        valid, read, write;
-        logic [15:0] addr;
-        logic [7:0]  read_en, write_en;
-        logic [23:0] read_sel, write_sel;
-        valid    = 1'b0;
-        read     = 1'b0;
-        write    = 1'b0;
-        addr     = '0;
-        read_en  = '0;
-        write_en = '0;
-        for (int j = 0; j < CANDIDATES; j++) begin
-          if (member_q[j][k]) begin
-            valid = 1'b1;
-            addr  = addr | cand_addr[j];
-            read  = read | cand_read[j];
-            write = write | cand_write[j];
+        logic       hit;
+        logic [1:0] slot;
+        logic [2:0] pick;
+        hit  = 1'b0;
+        slot = '0;
+        pick = '0;
+        for (int g = 0; g < GROUPS; g++)
+          if (rd_hit_a[b][g]) begin
+            hit  = 1'b1;
+            slot = rd_slot_a[b][g];
+            pick = rd_shift_a[b][g];
           end
+        for (int k = 0; k < SLOTS; k++) begin
+          rsp_read_en[k][b]         <= hit && slot == 2'(k);
+          rsp_read_sel[k][3*b +: 3] <= 3'(b) + pick;
         end
-        for (int b = 0; b < 8; b++) begin
-          logic [2:0] read_shift, write_shift;
-          read_shift  = '0;
-          write_shift = '0;
-          for (int j = 0; j < CANDIDATES; j++) begin
-            if (member_q[j][k] && read_top[b][j]) begin
-              read_en[b] = 1'b1;
-              read_shift = read_shift | cand_shift[j];
-            end
-            if (member_q[j][k] && write_bits[j][b]) begin
-              write_en[b] = 1'b1;
-              write_shift = cand_shift[j];
-            end
-          end
-          // Logical bit b is physical bit b + shift
-          read_sel[3*b +: 3]  = 3'(b) + read_shift;
-          write_sel[3*b +: 3] = 3'(b) - write_shift;
-        end
-        rsp_valid[k]     <= valid;
-        rsp_addr[k]      <= addr;
-        rsp_read[k]      <= read;
-        rsp_write[k]     <= write;
-        rsp_read_en[k]   <= read_en;
-        rsp_read_sel[k]  <= read_sel;
-        rsp_write_en[k]  <= write_en;
-        rsp_write_sel[k] <= write_sel;
       end
     end
   end
 
   assign rsp_step = step_pipe[LATENCY-1];
+
+  // --------------------------------------------------------------------------
+  // Simulation checks
+  // --------------------------------------------------------------------------
+`ifndef SYNTHESIS
+  // Each unrolled round holds one byte for three cycles and the assembly
+  // reads copies that the next byte overwrites eight cycles later.
+  int unsigned since_step;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      since_step <= 8;
+    end else begin
+      if (step) since_step <= 1;
+      else if (since_step < 8) since_step <= since_step + 1;
+      assert (!step || since_step >= 8)
+        else $error("fmmu_bank: steps less than eight cycles apart");
+      assert (!step || (!dg_start && !dg_step1 && !dg_step2 && !dg_step3))
+        else $error("fmmu_bank: step inside the per-datagram stage");
+      assert (!step || step_index == next_index)
+        else $error("fmmu_bank: step index %0d out of sequence, %0d expected", step_index, next_index);
+    end
+  end
+`endif
 
 endmodule

@@ -84,18 +84,22 @@ module pmem
   // ==========================================================================
 
   // A port B access granted in cycle n reaches its blocks together with the
-  // port A access issued in cycle n-1, which sits in a1 now. Collisions are
-  // checked against that access only. A partial write whose read is issued
-  // in cycle r and whose write in cycle w is therefore safe when its
-  // rmw_lock_word is valid from cycle r+2 up to cycle w.
+  // port A access issued in cycle n-1. Both the collision with that access
+  // and the match against the lock entries are compared one cycle ahead and
+  // registered, so the grant is two LUTs behind flip-flops. The compares
+  // hold for the grant cycle only while the request is the same one as in
+  // the cycle before, so a request is never granted in its first cycle. A
+  // lock entry counts from the cycle after it is valid up to the cycle
+  // after it drops, so a partial write whose read is issued in cycle r and
+  // whose write in cycle w is safe when its rmw_lock_word is valid from
+  // cycle r+1 up to cycle w-1.
   logic [3:0]  b_lanes;
-  logic        b_collision;
+  logic        b_held;
+  logic        b_collision_q;
+  logic        b_locked_q;
   logic        b_locked;
 
   assign b_lanes = b_we ? b_be : 4'b1111;
-
-  assign b_collision = a1_valid && (a1_addr[15:2] == b_word) && b_lanes[a1_addr[1:0]]
-                    && (a1_write || b_we);
 
   always_comb begin
     b_locked = 1'b0;
@@ -104,24 +108,39 @@ module pmem
     end
   end
 
-  assign b_gnt = b_req && rst_core_n && !b_collision && !b_locked;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      b_held        <= 1'b0;
+      b_collision_q <= 1'b0;
+      b_locked_q    <= 1'b0;
+    end else begin
+      b_held        <= b_req && !b_gnt;
+      b_collision_q <= a_req && (a_addr[15:2] == b_word) && b_lanes[a_addr[1:0]] && (a_we || b_we);
+      b_locked_q    <= b_locked;
+    end
+  end
 
+  assign b_gnt = b_req && b_held && !b_collision_q && !b_locked_q;
+
+  // The request stage loads on every request of its bank, granted or not,
+  // so the grant drives only the lane enables. A block ignores its word and
+  // data while its lane enable is low.
   logic [PMEM_BANKS-1:0][PMEM_LANES-1:0]      b1_lane_enable;
   logic [PMEM_BANKS-1:0]                      b1_write;
   logic [PMEM_BANKS-1:0][10:0]                b1_word;
   logic [PMEM_BANKS-1:0][PMEM_LANES-1:0][8:0] b1_wdata;
 
   for (genvar bank = 0; bank < PMEM_BANKS; bank++) begin : g_b1
-    logic hit;
-    assign hit = b_gnt && (b_word[13:11] == bank);
+    logic selected;
+    assign selected = b_word[13:11] == bank;
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n) b1_lane_enable[bank] <= '0;
-      else             b1_lane_enable[bank] <= hit ? b_lanes : 4'b0000;
+      else             b1_lane_enable[bank] <= (b_gnt && selected) ? b_lanes : 4'b0000;
     end
 
     always_ff @(posedge clk_core) begin
-      if (hit) begin
+      if (b_req && selected) begin
         b1_write[bank] <= b_we;
         b1_word[bank]  <= b_word[10:0];
         for (int lane = 0; lane < PMEM_LANES; lane++) begin

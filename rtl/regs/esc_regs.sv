@@ -55,11 +55,33 @@ module esc_regs
   input  logic              ev_epu_err,
   input  logic              ev_pdi_err,
 
+  // Distributed clock events, levels
+  input  logic              latch_event,
+  input  logic              sync0_event,
+  input  logic              sync1_event,
+
+  // CPU domain and outputs
+  input  logic              cpu_in_reset,
+  input  logic              pdi_access,      // pulse, a PDI bridge access ended, refused or not
+  output logic              outputs_enable,
+  output logic              al_irq,
+
   // Watchdog and LEDs
   input  logic              pd_write_done,   // process data written in a good frame
   output logic              wdog_pd_expired,
   output logic              led_run,
-  output logic              led_err
+  output logic              led_err,
+
+  // SII EEPROM, open drain, an oe of 1 pulls the line low
+  output logic              eeprom_scl_oe,
+  output logic              eeprom_sda_oe,
+  input  logic              eeprom_sda_in,
+
+  // MII management
+  output logic              mdc,
+  output logic              mdio_oe,
+  output logic              mdio_out,
+  input  logic              mdio_in
 );
 
   localparam int FMMU_BYTES = 16;   // reserved bytes +0xD to +0xF included
@@ -90,10 +112,12 @@ module esc_regs
     return 0;
   endfunction
 
-  logic                  frame_end;
-  logic                  commit;
-  logic [MISC_SLOTS-1:0] misc_staged;
-  logic [7:0]            misc_stage [MISC_SLOTS];
+  logic                     frame_end;
+  logic                     commit;
+  logic [PORTA_LATENCY-2:0] read_valid;
+  logic [11:0]              read_addr [1:3];
+  logic [MISC_SLOTS-1:0]    misc_staged;
+  logic [7:0]               misc_stage [MISC_SLOTS];
 
   assign frame_end = frame_end_good || frame_end_bad;
   assign commit    = frame_end_good;
@@ -164,18 +188,16 @@ module esc_regs
     end
   end
 
-  // Counter group clears and read side effects
+  // Counter group clears
   localparam int GROUP_RX       = 0;   // 0x0300 to 0x030B
   localparam int GROUP_EPU      = 1;   // 0x030C
   localparam int GROUP_PDI      = 2;   // 0x030D
   localparam int GROUP_LOST     = 3;   // 0x0310 to 0x0313
   localparam int GROUP_WDOG_PD  = 4;   // 0x0442
   localparam int GROUP_WDOG_PDI = 5;   // 0x0443
-  localparam int READ_DL_STATUS = 6;   // frame read of 0x0110
-  localparam int READ_AL_STATUS = 7;   // frame read of 0x0130
 
-  logic [7:0] flag_set;
-  logic [7:0] flag_staged;
+  logic [5:0] flag_set;
+  logic [5:0] flag_staged;
 
   always_comb begin
     flag_set = '0;
@@ -187,19 +209,15 @@ module esc_regs
       flag_set[GROUP_WDOG_PD]  = reg_wr_addr == 12'h442;
       flag_set[GROUP_WDOG_PDI] = reg_wr_addr == 12'h443;
     end
-    if (reg_rd_req) begin
-      flag_set[READ_DL_STATUS] = reg_rd_addr[11:1] == 11'(12'h110 >> 1);
-      flag_set[READ_AL_STATUS] = reg_rd_addr[11:1] == 11'(12'h130 >> 1);
-    end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) flag_staged <= '0;
-    else             flag_staged <= flag_set | (frame_end ? 8'h00 : flag_staged);
+    else             flag_staged <= flag_set | (frame_end ? 6'h00 : flag_staged);
   end
 
-  logic [7:0] flag_commit;
-  assign flag_commit = commit ? flag_staged : 8'h00;
+  logic [5:0] flag_commit;
+  assign flag_commit = commit ? flag_staged : 6'h00;
 
   // ==========================================================================
   // PDI writes
@@ -276,19 +294,36 @@ module esc_regs
     end
   end
 
-  // AL status and code return to INIT when the CPU domain is reset from 0x0041
+  // AL status and code are held at INIT and 0 while the CPU domain is in
+  // reset. The 0x0041 hold also covers the cycles before cpu_in_reset rises,
+  // in which the firmware may still write.
+  logic [15:0] al_status_next;
+  logic [15:0] al_code_next;
+  logic        cpu_held;
+
+  assign cpu_held = cpu_in_reset || cpu_reset_req || cpu_reset_active;
+
+  always_comb begin
+    al_status_next = al_status;
+    al_code_next   = al_code;
+    if (cpu_held) begin
+      al_status_next = 16'h0001;
+      al_code_next   = 16'h0000;
+    end else begin
+      if (pdi_writes(12'h130)) al_status_next[7:0]  = pdi_byte(12'h130);
+      if (pdi_writes(12'h131)) al_status_next[15:8] = pdi_byte(12'h131);
+      if (pdi_writes(12'h134)) al_code_next[7:0]    = pdi_byte(12'h134);
+      if (pdi_writes(12'h135)) al_code_next[15:8]   = pdi_byte(12'h135);
+    end
+  end
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       al_status <= 16'h0001;
       al_code   <= 16'h0000;
-    end else if (cpu_reset_req) begin
-      al_status <= 16'h0001;
-      al_code   <= 16'h0000;
     end else begin
-      if (pdi_writes(12'h130)) al_status[7:0]  <= pdi_byte(12'h130);
-      if (pdi_writes(12'h131)) al_status[15:8] <= pdi_byte(12'h131);
-      if (pdi_writes(12'h134)) al_code[7:0]    <= pdi_byte(12'h134);
-      if (pdi_writes(12'h135)) al_code[15:8]   <= pdi_byte(12'h135);
+      al_status <= al_status_next;
+      al_code   <= al_code_next;
     end
   end
 
@@ -349,11 +384,10 @@ module esc_regs
   // SII EEPROM and MII management
   // ==========================================================================
 
-  // The EEPROM and MDIO masters are not built. Every command ends at once
-  // with an error bit set and busy never set.
   logic [1:0]  eeprom_config;
   logic        eeprom_pdi_access;
   logic        eeprom_write_enable;
+  logic [2:0]  eeprom_command;
   logic        eeprom_command_error;
   logic        eeprom_enable_error;
   logic [31:0] eeprom_address;
@@ -363,6 +397,8 @@ module esc_regs
   logic        mii_ecat_claim;
   logic        mii_pdi_access;
   logic        mii_write_enable;
+  logic [1:0]  mii_command;
+  logic        mii_read_error;
   logic        mii_command_error;
   logic [4:0]  mii_phy_address;
   logic [4:0]  mii_phy_register;
@@ -381,11 +417,62 @@ module esc_regs
     return pdi_owns ? pdi_byte(address) : staged(address);
   endfunction
 
+  // --------------------------------------------------------------------------
+  // EEPROM commands
+  // --------------------------------------------------------------------------
+  logic        eeprom_busy;
+  logic        eeprom_done;
+  logic        eeprom_done_error;
+  logic [63:0] eeprom_read_data;
+  logic        eeprom_command_write;
+  logic [2:0]  eeprom_command_value;
+  logic        eeprom_enable_now;
+  logic        eeprom_start;
+
+  assign eeprom_command_value = 3'(owner_byte(12'h503, eeprom_pdi_owns));
+  assign eeprom_command_write = !eeprom_busy && owner_writes(12'h503, eeprom_pdi_owns)
+                                && eeprom_command_value != 3'd0;
+  assign eeprom_enable_now    = owner_writes(12'h502, eeprom_pdi_owns) && 1'(owner_byte(12'h502, eeprom_pdi_owns));
+  assign eeprom_start         = eeprom_command_write
+                                && (eeprom_command_value == 3'd1 || (eeprom_command_value == 3'd2 && eeprom_enable_now));
+
+  // A command uses the address and data written together with it
+  logic [31:0] eeprom_address_next;
+  logic [63:0] eeprom_data_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      eeprom_address_next[8*b +: 8] = owner_writes(12'(12'h504 + b), eeprom_pdi_owns)
+                                      ? owner_byte(12'(12'h504 + b), eeprom_pdi_owns) : eeprom_address[8*b +: 8];
+    end
+    for (int b = 0; b < 8; b++) begin
+      eeprom_data_next[8*b +: 8] = owner_writes(12'(12'h508 + b), eeprom_pdi_owns)
+                                   ? owner_byte(12'(12'h508 + b), eeprom_pdi_owns) : eeprom_data[8*b +: 8];
+    end
+  end
+
+  eeprom_master u_eeprom (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .start        (eeprom_start),
+    .write        (eeprom_command_value == 3'd2),
+    .byte_address ({eeprom_address_next[14:0], 1'b0}),
+    .write_data   (eeprom_data_next[15:0]),
+    .busy         (eeprom_busy),
+    .done         (eeprom_done),
+    .done_error   (eeprom_done_error),
+    .read_data    (eeprom_read_data),
+    .scl_oe       (eeprom_scl_oe),
+    .sda_oe       (eeprom_sda_oe),
+    .sda_in       (eeprom_sda_in)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       eeprom_config        <= 2'b00;
       eeprom_pdi_access    <= 1'b0;
       eeprom_write_enable  <= 1'b0;
+      eeprom_command       <= 3'd0;
       eeprom_command_error <= 1'b0;
       eeprom_enable_error  <= 1'b0;
       eeprom_address       <= '0;
@@ -394,39 +481,85 @@ module esc_regs
       if (commits(12'h500)) eeprom_config <= 2'(staged(12'h500));
       if (pdi_writes(12'h501)) eeprom_pdi_access <= 1'(pdi_byte(12'h501));
 
-      if (owner_writes(12'h502, eeprom_pdi_owns)) begin
-        eeprom_write_enable <= 1'(owner_byte(12'h502, eeprom_pdi_owns));
-      end
-      if (owner_writes(12'h503, eeprom_pdi_owns) && 3'(owner_byte(12'h503, eeprom_pdi_owns)) != 3'd0) begin
-        eeprom_write_enable <= 1'b0;
-        if (3'(owner_byte(12'h503, eeprom_pdi_owns)) == 3'd2
-            && !(owner_writes(12'h502, eeprom_pdi_owns) && 1'(owner_byte(12'h502, eeprom_pdi_owns)))) begin
-          eeprom_command_error <= 1'b0;
-          eeprom_enable_error  <= 1'b1;
-        end else begin
-          eeprom_command_error <= 1'b1;
-          eeprom_enable_error  <= 1'b0;
-        end
+      if (!eeprom_busy) begin
+        if (owner_writes(12'h502, eeprom_pdi_owns)) eeprom_write_enable <= eeprom_enable_now;
+        eeprom_address <= eeprom_address_next;
+        eeprom_data    <= eeprom_data_next;
       end
 
-      for (int b = 0; b < 4; b++) begin
-        if (owner_writes(12'(12'h504 + b), eeprom_pdi_owns)) begin
-          eeprom_address[8*b +: 8] <= owner_byte(12'(12'h504 + b), eeprom_pdi_owns);
-        end
+      if (eeprom_start) begin
+        eeprom_command       <= eeprom_command_value;
+        eeprom_command_error <= 1'b0;
+        eeprom_enable_error  <= 1'b0;
+      end else if (eeprom_command_write) begin
+        eeprom_write_enable  <= 1'b0;
+        eeprom_command_error <= eeprom_command_value != 3'd2;
+        eeprom_enable_error  <= eeprom_command_value == 3'd2;
       end
-      for (int b = 0; b < 8; b++) begin
-        if (owner_writes(12'(12'h508 + b), eeprom_pdi_owns)) begin
-          eeprom_data[8*b +: 8] <= owner_byte(12'(12'h508 + b), eeprom_pdi_owns);
-        end
+
+      if (eeprom_done) begin
+        eeprom_write_enable  <= 1'b0;
+        eeprom_command       <= 3'd0;
+        eeprom_command_error <= eeprom_done_error;
+        if (eeprom_command == 3'd1) eeprom_data <= eeprom_read_data;
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // MII management commands
+  // --------------------------------------------------------------------------
+  logic        mii_busy;
+  logic        mii_done;
+  logic        mii_done_read_error;
+  logic [15:0] mii_read_data;
+  logic        mii_command_write;
+  logic [1:0]  mii_command_value;
+  logic        mii_enable_now;
+  logic        mii_start;
+
+  assign mii_command_value = 2'(owner_byte(12'h511, mii_pdi_owns));
+  assign mii_command_write = !mii_busy && owner_writes(12'h511, mii_pdi_owns) && mii_command_value != 2'd0;
+  assign mii_enable_now    = owner_writes(12'h510, mii_pdi_owns) && 1'(owner_byte(12'h510, mii_pdi_owns));
+  assign mii_start         = mii_command_write
+                             && (mii_command_value == 2'd1 || (mii_command_value == 2'd2 && mii_enable_now));
+
+  logic [4:0]  mii_phy_address_next;
+  logic [4:0]  mii_phy_register_next;
+  logic [15:0] mii_data_next;
+
+  always_comb begin
+    mii_phy_address_next  = owner_writes(12'h512, mii_pdi_owns) ? 5'(owner_byte(12'h512, mii_pdi_owns)) : mii_phy_address;
+    mii_phy_register_next = owner_writes(12'h513, mii_pdi_owns) ? 5'(owner_byte(12'h513, mii_pdi_owns)) : mii_phy_register;
+    mii_data_next[7:0]    = owner_writes(12'h514, mii_pdi_owns) ? owner_byte(12'h514, mii_pdi_owns) : mii_data[7:0];
+    mii_data_next[15:8]   = owner_writes(12'h515, mii_pdi_owns) ? owner_byte(12'h515, mii_pdi_owns) : mii_data[15:8];
+  end
+
+  mdio_master u_mdio (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .start            (mii_start),
+    .write            (mii_command_value == 2'd2),
+    .phy_address      (mii_phy_address_next),
+    .register_address (mii_phy_register_next),
+    .write_data       (mii_data_next),
+    .busy             (mii_busy),
+    .done             (mii_done),
+    .read_error       (mii_done_read_error),
+    .read_data        (mii_read_data),
+    .mdc              (mdc),
+    .mdio_oe          (mdio_oe),
+    .mdio_out         (mdio_out),
+    .mdio_in          (mdio_in)
+  );
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mii_ecat_claim    <= 1'b0;
       mii_pdi_access    <= 1'b0;
       mii_write_enable  <= 1'b0;
+      mii_command       <= 2'd0;
+      mii_read_error    <= 1'b0;
       mii_command_error <= 1'b0;
       mii_phy_address   <= '0;
       mii_phy_register  <= '0;
@@ -435,17 +568,29 @@ module esc_regs
       if (commits(12'h516)) mii_ecat_claim <= 1'(staged(12'h516));
       if (pdi_writes(12'h517)) mii_pdi_access <= 1'(pdi_byte(12'h517));
 
-      if (owner_writes(12'h510, mii_pdi_owns)) begin
-        mii_write_enable <= 1'(owner_byte(12'h510, mii_pdi_owns));
+      if (!mii_busy) begin
+        if (owner_writes(12'h510, mii_pdi_owns)) mii_write_enable <= mii_enable_now;
+        mii_phy_address  <= mii_phy_address_next;
+        mii_phy_register <= mii_phy_register_next;
+        mii_data         <= mii_data_next;
       end
-      if (owner_writes(12'h511, mii_pdi_owns) && 2'(owner_byte(12'h511, mii_pdi_owns)) != 2'd0) begin
+
+      if (mii_start) begin
+        mii_command       <= mii_command_value;
+        mii_read_error    <= 1'b0;
+        mii_command_error <= 1'b0;
+      end else if (mii_command_write) begin
         mii_write_enable  <= 1'b0;
+        mii_read_error    <= 1'b0;
         mii_command_error <= 1'b1;
       end
-      if (owner_writes(12'h512, mii_pdi_owns)) mii_phy_address  <= 5'(owner_byte(12'h512, mii_pdi_owns));
-      if (owner_writes(12'h513, mii_pdi_owns)) mii_phy_register <= 5'(owner_byte(12'h513, mii_pdi_owns));
-      if (owner_writes(12'h514, mii_pdi_owns)) mii_data[7:0]    <= owner_byte(12'h514, mii_pdi_owns);
-      if (owner_writes(12'h515, mii_pdi_owns)) mii_data[15:8]   <= owner_byte(12'h515, mii_pdi_owns);
+
+      if (mii_done) begin
+        mii_write_enable <= 1'b0;
+        mii_command      <= 2'd0;
+        mii_read_error   <= mii_done_read_error;
+        if (mii_command == 2'd1 && !mii_done_read_error) mii_data <= mii_read_data;
+      end
     end
   end
 
@@ -519,9 +664,12 @@ module esc_regs
   // Watchdogs
   // ==========================================================================
 
+  logic pd_running;
+  logic pd_running_next;
   logic pd_expired;
   logic pd_expire;
   logic pdi_expired;
+  logic pdi_expired_next;
   logic pdi_expire;
 
   esc_regs_watchdog u_wdog_pd (
@@ -530,7 +678,10 @@ module esc_regs
     .divider      (wdog_divider),
     .time_ticks   (wdog_time_pd),
     .restart      (pd_write_done),
+    .running      (pd_running),
+    .running_next (pd_running_next),
     .expired      (pd_expired),
+    .expired_next (),
     .expire       (pd_expire)
   );
 
@@ -539,8 +690,11 @@ module esc_regs
     .rst_core_n   (rst_core_n),
     .divider      (wdog_divider),
     .time_ticks   (wdog_time_pdi),
-    .restart      (pdi_req),
+    .restart      (pdi_access),
+    .running      (),
+    .running_next (),
     .expired      (pdi_expired),
+    .expired_next (pdi_expired_next),
     .expire       (pdi_expire)
   );
 
@@ -608,12 +762,37 @@ module esc_regs
   // Communication per port follows link_up, because port_up is not an input
   always_comb begin
     dl_status      = '0;
-    dl_status[0]   = !cpu_reset_active && !pdi_expired;
+    dl_status[0]   = !cpu_held && !pdi_expired;
     dl_status[1]   = !pdi_expired;
     dl_status[7:4] = link_up;
     for (int p = 0; p < NUM_PORTS; p++) begin
       dl_status[8 + 2*p] = !port_open[p];
       dl_status[9 + 2*p] = link_up[p];
+    end
+  end
+
+  // A frame read takes the register value two cycles after reg_rd_req. Its
+  // clear is staged from that cycle and dropped by any later set, so a
+  // change that the frame did not see is still signalled after the commit.
+  logic dl_status_set;
+  logic al_status_set;
+  logic dl_status_read;
+  logic al_status_read;
+  logic dl_status_clear;
+  logic al_status_clear;
+
+  assign dl_status_set  = dl_status != dl_status_last;
+  assign al_status_set  = pdi_writes(12'h130) || pdi_writes(12'h131);
+  assign dl_status_read = read_valid[1] && read_addr[2][11:1] == 11'(12'h110 >> 1);
+  assign al_status_read = read_valid[1] && read_addr[2][11:1] == 11'(12'h130 >> 1);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      dl_status_clear <= 1'b0;
+      al_status_clear <= 1'b0;
+    end else begin
+      dl_status_clear <= !dl_status_set && (dl_status_read || (dl_status_clear && !frame_end));
+      al_status_clear <= !al_status_set && (al_status_read || (al_status_clear && !frame_end));
     end
   end
 
@@ -629,11 +808,11 @@ module esc_regs
     end else begin
       dl_status_last <= dl_status;
 
-      if (dl_status != dl_status_last)     dl_status_event <= 1'b1;
-      else if (flag_commit[READ_DL_STATUS]) dl_status_event <= 1'b0;
+      if (dl_status_set)                  dl_status_event <= 1'b1;
+      else if (commit && dl_status_clear) dl_status_event <= 1'b0;
 
-      if (pdi_writes(12'h130) || pdi_writes(12'h131)) al_status_event <= 1'b1;
-      else if (flag_commit[READ_AL_STATUS])           al_status_event <= 1'b0;
+      if (al_status_set)                  al_status_event <= 1'b1;
+      else if (commit && al_status_clear) al_status_event <= 1'b0;
 
       if (commits(12'h120) || commits(12'h121)) al_control_event <= 1'b1;
       else if (pdi_reads(12'h120))              al_control_event <= 1'b0;
@@ -648,20 +827,64 @@ module esc_regs
 
   always_comb begin
     ecat_event_request       = '0;
+    ecat_event_request[0]    = latch_event;
     ecat_event_request[2]    = dl_status_event;
     ecat_event_request[3]    = al_status_event;
     ecat_event_request[11:4] = sm_ecat_events[7:0];
 
     al_event_request         = '0;
     al_event_request[0]      = al_control_event;
+    al_event_request[1]      = latch_event;
+    al_event_request[2]      = sync0_event;
+    al_event_request[3]      = sync1_event;
     al_event_request[4]      = sm_activation_event;
     al_event_request[6]      = wdog_pd_event;
     al_event_request[23:8]   = sm_pdi_events;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) irq_word <= '0;
-    else             irq_word <= ecat_event_request & ecat_event_mask;
+    if (!rst_core_n) begin
+      irq_word <= '0;
+      al_irq   <= 1'b0;
+    end else begin
+      irq_word <= ecat_event_request & ecat_event_mask;
+      al_irq   <= (al_event_request & al_event_mask) != 32'h0;
+    end
+  end
+
+  // ==========================================================================
+  // Safe state and outputs enable
+  // ==========================================================================
+
+  // outputs_enable is computed from the next state of every register it
+  // depends on, so it falls at the same clock edge as AL status, 0x0440 or
+  // DL status bit 1 change, and one edge after cpu_in_reset rises.
+  localparam logic [3:0] AL_STATE_OP = 4'h8;
+
+  logic safe_state;
+  logic safe_state_set;
+  logic safe_state_next;
+  logic op_written;
+  logic outputs_enable_next;
+
+  assign op_written      = !cpu_held && pdi_writes(12'h130) && pdi_wdata[3:0] == AL_STATE_OP;
+  assign safe_state_set  = (pd_running && !pd_running_next)
+                        || (!pdi_expired && pdi_expired_next)
+                        || cpu_held
+                        || (al_status[3:0] == AL_STATE_OP && al_status_next[3:0] != AL_STATE_OP);
+  assign safe_state_next = safe_state_set || (safe_state && !op_written);
+
+  assign outputs_enable_next = al_status_next[3:0] == AL_STATE_OP && pd_running_next
+                            && !pdi_expired_next && !safe_state_next;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      safe_state     <= 1'b1;
+      outputs_enable <= 1'b0;
+    end else begin
+      safe_state     <= safe_state_next;
+      outputs_enable <= outputs_enable_next;
+    end
   end
 
   // ==========================================================================
@@ -723,7 +946,7 @@ module esc_regs
         12'h420: begin misc_word[i] = {16'h0000, wdog_time_pd};                 misc_hit[i] = 4'b0011; end
         12'h440: begin misc_word[i] = {wdog_pdi_count, wdog_pd_count, 15'd0, !pd_expired}; misc_hit[i] = 4'b1111; end
         12'h500: begin
-          misc_word[i] = {1'b0, eeprom_enable_error, eeprom_command_error, 2'b00, 3'b000,
+          misc_word[i] = {eeprom_busy, eeprom_enable_error, eeprom_command_error, 2'b00, eeprom_command,
                           1'b1, 1'b1, 5'b00000, eeprom_write_enable,
                           7'd0, eeprom_pdi_access, 6'd0, eeprom_config};
           misc_hit[i]  = 4'b1111;
@@ -733,7 +956,8 @@ module esc_regs
         12'h50C: begin misc_word[i] = eeprom_data[63:32];                       misc_hit[i] = 4'b1111; end
         12'h510: begin
           misc_word[i] = {3'd0, mii_phy_register, 3'd0, mii_phy_address,
-                          1'b0, mii_command_error, 6'd0, 6'd0, 1'b1, mii_write_enable};
+                          mii_busy, mii_command_error, mii_read_error, 3'd0, mii_command,
+                          6'd0, 1'b1, mii_write_enable};
           misc_hit[i]  = 4'b1111;
         end
         12'h514: begin misc_word[i] = {7'd0, mii_pdi_access, 7'd0, mii_ecat_claim, mii_data}; misc_hit[i] = 4'b1111; end
@@ -764,9 +988,6 @@ module esc_regs
 
   // Address, entry select, byte select, region select, output: exactly
   // PORTA_LATENCY register stages from reg_rd_req to reg_rdata.
-  logic [PORTA_LATENCY-2:0] read_valid;
-  logic [11:0]              read_addr [1:3];
-
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) read_valid <= '0;
     else             read_valid <= {read_valid[PORTA_LATENCY-3:0], reg_rd_req};
@@ -866,11 +1087,11 @@ module esc_regs
       pdi_word     = pdi_sm[32*pdi_addr[2] +: 32];
       pdi_word_hit = 1'b1;
     end else begin
+      // The word addresses differ, so an OR of the selected words replaces
+      // a priority chain
       for (int i = 0; i < MISC_WORDS; i++) begin
-        if (pdi_addr == MISC_WORD[12*i+2 +: 10]) begin
-          pdi_word     = misc_word[i];
-          pdi_word_hit = 1'b1;
-        end
+        pdi_word     |= pdi_addr == MISC_WORD[12*i+2 +: 10] ? misc_word[i] : 32'h0;
+        pdi_word_hit |= pdi_addr == MISC_WORD[12*i+2 +: 10];
       end
     end
   end

@@ -9,7 +9,10 @@ module esc_regs_watchdog (
   input  logic [15:0] divider,
   input  logic [15:0] time_ticks,
   input  logic        restart,
+  output logic        running,
+  output logic        running_next,
   output logic        expired,
+  output logic        expired_next,
   output logic        expire
 );
 
@@ -18,10 +21,15 @@ module esc_regs_watchdog (
   logic [18:0] prescale;
   logic [18:0] prescale_reload;
   logic [15:0] ticks;
-  logic        running;
-  logic        expired_flag;
+  logic        expiring;
 
-  assign reload = {1'b0, divider + 16'd2, 2'b00} - 19'd1;
+  assign reload   = {1'b0, divider + 16'd2, 2'b00} - 19'd1;
+  assign expiring = !restart && running && prescale == 19'd0 && ticks == 16'd1;
+
+  // The time, 0 included, is taken at a restart. A restart with time 0
+  // leaves the watchdog disabled: neither running nor expired.
+  assign running_next = restart ? time_ticks != 16'd0 : running && !expiring;
+  assign expired_next = restart ? 1'b0 : expired || expiring;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -29,34 +37,26 @@ module esc_regs_watchdog (
       prescale_reload <= '0;
       ticks           <= '0;
       running         <= 1'b0;
-      expired_flag    <= 1'b1;
+      expired         <= 1'b1;
       expire          <= 1'b0;
     end else begin
-      expire <= 1'b0;
+      running <= running_next;
+      expired <= expired_next;
+      expire  <= expiring;
 
       if (restart) begin
         prescale        <= reload;
         prescale_reload <= reload;
         ticks           <= time_ticks;
-        running         <= time_ticks != 16'd0;
-        expired_flag    <= 1'b0;
       end else if (running) begin
         if (prescale != 0) begin
           prescale <= prescale - 19'd1;
         end else begin
           prescale <= prescale_reload;
           ticks    <= ticks - 16'd1;
-          if (ticks == 16'd1) begin
-            running      <= 1'b0;
-            expired_flag <= 1'b1;
-            expire       <= 1'b1;
-          end
         end
       end
     end
   end
-
-  // A time of 0 disables the watchdog, which then counts as running
-  assign expired = expired_flag && time_ticks != 16'd0;
 
 endmodule

@@ -18,10 +18,10 @@ module sm_unit
 
   // Frame side, rule stage
   output logic        fs_inside,
+  input  logic        fs_lead,
   input  logic        fs_select,
   output logic        fs_allow,
-  output logic        fs_moved,
-  output logic [15:0] fs_target,
+  output logic [15:0] fs_delta,
   input  logic        frame_end_good,
   input  logic        frame_end_bad,
 
@@ -34,10 +34,12 @@ module sm_unit
 
   // Port B, rule stage
   output logic        pb_inside,
+  input  logic        pb_lead,
   input  logic        pb_select,
   output logic        pb_allow,
-  output logic        pb_moved,
-  output logic [15:0] pb_target,
+  output logic [3:0]  pb_range_lanes,
+  output logic [3:0]  pb_visible_lanes,
+  output logic [15:0] pb_delta,
   input  logic        pb_gnt,
 
   // Status and events
@@ -160,25 +162,37 @@ module sm_unit
     end
   end
 
+  // The enabled bytes in the guarded range are the bytes that this
+  // SyncManager decides when it is selected. Its hidden buffers are part
+  // of that range and are never visible, so they are refused.
   logic [3:0] pb_lanes;
   logic       pb_any_visible;
   logic       pb_first;
   logic       pb_last;
-  logic       pb_outside;
 
   assign pb_lanes       = pb_be & byte_visible;
   assign pb_any_visible = |pb_lanes;
   assign pb_first       = |(pb_lanes & byte_first);
   assign pb_last        = |(pb_lanes & byte_last);
-  assign pb_outside     = |(pb_be & ~byte_visible);
   assign pb_inside      = guarding && |(pb_be & byte_range);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pb_range_lanes   <= '0;
+      pb_visible_lanes <= '0;
+    end else begin
+      pb_range_lanes   <= guarding ? pb_be & byte_range : 4'b0000;
+      pb_visible_lanes <= pb_lanes;
+    end
+  end
 
   // ==========================================================================
   // Redirected addresses
   // ==========================================================================
 
   // Both buffer offsets are added in the compare stage for every
-  // SyncManager, so the rule stage only picks a registered sum.
+  // SyncManager and kept as the XOR with the address, so the rule stage
+  // only picks a registered value and an unmoved access contributes zero.
   logic [15:0] fs_second, fs_third;
   logic [15:0] pb_second, pb_third;
 
@@ -189,10 +203,10 @@ module sm_unit
       pb_second <= '0;
       pb_third  <= '0;
     end else begin
-      fs_second <= fs_addr + length;
-      fs_third  <= fs_addr + {length[14:0], 1'b0};
-      pb_second <= {pb_word, pb_byte} + length;
-      pb_third  <= {pb_word, pb_byte} + {length[14:0], 1'b0};
+      fs_second <= (fs_addr + length) ^ fs_addr;
+      fs_third  <= (fs_addr + {length[14:0], 1'b0}) ^ fs_addr;
+      pb_second <= ({pb_word, pb_byte} + length) ^ {pb_word, pb_byte};
+      pb_third  <= ({pb_word, pb_byte} + {length[14:0], 1'b0}) ^ {pb_word, pb_byte};
     end
   end
 
@@ -220,8 +234,7 @@ module sm_unit
   logic fs_candidate, pb_candidate;
 
   assign fs_candidate = active && fs_visible && fs_write == fs_writes;
-  assign pb_candidate = active && pb_any_visible && pb_write == !fs_writes
-                     && !(pb_write && pb_outside);
+  assign pb_candidate = active && pb_any_visible && pb_write == !fs_writes;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -390,7 +403,10 @@ module sm_unit
 
   // Frame-side rule
   // A grant can swap the buffers of a frame-side reader, but never those of
-  // a frame-side writer, because a swap needs the PDI side to write.
+  // a frame-side writer, because a swap needs the PDI side to write. The
+  // results use the lead of the group instead of the select, because the
+  // bank applies the group order after them. Redirection is not gated by
+  // the grant, since a refused access carries no address.
   logic       fs_blocked;
   logic       fs_ready;
   logic       fs_win;
@@ -400,7 +416,7 @@ module sm_unit
   always_comb begin
     fs_blocked = !grant_mailbox && (fs_mailbox_write_q ? state.full : fs_mailbox_read_q && !state.full);
     fs_ready   = !state.pending && (state.open_fs || (fs_first_q && !fs_blocked));
-    fs_win     = fs_select && !state.pending
+    fs_win     = fs_lead && !state.pending
               && ((fs_candidate_q && state.open_fs) || (fs_open_first_q && !fs_blocked));
     fs_newest  = fs_use_newest_q && (grant_swap || state.new_data);
     fs_buffer  = ({2{fs_use_write_q}} & state.write_buf[2:1])
@@ -409,16 +425,15 @@ module sm_unit
                | ({2{fs_use_read_q}} & state.read_buf[2:1]);
   end
 
-  // Move and choice are kept as nets, so mapping cannot fold the buffer
-  // decision into every bit of the result select in the bank.
-  (* keep *) logic        fs_move;
-  (* keep *) logic [15:0] fs_choice;
+  // The two picks are kept as nets, so mapping builds them once and not
+  // into every bit of the delta.
+  (* keep *) logic fs_pick_second;
+  (* keep *) logic fs_pick_third;
 
-  assign fs_move   = fs_win && (fs_buffer[1] || fs_buffer[2]);
-  assign fs_choice = fs_buffer[1] ? fs_second : fs_third;
-  assign fs_allow  = fs_win;
-  assign fs_moved  = fs_move;
-  assign fs_target = fs_choice;
+  assign fs_pick_second = fs_lead && fs_buffer[1];
+  assign fs_pick_third  = fs_lead && fs_buffer[2];
+  assign fs_allow       = fs_win;
+  assign fs_delta       = ({16{fs_pick_second}} & fs_second) | ({16{fs_pick_third}} & fs_third);
 
   // Port B rule, the enabled bytes of the visible range in ascending order
   logic       pb_blocked;
@@ -431,7 +446,7 @@ module sm_unit
     pb_blocked = pb_mailbox_write_q && (grant_mailbox || state.full)
               || pb_mailbox_read_q && (grant_mailbox || !state.full);
     pb_ready   = state.open_pb || (pb_first_q && !pb_blocked);
-    pb_win     = pb_select && ((pb_candidate_q && state.open_pb) || (pb_open_first_q && !pb_blocked));
+    pb_win     = pb_lead && ((pb_candidate_q && state.open_pb) || (pb_open_first_q && !pb_blocked));
     pb_newest  = pb_use_newest_q && (grant_swap || state.new_data);
     pb_buffer  = ({2{pb_use_write_q}} & (grant_swap ? state.spare_buf[2:1] : state.write_buf[2:1]))
                | ({2{pb_use_newest_q}} & (grant_swap ? state.write_buf[2:1]
@@ -439,14 +454,13 @@ module sm_unit
                | ({2{pb_use_read_q}} & state.read_buf[2:1]);
   end
 
-  (* keep *) logic        pb_move;
-  (* keep *) logic [15:0] pb_choice;
+  (* keep *) logic pb_pick_second;
+  (* keep *) logic pb_pick_third;
 
-  assign pb_move   = pb_win && (pb_buffer[1] || pb_buffer[2]);
-  assign pb_choice = pb_buffer[1] ? pb_second : pb_third;
-  assign pb_allow  = pb_win;
-  assign pb_moved  = pb_move;
-  assign pb_target = pb_choice;
+  assign pb_pick_second = pb_lead && pb_buffer[1];
+  assign pb_pick_third  = pb_lead && pb_buffer[2];
+  assign pb_allow       = pb_win;
+  assign pb_delta       = ({16{pb_pick_second}} & pb_second) | ({16{pb_pick_third}} & pb_third);
 
   // ==========================================================================
   // Next state

@@ -6,8 +6,10 @@
 module floe_esc_top
   import floe_esc_pkg::*;
 #(
-  parameter int POR_CYCLES      = 262144,
-  parameter int UP_DELAY_CYCLES = 10000
+  parameter int    POR_CYCLES      = 262144,
+  parameter int    UP_DELAY_CYCLES = 10000,
+  parameter string FW_HEX          = "",
+  parameter int    FW_PROTECT_END  = 0
 ) (
   // Clock and reset
   input  wire        clk25,
@@ -107,6 +109,31 @@ module floe_esc_top
     .por_done      (por_done)
   );
 
+  // Core reset copies
+  // Every unit takes its own registered copy of the core reset, so the reset
+  // is spread over a few nets of moderate fanout instead of one net of about
+  // ten thousand loads, which congested the middle of the die. Assertion
+  // stays asynchronous, and release is one cycle later for every unit alike.
+  localparam int RST_PORT0 = 0;
+  localparam int RST_RING  = 4;
+  localparam int RST_EPU   = 5;
+  localparam int RST_PMEM  = 6;
+  localparam int RST_SM    = 7;
+  localparam int RST_PORTB = 8;
+  localparam int RST_REGS  = 9;
+  localparam int RST_DC    = 10;
+  localparam int RST_IO    = 11;
+  localparam int RST_CPU   = 12;
+  localparam int RST_TOP   = 13;
+  localparam int RST_UNITS = 14;
+
+  (* keep *) logic [RST_UNITS-1:0] unit_rst_n;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) unit_rst_n <= '0;
+    else             unit_rst_n <= '1;
+  end
+
   // Slot grid phase, never reset after configuration
   logic [1:0] core_phase = 2'd0;
 
@@ -166,7 +193,7 @@ module floe_esc_top
       .UP_DELAY_CYCLES (UP_DELAY_CYCLES)
     ) port (
       .clk_core      (clk_core),
-      .rst_core_n    (rst_core_n),
+      .rst_core_n    (unit_rst_n[RST_PORT0 + i]),
       .rx_clk        (pin_rx_clk[i]),
       .rx_dv         (pin_rx_dv[i]),
       .rx_er         (pin_rx_er[i]),
@@ -203,7 +230,7 @@ module floe_esc_top
 
   port_ring ring (
     .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (unit_rst_n[RST_RING]),
     .rx            (rx_stream),
     .rx_read_phase (rx_read_phase),
     .tx            (tx_stream),
@@ -258,7 +285,7 @@ module floe_esc_top
 
   epu processing (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (unit_rst_n[RST_EPU]),
     .in             (epu_in),
     .out            (epu_out),
     .station_addr   (station_addr),
@@ -297,7 +324,11 @@ module floe_esc_top
   // --------------------------------------------------------------------------
   // Process memory
   // --------------------------------------------------------------------------
-  // Port B is idle until the PDI bridge and io_engine are present.
+  logic        b_req;
+  logic        b_we;
+  logic [13:0] b_word;
+  logic [3:0]  b_be;
+  logic [31:0] b_wdata;
   logic        b_gnt;
   logic        b_rvalid;
   logic [31:0] b_rdata;
@@ -305,7 +336,7 @@ module floe_esc_top
 
   pmem memory (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (unit_rst_n[RST_PMEM]),
     .a_req          (a_req),
     .a_we           (a_we),
     .a_addr         (a_addr),
@@ -313,11 +344,11 @@ module floe_esc_top
     .a_rvalid       (a_rvalid),
     .a_rdata        (a_rdata),
     .a_perr         (a_perr),
-    .b_req          (1'b0),
-    .b_we           (1'b0),
-    .b_word         (14'd0),
-    .b_be           (4'd0),
-    .b_wdata        (32'd0),
+    .b_req          (b_req),
+    .b_we           (b_we),
+    .b_word         (b_word),
+    .b_be           (b_be),
+    .b_wdata        (b_wdata),
     .b_gnt          (b_gnt),
     .b_rvalid       (b_rvalid),
     .b_rdata        (b_rdata),
@@ -329,17 +360,23 @@ module floe_esc_top
   // --------------------------------------------------------------------------
   // SyncManagers
   // --------------------------------------------------------------------------
-  // The port B check is idle like port B itself.
   logic [7:0]        sm_status [NUM_SM];
   logic [NUM_SM-1:0] sm_pdi_events;
   logic [NUM_SM-1:0] sm_ecat_events;
+  logic              pd_write_done;
+  logic              pb_chk_valid;
+  logic [15:0]       pb_chk_addr;
+  logic [3:0]        pb_chk_be;
+  logic              pb_chk_write;
   logic              pb_res_hit;
-  logic              pb_res_allow;
+  logic [3:0]        pb_res_lanes;
+  logic [3:0]        pb_res_allow;
   logic [15:0]       pb_res_addr;
+  logic              pb_gnt;
 
   sm_bank syncmanagers (
     .clk_core       (clk_core),
-    .rst_core_n     (rst_core_n),
+    .rst_core_n     (unit_rst_n[RST_SM]),
     .sm_cfg         (sm_cfg),
     .fs_chk_valid   (fs_chk_valid),
     .fs_chk_addr    (fs_chk_addr),
@@ -349,51 +386,143 @@ module floe_esc_top
     .fs_res_addr    (fs_res_addr),
     .frame_end_good (frame_end_good),
     .frame_end_bad  (frame_end_bad),
-    .pb_chk_valid   (1'b0),
-    .pb_chk_addr    (16'd0),
-    .pb_chk_be      (4'd0),
-    .pb_chk_write   (1'b0),
+    .pb_chk_valid   (pb_chk_valid),
+    .pb_chk_addr    (pb_chk_addr),
+    .pb_chk_be      (pb_chk_be),
+    .pb_chk_write   (pb_chk_write),
     .pb_res_hit     (pb_res_hit),
+    .pb_res_lanes   (pb_res_lanes),
     .pb_res_allow   (pb_res_allow),
     .pb_res_addr    (pb_res_addr),
-    .pb_gnt         (b_gnt),
+    .pb_gnt         (pb_gnt),
     .sm_status      (sm_status),
     .sm_pdi_events  (sm_pdi_events),
-    .sm_ecat_events (sm_ecat_events)
+    .sm_ecat_events (sm_ecat_events),
+    .pd_write_done  (pd_write_done)
+  );
+
+  // --------------------------------------------------------------------------
+  // Port B
+  // --------------------------------------------------------------------------
+  // Client 0 is io_engine, client 1 the PDI bridge.
+  logic [1:0]       client_req;
+  logic [1:0]       client_we;
+  logic [1:0][15:0] client_addr;
+  logic [1:0][3:0]  client_be;
+  logic [1:0][31:0] client_wdata;
+  logic [1:0]       client_ack;
+  logic [1:0][31:0] client_rdata;
+  logic [1:0][3:0]  client_refused;
+  logic [1:0][3:0]  client_perr;
+
+  logic             regs_pdi_req;
+  logic             regs_pdi_we;
+  logic [11:2]      regs_pdi_addr;
+  logic [3:0]       regs_pdi_be;
+  logic [31:0]      regs_pdi_wdata;
+  logic             regs_pdi_ack;
+  logic             regs_pdi_hit;
+  logic [31:0]      regs_pdi_rdata;
+  logic             dc_pdi_req;
+  logic             dc_pdi_we;
+  logic [11:2]      dc_pdi_addr;
+  logic [3:0]       dc_pdi_be;
+  logic [31:0]      dc_pdi_wdata;
+  logic             dc_pdi_ack;
+  logic             dc_pdi_hit;
+  logic [31:0]      dc_pdi_rdata;
+
+  pb_mux port_b (
+    .clk_core       (clk_core),
+    .rst_core_n     (unit_rst_n[RST_PORTB]),
+    .client_req     (client_req),
+    .client_we      (client_we),
+    .client_addr    (client_addr),
+    .client_be      (client_be),
+    .client_wdata   (client_wdata),
+    .client_ack     (client_ack),
+    .client_rdata   (client_rdata),
+    .client_refused (client_refused),
+    .client_perr    (client_perr),
+    .b_req          (b_req),
+    .b_we           (b_we),
+    .b_word         (b_word),
+    .b_be           (b_be),
+    .b_wdata        (b_wdata),
+    .b_gnt          (b_gnt),
+    .b_rvalid       (b_rvalid),
+    .b_rdata        (b_rdata),
+    .b_perr         (b_perr),
+    .pb_chk_valid   (pb_chk_valid),
+    .pb_chk_addr    (pb_chk_addr),
+    .pb_chk_be      (pb_chk_be),
+    .pb_chk_write   (pb_chk_write),
+    .pb_res_hit     (pb_res_hit),
+    .pb_res_lanes   (pb_res_lanes),
+    .pb_res_allow   (pb_res_allow),
+    .pb_res_addr    (pb_res_addr),
+    .pb_gnt         (pb_gnt),
+    .regs_req       (regs_pdi_req),
+    .regs_we        (regs_pdi_we),
+    .regs_addr      (regs_pdi_addr),
+    .regs_be        (regs_pdi_be),
+    .regs_wdata     (regs_pdi_wdata),
+    .regs_ack       (regs_pdi_ack),
+    .regs_hit       (regs_pdi_hit),
+    .regs_rdata     (regs_pdi_rdata),
+    .dc_req         (dc_pdi_req),
+    .dc_we          (dc_pdi_we),
+    .dc_addr        (dc_pdi_addr),
+    .dc_be          (dc_pdi_be),
+    .dc_wdata       (dc_pdi_wdata),
+    .dc_ack         (dc_pdi_ack),
+    .dc_hit         (dc_pdi_hit),
+    .dc_rdata       (dc_pdi_rdata)
   );
 
   // --------------------------------------------------------------------------
   // Registers
   // --------------------------------------------------------------------------
-  logic        pdi_ack;
-  logic        pdi_hit;
-  logic [31:0] pdi_rdata;
+  logic        regs_rd_hit;
+  logic [7:0]  regs_rdata;
   logic [15:0] al_control;
   logic        wdog_pd_expired;
   logic        run_led;
   logic        err_led;
+  logic        latch_event;
+  logic        sync0_event;
+  logic        sync1_event;
+  logic        cpu_in_reset;
+  logic        outputs_enable;
+  logic        al_irq;
+  logic        eeprom_scl_oe;
+  logic        eeprom_sda_oe;
+  logic        eeprom_sda_in;
+  logic        mdio_oe;
+  logic        mdio_out;
+  logic        mdio_in;
 
   // An elastic buffer underrun is counted as an RX error of its port.
   esc_regs registers (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
+    .rst_core_n      (unit_rst_n[RST_REGS]),
     .reg_rd_req      (reg_rd_req),
     .reg_rd_addr     (reg_rd_addr),
-    .reg_rd_hit      (reg_rd_hit),
-    .reg_rdata       (reg_rdata),
+    .reg_rd_hit      (regs_rd_hit),
+    .reg_rdata       (regs_rdata),
     .reg_wr_en       (reg_wr_en),
     .reg_wr_addr     (reg_wr_addr),
     .reg_wr_data     (reg_wr_data),
     .frame_end_good  (frame_end_good),
     .frame_end_bad   (frame_end_bad),
-    .pdi_req         (1'b0),
-    .pdi_we          (1'b0),
-    .pdi_addr        (10'd0),
-    .pdi_be          (4'd0),
-    .pdi_wdata       (32'd0),
-    .pdi_ack         (pdi_ack),
-    .pdi_hit         (pdi_hit),
-    .pdi_rdata       (pdi_rdata),
+    .pdi_req         (regs_pdi_req),
+    .pdi_we          (regs_pdi_we),
+    .pdi_addr        (regs_pdi_addr),
+    .pdi_be          (regs_pdi_be),
+    .pdi_wdata       (regs_pdi_wdata),
+    .pdi_ack         (regs_pdi_ack),
+    .pdi_hit         (regs_pdi_hit),
+    .pdi_rdata       (regs_pdi_rdata),
     .station_addr    (station_addr),
     .dl_control      (dl_control),
     .al_control      (al_control),
@@ -412,11 +541,138 @@ module floe_esc_top
     .ev_fwd_err      (ev_fwd_err),
     .ev_lost_link    (ev_lost_link),
     .ev_epu_err      (ev_epu_err),
-    .ev_pdi_err      (1'b0),
-    .pd_write_done   (1'b0),
+    .ev_pdi_err      (client_ack[1] && (|client_refused[1] || |client_perr[1])),
+    .pd_write_done   (pd_write_done),
     .wdog_pd_expired (wdog_pd_expired),
     .led_run         (run_led),
-    .led_err         (err_led)
+    .led_err         (err_led),
+    .latch_event     (latch_event),
+    .sync0_event     (sync0_event),
+    .sync1_event     (sync1_event),
+    .cpu_in_reset    (cpu_in_reset),
+    .pdi_access      (client_ack[1]),
+    .outputs_enable  (outputs_enable),
+    .al_irq          (al_irq),
+    .eeprom_scl_oe   (eeprom_scl_oe),
+    .eeprom_sda_oe   (eeprom_sda_oe),
+    .eeprom_sda_in   (eeprom_sda_in),
+    .mdc             (mdc),
+    .mdio_oe         (mdio_oe),
+    .mdio_out        (mdio_out),
+    .mdio_in         (mdio_in)
+  );
+
+  // --------------------------------------------------------------------------
+  // Distributed clocks
+  // --------------------------------------------------------------------------
+  logic                 dc_rd_hit;
+  logic [7:0]           dc_rdata;
+  logic [63:0]          system_time;
+  logic                 sync0_pulse;
+  logic                 sync0_active;
+
+  dc_unit distributed_clocks (
+    .clk_core       (clk_core),
+    .rst_core_n     (unit_rst_n[RST_DC]),
+    .reg_rd_req     (reg_rd_req),
+    .reg_rd_addr    (reg_rd_addr),
+    .reg_rd_hit     (dc_rd_hit),
+    .reg_rdata      (dc_rdata),
+    .reg_wr_en      (reg_wr_en),
+    .reg_wr_addr    (reg_wr_addr),
+    .reg_wr_data    (reg_wr_data),
+    .frame_end_good (frame_end_good),
+    .frame_end_bad  (frame_end_bad),
+    .pdi_req        (dc_pdi_req),
+    .pdi_we         (dc_pdi_we),
+    .pdi_addr       (dc_pdi_addr),
+    .pdi_be         (dc_pdi_be),
+    .pdi_wdata      (dc_pdi_wdata),
+    .pdi_ack        (dc_pdi_ack),
+    .pdi_hit        (dc_pdi_hit),
+    .pdi_rdata      (dc_pdi_rdata),
+    .station_addr   (station_addr),
+    .rx_stream      (rx_stream),
+    .rx_sof         (rx_sof),
+    .rx_frame_bad   (ev_crc_err | ev_fwd_err | ev_rx_err | ev_underrun),
+    .epu_in         (epu_in),
+    .system_time    (system_time),
+    .sync0_pulse    (sync0_pulse),
+    .sync1_pulse    (),
+    .sync0_active   (sync0_active),
+    .sync0_pin      (sync0),
+    .sync1_pin      (sync1),
+    .latch0_pin     (latch0),
+    .latch1_pin     (latch1),
+    .latch_event    (latch_event),
+    .sync0_event    (sync0_event),
+    .sync1_event    (sync1_event)
+  );
+
+  // Both register blocks answer PORTA_LATENCY cycles after the request
+  assign reg_rd_hit = regs_rd_hit | dc_rd_hit;
+  assign reg_rdata  = dc_rd_hit ? dc_rdata : regs_rdata;
+
+  // --------------------------------------------------------------------------
+  // I/O channels and process data
+  // --------------------------------------------------------------------------
+  logic frame_start;
+  logic epu_in_frame;
+
+  always_ff @(posedge clk_core or negedge unit_rst_n[RST_TOP]) begin
+    if (!unit_rst_n[RST_TOP]) epu_in_frame <= 1'b0;
+    else if (epu_in.stb) epu_in_frame <= epu_in.dv;
+  end
+
+  assign frame_start = epu_in.stb && epu_in.dv && !epu_in_frame;
+
+  io_engine channels (
+    .clk_core       (clk_core),
+    .rst_core_n     (unit_rst_n[RST_IO]),
+    .ch_a_pin       (ch_a),
+    .ch_b_pin       (ch_b),
+    .ch_z_pin       (ch_z),
+    .ch_out_pin     (ch_out),
+    .system_time    (system_time),
+    .sync0_pulse    (sync0_pulse),
+    .sync0_active   (sync0_active),
+    .frame_start    (frame_start),
+    .sm_cfg         (sm_cfg),
+    .sm_pdi_events  (sm_pdi_events),
+    .outputs_enable (outputs_enable),
+    .pb_req         (client_req[0]),
+    .pb_we          (client_we[0]),
+    .pb_addr        (client_addr[0]),
+    .pb_be          (client_be[0]),
+    .pb_wdata       (client_wdata[0]),
+    .pb_ack         (client_ack[0]),
+    .pb_rdata       (client_rdata[0]),
+    .pb_refused     (client_refused[0]),
+    .pb_perr        (client_perr[0])
+  );
+
+  // --------------------------------------------------------------------------
+  // CPU subsystem
+  // --------------------------------------------------------------------------
+  cpu_subsystem #(
+    .FW_HEX         (FW_HEX),
+    .FW_PROTECT_END (FW_PROTECT_END)
+  ) cpu (
+    .clk_cpu        (clk_cpu),
+    .rst_cpu_n      (rst_cpu_n),
+    .clk_core       (clk_core),
+    .rst_core_n     (unit_rst_n[RST_CPU]),
+    .pb_req         (client_req[1]),
+    .pb_we          (client_we[1]),
+    .pb_addr        (client_addr[1]),
+    .pb_be          (client_be[1]),
+    .pb_wdata       (client_wdata[1]),
+    .pb_ack         (client_ack[1]),
+    .pb_rdata       (client_rdata[1]),
+    .pb_refused     (client_refused[1]),
+    .pb_perr        (client_perr[1]),
+    .al_irq         (al_irq),
+    .cpu_in_reset   (cpu_in_reset)
   );
 
   // --------------------------------------------------------------------------
@@ -427,8 +683,8 @@ module floe_esc_top
   logic [NUM_PORTS-1:0] activity;
   logic [NUM_PORTS-1:0] link_led;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge unit_rst_n[RST_TOP]) begin
+    if (!unit_rst_n[RST_TOP]) begin
       blink_count <= '0;
       activity    <= '0;
       link_led    <= '0;
@@ -445,10 +701,8 @@ module floe_esc_top
   assign led_err      = err_led;
 
   // --------------------------------------------------------------------------
-  // Units not present
+  // PHY resets and open-drain pads
   // --------------------------------------------------------------------------
-  // Distributed clocks, I/O channels and the CPU subsystem drive their pins
-  // inactive. MDIO and the EEPROM lines are released to their pull-ups.
   logic phy_reset_release;
 
   assign phy_reset_release = por_done;
@@ -458,15 +712,10 @@ module floe_esc_top
   assign p2_phy_reset_n = phy_reset_release;
   assign p3_phy_reset_n = phy_reset_release;
 
-  assign sync0      = 1'b0;
-  assign sync1      = 1'b0;
-  assign ch_out     = '0;
-  assign mdc        = 1'b0;
+  // The SCL pad is open drain, so a high output releases it to its pull-up
+  assign eeprom_scl = !eeprom_scl_oe;
 
-  // Open-drain pads, so a high output releases SCL to its pull-up
-  assign eeprom_scl = 1'b1;
-
-  BB mdio_pad       (.I(1'b0), .T(1'b1), .O(), .B(mdio));
-  BB eeprom_sda_pad (.I(1'b0), .T(1'b1), .O(), .B(eeprom_sda));
+  BB mdio_pad       (.I(mdio_out), .T(!mdio_oe),       .O(mdio_in),       .B(mdio));
+  BB eeprom_sda_pad (.I(1'b0),     .T(!eeprom_sda_oe), .O(eeprom_sda_in), .B(eeprom_sda));
 
 endmodule

@@ -57,3 +57,72 @@ The same set was run on commit c7cead5, which registers the TX status in the
 ring. It ended with "47 passed, 0 failed" and the same delay figures: 355.6
 ns processing and 239.0 ns forwarding at most, and spreads of the means of
 34.66 ns and 24.81 ns over 32 power-ups and link-ups.
+
+3 Delay bound and mean repeat, working tree
+===========================================
+
+The delay tests delay_worst, delay_margin and delay_repeat were run on the
+working tree, built with ``make sim-build`` (Verilator 5.046, -O0), on the
+seeds of full.lst: delay_worst and delay_margin on seeds 17 and 37, and
+delay_repeat on seeds 19, 20, 39, 40, 59, 60, 79 and 80 with four power-ups
+and link-ups each. The logs were judged with ``tb/top/run_sim.py --judge``.
+Every frame matched the reference model byte for byte.
+
+delay_worst sets the remote clocks to +100 ppm and the local oscillator to
+-100 ppm, puts the TX edges of ports 2 and 3 0.3 ns before a core edge and
+samples the first preamble nibble of one 1522-byte VLAN-tagged frame with a
+1486-byte LRW 0.5 ns after an edge of the rounding grid. It failed on both
+seeds on the processing limit, and its own checks passed::
+
+  FAIL delay_worst: frame 2 processing delay 363.7 ns at port 3, limit 360 ns
+  DELAYBOUND delay_worst processing, port 0 to port 3 upper=364.505
+    predicted=363.703 measured=363.703 drift=24.471 ns, 23 fixed cycles
+  DELAYSTAGES delay_worst processing, port 0 to port 3 ... capture=29.50 ns,
+    start=9, route=14, hold=1 cycles, hold-to-tx-edge=29.70 ns
+
+The cause is three cycles that the old budget of specification 10.2 did not
+count (the elastic buffer write, its output register and the TX holding
+register load) and the drift within the longest frame, 24.5 ns. The budget
+was rederived from the RTL stage by stage. Its zero-delay bound of 364.5 ns
+is reached to 0.8 ns, as the chosen phases predict. The routed toggle
+delays of run C (runs/full) add at most 0.2 ns on the route from port 0 to
+port 3. One cycle must come out of the processing route, and the elastic
+margin can give it, since it needs three cycles and has four. A copy of
+mii_rx.sv with RX_START_CYCLES at 5, kept in the build folder only, was
+simulated with the same tests and with drift_fast and drift_slow (seeds 9,
+29, 10 and 30), all passing. The figures of both builds are given in the
+following table.
+
+==============================  ====================  ====================
+Figure                          RX_START_CYCLES 6     RX_START_CYCLES 5
+==============================  ====================  ====================
+processing maximum, bound       363.7 ns, 364.5 ns    353.7 ns, 354.5 ns
+forwarding maximum, bound       243.7 ns, 244.5 ns    233.7 ns, 234.5 ns
+processing minimum, bound       266.3 ns, 265.5 ns    256.3 ns, 255.5 ns
+forwarding minimum, bound       146.3 ns, 145.5 ns    136.3 ns, 135.5 ns
+least elastic margin            1 cycle               0 cycles, no underrun
+delay_worst                     fails (363.7 > 360)   passes
+==============================  ====================  ====================
+
+delay_repeat sends 72-byte frames for one sweep of the remote phase across
+a slot at every power-up and link-up, with remote and local offsets of 75
+to 100 ppm in opposite directions. All eight runs passed. Over the 32
+means the processing spread is 10.54 ns and the forwarding spread 6.12 ns,
+against 40 ns::
+
+  delay_repeat processing delay means over 32 power-ups and link-ups:
+    min 309.13 ns, max 319.67 ns, spread 10.54 ns
+  delay_repeat forwarding delay means over 32 power-ups and link-ups:
+    min 191.00 ns, max 197.12 ns, spread 6.12 ns
+
+The processing spread is 0.54 ns over the 10 ns of specification 10.3.
+Each mean lies within -0.92 to +1.15 ns of the value predicted from its
+measured TX lead and drift mean, whose own spread is 9.51 ns, so the excess
+is the sampling of one sweep in 27 to 36 frames. The spread of 34.66 ns of
+record 1 came from eight frames per link-up.
+
+Not checked: the RX_CLK and TX_CLK insertion delays, which nextpnr does not
+report and which 10.2 assumes equal, and any simulation with routed delays.
+The RX_START_CYCLES 5 build is not the tree's RTL. The self-test rows of
+tests/cases/top/delay_selftest.lst were run by hand, and each failed with
+its message, but ``make sim-selftest`` does not read that file.

@@ -13,3 +13,7 @@ lint_off -rule UNUSEDSIGNAL -file "*esc_regs.sv" -match "*function variable*'add
 
 // SyncManagers 8 to 15 have no ECAT event request bit
 lint_off -rule UNUSEDSIGNAL -file "*esc_regs.sv" -match "*'sm_ecat_events'[15:8]*"
+
+// Each watchdog instance uses only the outputs that its rule needs
+lint_off -rule PINCONNECTEMPTY -file "*esc_regs.sv" -match "*'expired_next'*"
+lint_off -rule PINCONNECTEMPTY -file "*esc_regs.sv" -match "*'running*'*"

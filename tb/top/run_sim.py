@@ -13,7 +13,7 @@ import sys
 
 CASES = "tests/cases/top"
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
-DELAY_MEAN = re.compile(r"^DELAYMEAN \S+ (.+) (forwarding|processing) (-?[0-9.]+)$")
+DELAY_MEAN = re.compile(r"^DELAYMEAN (\S+) (.+) (forwarding|processing) (-?[0-9.]+)$")
 NIBBLE_NS = 40.0
 TIMEOUT_S = 900
 
@@ -92,14 +92,27 @@ def judge(text, returncode):
     return reasons
 
 
-def delay_means(texts):
+def delay_means(texts, test=None):
     means = {"forwarding": [], "processing": []}
     for text in texts:
         for line in text.splitlines():
             match = DELAY_MEAN.match(line)
-            if match:
-                means[match.group(2)].append(float(match.group(3)))
+            if match and test in (None, match.group(1)):
+                means[match.group(3)].append(float(match.group(4)))
     return means
+
+
+# Each test's own spread is printed beside the set's, since the means of
+# different tests average over different traffic.
+def print_test_spreads(texts):
+    tests = sorted({match.group(1) for text in texts for line in text.splitlines()
+                    for match in [DELAY_MEAN.match(line)] if match})
+    for test in tests:
+        for kind, values in delay_means(texts, test).items():
+            if values:
+                print(f"{test} {kind} delay means over {len(values)} power-ups and link-ups: "
+                      f"min {min(values):.2f} ns, max {max(values):.2f} ns, "
+                      f"spread {max(values) - min(values):.2f} ns")
 
 
 def judge_spread(means, minimum):
@@ -186,6 +199,7 @@ def main():
             if reasons:
                 failed += 1
                 print(f"FAIL {path}: {'; '.join(reasons)}")
+        print_test_spreads(texts)
         reasons = judge_spread(delay_means(texts), args.min_means) if args.min_means else []
         for reason in reasons:
             print(f"FAIL {reason}")
@@ -202,6 +216,7 @@ def main():
     runs = read_list(lst)
     minimum = 8 if args.set == "full" else 2
     failed, texts, passed = run_set(binary, out_dir, runs, args.jobs)
+    print_test_spreads(texts)
     for reason in judge_spread(delay_means(texts), minimum):
         print(f"FAIL {reason}")
         failed += 1

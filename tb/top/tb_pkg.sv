@@ -31,6 +31,9 @@ package tb_pkg;
   import "DPI-C" function void    esc_model_reg_event(chandle model, int which);
   import "DPI-C" function int     esc_model_pdi_resets(chandle model);
   import "DPI-C" function int     esc_model_errors(chandle model);
+  import "DPI-C" function int     esc_model_pdi_read_word(chandle model, int addr, int enables);
+  import "DPI-C" function void    esc_model_pdi_write_word(chandle model, int addr, int enables, int data);
+  import "DPI-C" function void    esc_model_set_live(chandle model, int which, int value);
 
   // Frame builder glue
   import "DPI-C" function void tb_frame_clear();

@@ -5,7 +5,10 @@
 
 `timescale 1ps / 1ps
 
-module tb_top;
+module tb_top #(
+  parameter string FW_HEX         = "",
+  parameter int    FW_PROTECT_END = 0
+);
   import tb_pkg::*;
   import floe_esc_pkg::*;
 
@@ -41,7 +44,9 @@ module tb_top;
                                .tx_clk(tx_clk[3]), .tx_en(tx_en[3]), .txd(txd[3]), .link(link[3]));
 
   floe_esc_top #(
-    .POR_CYCLES (POR_CYCLES)
+    .POR_CYCLES     (POR_CYCLES),
+    .FW_HEX         (FW_HEX),
+    .FW_PROTECT_END (FW_PROTECT_END)
   ) dut (
     .clk25          (clk25),
     .reset_n        (reset_n),
@@ -362,6 +367,7 @@ module tb_top;
     for (int a = 16'h0F80; a < 65536; a++) saved[a] = esc_model_mem(model, a);
     esc_model_reset(model);
     foreach (saved[a]) esc_model_set_mem(model, a, saved[a]);
+    for (int i = 0; i < 4; i++) live_seen[i] = '1;
   endfunction
 
   // One frame with one datagram into port 0
@@ -385,10 +391,48 @@ module tb_top;
   endtask
 
   // --------------------------------------------------------------------------
+  // PDI side of the reference model
+  // --------------------------------------------------------------------------
+  // Port B accesses of io_engine and the PDI bridge are replayed into the
+  // model at their acknowledge, and the live register bits that only the
+  // hardware produces are copied into it when they change.
+  logic [31:0] live_seen [4];
+  logic [31:0] live_now [4];
+
+  assign live_now[0] = 32'(dut.registers.dl_status[1:0]);
+  assign live_now[1] = 32'(!dut.registers.pd_expired);
+  assign live_now[2] = dut.registers.al_event_request & 32'h4E;
+  assign live_now[3] = 32'(dut.registers.latch_event);
+
+  initial for (int i = 0; i < 4; i++) live_seen[i] = '1;
+
+  always @(posedge dut.clk_core) begin
+    if (model != null) begin
+      for (int c = 0; c < 2; c++) begin
+        if (dut.client_ack[c]) begin
+          if (dut.client_we[c])
+            esc_model_pdi_write_word(model, int'(dut.client_addr[c]), int'(dut.client_be[c]),
+                                     int'(dut.client_wdata[c]));
+          else
+            void'(esc_model_pdi_read_word(model, int'(dut.client_addr[c]), int'(dut.client_be[c])));
+        end
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (live_now[i] != live_seen[i]) begin
+          esc_model_set_live(model, i, int'(live_now[i]));
+          live_seen[i] = live_now[i];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Channel, DC and CPU-side models
   // --------------------------------------------------------------------------
   `include "tb_env_io.svh"
+  `include "tb_env_dc.svh"
   `include "tb_env_cpu.svh"
+  `include "tb_master.svh"
 
   // --------------------------------------------------------------------------
   // Tests

@@ -84,6 +84,11 @@ module tb_pmem;
   // them PORTB_BLOCK_DELAY cycles after its grant, which test_block_timing
   // measures from the ports. A long port B wait is legal but is reported.
   localparam int PORTB_BLOCK_DELAY = 1;
+
+  // A port B request is granted at the earliest PORTB_GRANT_DELAY cycles
+  // after it is first presented, because pmem registers its collision and
+  // lock compares (microarchitecture 3.5).
+  localparam int PORTB_GRANT_DELAY = 1;
   localparam int PORTB_WAIT_LIMIT  = 100;
 
   typedef struct {
@@ -268,7 +273,7 @@ module tb_pmem;
         if (b_wait_start >= 0 && t - b_wait_start > b_wait_max) b_wait_max = int'(t - b_wait_start);
         b_wait_start = -1;
         for (int i = 0; i < 4; i++)
-          if (lock_valid_d[i] && lock_word_d[i] == b_word_d) lock_errors++;
+          if (lock_valid_prev[i] && lock_word_prev[i] == b_word_d) lock_errors++;
         if (a_log.exists(t + PORTB_BLOCK_DELAY - 2)) begin
           old = a_log[t + PORTB_BLOCK_DELAY - 2];
           if (old.req && old.addr[15:2] == b_word_d && touches_lane(b_we_d, b_be_d, int'(old.addr[1:0]))
@@ -316,6 +321,15 @@ module tb_pmem;
   end
 
   logic [7:0] rmw_data [int];
+
+  // Lock entries as they stood in the previous cycle, which is when pmem
+  // compares them for a grant in this cycle
+  logic [3:0]       lock_valid_prev = '0;
+  logic [3:0][13:0] lock_word_prev  = '0;
+  always @(posedge clk) begin
+    lock_valid_prev <= lock_valid_d;
+    lock_word_prev  <= lock_word_d;
+  end
 
   // ==========================================================================
   // Drivers
@@ -509,8 +523,9 @@ module tb_pmem;
   task automatic test_block_timing();
     bit granted_at_once;
     drain();
-    a_req <= 1'b1; a_we <= 1'b0; a_addr <= 16'h3A01;
     b_req <= 1'b1; b_we <= 1'b1; b_word <= 14'(16'h3A01 >> 2); b_be <= 4'b0010; b_wdata <= 32'h0000_6600;
+    repeat (PORTB_GRANT_DELAY) @(posedge clk);
+    a_req <= 1'b1; a_we <= 1'b0; a_addr <= 16'h3A01;
     @(posedge clk);
     granted_at_once = b_gnt;
     a_req <= 1'b0;
@@ -523,9 +538,9 @@ module tb_pmem;
     a_req <= 1'b1; a_we <= 1'b1; a_addr <= 16'h3A06; a_wdata <= 8'h77;
     @(posedge clk);
     a_req <= 1'b0; a_we <= 1'b0;
-    @(posedge clk);
+    repeat (1 - PORTB_GRANT_DELAY) @(posedge clk);
     b_req <= 1'b1; b_we <= 1'b0; b_word <= 14'(16'h3A06 >> 2);
-    @(posedge clk);
+    repeat (PORTB_GRANT_DELAY + 1) @(posedge clk);
     granted_at_once = b_gnt;
     while (!b_gnt) @(posedge clk);
     b_req <= 1'b0;

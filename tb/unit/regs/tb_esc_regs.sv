@@ -41,6 +41,8 @@ module tb_esc_regs;
   logic [NUM_PORTS-1:0] ev_crc_err = '0, ev_rx_err = '0, ev_fwd_err = '0, ev_lost_link = '0;
   logic                 ev_epu_err = 0, ev_pdi_err = 0, pd_write_done = 0;
   logic                 wdog_pd_expired, led_run, led_err;
+  logic                 outputs_enable, al_irq;
+  logic                 eeprom_scl_oe, eeprom_sda_oe, mdc, mdio_oe, mdio_out;
 
   initial foreach (sm_status[n]) sm_status[n] = 8'(8'h30 + n);
 
@@ -52,7 +54,11 @@ module tb_esc_regs;
     .station_addr, .dl_control, .al_control, .quiet_time, .fmmu_cfg, .sm_cfg, .irq_word, .cpu_reset_req,
     .link_up, .port_open, .sm_status, .sm_pdi_events, .sm_ecat_events,
     .ev_crc_err, .ev_rx_err, .ev_fwd_err, .ev_lost_link, .ev_epu_err, .ev_pdi_err,
-    .pd_write_done, .wdog_pd_expired, .led_run, .led_err
+    .pd_write_done, .wdog_pd_expired, .led_run, .led_err,
+    .latch_event(1'b0), .sync0_event(1'b0), .sync1_event(1'b0), .cpu_in_reset(1'b0), .pdi_access(pdi_req),
+    .outputs_enable, .al_irq,
+    .eeprom_scl_oe, .eeprom_sda_oe, .eeprom_sda_in(1'b1),
+    .mdc, .mdio_oe, .mdio_out, .mdio_in(1'b1)
   );
 
   longint cycle = 0;

@@ -26,7 +26,8 @@ module tb_sm_bank;
   logic        pb_chk_valid = 0, pb_chk_write = 0, pb_gnt = 0;
   logic [15:0] pb_chk_addr = 0;
   logic [3:0]  pb_chk_be = 0;
-  logic        pb_res_hit, pb_res_allow;
+  logic        pb_res_hit;
+  logic [3:0]  pb_res_lanes, pb_res_allow;
   logic [15:0] pb_res_addr;
   logic [7:0]  sm_status [NUM_SM];
   logic [NUM_SM-1:0] sm_pdi_events, sm_ecat_events;
@@ -35,7 +36,7 @@ module tb_sm_bank;
     .clk_core(clk), .rst_core_n(rst_n), .sm_cfg(cfg),
     .fs_chk_valid, .fs_chk_addr, .fs_chk_write, .fs_res_hit, .fs_res_allow, .fs_res_addr,
     .frame_end_good, .frame_end_bad,
-    .pb_chk_valid, .pb_chk_addr, .pb_chk_be, .pb_chk_write, .pb_res_hit, .pb_res_allow, .pb_res_addr,
+    .pb_chk_valid, .pb_chk_addr, .pb_chk_be, .pb_chk_write, .pb_res_hit, .pb_res_lanes, .pb_res_allow, .pb_res_addr,
     .pb_gnt, .sm_status, .sm_pdi_events, .sm_ecat_events
   );
 
@@ -106,8 +107,9 @@ module tb_sm_bank;
     pb_chk_valid = 1'b0;
     pb_chk_write = 1'b0;
     repeat (pb_latency - 1) @(negedge clk);
+    // allowed when every enabled byte is allowed, each byte is decided alone
     r.hit   = pb_res_hit;
-    r.allow = pb_res_allow;
+    r.allow = (pb_res_allow & be) == be;
     r.addr  = pb_res_addr;
     if (r.allow || !r.hit) begin
       repeat (grant_delay) @(negedge clk);
@@ -513,7 +515,7 @@ module tb_sm_bank;
     @(negedge clk);
     pb_chk_valid = 1'b0; pb_chk_write = 1'b0;
     repeat (pb_latency - 1) @(negedge clk);
-    check_eq("pb_commit_at_grant_allowed", pb_res_allow, 1);
+    check_eq("pb_commit_at_grant_allowed", pb_res_allow[0], 1);
     fs_chk_valid = 1'b1; fs_chk_addr = 16'h1000; fs_chk_write = 1'b0;
     @(negedge clk);
     fs_chk_valid = 1'b0;
