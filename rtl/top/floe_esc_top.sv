@@ -127,11 +127,15 @@ module floe_esc_top
   localparam int RST_TOP   = 13;
   localparam int RST_UNITS = 14;
 
-  (* keep *) logic [RST_UNITS-1:0] unit_rst_n;
+  // The keep on each register stops synthesis from merging the copies.
+  logic [RST_UNITS-1:0] unit_rst_n;
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) unit_rst_n <= '0;
-    else             unit_rst_n <= '1;
+  for (genvar u = 0; u < RST_UNITS; u++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) unit_rst_n[u] <= 1'b0;
+      else             unit_rst_n[u] <= 1'b1;
+    end
   end
 
   // Slot grid phase, never reset after configuration
