@@ -11,7 +11,10 @@ LINT_TARGETS :=
 TEST_TARGETS :=
 CI_TARGETS   :=
 
-include $(sort $(wildcard mk/*.mk))
+# The source list comes first, because rules of the other fragments take
+# their prerequisites from it when they are read.
+include mk/rtl.mk
+include $(filter-out mk/rtl.mk,$(sort $(wildcard mk/*.mk)))
 
 .PHONY: all ci lint test
 all: ci

@@ -8,7 +8,9 @@ MUTATE_JOBS    ?= 4
 
 .PHONY: mutate-ci
 
-mutate-ci:
+# Mutant copies reuse the synthesis result and the firmware image, so both
+# are built first.
+mutate-ci: $(BUILD)/flow/synth.ok fw
 	$(PYTHON) scripts/mutate.py --table $(MUTATION_TABLE) run --jobs $(MUTATE_JOBS)
 
 CI_TARGETS += mutate-ci

@@ -22,11 +22,13 @@ SIM_DEPS    := $(RTL_FILES) $(SIM_SIM_FILES) $(SIM_TB) $(wildcard tb/top/*.svh) 
 # synthesis. A run can load another image with +firmware=<path>.
 SIM_FW_HEX := $(BUILD)/fw/firmware.hex
 SIM_FW_END := $(BUILD)/fw/protect_end.txt
+SIM_SII    := $(BUILD)/fw/sii_eeprom.hex
 
-$(SIM_BIN): $(SIM_DEPS) mk/sim.mk $(SIM_FW_HEX) $(SIM_FW_END)
+$(SIM_BIN): $(SIM_DEPS) mk/sim.mk $(SIM_FW_HEX) $(SIM_FW_END) $(SIM_SII)
 	@mkdir -p $(SIM_DIR)
 	verilator --binary --timing -j $(SIM_JOBS) --top-module tb_top --timescale 1ps/1ps \
 	  -GFW_HEX='"$(abspath $(SIM_FW_HEX))"' -GFW_PROTECT_END=$$(cat $(SIM_FW_END)) \
+	  -GSII_HEX='"$(abspath $(SIM_SII))"' \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
 	  -Itb/top $(addprefix -y ,$(sort $(dir $(RTL_FILES)))) -CFLAGS "$(SIM_OPT) -std=c++17 -I$(CURDIR)/tb/model" \
 	  --Mdir $(SIM_DIR)/obj -o Vtb_top \

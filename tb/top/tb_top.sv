@@ -7,7 +7,8 @@
 
 module tb_top #(
   parameter string FW_HEX         = "",
-  parameter int    FW_PROTECT_END = 0
+  parameter int    FW_PROTECT_END = 0,
+  parameter string SII_HEX        = ""
 );
   import tb_pkg::*;
   import floe_esc_pkg::*;
