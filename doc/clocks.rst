@@ -22,8 +22,11 @@ Clock         Source               Frequency             Pin                   C
 ============  ===================  ====================  ====================  =========================================
 clk25         oscillator, clk_osc  25 MHz                A4, ULC_GPLL0T_IN     PLL reference, power-on counter
 clk_core      EHXPLLL CLKOP        100 MHz               none                  ring, epu, FMMUs, SyncManagers, pmem,
-                                                                               registers, port watch
-clk_cpu       EHXPLLL CLKOS        50 MHz                none                  CPU subsystem (not built)
+                                                                               registers, port watch, pb_mux, dc_unit,
+                                                                               io_engine and channels, EEPROM and MDIO
+                                                                               masters, PDI bridge core side
+clk_cpu       EHXPLLL CLKOS        50 MHz                none                  RV32IM core, 128 KB RAM, peripherals,
+                                                                               CPU reset sequence, PDI bridge CPU side
 rx_clk[0]     PHY 0 RX_CLK         25 MHz, ±100 ppm      H2, PCLKT6_0          RX input registers, RX toggle, clock
                                                                                presence toggle, RX reset synchronizer
 rx_clk[1]     PHY 1 RX_CLK         25 MHz, ±100 ppm      F2, PCLKT7_0          as rx_clk[0]
@@ -48,20 +51,21 @@ as unrelated. Every FREQUENCY constraint of constraints/floe_esc.lpf is
 
 Every clock is placed on a global network, as the following table counts.
 
-=========================================  =======  ================
-Clocks                                     Globals  In this release
-=========================================  =======  ================
-clk25                                      1        1
-clk_core                                   1        1
-clk_cpu                                    1        0 (no loads)
-rx_clk[0..3]                               4        4
-tx_clk[0..3]                               4        4
-Total of 16                                11       10
-=========================================  =======  ================
+=========================================  =======
+Clocks                                     Globals
+=========================================  =======
+clk25                                      1
+clk_core                                   1
+clk_cpu                                    1
+rx_clk[0..3]                               4
+tx_clk[0..3]                               4
+Total of 16                                11
+=========================================  =======
 
 The eight PHY clocks enter on primary clock pins and reach their DCCs
 without general routing. Five globals stay free, and the later release adds
-no clock.
+no clock. Runs A to D of runs/full placed 10 DCCA, because clk_cpu carried
+no logic in the netlists they routed.
 
 2 Crossings
 ===========
@@ -397,7 +401,7 @@ core cycles, and 100 us needs the value 10000.
 3.3 CPU domain
 --------------
 
-The CPU subsystem is not built, and its reset must follow this rule. Every
+The CPU subsystem follows this rule (doc/specification.rst 14.3). Every
 register that drives the CPU RAM (address, write data, byte enables, clock
 enables and write enables) is reset synchronously to clk_cpu. The RAM clock
 enables and write enables drop in clk_cpu cycle n, the reset is asserted in
@@ -405,12 +409,16 @@ cycle n+1, the reset is released in cycle m and the enables return in cycle
 m+1. No RAM port then sees a change of address, data or enable in a cycle
 in which it can write, so a reset cannot corrupt the firmware image, whose
 only copy is in the EBR initial contents. The request from 0x0041 comes from
-clk_core and must pass two flip-flops of clk_cpu before cycle n.
+clk_core and passes two flip-flops of clk_cpu before cycle n.
 
-rst_cpu_n of clock_reset is asserted asynchronously, so it may only drive
-registers that do not reach the RAM. A loss of PLL lock resets both domains
-while clk_cpu itself may be irregular, and the enable order cannot be
-guaranteed in that case.
+rst_cpu_n of clock_reset is asserted asynchronously, so it drives only the
+first of those two flip-flops (reset_sync1 in cpu_subsystem) and no register
+that reaches the RAM. The sequence registers (reset_sync1, reset_sync2,
+ram_enable, domain_reset, core_hold and in_reset) start from their
+configuration values and are never reset. The CPU watchdog requests a reset
+through the same sequence and holds its request for 50 clk_cpu cycles. A
+loss of PLL lock resets both domains while clk_cpu itself may be irregular,
+and the enable order cannot be guaranteed in that case.
 
 3.4 Reset of one domain alone
 -----------------------------
@@ -454,6 +462,42 @@ frame only to a TX whose tx_ready is set, and mii_tx holds TX_EN low while
 tx_ready is 0. In the first cycle after any reset ends, every port accepts a
 transfer normally.
 
+3.6 Core reset copies
+---------------------
+
+rst_core_n of clock_reset does not reach the units directly. floe_esc_top
+gives every unit its own register copy of it (g_unit_reset, unit_rst_n),
+which rst_core_n clears asynchronously and which is set on the first clk_core
+edge after rst_core_n is released. Each copy carries ``keep``, so synthesis
+cannot merge them, and each drives the rst_core_n port of one unit. A single
+core reset net reached about 10,800 LSR inputs in runs B and D of runs/full
+and congested the middle of the die. The copies are listed in the following
+table.
+
+======  ========================================================================
+Copy    Unit
+======  ========================================================================
+0 to 3  mii_port 0 to 3, core side
+4       port_ring
+5       epu with fmmu_bank
+6       pmem
+7       sm_bank
+8       pb_mux
+9       esc_regs with the EEPROM and MDIO masters and the watchdogs
+10      dc_unit
+11      io_engine with the channels
+12      cpu_subsystem, core side of the PDI bridge and its clk_core reset flag
+13      floe_esc_top registers (link and activity LEDs, frame start at epu_in)
+======  ========================================================================
+
+Every copy asserts within the routing delay of rst_core_n and releases on the
+same clk_core edge, so the units leave reset together, one cycle after
+rst_core_n and three clk_core edges after the cause of the reset has gone.
+Elsewhere in this plan the reset of a clk_core unit is called rst_core_n and
+means its copy. The CPU reset stretch of clock_reset (cpu_hold) is the only
+clk_core logic reset by rst_core_n itself. It leaves reset one cycle before
+esc_regs, which drives its request, so the difference has no effect.
+
 4 Checks
 ========
 
@@ -489,6 +533,21 @@ records their results in runs/
      - reset_n, the CPU reset through 0x0041 and the port data path
        resets in mid-traffic, each with a frame in the first cycle after
        the reset
+   * - tb/top/tb_tests_cpu.svh, cpu_restart
+     - CPU reset through 0x0041 with frames flowing, clean restart of the
+       firmware
+   * - ``make unit-cpu``, cpu_reset
+     - RAM enables around every CPU reset source (3.3), reset cause and
+       reset values
+   * - ``make unit-cpu-selftest``, ram_enable_window
+     - the RAM enable check fails when its window without enables is
+       widened by one cycle
+   * - ``make unit-cpu``, esc_core_reset
+     - PDI bridge refusal while clk_core is in reset (3.5)
+   * - ``make unit-cpu-long``
+     - ESC accesses, bridge refusal and CPU resets at six phases of
+       clk_core against clk_cpu (2.5)
 
-The CPU side of the CPU reset rule (3.3) and the PDI bridge crossings are not
-built, so nothing checks them yet.
+Runs A to D of runs/full routed netlists without the CPU subsystem, so the
+routed delays of the PDI bridge rows of 2.1 and the unit reset copies of 3.6
+have not yet been checked on a full-size run.

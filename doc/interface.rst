@@ -18,19 +18,20 @@ interfaces is fixed in doc/specification.rst, which is cited here by
 section. Where two requests can meet on one address or resource, the outcome
 is given here, or the order is stated to be free.
 
-The units are in the states given in the following table. A unit that is not
-built drives its pins as section 3 gives, and its rules below are the
-specification's rules for it.
+Every unit is built and placed in floe_esc_top. The units behind each
+interface are given in the following table.
 
-=================  =========================================================
-State              Units
-=================  =========================================================
-built              mii_port, port_ring, epu, fmmu_bank, sm_bank, pmem,
-                   esc_regs, clock_reset, floe_esc_top
-not built          distributed clocks, I/O channels, io_engine, CPU
-                   subsystem with the PDI bridge and the EEPROM and MDIO
-                   masters
-=================  =========================================================
+=====================  =====================================================
+Interface              Units
+=====================  =====================================================
+MII ports              mii_port, port_ring, epu with fmmu_bank
+ESC address space      esc_regs, dc_unit, sm_bank, pmem
+PDI side               pb_mux, io_engine, cpu_subsystem with the PDI bridge
+EEPROM and MDIO lines  eeprom_master and mdio_master inside esc_regs
+SYNC and LATCH pins    dc_unit
+channel pins           io_engine with 16 io_channel
+clk25 and reset_n      clock_reset
+=====================  =====================================================
 
 The following references are cited by label.
 
@@ -117,36 +118,40 @@ split by a loop change otherwise (doc/specification.rst 8.4).
 3 Shared Pins
 =============
 
-The shared pins are listed in the following table with their state in this
-release.
+The shared pins are listed in the following table with their state while
+clk_core is in reset.
 
 ================  =====  ===================================  ======================
-Signal            Dir    Function                             This release
+Signal            Dir    Function                             In reset
 ================  =====  ===================================  ======================
-clk25             in     25 MHz oscillator, PLL reference     used
-reset_n           in     0 resets clk_core and clk_cpu,       used
+clk25             in     25 MHz oscillator, PLL reference     must run
+reset_n           in     0 resets clk_core and clk_cpu,       not applicable
                          asynchronous, internal pull-up
-led_link_act[P]   out    1 while port P is up, 0 for about    used
+led_link_act[P]   out    1 while port P is up, 0 for about    0
                          42 ms of every 84 ms while frames
                          are received at port P
-led_run           out    RUN indication from AL status: off   used
+led_run           out    RUN indication from AL status: off   0
                          in INIT, blinking in PRE-OP, single
                          flash in SAFE-OP, on in OP
-led_err           out    1 while the AL status error          used
+led_err           out    1 while the AL status error          0
                          indication is set
-mdc               out    MII management clock, 2.5 MHz        not built, driven 0
-mdio              inout  MII management data                  not built, released
-eeprom_scl        out    SII EEPROM clock, I2C at 400 kHz,    not built, released
-                         open drain
-eeprom_sda        inout  SII EEPROM data, open drain          not built, released
-sync0, sync1      out    SYNC pulses of the distributed       not built, both 0
-                         clocks
-latch0, latch1    in     LATCH inputs of the distributed      not built, ignored
-                         clocks
-ch_a, ch_b, ch_z  in     encoder inputs of the 16 channels    not built, ignored
-ch_out            out    channel outputs                      not built, all 0
-                                                              (the safe value)
+mdc               out    MII management clock, 2.5 MHz        0
+                         (4.11)
+mdio              inout  MII management data, driven only     released
+                         during the bits of the master
+eeprom_scl        out    SII EEPROM clock, I2C at 400 kHz,    released
+                         open drain (4.10)
+eeprom_sda        inout  SII EEPROM data, open drain          released
+sync0, sync1      out    SYNC pulses of the distributed       0
+                         clocks (11.5)
+latch0, latch1    in     LATCH inputs of the distributed      ignored
+                         clocks (11.5)
+ch_a, ch_b, ch_z  in     encoder inputs of the 16 channels    ignored
+                         (12.1)
+ch_out            out    channel outputs (12.4, 12.5)         0 (the safe value)
 ================  =====  ===================================  ======================
+
+Section numbers in the table refer to doc/specification.rst.
 
 4 Register Interface
 ====================
@@ -166,8 +171,8 @@ so it sees its own earlier writes in byte order.
 ------------
 
 The PDI side makes 32-bit word accesses with byte enables through port B.
-Both the PDI bridge and io_engine are PDI-side requesters, and neither is
-built, so port B is idle in this release. A PDI access is checked against the
+Both the PDI bridge and io_engine are PDI-side requesters, and pb_mux serves
+them one access at a time (5.6). A PDI access is checked against the
 SyncManagers as byte accesses in ascending address order. A refused byte
 reads 0 and is not written, and an access with a refused byte increments the
 PDI error counter (0x030D) once. A write to a byte that is read-only for the
@@ -553,9 +558,21 @@ doc/specification.rst 11.7:
    reference time with an ARMW or FRMW to 0x0910 every 1 ms, the interval
    that the budget assumes.
 
-Without step 3 the error reaches 33 ns at 0, 40 and 80 ppm between
-neighbours, so the 20 ns target is not met. The distributed clock unit is not
-built, and 0x0900 to 0x09FF is plain memory in this release.
+A write to 0x0910 to 0x0917 by any command is only a compare and never sets
+time (doc/specification.rst 11.4). Time is set only through the system time
+offset (0x0920), and every commit of an offset byte also clears the drift
+loop, so the master writes the offset once after step 4 and not in every
+cycle. An FPWR of the master's own time to 0x0910 of a terminal that is the
+reference clock steers that terminal's loop towards the master.
+
+With steps 1 to 5 the budget of doc/specification.rst 11.7 gives 12 + 5k ns
+for a terminal k links behind the reference while the clock phases of
+neighbours move against each other, and 18 + 10k ns while they are static
+(clocks a multiple of 10 ppm apart or within about 0.1 ppm). The 20 ns
+target is therefore met only one link behind the reference and only with
+moving phases. Without step 3 every link keeps the static rounding error of
+doc/specification.rst 11.3, and the budget exceeds the target at any
+distance.
 
 6.2 Encoder events
 ------------------
@@ -627,8 +644,11 @@ watchdog expiry, a CPU reset or leaving OP, and only the firmware's next
 change to OP clears it. The master must do the following to drive the
 outputs:
 
-1. Set the watchdog trigger (+4 bit 6) of SyncManager 2, or set the process
-   data watchdog time (0x0420) to 0 to disable it.
+1. Set the watchdog trigger (+4 bit 6) and the PDI event (+4 bit 5) in the
+   control byte of SyncManager 2, as the usual value 0x64 does. io_engine
+   starts its output read on the PDI event, so without it no record is
+   applied. Keep the process data watchdog time (0x0420) above 0, because a
+   time of 0 disables the watchdog and the outputs then stay 0.
 2. Complete the SyncManager 2 buffer in a good frame at least once per
    process data watchdog time, which is 0x0420 x (0x0400 + 2) x 40 ns, or
    100 ms at the reset values.
@@ -639,12 +659,20 @@ outputs:
    stay at 0 until the next record. Its acknowledge and clear bits still
    take effect (6.2).
 
-The outputs fall to 0 in the same clk_core cycle when OP is left, the process
-data watchdog expires, the PDI watchdog expires or the CPU domain is reset.
-After a process data watchdog expiry in OP the firmware moves to SAFE-OP with
-code 0x001B, and the master acknowledges the error (AL control bit 4) with
-its next request. With distributed clocks the new value reaches the pins at
-the next SYNC0.
+ch_out falls to 0 one clk_core cycle after outputs_enable drops
+(doc/specification.rst 4.9 and 12.4). That is the cycle after the first one
+in which AL status reads other than OP, the process data watchdog has
+stopped running or DL status bit 1 reads 0, and the second cycle after
+cpu_in_reset first reads 1.
+
+After any trip the outputs stay 0 until the firmware writes AL status OP
+again. The firmware writes OP only on a change from SAFE-OP to OP that the
+master requests, so the master takes the terminal through SAFE-OP back to
+OP. After a process data watchdog expiry in OP the firmware moves to SAFE-OP
+with code 0x001B, and the master acknowledges the error (AL control bit 4)
+with its next request. After a PDI watchdog expiry AL status can still read
+OP while the outputs are held at 0. With distributed clocks a new value
+reaches the pins at the next SYNC0.
 
 6.4 Ring size and the circulating quiet time
 --------------------------------------------

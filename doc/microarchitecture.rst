@@ -21,9 +21,15 @@ rtl/top                       floe_esc_top, clock generation, pin cells
 rtl/mii                       mii_port and its RX and TX parts
 rtl/ring                      port_ring
 rtl/epu                       epu, fmmu_bank
-rtl/sm                        sm_bank
-rtl/pmem                      pmem
-rtl/regs                      esc_regs
+rtl/sm                        sm_bank, sm_unit
+rtl/pmem                      pmem, pmem_block
+rtl/pb                        pb_mux, port B for io_engine and the PDI bridge
+rtl/regs                      esc_regs, its watchdogs and LEDs, eeprom_master,
+                              mdio_master
+rtl/dc                        dc_unit, dc_rx_stamp, dc_loop, dc_sync, dc_latch
+rtl/io                        io_engine, io_channel
+rtl/cpu                       cpu_subsystem, RV32IM core, RAM, PDI bridge
+fw                            firmware, SII EEPROM source, host tests
 constraints                   LPF of the frozen pinout
 flow                          synthesis and place-and-route scripts
 tb                            testbenches, PHY models, reference model
@@ -513,6 +519,163 @@ cpu_ram.sv              128 KB RAM and its image
 cpu_bridge.sv           PDI bridge, clk_cpu side
 cpu_bridge_core.sv      PDI bridge, clk_core side
 ======================  =====================================================
+
+3.8 dc_unit
+-----------
+
+dc_unit (rtl/dc) holds the distributed clocks of doc/specification.rst 11 in
+clk_core. It contains one dc_rx_stamp per port and one at ``epu_in`` for the
+receive times, dc_loop for the compare and the drift loop, dc_sync for SYNC0
+and SYNC1, and one dc_latch per LATCH pin. Its frame-side and PDI ports have
+the timing of esc_regs (3.6), and floe_esc_top merges the two units: the
+frame-side hit is the OR of both hits, and the read data is taken from
+dc_unit where its hit is set. Frame writes to 0x0900 to 0x09FF are staged
+per byte and applied on ``frame_end_good``. The owner bits of 0x0980 decide
+which side may write the SYNC and LATCH registers, so a commit and a PDI
+write never meet on one of them.
+
+Local time, system time and their copies at fixed offsets gain the step of
+the loop through one 64-bit add each in the same cycle, so none of them is
+ever torn at a 2^32 ns wrap. ``lead_time`` runs 20 ns ahead of system time
+for the SYNC compare, which is split into a registered compare of each half
+of that one register. ``lag_time`` runs 20 ns behind it for the LATCH
+stamps. The four partial products of the loop gains map to four MULT18X18D.
+The ports are listed in the following table.
+
+============================  =====  ===========================================
+Signal                        Dir    Meaning
+============================  =====  ===========================================
+reg_rd_req, reg_rd_addr       in     frame-side read from epu, as for esc_regs
+reg_rd_hit, reg_rdata[7:0]    out    PORTA_LATENCY later, hit for the bytes of
+                                     doc/specification.rst 11.6
+reg_wr_en, reg_wr_addr,       in     staged frame write from epu
+reg_wr_data
+frame_end_good/bad            in     commit or drop of the staged writes
+pdi_req, pdi_we,              in     PDI word access from pb_mux, one cycle
+pdi_addr[11:2], pdi_be[3:0],
+pdi_wdata[31:0]
+pdi_ack, pdi_hit,             out    one cycle after pdi_req, hit for a word
+pdi_rdata[31:0]                      with a byte of the register table
+station_addr[15:0]            in     committed station address, for the FPWR
+                                     mark of the receive times
+rx_stream[4], rx_sof[4]       in     from mii_port
+rx_frame_bad[4]               in     OR of the error pulses of each port
+                                     (invalid frame, forwarded error, RX_ER,
+                                     underrun)
+epu_in                        in     stream into the processing unit
+system_time[63:0]             out    registered system time, to io_engine
+sync0_pulse, sync1_pulse      out    high in the cycle in which a SYNC pin
+                                     rises
+sync0_active                  out    0x0981 bits 0 and 1 set, to io_engine
+sync0_pin, sync1_pin          out    SYNC pins, 0 while not activated
+latch0_pin, latch1_pin        in     LATCH pins, each through sync_2ff
+latch_event, sync0_event,     out    status levels for the event registers of
+sync1_event                          esc_regs
+============================  =====  ===========================================
+
+3.9 io_engine and io_channel
+----------------------------
+
+io_engine (rtl/io) holds the 16 channels of doc/specification.rst 12 as
+io_channel instances and runs their records on port B as client 0 of pb_mux
+(4.1). It registers the rule of specification 12.3 from ``sm_cfg`` every
+cycle and holds the buffer starts while a job runs, so a job never moves
+between two buffers. A job is a fixed sequence of word accesses with one
+access outstanding. The input words are formed two stages ahead of port B,
+so the next word is ready at each acknowledge, and the output words shift
+through a chain of 16 records that the copy writes rotate again. Without
+distributed clocks an input job is started by ``frame_start``, which
+floe_esc_top raises for the first strobe with dv of each frame at
+``epu_in``. The ports are listed in the following table.
+
+======================  =====  =================================================
+Signal                  Dir    Meaning
+======================  =====  =================================================
+ch_a_pin[15:0],         in     channel input pins, unsynchronized
+ch_b_pin[15:0],
+ch_z_pin[15:0]
+ch_out_pin[15:0]        out    output register, drives the ch_out pins
+system_time[63:0]       in     from dc_unit
+sync0_pulse             in     from dc_unit, loads the outputs and starts an
+                               input job while sync0_active is 1
+sync0_active            in     from dc_unit
+frame_start             in     pulse, first strobe of a frame at epu_in
+sm_cfg[16]              in     committed SyncManager configuration
+sm_pdi_events[15:0]     in     from sm_bank, bit 2 starts an output job
+outputs_enable          in     from esc_regs, 0 clears every output and
+                               staging register at the next edge
+pb_*                    both   client 0 of pb_mux (4.1)
+======================  =====  =================================================
+
+Each io_channel passes A, B and Z through one sync_2ff and the four-sample
+filter, keeps the quadrature count and the two flags, and latches the count
+with ``latch_time`` on a rising Z. io_engine registers ``latch_time`` as the
+low 40 bits of system time less 50 ns, the filter delay, so a latch carries
+the time that specification 12.1 gives. The event FIFO is an inferred
+512 x 72 memory that maps to two DP16KD. Its output is registered twice,
+because the block output alone takes over 4 ns. An entry counts for the
+head two cycles after its write, so a read of the block in the cycle of a
+write to the same entry is never used. The ports are listed in the
+following table.
+
+======================  =====  =================================================
+Signal                  Dir    Meaning
+======================  =====  =================================================
+a_pin, b_pin, z_pin     in     channel input pins, unsynchronized
+latch_time[39:0]        in     time stamp for a latch in this cycle
+apply                   in     an output record of this channel is applied
+apply_ack[7:0]          in     its acknowledged sequence number
+apply_clear_overflow,   in     its clear bits, acted on at a 0-to-1 change
+apply_clear_error
+count[31:0]             out    quadrature count
+filtered[2:0]           out    filtered A, B and Z
+overflow, quad_error    out    flags
+head_valid              out    the FIFO holds an event for the records
+head_sequence[7:0]      out    sequence number of the head
+level[7:0]              out    events in the FIFO, saturating at 255
+head_count[31:0],       out    latched count and time of the head
+head_time[39:0]
+======================  =====  =================================================
+
+3.10 pb_mux
+-----------
+
+pb_mux (rtl/pb) runs port B of pmem for its two clients, with the order,
+rounds and timing of 4.1. It connects to the port B check of sm_bank (3.4),
+to port B of pmem (3.5) and to the PDI ports of esc_regs and dc_unit. The
+acknowledge of client 1 also restarts the PDI watchdog in esc_regs, and one
+with a refused or parity-flagged byte counts in the PDI error counter. The
+ports are listed in the following table.
+
+============================  =====  ===========================================
+Signal                        Dir    Meaning
+============================  =====  ===========================================
+client_*[2]                   both   the client signals of 4.1, client 0
+                                     io_engine and client 1 the core side of
+                                     the PDI bridge
+b_req, b_we, b_word[13:0],    out    pmem port B request, held until b_gnt
+b_be[3:0], b_wdata[31:0]
+b_gnt, b_rvalid,              in     from pmem
+b_rdata[31:0], b_perr[3:0]
+pb_chk_valid,                 out    port B check of sm_bank
+pb_chk_addr[15:0],
+pb_chk_be[3:0], pb_chk_write
+pb_res_hit, pb_res_lanes,     in     check result, two cycles later
+pb_res_allow, pb_res_addr
+pb_gnt                        out    grant of the last pmem access of a round
+                                     with a SyncManager hit
+regs_req, regs_we,            out    register window access to esc_regs, one
+regs_addr[11:2],                     cycle
+regs_be[3:0],
+regs_wdata[31:0]
+regs_ack, regs_hit,           in     one cycle after regs_req
+regs_rdata[31:0]
+dc_req, dc_we,                out    the same access to dc_unit
+dc_addr[11:2], dc_be[3:0],
+dc_wdata[31:0]
+dc_ack, dc_hit,               in     one cycle after dc_req
+dc_rdata[31:0]
+============================  =====  ===========================================
 
 4 Port A Schedule
 =================

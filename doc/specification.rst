@@ -24,8 +24,9 @@ core domain (clk_core). Port 0 faces the master. The stream that enters the
 processing unit is parsed as it arrives, and every output nibble leaves as
 soon as the matching input nibble is in. The unit ports, the stream format and
 the port A schedule are fixed in doc/microarchitecture.rst. This document
-fixes what is seen at the MII pins, at the registers and at the PDI, so that a
-reference model and tests can be built from it alone.
+fixes what is seen at the MII pins, the channel, SYNC and LATCH pins, the
+EEPROM and MDIO lines, the registers and the PDI, so that a reference model
+and tests can be built from it alone.
 
 1.2 Conventions
 ---------------
@@ -491,8 +492,7 @@ Address        Size  Register                      ECAT        PDI       Reset
 
 The SyncManager status byte (+5) and PDI control byte (+7) of every
 SyncManager follow 4.13 instead of the "R/W commit" of their row. The
-distributed clock registers are plain memory until the distributed clock
-unit is present, and follow section 11 from then on. User RAM and process
+distributed clock registers follow section 11. User RAM and process
 memory are not cleared by any reset and hold the content they had before it.
 After configuration they hold zero.
 
@@ -1560,8 +1560,9 @@ Limit                                                                320        
 
 The first row and the rounding together never exceed one slot (40 ns),
 because the read starts at the first cycle of the read phase after the
-start count, so both maxima are reached at once when the first preamble
-nibble is sampled just after an edge of that grid. The elastic margin is
+start count. Both maxima are reached at once when the first preamble nibble
+is sampled just after a core edge that lies 2 + RX_START_CYCLES cycles
+before a read slot (an edge of the rounding grid). The elastic margin is
 the start count RX_START_CYCLES (6) less the write and output register
 cycles. The drift row holds the last FCS nibble of a 1522-byte frame, 3059
 nibbles after the first preamble nibble, at 8 ps per nibble for a remote
@@ -1569,9 +1570,9 @@ clock 100 ppm fast against a core 100 ppm slow (or the reverse for the
 minimum). The holding register is loaded at the core cycle that mii_tx
 measured to lie midway between two TX edges. With zero routing delay it
 changes 10 to 20 ns after a TX edge and waits 20 to 30 ns for the next one.
-The maxima are bounds that are approached but never reached, since the
-first core edge after an RX edge and the TX edge before a core edge both
-lie strictly later.
+A TX edge that coincides with a core edge is first seen at the next core
+edge, so the 30 ns of that row and the totals built on it are approached
+but never reached. The same holds for the 0 ns of the first row.
 
 The routed design adds the delay from the RX edge to the toggle at
 rx_tog_sync1 (a) and subtracts the delay from the TX edge to the toggle at
@@ -1582,16 +1583,16 @@ its route. The clock-to-output cancels. nextpnr 0.11.1 times the global
 clock networks as ideal and reports no insertion delay, so the RX_CLK and
 TX_CLK insertion delays are assumed equal, since both clocks enter on
 PCLKT pins and reach a global network through a DCC in the same way. The
-routed terms of run C (runs/full, seeds 1 to 4) are given in the following
+routed terms of run D (runs/full, seeds 1 to 4) are given in the following
 table, taken from the crossing check.
 
 =========================================  ==============  ==============
 Routed term                                Port 0 to 3     Any RX to TX
 =========================================  ==============  ==============
-RX toggle route to rx_tog_sync1            0.775 to 1.124  0.764 to 1.136
-TX toggle route to tx_tog_sync1            0.914 to 0.923  0.771 to 1.164
-a less g, worst seed                       +0.20           +0.36
-Holding register to TX output register     1.537 to 1.830  1.477 to 1.970
+RX toggle route to rx_tog_sync1            0.775 to 1.136  0.764 to 1.136
+TX toggle route to tx_tog_sync1            0.764 to 0.990  0.764 to 1.116
+a less g, worst seed                       +0.37           +0.37
+Holding register to TX output register     1.389 to 2.074  1.136 to 2.314
 =========================================  ==============  ==============
 
 The holding register route only has to meet the setup of the TX output
@@ -1602,7 +1603,7 @@ delay. The bounds with routed delays are given in the following table.
 Bound                                                     Forwarding  Processing
 ========================================================  ==========  ==========
 zero routing delay                                        244.5       364.5
-routed, run C                                             244.9       364.7
+routed, run D                                             244.9       364.9
 routed, at the crossing bounds (toggle at most 3.0 ns)    247.5       367.5
 limit                                                     320         360
 ========================================================  ==========  ==========
@@ -1614,8 +1615,8 @@ three cycles. A capture falls on the first core edge after its toggle, so
 nibble i is captured at most 4i plus the drift plus one cycle after the
 first nibble, which is less than 3.45 cycles late over 3059 nibbles at
 200 ppm and therefore at most three whole cycles late. With RX_START_CYCLES
-at 5 a nibble is read no earlier than the first cycle in which it can be
-read, the processing bound falls to 354.5 ns (354.7 ns routed in run C and
+at 5 every nibble is still read in or after the first cycle in which it
+can be read, the processing bound falls to 354.5 ns (354.9 ns routed in run D and
 357.5 ns at the crossing bounds), and the forwarding bound to 234.5 ns. The
 minima fall by the same 10 ns.
 
@@ -1718,7 +1719,7 @@ table below.
 
 The columns give the node delay with the usual EtherCAT PHY at the limits
 of 10.1, with the [802.3] PHY maxima at the same limits, and with the usual
-EtherCAT PHY at the routed maxima of 10.2 (run C), rounded up to whole
+EtherCAT PHY at the routed maxima of 10.2 (run D), rounded up to whole
 nanoseconds. The design column exceeds the first for processing while the
 processing bound of 10.2 exceeds its limit.
 
@@ -2379,11 +2380,13 @@ SYNC0. This is within a 100 us cycle for every N up to 61 cycles, and takes
 12.5 Safe value
 ---------------
 
-Every output is at its safe value 0 unless all of the following hold:
+Every output is at its safe value 0 unless outputs_enable from esc_regs is
+1. outputs_enable is 1 only while all of the following hold (4.9):
 
 * AL status bits 3:0 equal 8 (OP), as set by the firmware,
-* the process data watchdog is running or disabled (4.9),
-* the PDI watchdog has not expired (4.9),
+* the process data watchdog is running, which needs a watchdog time other
+  than 0 at its last restart,
+* the PDI watchdog has not expired,
 * the sticky safe state is clear.
 
 The sticky safe state is set when either watchdog expires, when the CPU
@@ -2393,10 +2396,11 @@ sending after a trip therefore cannot drive the outputs again, and neither
 can a firmware that hangs in OP, until the firmware has re-entered OP. A
 reset of the CPU domain also sets AL status to INIT (4.6).
 
-esc_regs forms this rule in clk_core as the level outputs_enable. In every
-cycle in which outputs_enable is 0, every output and every staging register
-are cleared, so both are 0 from the next cycle (12.4), whatever else happens
-in that cycle. A record applied while outputs_enable is 0 changes neither
+A process data watchdog disabled by a time of 0 keeps every output at 0,
+although 0x0440 bit 0 reads 1. In every cycle in which outputs_enable is 0,
+io_engine clears every output and every staging register, so both are 0
+from the next cycle (12.4), whatever else happens in that cycle. A record
+applied while outputs_enable is 0 changes neither
 the outputs nor the staging registers, but its acknowledge and clear bits
 are processed as in 12.2, so the event FIFOs drain in SAFE-OP. When
 outputs_enable returns to 1 the outputs stay 0 until the next applied
@@ -3068,13 +3072,14 @@ and the order is not guaranteed in that case.
 ============
 
 The rule groups of this specification and the tests that cover them are
-listed in the following table. A row names the top-level tests (tb/top),
-unit benches (tb/unit) and reference model cases (tests/cases/model) that
-exercise it, which need not cover every item of its Test column. A row
-without a test is marked not built. The units marked "not in release" are
-the distributed clocks, the I/O channels, io_engine and the CPU subsystem.
-Every counterexample of the protocol models becomes a test in the row of the
-rule it breaks.
+listed in the following table. A row names the top-level tests (tb/top, run
+from the lists of tests/cases/top), the unit benches (tb/unit), the firmware
+host tests (fw-test, run by ``make fw-test``) and the reference model cases
+(tests/cases/model) that exercise it. A row marked "in part" has items of its
+Test column that no test covers, and a row without any test is marked "no
+test yet". Unit checks that fail on the present RTL are listed with their
+reason in tests/cases/unit/known_misses.lst. Every counterexample of the
+protocol models becomes a test in the row of the rule it breaks.
 
 =====  =================================  =======================================
 Ref.   Tests run                          Test
@@ -3096,7 +3101,7 @@ Ref.   Tests run                          Test
                                           addressed, ADP, data and WKC
 3.3    top commands; model 11             WKC with refused bytes, length 0, read
                                           only registers and parity errors
-3.5    not built                          IRQ field against event request and
+3.5    unit esc_regs, in part             IRQ field against event request and
                                           mask changes during a frame
 3.6    model 05                           reads after writes in one frame, plain
                                           memory kept after a bad FCS
@@ -3104,28 +3109,32 @@ Ref.   Tests run                          Test
                                           in one frame, commit cycle collisions,
                                           counter clear with an error in the
                                           commit cycle
-4.5    not built                          DL control fields and DL status bits
-                                          with link and clock changes
-4.6    not built                          AL control event, AL status event, CPU
-                                          reset to INIT
-4.9    not built                          both watchdogs with divider changes and
+4.5    top loop_ctrl; unit esc_regs, in   DL control fields and DL status bits
+       part                               with link and clock changes
+4.6    unit esc_regs; top cpu_restart,    AL control event, AL status event, CPU
+       in part                            reset to INIT
+4.9    top io_safe, in part               both watchdogs with divider changes and
                                           time 0
-4.10   not built                          EEPROM ownership, commands, refusal of
+4.10   top cpu_eeprom, cpu_esm, in part   EEPROM ownership, commands, refusal of
                                           the non-owner, missing acknowledge
-4.11   not built                          MDIO ownership, read and write, read
+4.11   top cpu_mdio, in part              MDIO ownership, read and write, read
                                           error
-4.15   top resets; unit esc_regs          ESC reset PDI sequences, broken and
-                                          mixed between sides
+4.15   top resets, cpu_restart; unit      ESC reset PDI sequences, broken and
+       esc_regs                           mixed between sides
 5      top fmmu; unit fmmu_bank           FMMU bit mapping over every start and
                                           stop bit, overlapping FMMUs, merged
                                           accesses, more than four physical bytes
-6      top syncman; unit sm_bank          mailbox and three-buffer on both sides,
+6      top syncman; unit sm_bank, pb      mailbox and three-buffer on both sides,
                                           bad frame drop, repeat, deactivate,
                                           configuration change, model
                                           counterexamples
-7.2    unit pmem                          injected parity errors on port A and
+6.1    unit pb                            per-byte refusal of PDI word accesses
+                                          across SyncManagers, hidden buffers
+                                          and plain memory, three-buffer lengths
+                                          1 to 9 and 64 at every start offset
+7.2    unit pmem, pb                      injected parity errors on port A and
                                           port B
-7.4    unit pmem                          port B access in every cycle of a
+7.4    unit pmem, pb                      port B access in every cycle of a
                                           partial frame-side write, both orders
                                           accepted
 8.2    top late_links, link_loss          power-up with late links, link loss and
@@ -3143,26 +3152,58 @@ Ref.   Tests run                          Test
 10     top delay, drift_fast              pin-to-pin delay of every nibble at
                                           +100 and -100 ppm remote and local, over
                                           many link-ups, against 10.1
-11     not built, not in release          receive times with return delays before,
+11     unit dc; top dc_receive_return     receive times with return delays before,
                                           during and long after the frame end
-11.3   not built, not in release          DC tracking at 0, 40 and 80 ppm with and
-                                          without a master that applies 0x0938
-11.1   not built, not in release          low half starting at 0xFFFFFFF0 with
+11.1   unit dc; top dc_wrap               low half starting at 0xFFFFFFF0 with
                                           captures in every cycle across the wrap
-11.7   not built, not in release          100 ppm reference, system time checked
-                                          at every SYNC0 after settling
-12.2   not built, not in release          event FIFO with lost frames, acknowledge
-                                          and overflow, time across a 2^40 wrap
-12.4   not built, not in release          output pin edges against frame end and
+11.3   unit dc; top dc_track_r0,          DC tracking at 0, 40 and 80 ppm with and
+       dc_track_r40, dc_track_r80, in     without a master that applies 0x0938
+       part
+11.4   unit dc; top dc_s2_follower,       compares of 4 and 8 bytes with the
+       dc_s2_reference                    terminal as reference and as follower,
+                                          sign and saturation of 0x092C, loop
+                                          steps, offset clearing the loop
+11.5   unit dc; top dc_sync_latch         SYNC0 and SYNC1 cyclic, single shot and
+                                          acknowledged, owner bits of 0x0980,
+                                          LATCH edges of both pins and polarities
+11.7   top dc_track_p100, dc_track_m100,  100 ppm reference, system time checked
+       in part                            at every SYNC0 after settling, three
+                                          terminals in a line, the first the
+                                          reference
+12.1   unit io; top io_counts             filter pass and block widths, counting at
+                                          the maximum rate, quadrature error,
+                                          latch time against the pin edge
+12.2   unit io; top io_fifo               event FIFO with lost frames, acknowledge
+                                          and overflow, clear window, time across
+                                          a 2^40 wrap
+12.3   unit io; top cpu_esm               record layout, SyncManager settings
+                                          that do not fit, lengths one below,
+                                          equal to and one above the records
+12.4   unit io; top io_sync, in part      output pin edges against frame end and
                                           SYNC0 with PDI and mailbox traffic
-12.5   not built, not in release          safe value on every dropped condition
-13     not built, not in release          ESM transitions, SDO objects, PDI bridge
-                                          refusal during core reset, store into
-                                          the protected image
-13.7   not built, not in release          CPU reset in mid-traffic after changing
-                                          initialized data, clean restart
-14     top resets, in part                reset of each domain alone in
-                                          mid-traffic and an access in the first
+12.5   unit io; top io_safe               safe value on every dropped condition
+13     unit cpu                           13.1 to 13.3: every instruction on
+                                          corner values, hazards, traps, CSRs,
+                                          interrupts, peripherals, ESC accesses
+                                          of every size, bridge refusal during
+                                          core reset
+13.4   top cpu_esm; fw-test               SII load at start, EEPROM offered and
+                                          taken back, image checksum
+13.5   top cpu_esm; fw-test               ESM transitions and refusals with their
+                                          codes, record lengths, OP conditions
+13.6   top cpu_sdo; fw-test               SDO uploads and downloads, segmented
+                                          transfers, aborts, PDO assignment,
+                                          mailbox repeat
+13.7   top cpu_restart; unit cpu          CPU reset in mid-traffic after changing
+                                          initialized data, clean restart, store
+                                          into the protected image, RAM enables
+                                          around every reset source
+14     top resets; unit cpu, pb, io, dc,  reset of each domain alone in
+       in part                            mid-traffic and an access in the first
                                           cycle after each reset ends
 =====  =================================  =======================================
+
+The top-level tests named dc_* and io_* are defined in
+tb/top/tb_tests_dc.svh and tb/top/tb_tests_io.svh but are not yet in a list
+of tests/cases/top, so no make target runs them.
 
