@@ -506,6 +506,13 @@ module floe_esc_top
   logic        mdio_out;
   logic        mdio_in;
 
+  // The PDI error counter takes every PDI bridge access with a refused byte
+  // and every port B parity error. pb_mux acknowledges one access at a time.
+  logic pdi_error;
+
+  assign pdi_error = (client_ack[1] && (|client_refused[1] || |client_perr[1]))
+                  || (client_ack[0] && |client_perr[0]);
+
   // An elastic buffer underrun is counted as an RX error of its port.
   esc_regs registers (
     .clk_core        (clk_core),
@@ -545,7 +552,7 @@ module floe_esc_top
     .ev_fwd_err      (ev_fwd_err),
     .ev_lost_link    (ev_lost_link),
     .ev_epu_err      (ev_epu_err),
-    .ev_pdi_err      (client_ack[1] && (|client_refused[1] || |client_perr[1])),
+    .ev_pdi_err      (pdi_error),
     .pd_write_done   (pd_write_done),
     .wdog_pd_expired (wdog_pd_expired),
     .led_run         (run_led),
