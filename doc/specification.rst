@@ -1545,7 +1545,7 @@ Step                                                Cycles  Fwd min  Fwd max  Pr
 RX edge to the first core edge after it                     0        10       0        10
 Synchronizer and capture (rx_tog_sync2, rx_cap)     2       20       20       20       20
 Elastic buffer write                                1       10       10       10       10
-Elastic margin                                      4       40       40       40       40
+Elastic margin                                      3       30       30       30       30
 Elastic buffer output register (rx_out)             1       10       10       10       10
 Rounding to the read phase                          0 to 3  0        30       0        30
 Drift over the longest frame at 200 ppm                     -24.5    24.5     -24.5    24.5
@@ -1554,7 +1554,7 @@ Processing unit pipeline (EPU_LATENCY)              12      0        0        12
 TX holding register load                            1       10       10       10       10
 Holding register to TX output register edge                 20       30       20       30
 TX output register edge to PHY sampling edge        4       40       40       40       40
-Total, zero routing delay                                   145.5    244.5    265.5    364.5
+Total, zero routing delay                                   135.5    234.5    255.5    354.5
 Limit                                                                320               360
 ==================================================  ======  =======  =======  =======  =======
 
@@ -1563,7 +1563,7 @@ because the read starts at the first cycle of the read phase after the
 start count. Both maxima are reached at once when the first preamble nibble
 is sampled just after a core edge that lies 2 + RX_START_CYCLES cycles
 before a read slot (an edge of the rounding grid). The elastic margin is
-the start count RX_START_CYCLES (6) less the write and output register
+the start count RX_START_CYCLES (5) less the write and output register
 cycles. The drift row holds the last FCS nibble of a 1522-byte frame, 3059
 nibbles after the first preamble nibble, at 8 ps per nibble for a remote
 clock 100 ppm fast against a core 100 ppm slow (or the reverse for the
@@ -1602,35 +1602,32 @@ delay. The bounds with routed delays are given in the following table.
 ========================================================  ==========  ==========
 Bound                                                     Forwarding  Processing
 ========================================================  ==========  ==========
-zero routing delay                                        244.5       364.5
-routed, run D                                             244.9       364.9
-routed, at the crossing bounds (toggle at most 3.0 ns)    247.5       367.5
+zero routing delay                                        234.5       354.5
+routed, run D                                             234.9       354.9
+routed, at the crossing bounds (toggle at most 3.0 ns)    237.5       357.5
 limit                                                     320         360
 ========================================================  ==========  ==========
 
-Forwarding meets its limit with 72 ns to spare. Processing does not meet
-360 ns even with zero routing delay. One core cycle must come out of the
-processing route. The elastic margin can give it, because it needs only
-three cycles. A capture falls on the first core edge after its toggle, so
-nibble i is captured at most 4i plus the drift plus one cycle after the
-first nibble, which is less than 3.45 cycles late over 3059 nibbles at
-200 ppm and therefore at most three whole cycles late. With RX_START_CYCLES
-at 5 every nibble is still read in or after the first cycle in which it
-can be read, the processing bound falls to 354.5 ns (354.9 ns routed in run D and
-357.5 ns at the crossing bounds), and the forwarding bound to 234.5 ns. The
-minima fall by the same 10 ns.
+Forwarding meets its limit with 85 ns to spare and processing with 5.5 ns
+at zero routing delay and 2.5 ns at the crossing bounds. The elastic margin
+is three cycles because no more is needed. A capture falls on the first core
+edge after its toggle, so nibble i is captured at most 4i plus the drift plus
+one cycle after the first nibble, which is less than 3.45 cycles late over
+3059 nibbles at 200 ppm and therefore at most three whole cycles late. Every
+nibble is thus read in or after the first cycle in which it can be read. A
+start count of 6, with four cycles of margin, gave 364.5 ns and missed the
+processing limit.
 
 The delay_worst test of the top-level testbench builds the maximum on
 purpose, with a remote clock at +100 ppm against a local one at -100 ppm,
 the TX edge 0.3 ns before a core edge, the first preamble nibble sampled
 0.5 ns after an edge of the rounding grid and one 1486-byte LRW in a 1522-byte
-VLAN-tagged frame. It measured 363.7 ns processing and 243.7 ns forwarding,
-0.8 ns below the bounds as the chosen phases predict, and so fails the
-processing limit. The delay_margin test builds the minimum the other way
-round and measured 266.3 ns and 146.3 ns, with one cycle of elastic margin
-left at the last nibble. With RX_START_CYCLES at 5 the same tests measured
-353.7 ns, 233.7 ns, 256.3 ns and 136.3 ns, with no cycle of margin left and
-no elastic buffer underrun.
+VLAN-tagged frame. It measured 353.7 ns processing and 233.7 ns forwarding,
+0.8 ns below the bounds as the chosen phases predict. The delay_margin test
+builds the minimum the other way round and measured 256.3 ns and 136.3 ns,
+with no cycle of elastic margin left at the last nibble and no elastic buffer
+underrun. With the start count of 6 the same tests measured 363.7 ns,
+243.7 ns, 266.3 ns and 146.3 ns.
 
 10.3 Repeatability
 ------------------
@@ -1645,10 +1642,10 @@ The remote clock drifts against the core, so once the traffic has moved the
 remote phase across a whole slot, the first row and the rounding of 10.2
 average half a slot (20 ns). With the terms of 10.2 the mean delay is then
 
-    mean = 23 cycles + 2.5 slots - lead + drift mean (processing)
-    mean = 11 cycles + 2.5 slots - lead + drift mean (forwarding)
+    mean = 22 cycles + 2.5 slots - lead + drift mean (processing)
+    mean = 10 cycles + 2.5 slots - lead + drift mean (forwarding)
 
-which is 330 ns less the lead and 210 ns less the lead at zero routing
+which is 320 ns less the lead and 200 ns less the lead at zero routing
 delay. The lead is the time from a TX edge to the holding register update,
 10 to 20 ns, and it is the only term fixed at link-up, so it moves the mean
 by at most 10 ns between link-ups. The drift mean is the drift of the

@@ -26,6 +26,7 @@ package floe_esc_pkg;
   localparam int EPU_LATENCY   = 12;     // input strobe to output strobe of the same nibble
   localparam int RING_LATENCY  = 2;      // ring switch and TX pipeline to holding register
   localparam int SLOT_CYCLES   = 4;      // core cycles per nibble
+  localparam int RX_START      = 5;      // first nibble at the core to elastic buffer read start
 
   // --------------------------------------------------------------------------
   // Nibble stream on the slot grid

@@ -27,9 +27,10 @@ module dc_rx_stamp
   // --------------------------------------------------------------------------
   // Slot rounding
   // --------------------------------------------------------------------------
-  // The elastic buffer puts the first strobe 5 to 8 cycles after rx_sof, 5
-  // when the frame meets the slot grid without rounding.
-  localparam logic [3:0] SOF_TO_STROBE = 4'd5;
+  // The elastic buffer puts the first strobe RX_START - 1 to RX_START + 2
+  // cycles after rx_sof, RX_START - 1 when the frame meets the slot grid
+  // without rounding.
+  localparam logic [3:0] SOF_TO_STROBE = 4'(RX_START - 1);
 
   logic       in_frame;
   logic       sof_seen;

@@ -55,12 +55,12 @@ module dc_unit
   // Fixed offsets
   // ==========================================================================
   // Receive times are taken at the first strobe on the slot grid. That strobe
-  // leaves the elastic buffer RX_START_CYCLES (6) plus the rounding after the
+  // leaves the elastic buffer RX_START cycles plus the rounding after the
   // capture, which is 30 ns after the RX edge, so the frame start in local
-  // time is the strobe cycle less 90 ns plus the rounding. LATCH edges reach
+  // time is the strobe cycle less 30 + 10 RX_START ns plus the rounding. LATCH edges reach
   // the edge detector two cycles after the pin, and the SYNC compare runs
   // two cycles ahead of the pin register.
-  localparam logic [63:0] RX_TIME_LAG  = 64'd90;
+  localparam logic [63:0] RX_TIME_LAG  = 64'(30 + 10 * RX_START);
   localparam logic [63:0] LATCH_LAG    = 64'd20;
   localparam logic [63:0] SYNC_LEAD    = 64'd20;
 

@@ -6,10 +6,11 @@
 module mii_rx
   import floe_esc_pkg::*;
 #(
-  // One cycle to write the buffer, one for the output register and one
-  // nibble of margin. The margin covers 2.45 cycles of drift over 3060
-  // nibbles at 200 ppm plus one cycle of capture quantization.
-  parameter int RX_START_CYCLES = 6
+  // One cycle to write the buffer, one for the output register and three
+  // cycles of margin. A nibble is captured less than 3.45 cycles after its
+  // place on the slot grid (2.45 cycles of drift over 3060 nibbles at
+  // 200 ppm plus one cycle of capture quantization), so three whole cycles.
+  parameter int RX_START_CYCLES = RX_START
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

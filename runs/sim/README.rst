@@ -66,7 +66,15 @@ working tree, built with ``make sim-build`` (Verilator 5.046, -O0), on the
 seeds of full.lst: delay_worst and delay_margin on seeds 17 and 37, and
 delay_repeat on seeds 19, 20, 39, 40, 59, 60, 79 and 80 with four power-ups
 and link-ups each. The logs were judged with ``tb/top/run_sim.py --judge``.
-Every frame matched the reference model byte for byte.
+Every frame matched the reference model byte for byte. The set was run on
+the working tree before and after commit 9f64b67. delay_worst and
+delay_margin gave the same figures both times. The delay_repeat figures
+below come from the later run, and the earlier one, whose test did not yet
+measure the TX lead before its traffic, gave spreads of 10.30 ns
+(processing) and 6.59 ns (forwarding). On
+the loaded machine a delay_repeat run of four link-ups took about 100 s
+(20 us of simulated time per second), delay_worst and delay_margin about
+30 s each.
 
 delay_worst sets the remote clocks to +100 ppm and the local oscillator to
 -100 ppm, puts the TX edges of ports 2 and 3 0.3 ns before a core edge and
@@ -85,7 +93,7 @@ count (the elastic buffer write, its output register and the TX holding
 register load) and the drift within the longest frame, 24.5 ns. The budget
 was rederived from the RTL stage by stage. Its zero-delay bound of 364.5 ns
 is reached to 0.8 ns, as the chosen phases predict. The routed toggle
-delays of run C (runs/full) add at most 0.2 ns on the route from port 0 to
+delays of run D (runs/full) add at most 0.4 ns on the route from port 0 to
 port 3. One cycle must come out of the processing route, and the elastic
 margin can give it, since it needs three cycles and has four. A copy of
 mii_rx.sv with RX_START_CYCLES at 5, kept in the build folder only, was

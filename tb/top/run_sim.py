@@ -12,6 +12,7 @@ import subprocess
 import sys
 
 CASES = "tests/cases/top"
+MISSES = os.path.join(CASES, "known_misses.lst")
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 DELAY_MEAN = re.compile(r"^DELAYMEAN (\S+) (.+) (forwarding|processing) (-?[0-9.]+)$")
 NIBBLE_NS = 40.0
@@ -92,6 +93,41 @@ def judge(text, returncode):
     return reasons
 
 
+# ----------------------------------------------------------------------------
+# Known misses
+# ----------------------------------------------------------------------------
+# Each row names a run and one message. A listed run must fail, and every
+# FAIL line of it must carry one of its listed messages, each seen at least
+# once, so a new failure in a listed run is never hidden.
+def read_misses(path):
+    misses = {}
+    if not os.path.exists(path):
+        return misses
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if not line:
+                continue
+            fields = line.split(None, 2)
+            if len(fields) < 3 or not fields[1].isdigit():
+                sys.exit(f"{path}:{number}: expected a test, a seed and a message")
+            misses.setdefault((fields[0], int(fields[1])), []).append(fields[2])
+    return misses
+
+
+def judge_miss(messages, text, reasons):
+    fails = [line for line in text.splitlines() if line.startswith("FAIL ")]
+    if not reasons:
+        return ["listed as a known miss but passed"]
+    other = [line for line in fails if not any(message in line for message in messages)]
+    unseen = [message for message in messages if not any(message in line for line in fails)]
+    problems = [f"failure not in the known-miss list: {line}" for line in other[:1]]
+    problems += [f"listed message not seen: '{message}'" for message in unseen]
+    if not fails:
+        problems.append(f"failed without a FAIL line: {'; '.join(reasons)}")
+    return problems
+
+
 def delay_means(texts, test=None):
     means = {"forwarding": [], "processing": []}
     for text in texts:
@@ -151,12 +187,13 @@ def run_one(binary, out_dir, name, seed, plusargs, label=""):
     return name, seed, text, code, log
 
 
-def run_set(binary, out_dir, runs, jobs):
+def run_set(binary, out_dir, runs, jobs, misses=None):
+    misses = misses or {}
     if not os.access(binary, os.X_OK):
         print(f"FAIL simulator binary {binary} missing")
         return 1, [], 0
     os.makedirs(os.path.join(out_dir, "logs"), exist_ok=True)
-    passed, failed, texts = 0, 0, []
+    passed, failed, known, texts = 0, 0, 0, []
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
         futures = [pool.submit(run_one, binary, out_dir, *run) for run in runs]
         for future in futures:
@@ -166,12 +203,22 @@ def run_set(binary, out_dir, runs, jobs):
             figures = [line for line in text.splitlines() if line.startswith(("DELAY", "CLOCKS"))]
             for line in figures:
                 print("  " + line)
-            if reasons:
+            if (name, seed) in misses:
+                problems = judge_miss(misses[(name, seed)], text, reasons)
+                if problems:
+                    failed += 1
+                    print(f"FAIL {name} seed {seed}: {'; '.join(problems)} ({log})")
+                else:
+                    known += 1
+                    print(f"MISS {name} seed {seed}: known miss, {'; '.join(misses[(name, seed)])}")
+            elif reasons:
                 failed += 1
                 print(f"FAIL {name} seed {seed}: {'; '.join(reasons)} ({log})")
             else:
                 passed += 1
                 print(f"PASS {name} seed {seed}")
+    if known:
+        print(f"{known} listed known misses failed as listed")
     return failed, texts, passed
 
 
@@ -215,7 +262,7 @@ def main():
     lst = os.path.join(CASES, f"{args.set}.lst")
     runs = read_list(lst)
     minimum = 8 if args.set == "full" else 2
-    failed, texts, passed = run_set(binary, out_dir, runs, args.jobs)
+    failed, texts, passed = run_set(binary, out_dir, runs, args.jobs, read_misses(MISSES))
     print_test_spreads(texts)
     for reason in judge_spread(delay_means(texts), minimum):
         print(f"FAIL {reason}")
@@ -283,6 +330,33 @@ def selftest(binary, out_dir, jobs):
         else:
             print(f"FAIL selftest: {name} was accepted")
             failed += 1
+
+    # A known-miss list must refuse a listed run that passes, a message that
+    # never appears and a malformed row
+    try:
+        read_misses(os.path.join(CASES, "bad_misses_format.miss"))
+    except SystemExit as stop:
+        print(f"PASS selftest: bad_misses_format.miss refused ({stop})")
+        passed += 1
+    else:
+        print("FAIL selftest: bad_misses_format.miss was accepted")
+        failed += 1
+    listed = read_misses(os.path.join(CASES, "bad_misses_passing.miss")).get(("forward", 5))
+    problems = judge_miss(listed, clean, judge(clean, code)) if listed else ["no row for forward 5"]
+    if listed and problems:
+        print(f"PASS selftest: bad_misses_passing.miss refused ({problems[0]})")
+        passed += 1
+    else:
+        print(f"FAIL selftest: bad_misses_passing.miss was accepted ({'; '.join(problems)})")
+        failed += 1
+    wrong = "FAIL forward: frame 3 (x) at port 2: byte 20 is 01, expected 00\n0 passed, 1 failed\n"
+    problems = judge_miss(["byte 21 is"], wrong, judge(wrong, 1))
+    if problems:
+        print(f"PASS selftest: a miss with another message refused ({problems[0]})")
+        passed += 1
+    else:
+        print("FAIL selftest: a miss with another message was accepted")
+        failed += 1
 
     for name in sorted(os.listdir(CASES)):
         if not name.startswith("bad_") or not name.endswith(".log"):
