@@ -5,7 +5,7 @@
 
 SIM_DIR     := $(BUILD)/sim
 SIM_BIN     := $(SIM_DIR)/obj/Vtb_top
-SIM_JOBS    ?= 2
+SIM_JOBS    ?= 4
 SIM_OPT     ?= -O0
 SIM_SIM_FILES := $(shell grep -v '^\s*\(#\|$$\)' tb/sim/files.f)
 SIM_TB      := tb/top/tb_pkg.sv tb/top/tb_clock.sv tb/top/tb_mii_phy.sv tb/top/tb_top.sv

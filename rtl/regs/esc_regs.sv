@@ -986,7 +986,7 @@ module esc_regs
   // Frame-side read pipeline
   // ==========================================================================
 
-  // Address, entry select, byte select, region select, output: exactly
+  // Address, byte select, entry select, region select, output: exactly
   // PORTA_LATENCY register stages from reg_rd_req to reg_rdata.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) read_valid <= '0;
@@ -999,20 +999,59 @@ module esc_regs
     read_addr[3] <= read_addr[2];
   end
 
-  // Stage 2: one FMMU, one SyncManager and the misc word select
-  logic [FMMU_BYTES*8-1:0] read_fmmu;
-  logic [SM_BYTES*8-1:0]   read_sm;
-  logic [MISC_WORDS-1:0]   read_misc_select;
+  // Stage 2: byte of every FMMU and SyncManager, misc word select
+  // Each FMMU and SyncManager has its own copy of the offset register, and
+  // the entry selects of stage 3 have theirs, to keep the address nets short
+  // in the full device. The keep on each block stops synthesis from merging
+  // the copies, which are packed because an unpacked array becomes a memory
+  // that loses it.
+  logic [NUM_FMMU-1:0][3:0] read_fmmu_offset;
+  logic [NUM_SM-1:0][2:0]   read_sm_offset;
+  logic [NUM_FMMU-1:0][7:0] read_fmmu_entry;
+  logic [NUM_SM-1:0][7:0]   read_sm_entry;
+  logic [3:0]               read_fmmu_index;
+  logic [3:0]               read_sm_index;
+  logic [MISC_WORDS-1:0]    read_misc_select;
+
+  for (genvar n = 0; n < NUM_FMMU; n++) begin : g_read_fmmu
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      read_fmmu_offset[n] <= reg_rd_addr[3:0];
+    end
+
+    always_ff @(posedge clk_core) begin
+      read_fmmu_entry[n] <= fmmu_byte[n][read_fmmu_offset[n]];
+    end
+  end
+
+  for (genvar n = 0; n < NUM_SM; n++) begin : g_read_sm
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      read_sm_offset[n] <= reg_rd_addr[2:0];
+    end
+
+    always_ff @(posedge clk_core) begin
+      read_sm_entry[n] <= sm_image[n][8*read_sm_offset[n] +: 8];
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    read_fmmu_index <= read_addr[1][7:4];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    read_sm_index <= read_addr[1][6:3];
+  end
 
   always_ff @(posedge clk_core) begin
-    read_fmmu <= fmmu_image[read_addr[1][7:4]];
-    read_sm   <= sm_image[read_addr[1][6:3]];
     for (int i = 0; i < MISC_WORDS; i++) begin
       read_misc_select[i] <= read_addr[1][11:2] == MISC_WORD[12*i+2 +: 10];
     end
   end
 
-  // Stage 3: byte of the FMMU and SyncManager, misc word
+  // Stage 3: FMMU and SyncManager entry, misc word
   logic [7:0]  read_fmmu_byte;
   logic [7:0]  read_sm_byte;
   logic [31:0] read_misc_word;
@@ -1030,8 +1069,8 @@ module esc_regs
   end
 
   always_ff @(posedge clk_core) begin
-    read_fmmu_byte <= read_fmmu[8*read_addr[2][3:0] +: 8];
-    read_sm_byte   <= read_sm[8*read_addr[2][2:0] +: 8];
+    read_fmmu_byte <= read_fmmu_entry[read_fmmu_index];
+    read_sm_byte   <= read_sm_entry[read_sm_index];
     read_misc_word <= misc_word_or;
     read_misc_hit  <= misc_hit_or;
   end
