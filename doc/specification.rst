@@ -1667,17 +1667,18 @@ following table.
 ===========  =========  =========  ========  ================
 Delay        Lowest     Highest    Spread    Predicted spread
 ===========  =========  =========  ========  ================
-processing   309.13 ns  319.67 ns  10.54 ns  9.51 ns
-forwarding   191.00 ns  197.12 ns  6.12 ns   6.19 ns
+processing   299.44 ns  309.35 ns  9.91 ns   9.51 ns
+forwarding   181.20 ns  187.31 ns  6.11 ns   6.18 ns
 ===========  =========  =========  ========  ================
 
 The predicted spread holds the lead and the drift mean of each link-up.
-The processing spread exceeds the 10 ns of the lead by 0.54 ns. Each mean
-differs from the value predicted by its measured lead and drift mean by
--0.92 to +1.15 ns (forwarding -0.83 to +0.81 ns), because one sweep samples
+Each mean differs from the value predicted by its measured lead and drift
+mean by -0.85 to +0.66 ns (forwarding -0.89 to +0.54 ns), because one sweep samples
 the slot in 27 to 36 steps of 1.1 to 1.5 ns, so the rounding does not average
 to exactly half a slot. A mean over finite traffic therefore repeats within
-10 ns plus that sampling residual, inside the 40 ns limit. The spread of
+10 ns plus that sampling residual, inside the 40 ns limit. These figures
+come from the start count of 5; with 6 the same runs gave 10.54 ns and
+6.12 ns, every mean 10 ns higher. The spread of
 34.66 ns recorded earlier (runs/sim) came from link-ups with eight frames
 each, whose means held the rounding of those few frames.
 
