@@ -58,8 +58,8 @@ ring. It ended with "47 passed, 0 failed" and the same delay figures: 355.6
 ns processing and 239.0 ns forwarding at most, and spreads of the means of
 34.66 ns and 24.81 ns over 32 power-ups and link-ups.
 
-3 Delay bound and mean repeat, working tree
-===========================================
+3 Delay bound and mean repeat, commit a6f7c47
+=============================================
 
 The delay tests delay_worst, delay_margin and delay_repeat were run on the
 working tree, built with ``make sim-build`` (Verilator 5.046, -O0), on the
@@ -134,3 +134,31 @@ report and which 10.2 assumes equal, and any simulation with routed delays.
 The RX_START_CYCLES 5 build is not the tree's RTL. The self-test rows of
 tests/cases/top/delay_selftest.lst were run by hand, and each failed with
 its message, but ``make sim-selftest`` does not read that file.
+
+4 Delay tests with the five-cycle start, commit 9a94a90
+=======================================================
+
+Commit 9a94a90 moved RX_START to 5 in the RTL. The build of that tree
+(``make sim-build``, Verilator 5.046, -O0, with the firmware running on the
+CPU) ran delay_worst, delay_margin, drift_fast and drift_slow on seeds 17,
+17, 9 and 10, and delay_repeat on seeds 19, 20, 39, 40, 59, 60, 79 and 80
+with four power-ups and link-ups each, judged with ``tb/top/run_sim.py
+--judge --min-means 32``. Every run passed. The figures are given in the
+following table.
+
+=================================  ============  ============
+Figure                             Processing    Forwarding
+=================================  ============  ============
+delay_worst maximum                353.7 ns      233.7 ns
+delay_margin minimum               256.3 ns      136.3 ns
+drift_fast maximum                 349.4 ns      225.2 ns
+drift_slow maximum                 321.7 ns      202.7 ns
+delay_repeat spread of 32 means    9.91 ns       6.11 ns
+predicted spread of the means      9.51 ns       6.18 ns
+=================================  ============  ============
+
+The processing spread now lies within the 10 ns of specification 10.3.
+Each mean is within -0.85 to +0.66 ns of its prediction. The selftest row of
+delay_worst with the aim 20 ns off the worst phase failed with "reaches the
+analytic bound", as it must, and is now in tests/cases/top/selftest.lst.
+
