@@ -17,6 +17,6 @@ void app_init(void)
 void app_poll(void)
 {
   sii_poll();
-  esm_poll();
+  if (esm_poll()) sii_restore();
   mailbox_poll();
 }

@@ -221,8 +221,16 @@ void esm_init(void)
   publish();
 }
 
-void esm_poll(void)
+// Returns 1 when AL status no longer holds the state that was written,
+// which only a reset of clk_core alone can cause; the state machine then
+// starts again from INIT.
+int esm_poll(void)
 {
+  if ((esc_read32(ESC_AL_STATUS) & AL_STATE_MASK) != state) {
+    esm_init();
+    return 1;
+  }
+
   if (esc_read32(ESC_AL_EVENT_REQUEST) & 1u) {
     request((uint16_t)esc_read32(ESC_AL_CONTROL));
   }
@@ -234,6 +242,7 @@ void esm_poll(void)
   if (state == AL_STATE_OP && !(esc_read32(ESC_WDOG_STATUS_PD) & 1u)) {
     refuse(AL_CODE_PD_WATCHDOG);
   }
+  return 0;
 }
 
 uint8_t esm_state(void) { return state; }

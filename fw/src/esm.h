@@ -16,7 +16,7 @@
 #define INPUT_RECORD_LENGTH    256u
 
 void    esm_init(void);
-void    esm_poll(void);
+int     esm_poll(void);
 uint8_t esm_state(void);
 int     esm_error(void);
 

@@ -61,6 +61,15 @@ static void failed_try(void)
   else                    phase = SII_ISSUE;
 }
 
+// A reset of clk_core alone returns the alias and the pulse length to their
+// reset values, while the loaded image stays in RAM, so they are written again.
+void sii_restore(void)
+{
+  if (phase != SII_LOADED) return;
+  esc_write16(ESC_STATION_ALIAS, words[4]);
+  esc_write16(ESC_DC_PULSE_LENGTH, words[2]);
+}
+
 void sii_init(void)
 {
   phase      = SII_WAIT_OFFER;

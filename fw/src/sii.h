@@ -15,6 +15,7 @@ enum sii_phase { SII_WAIT_OFFER, SII_ISSUE, SII_BUSY, SII_LOADED, SII_FAILED };
 
 void     sii_init(void);
 void     sii_poll(void);
+void     sii_restore(void);
 int      sii_phase(void);
 
 // Vendor, product, revision and serial, 0 until loaded

@@ -64,6 +64,15 @@ struct SyncManagerState {
   bool read_event   = false;            // frame-side three-buffer read, to frame end
 };
 
+// EEPROM or MII management command engine, as far as the registers show it
+struct MasterState {
+  bool busy         = false;
+  int  command      = 0;        // running command, reads 0 while idle
+  bool write_enable = false;
+  bool error_13     = false;    // EEPROM command error, MDIO read error
+  bool error_14     = false;    // EEPROM write enable error, MDIO command error
+};
+
 struct SmResult {
   bool     hit   = false;
   bool     allow = true;
@@ -113,6 +122,7 @@ class Model {
   void set_mem(uint16_t addr, uint8_t value);
   void event(int which);
   void set_live(int which, int value);
+  void master_done(int which, bool error, uint32_t low, uint32_t high);
 
   uint16_t ecat_event() const;
   uint32_t al_event() const;
@@ -150,6 +160,12 @@ class Model {
   void cpu_reset();
   void track_dl_status();
 
+  // EEPROM and MII management
+  int  master_value(uint16_t addr) const;
+  void master_write(bool pdi, const std::map<uint16_t, uint8_t>& bytes);
+  void eeprom_write(const std::map<uint16_t, uint8_t>& bytes);
+  void mdio_write(const std::map<uint16_t, uint8_t>& bytes);
+
   // SyncManagers
   bool sm_configured(int n) const;
   bool sm_active(int n) const;
@@ -171,6 +187,8 @@ class Model {
 
   std::array<RegInfo, kRegWindow> info_{};
   std::array<SyncManagerState, kSyncManagers> sm_{};
+  MasterState eeprom_;
+  MasterState mdio_;
   std::map<uint16_t, uint8_t> staged_;
   std::array<bool, kPorts> up_{};
   std::array<bool, kPorts> link_{};
@@ -253,7 +271,7 @@ void Model::build_reg_info() {
   define(0x0442, 1, true,  false, 0, kGroupWatchdogPd);
   define(0x0443, 1, true,  false, 0, kGroupWatchdogPdi);
 
-  // EEPROM and MII management, registers only
+  // EEPROM and MII management, 0x0502 and 0x0510 shown by master_value
   define(0x0500, 1,  true,  false, 0);
   define(0x0501, 1,  false, true,  0);
   define(0x0502, 14, true,  true,  0, kNoGroup, kOwnerSii);
@@ -281,6 +299,7 @@ int Model::reg_value(uint16_t addr) const {
   if (addr >= 0x0220 && addr <= 0x0223) return (al_event() >> (8 * (addr - 0x0220))) & 0xFF;
   if (addr == 0x0440 || addr == 0x0441) return (live_wdog_status_ >> (8 * (addr & 1))) & 0xFF;
   if (addr >= 0x0800 && addr < 0x0880 && (addr & 7) == 5) return sm_status((addr - 0x0800) >> 3);
+  if (addr >= 0x0500 && addr < 0x0518) return master_value(addr);
   return reg[addr];
 }
 
@@ -351,6 +370,116 @@ void Model::cpu_reset() {
 }
 
 // ----------------------------------------------------------------------------
+// EEPROM and MII management
+// ----------------------------------------------------------------------------
+int Model::master_value(uint16_t addr) const {
+  uint16_t eeprom = uint16_t(0x00C0 | (eeprom_.write_enable ? 0x0001 : 0) | (eeprom_.command << 8) |
+                             (eeprom_.error_13 ? 0x2000 : 0) | (eeprom_.error_14 ? 0x4000 : 0) |
+                             (eeprom_.busy ? 0x8000 : 0));
+  uint16_t mdio = uint16_t(0x0002 | (mdio_.write_enable ? 0x0001 : 0) | (mdio_.command << 8) |
+                           (mdio_.error_13 ? 0x2000 : 0) | (mdio_.error_14 ? 0x4000 : 0) |
+                           (mdio_.busy ? 0x8000 : 0));
+  switch (addr) {
+    case 0x0500: return reg[addr] & 0x03;
+    case 0x0501: return reg[addr] & 0x01;
+    case 0x0502: return eeprom & 0xFF;
+    case 0x0503: return eeprom >> 8;
+    case 0x0510: return mdio & 0xFF;
+    case 0x0511: return mdio >> 8;
+    case 0x0512: case 0x0513: return reg[addr] & 0x1F;
+    case 0x0516: case 0x0517: return reg[addr] & 0x01;
+    default: return reg[addr];
+  }
+}
+
+// One write, a PDI access or the commit of one frame. Ownership before the
+// write judges the command and data bytes, so a frame that changes
+// ownership and writes a command in one commit is judged by the old owner.
+void Model::master_write(bool pdi, const std::map<uint16_t, uint8_t>& bytes) {
+  std::map<uint16_t, uint8_t> eeprom, mdio;
+  for (const auto& [addr, value] : bytes) {
+    if (addr >= 0x0502 && addr < 0x0510 && pdi == pdi_owns(kOwnerSii)) eeprom[addr] = value;
+    if (addr >= 0x0510 && addr < 0x0516 && pdi == pdi_owns(kOwnerMii)) mdio[addr] = value;
+  }
+  if (!eeprom.empty()) eeprom_write(eeprom);
+  if (!mdio.empty()) mdio_write(mdio);
+
+  // ownership bytes, each written by its own side only
+  for (const auto& [addr, value] : bytes) {
+    bool own_side = pdi ? addr == 0x0501 || addr == 0x0517 : addr == 0x0500 || addr == 0x0516;
+    if (own_side) reg[addr] = value;
+  }
+}
+
+void Model::eeprom_write(const std::map<uint16_t, uint8_t>& bytes) {
+  if (eeprom_.busy) return;
+  for (const auto& [addr, value] : bytes)
+    if (addr >= 0x0504) reg[addr] = value;
+  auto control = bytes.find(0x0502);
+  bool enable = control != bytes.end() && (control->second & 1);
+  if (control != bytes.end()) eeprom_.write_enable = enable;
+
+  auto command = bytes.find(0x0503);
+  int value = command != bytes.end() ? command->second & 7 : 0;
+  if (value == 0) return;
+  if (value == 1 || (value == 2 && enable)) {
+    eeprom_.busy = true;
+    eeprom_.command = value;
+    eeprom_.error_13 = eeprom_.error_14 = false;
+  } else {
+    eeprom_.write_enable = false;
+    eeprom_.error_13 = value != 2;
+    eeprom_.error_14 = value == 2;
+  }
+}
+
+void Model::mdio_write(const std::map<uint16_t, uint8_t>& bytes) {
+  if (mdio_.busy) return;
+  for (const auto& [addr, value] : bytes)
+    if (addr >= 0x0512) reg[addr] = value;
+  auto control = bytes.find(0x0510);
+  bool enable = control != bytes.end() && (control->second & 1);
+  if (control != bytes.end()) mdio_.write_enable = enable;
+
+  auto command = bytes.find(0x0511);
+  int value = command != bytes.end() ? command->second & 3 : 0;
+  if (value == 0) return;
+  mdio_.error_13 = mdio_.error_14 = false;
+  if (value == 1 || (value == 2 && enable)) {
+    mdio_.busy = true;
+    mdio_.command = value;
+  } else {
+    mdio_.write_enable = false;
+    mdio_.error_14 = true;
+  }
+}
+
+// The command engines run in time, which the model does not hold, so the
+// testbench reports each end with the result that the engine produced.
+void Model::master_done(int which, bool error, uint32_t low, uint32_t high) {
+  MasterState& state = which == 0 ? eeprom_ : mdio_;
+  if ((which != 0 && which != 1) || !state.busy) {
+    errors++;
+    return;
+  }
+  bool read = state.command == 1;
+  state.busy = false;
+  state.command = 0;
+  state.write_enable = false;
+  state.error_13 = error;
+  if (!read || error) return;
+  if (which == 0) {
+    for (int i = 0; i < 4; i++) {
+      reg[0x0508 + i] = uint8_t(low >> (8 * i));
+      reg[0x050C + i] = uint8_t(high >> (8 * i));
+    }
+  } else {
+    reg[0x0514] = uint8_t(low);
+    reg[0x0515] = uint8_t(low >> 8);
+  }
+}
+
+// ----------------------------------------------------------------------------
 // Reset and ports
 // ----------------------------------------------------------------------------
 void Model::reset() {
@@ -358,6 +487,8 @@ void Model::reset() {
   mem.fill(0);
   parity_bad.fill(false);
   sm_.fill(SyncManagerState());
+  eeprom_ = MasterState();
+  mdio_ = MasterState();
   staged_.clear();
   up_.fill(false);
   link_.fill(false);
@@ -453,10 +584,13 @@ void Model::commit() {
   for (int i = 0; i < 128; i++) sm_before[i] = reg[0x0800 + i];
   bool groups[kGroupCount] = {false};
   bool loop_written = false;
+  std::map<uint16_t, uint8_t> master_bytes;
 
   for (const auto& [addr, value] : staged_) {
     const RegInfo& entry = info_[addr];
-    if (entry.group != kNoGroup) {
+    if (addr >= 0x0500 && addr < 0x0518) {
+      master_bytes[addr] = value;
+    } else if (entry.group != kNoGroup) {
       groups[entry.group] = true;
     } else if (addr == 0x0041) {
       reset_sequence(value);
@@ -467,6 +601,7 @@ void Model::commit() {
     }
   }
   staged_.clear();
+  if (!master_bytes.empty()) master_write(false, master_bytes);
 
   for (int addr = 0x0300; addr < kRegWindow; addr++)
     if (info_[addr].group != kNoGroup && groups[info_[addr].group]) reg[addr] = 0;
@@ -672,7 +807,10 @@ bool Model::pdi_byte_write(uint16_t addr, uint8_t value) {
   if (is_reg(addr)) {
     const RegInfo& entry = info_[addr];
     if (!entry.pdi_write) return true;
-    if (entry.owner != kNoOwner && !pdi_owns(entry.owner)) return true;
+    if (addr >= 0x0500 && addr < 0x0518) {
+      master_write(true, {{addr, value}});
+      return true;
+    }
     if (addr == 0x0041) {
       reset_sequence(value);
       return true;
@@ -708,6 +846,16 @@ uint32_t Model::pdi_word_read(uint16_t addr, int enables) {
 
 void Model::pdi_word_write(uint16_t addr, int enables, uint32_t data) {
   bool refused = false;
+
+  // one PDI access is one write of the EEPROM or MDIO registers
+  if (addr >= 0x0500 && addr < 0x0518) {
+    std::map<uint16_t, uint8_t> bytes;
+    for (int i = 0; i < 4; i++)
+      if (enables & (1 << i)) bytes[uint16_t(addr + i)] = uint8_t(data >> (8 * i));
+    master_write(true, bytes);
+    pdi_refused = false;
+    return;
+  }
   for (int i = 0; i < 4; i++)
     if ((enables & (1 << i)) && !pdi_byte_write(uint16_t(addr + i), uint8_t(data >> (8 * i))))
       refused = true;
@@ -1243,6 +1391,10 @@ void esc_model_in_cut(void* model, int at, int reason) {
 int  esc_model_pdi_refused(void* model) { return self(model)->pdi_refused; }
 void esc_model_reg_event(void* model, int which) { self(model)->event(which); }
 void esc_model_set_live(void* model, int which, int value) { self(model)->set_live(which, value); }
+
+void esc_model_master_done(void* model, int which, int error, int low, int high) {
+  self(model)->master_done(which, error != 0, uint32_t(low), uint32_t(high));
+}
 
 int esc_model_pu_errors(void* model)  { return self(model)->reg[0x030C]; }
 int esc_model_ecat_event(void* model) { return self(model)->ecat_event(); }

@@ -100,6 +100,13 @@ void  esc_model_reg_event(void* model, int which);
 //   3  ECAT event request bit 0 (DC latch)
 void  esc_model_set_live(void* model, int which, int value);
 
+// End of an EEPROM (which 0) or MDIO (which 1) command, with the error bit
+// 13 and the data it read (EEPROM bytes 0x0508 to 0x050F in low and high,
+// MDIO data in low bits 15:0). The model starts, refuses and ignores
+// commands itself and keeps busy until this call. A call while the model
+// holds no command counts in esc_model_errors.
+void  esc_model_master_done(void* model, int which, int error, int low, int high);
+
 int   esc_model_pu_errors(void* model);     // 0x030C
 int   esc_model_ecat_event(void* model);    // 0x0210
 int   esc_model_al_event(void* model);      // 0x0220

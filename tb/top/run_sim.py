@@ -296,9 +296,9 @@ def read_selftest(path):
 def selftest(binary, out_dir, jobs):
     failed, passed = 0, 0
     os.makedirs(os.path.join(out_dir, "logs"), exist_ok=True)
-    _, _, clean, code, log = run_one(binary, out_dir, "forward", 5, [])
-    if judge(clean, code):
-        print(f"FAIL selftest baseline: {'; '.join(judge(clean, code))} ({log})")
+    _, _, clean, clean_code, log = run_one(binary, out_dir, "forward", 5, [])
+    if judge(clean, clean_code):
+        print(f"FAIL selftest baseline: {'; '.join(judge(clean, clean_code))} ({log})")
         failed += 1
     else:
         print("PASS selftest baseline passes")
@@ -342,7 +342,7 @@ def selftest(binary, out_dir, jobs):
         print("FAIL selftest: bad_misses_format.miss was accepted")
         failed += 1
     listed = read_misses(os.path.join(CASES, "bad_misses_passing.miss")).get(("forward", 5))
-    problems = judge_miss(listed, clean, judge(clean, code)) if listed else ["no row for forward 5"]
+    problems = judge_miss(listed, clean, judge(clean, clean_code)) if listed else ["no row for forward 5"]
     if listed and problems:
         print(f"PASS selftest: bad_misses_passing.miss refused ({problems[0]})")
         passed += 1

@@ -4,6 +4,69 @@
 // ============================================================================
 
 // ----------------------------------------------------------------------------
+// Command engine ends into the reference model
+// ----------------------------------------------------------------------------
+// The model starts, refuses and ignores EEPROM and MDIO commands itself, but
+// holds no time, so the end of each command and what it read come from the
+// engines. Each command's busy length is kept for the tests.
+import "DPI-C" function void esc_model_master_done(chandle model, int which, int error, int low,
+                                                   int high);
+
+int bridge_status_writes = 0;   // PDI bridge writes of AL status
+int eeprom_busy_cycles [$];
+int mdio_busy_cycles [$];
+int eeprom_busy_count = 0;
+int mdio_busy_count   = 0;
+
+always @(posedge dut.clk_core) begin
+  if (dut.registers.eeprom_busy) begin
+    eeprom_busy_count++;
+  end else if (eeprom_busy_count != 0) begin
+    eeprom_busy_cycles.push_back(eeprom_busy_count);
+    eeprom_busy_count = 0;
+  end
+  if (dut.registers.mii_busy) begin
+    mdio_busy_count++;
+  end else if (mdio_busy_count != 0) begin
+    mdio_busy_cycles.push_back(mdio_busy_count);
+    mdio_busy_count = 0;
+  end
+
+  if (dut.client_ack[1] && dut.client_we[1] && dut.client_addr[1] == 16'h0130) bridge_status_writes++;
+
+  if (model != null && dut.registers.rst_core_n) begin
+    if (dut.registers.eeprom_done)
+      esc_model_master_done(model, 0, int'(dut.registers.eeprom_done_error),
+                            int'(dut.registers.eeprom_read_data[31:0]),
+                            int'(dut.registers.eeprom_read_data[63:32]));
+    if (dut.registers.mii_done)
+      esc_model_master_done(model, 1, int'(dut.registers.mii_done_read_error),
+                            int'(dut.registers.mii_read_data), 0);
+  end
+end
+
+// ----------------------------------------------------------------------------
+// Port trace
+// ----------------------------------------------------------------------------
+// +trace_port=p prints the TX_EN, RX_DV and port_up edges of port p
+int   trace_port = -1;
+logic trace_tx_en = 1'b0, trace_rx_dv = 1'b0, trace_up = 1'b0;
+
+initial void'($value$plusargs("trace_port=%d", trace_port));
+
+always @(posedge dut.clk_core) begin
+  if (trace_port >= 0 && trace_port < 4) begin
+    if (tx_en[trace_port] !== trace_tx_en) note($sformatf("port %0d TX_EN %0b", trace_port, tx_en[trace_port]));
+    if (rx_dv[trace_port] !== trace_rx_dv) note($sformatf("port %0d RX_DV %0b", trace_port, rx_dv[trace_port]));
+    if (dut.port_up[trace_port] !== trace_up)
+      note($sformatf("port %0d port_up %0b", trace_port, dut.port_up[trace_port]));
+    trace_tx_en = tx_en[trace_port];
+    trace_rx_dv = rx_dv[trace_port];
+    trace_up    = dut.port_up[trace_port];
+  end
+end
+
+// ----------------------------------------------------------------------------
 // SII EEPROM, 24C32 with two address bytes at device address 0xA0
 // ----------------------------------------------------------------------------
 localparam int EEPROM_BYTES = 4096;

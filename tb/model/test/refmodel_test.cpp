@@ -455,6 +455,14 @@ int run_case(const std::string& path) {
         long long repeat = words.size() == 3 ? number(words[2]) : 1;
         if (repeat < 1 || repeat > 1000) throw ParseError{"bad event count"};
         for (long long i = 0; i < repeat; i++) esc_model_reg_event(model, int(number(words[1])));
+      } else if (op == "done") {
+        // done eeprom|mdio <error> [<low> [<high>]]
+        if (words.size() < 3 || words.size() > 5 || (words[1] != "eeprom" && words[1] != "mdio"))
+          throw ParseError{"done eeprom|mdio <error> [<low> [<high>]]"};
+        long long low = words.size() > 3 ? number(words[3]) : 0;
+        long long high = words.size() > 4 ? number(words[4]) : 0;
+        esc_model_master_done(model, words[1] == "mdio", int(number(words[2])), int(uint32_t(low)),
+                              int(uint32_t(high)));
       } else if (op == "value") {
         // value <name> <expected>
         if (words.size() != 3) throw ParseError{"value <name> <expected>"};
