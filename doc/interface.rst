@@ -389,6 +389,11 @@ and 5.3).
    * - the physical byte lies in a SyncManager
      - each physical access is checked on its own, and a refused access
        reads and writes nothing
+   * - the access of the highest-numbered FMMU that reads a logical bit is
+       refused or shows a parity error
+     - the bit takes the value of the highest-numbered FMMU that reads it
+       through an allowed access without a parity error, or keeps the input
+       value when there is none
    * - a frame commit changes an FMMU
      - datagrams already started keep the old mapping
 

@@ -186,28 +186,50 @@ FMMU offers two candidates per byte, part 0 at base + index and part 1 at
 base + index + 1, so a byte has up to 32 candidates. The per-byte pipeline
 is given in the following table, with cycle 0 the cycle of ``step``.
 
-=======  ==================================================================
-Cycles   Stage
-=======  ==================================================================
-0        window compares, logical mask, wrap point (part 1 at 0x0000)
-1        physical masks, valid candidates
-2 to 4   round 0: first candidate leads access 0, its address is selected
-         and every candidate with that address joins it
-5 to 13  rounds 1 to 3 on the candidates left, one access each
-14       per group of four FMMUs, highest writer of each physical bit and
-         highest served reader of each logical bit
-15       the same among the groups, response registered
-=======  ==================================================================
+==========  ===============================================================
+Cycles      Stage
+==========  ===============================================================
+0           window flags and logical mask of each FMMU taken (stage W)
+1           physical masks, valid candidates (stage M)
+2 to 4      round 0: first candidate leads access 0, its address is
+            selected and every candidate with that address joins it
+5 to 13     rounds 1 to 3 on the candidates left, one access each
+11 to 14    assembly stage A of accesses 0 to 3, one access per cycle:
+            within pairs of FMMUs, the highest writer of each physical bit
+            and the highest reader of each logical bit
+12 to 15    assembly stage B of accesses 0 to 3: the same among the pairs,
+            response of that access registered
+==========  ===============================================================
+
+Steps come with consecutive indices from 0. Each FMMU's window flags for the
+next step (first byte, last byte, inside, wrap point) are compared against a
+count of the steps and registered between steps, so the shared index feeds
+no compare in the step cycle. The leader of a round is the lowest set bit of
+the candidates in order, found with a subtract on the carry chain. One
+assembler serves the four accesses of a byte in turn. Round k holds its key
+and members up to cycle 11 + 3k, so accesses 0 to 2 are fetched into the
+assembler one cycle ahead and access 3 is taken from its round directly. A
+byte uses the assembler in four cycles of its eight, so two bytes never meet
+in it.
 
 ``rsp_step`` follows ``step`` by 16 cycles. epu steps data byte N at cycle 1
 of byte N-4, so the response arrives at cycle 1 of byte N-2 as the
 SyncManager checks need. The rounds and the assembly copies hold a byte for
-at most eight cycles, so steps must be at least eight cycles apart, and a
-step in the cycle of ``dg_start`` or the two after it would see the previous
-window. epu meets both rules because it
-steps once per byte at cycle 1 and raises ``dg_start`` at cycle 5, and
-fmmu_bank asserts both in simulation. Candidates left after the fourth round
-are not served and raise ``rsp_overflow``.
+at most eight cycles, so steps must be at least eight cycles apart. The
+window flags are ready four cycles after ``dg_start``, so a step in the
+cycle of ``dg_start`` or the three after it would see the previous window.
+epu meets these rules because it steps once per byte at cycle 1 and raises
+``dg_start`` at cycle 5, and fmmu_bank asserts them in simulation together
+with the index sequence. Candidates left after the fourth round are not
+served and raise ``rsp_overflow``.
+
+Each read-enabled logical bit of an access comes with its rank in
+``rsp_read_rank``, the number of the highest FMMU of that access that reads
+the bit. epu takes every bit from the allowed access of highest rank whose
+read showed no parity error, so a refused access leaves the bit to the next
+lower FMMU that reads it (doc/specification.rst 5.3). The rank order of each
+pair of accesses is compared when the response arrives and travels with the
+plan.
 
 The ports of epu are listed in the following table.
 

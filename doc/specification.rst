@@ -713,8 +713,8 @@ expires), in which DL status bit 1 reads 0, and in the cycle after
 cpu_in_reset is first 1, which is also the first cycle in which AL status
 reads 0x0001. For a PDI write of AL status granted in cycle t, AL status and
 outputs_enable change in cycle t + 1. io_engine forces every output to 0 and
-clears its staging register from the cycle in which outputs_enable is 0
-(12.5).
+clears its staging register from the cycle after the first one in which
+outputs_enable is 0 (12.5).
 
 4.10 SII EEPROM interface
 -------------------------
@@ -1754,8 +1754,9 @@ registered system time of the current cycle. The SYNC compares are split
 into a registered compare of each half, and both halves are taken from the
 same register in the same cycle.
 
-A commit that writes any byte of the offset in cycle c changes system time
-by the difference from cycle c+4 on, and local time does not move. The
+A commit that writes any byte of the offset in cycle c, which is the cycle
+after frame_end_good (11.6), sets 0x0920 from cycle c on and changes system
+time by the difference from cycle c+4 on, and local time does not move. The
 commit also clears the drift loop (11.4). Time is set only in this way.
 
 11.2 Receive times
@@ -1763,13 +1764,30 @@ commit also clears the drift loop (11.4). Time is set only in this way.
 
 The start time of a frame at port p is the local time of the cycle in which
 its first nibble (preamble or SFD) leaves the elastic buffer on the slot grid,
-which is the first strobe of the frame on rx_stream[p], less 90 ns. The
+which is the first strobe of the frame on rx_stream[p], less 80 ns. The
 capture register takes the nibble 25 to 35 ns after the RX edge (10.2), 30 ns
-on average, and the elastic buffer starts reading RX_START_CYCLES (6) plus r
+on average, and the elastic buffer starts reading RX_START_CYCLES (5) plus r
 cycles after the capture, where r is the slot rounding of 11.3. The start
 time is therefore the local time of the capture less 30 ns plus 10 r ns,
-whenever local time gains 10 in every cycle between the two. It carries the
-capture spread of plus or minus 5 ns.
+whenever local time gains 10 in every cycle between the two.
+
+The start time lies on the core grid, and so does the path of the frame
+through the terminal. Both hold the capture part of the wait, the 0 to 10 ns
+from the RX edge to the core edge at which rx_tog_sync1 takes the toggle.
+mii_rx measures in which half of that core cycle the RX edge fell. A second
+synchronizer (rx_tog_half1, rx_tog_half2) samples rx_tog on the falling edge
+of clk_core, and in the capture cycle its sample from half a cycle before
+the rx_tog_sync1 edge is compared with the toggle. When that sample already
+holds the new value, the RX edge fell in the earlier half and the capture
+part is 5 to 10 ns, otherwise it is 0 to 5 ns. The result leaves mii_port as
+rx_sof_early, in the cycle of rx_sof, and is reported with the rounding
+(11.3). The start time itself is not moved by it, because the departure of
+the frame follows the core grid and the master needs the receive time and
+the departure on the same grid (11.7). The half boundary is uncertain by
+the difference of the two toggle routes, the skew between the clock edges
+and the duty cycle of clk_core, assumed at 0.5 ns in all. In the
+out-of-context mii_port at 133 MHz the route from rx_tog is 0.94 to 1.01 ns
+to rx_tog_sync1 and 1.12 to 1.18 ns to rx_tog_half1.
 
 Each port walks the headers of every frame on its stream, with the rules of
 2.1 and 2.2, as follows:
@@ -1786,7 +1804,7 @@ A marked frame is kept when its frame-end marker arrives with no error pulse
 of that port (invalid frame, forwarded error, RX_ER or elastic buffer
 underrun) between its rx_sof and its frame-end marker, no nibble with cut
 set, and a rounding measured in range (11.3). Its start time then becomes
-the receive time of the port (0x0900 + 4p, low 32 bits) and its rounding is
+the receive time of the port (0x0900 + 4p, low 32 bits) and its wait is
 reported in 0x0938 + p. Both change in the cycle after the frame-end marker.
 A frame returns at ports 1 to 3 anywhere from before to long after it ends
 at port 0, behind other frames, so each port keeps the time of its own marked
@@ -1812,9 +1830,12 @@ to that frame. The elastic buffer of the receiving port starts the frame on
 the slot grid of its destination, rounded up by r of 0, 10, 20 or 30 ns, and
 the receive time stored for the frame is increased by that r. The correction
 is mandatory for port receive times, for the processing unit receive time
-and for the receive time that the drift loop uses (11.4). The rounding of
-each port for the frame that set its receive time is also reported in
-0x0938 + p, in nanoseconds.
+and for the receive time that the drift loop uses (11.4). The wait of each
+port for the frame that set its receive time is reported in 0x0938 + p, in
+nanoseconds, as 10 r plus 5 when rx_sof_early was set for that frame
+(11.2). It runs from 0 to 35 ns in steps of 5 ns and equals the time from
+the RX edge to the slot instant, less the least such time, to within half a
+core cycle.
 
 The unit measures r as the number of cycles from the rx_sof pulse to the
 first strobe of the frame, less 5. A frame met on the grid without rounding
@@ -1847,11 +1868,12 @@ latch telegrams come every 1 ms, the phase moves by a whole slot or not at
 all between telegrams, so every telegram sees the same u, and the mean of
 many telegrams keeps the same error. The correction alone therefore turns the
 static error of (P(B) - P(A)) / 2, up to 25 ns, into a static link asymmetry
-of the same size. The rounding part of u is known to each slave and is
-reported in 0x0938 + p, so a master that subtracts (r(A1) - r(B0)) / 2 from
-each link is left only with the capture part of u, which lies within 10 ns
-at each end. doc/interface.rst states this condition for the master, and the
-budget of 11.7 assumes it.
+of the same size. The rounding part of u and the half cycle of its capture
+part are known to each slave and reported in 0x0938 + p, so a master that
+subtracts (w(A1) - w(B0)) / 2 from each link, with w the reported wait, is
+left only with what the report does not hold of the capture part, which
+lies within 5 ns at each end. doc/interface.rst states this condition for
+the master, and the budget of 11.7 assumes it.
 
 The TX holding register phase (tx_load_phase) is known only to the nearest
 core cycle, and the slot grid of the destination already follows it. The part
@@ -1954,8 +1976,9 @@ passed system time.
 Each SYNC0 at t0 sets the next SYNC1 time (0x0998) to t0 plus the SYNC1 cycle
 time (0x09A4), and SYNC1 starts, once, in the first cycle whose system time
 is at or past it. A SYNC1 cycle time of 0 starts SYNC1 in the SYNC0 start
-cycle. A SYNC0 before the pending SYNC1 replaces it, so a SYNC1 cycle time at
-or above a nonzero SYNC0 cycle time gives no SYNC1.
+cycle. A SYNC0 that starts before the pending SYNC1, or in the cycle in which
+it falls due, replaces it, so a SYNC1 cycle time at or above a nonzero SYNC0
+cycle time gives no SYNC1.
 
 The outputs follow the activation bits: bit 1 enables SYNC0 and bit 2 enables
 SYNC1, each together with bit 0. A disabled output keeps its pin low and sets
@@ -2087,49 +2110,83 @@ again to detect it.
 Local system time must track a reference that drifts 100 ppm to within 20
 ns once compensation settles. The budget below assumes the slot correction
 of 11.3 and a master that meets doc/interface.rst, which applies the reported
-rounding, takes each link delay as the mean of at least 16 latch telegrams and
+wait, takes each link delay as the mean of at least 16 latch telegrams and
 sends the compare every 1 ms. Terminal B lies k links behind the reference A
-in a line. Let c be the capture part of a start time (plus or minus 5 ns, 11.2)
-and g the sub-cycle TX holding register phase of a port (plus or minus 5 ns,
-11.3). Following the derivation of 11.3, the error of B is
+in a line. Let c be the part of the capture wait at a receiving port that
+the report leaves open (plus or minus 2.5 ns, and the 0.5 ns of the half
+boundary of 11.2) and g the sub-cycle TX holding register phase of a port
+(plus or minus 5 ns, 11.3). Following the derivation of 11.3, the error of B
+is
 
-    E = c(A0) - c(B0) + sum over the links of ((g(next) - g(prev)) / 2
+    E = sum over the links of ((g(next) - g(prev)) / 2
         + (c(prev, 1) - c(next, 0)) / 2)
 
-plus the terms of the drift loop. c(B0) appears twice, once in the compare
-and once in the last link. Two cases bound the terms. When the clock phases
-of neighbours and of the master move across the 10 ns capture window between
-telegrams, the c terms are spread evenly, the mean of the latch telegrams
-removes them from the delays and the loop averages them in the compare. When
-two clocks differ by a multiple of 10 ppm, or by less than about 0.1 ppm,
-the phase stays put over the telegrams that are averaged and every c term is
-a static error. The terms are listed in the following table, each at its
-worst case and added without credit for averaging.
+plus the terms of the drift loop. The receive time at port 0 of A and the
+departure of the frame from A both lie on the core grid of A, so the capture
+wait at A0 leaves no error. The capture wait at B0 delays the receive time of
+B in the compare, and it also lengthens the measured loop of the last link,
+of which the master gives B half. It is therefore left once, halved, in the
+last link term.
+
+Two cases bound the terms. When the clock phases of neighbours move across
+the 10 ns capture window between telegrams, the mean of the latch telegrams
+removes the c terms from the delays, but each compare frame meets the
+follower at a new capture wait and rounding, which spread its receive time
+over 40 ns against the frame. When two clocks differ by a multiple of 10 ppm,
+or by less than about 0.1 ppm, the phase stays put and every c term is a
+static error. The TX phase is fixed for the life of a link in both cases.
+The terms are listed in the following table, each at its worst case and
+added without credit for averaging. The loop residual is the worst error
+after settling in the interval model tests/cases/dc/dc_loop_model.py over six
+seeds at plus and minus 100 ppm, with no stamp spread for static phases and
+with a uniform 40 ns spread of the follower's receive time for moving phases.
 
 ==================================================  ==============  ==============
 Term                                                Phases move     Phases static
 ==================================================  ==============  ==============
-capture part at the two ends of each link, halved   0               5 ns per link
+capture wait at the two ends of each link, halved   0               3 ns per link
 TX holding register phase, halved difference        5 ns per link   5 ns per link
-capture part of the compare at A and B              in the loop     10 ns
-                                                    residual
 local time resolution of 10 ns                      5 ns            5 ns
 drift loop step of 1 ns per cycle                   1 ns            1 ns
-drift loop residual at 100 ppm (11.4 model)         6 ns            2 ns
-Total for k links                                   12 + 5k ns      18 + 10k ns
+drift loop residual at 100 ppm (11.4 model)         17 ns           8 ns
+Total for k links                                   23 + 5k ns      14 + 8k ns
 ==================================================  ==============  ==============
 
-The target of 20 ns is therefore met for one link (17 ns) when the phases
-move, and for no link when they are static (28 ns for one link). Three
-terminals in a line with the first as reference give k = 2, which is 22 ns
-with moving phases and 38 ns with static ones, so that case is not covered.
-Both per-link terms come from the 10 ns core cycle at which the RX toggle and
-the TX phase toggle are sampled. Sampling each toggle on both clock edges
-would halve them and bring three terminals to 17 ns with moving phases. The
-TX phase is not reported, because only its whole-cycle part is known (11.3).
-The drift loop residual is a model figure that the top-level DC test must
-confirm, and the top-level tests must run the 100 ppm reference with a line
-of three terminals, the first the reference, at moving and at static phases.
+The half-cycle report lowers the static capture term from 5 ns to 3 ns per
+link, but no terminal behind the reference is within 20 ns in either case.
+The following table compares the report of the rounding alone, the built
+report and two further reductions that the terminal does not have. The TX
+phase would need the phase toggle sampled on both clock edges and reported
+beside the wait. A compare without the rounding would take r out of the
+follower's receive time for the compare and out of the delay, which leaves
+a spread of 10 ns and a loop residual of 7 ns in the same model.
+
+=====================================================  ==========  ==========  ==============
+Receive report                                         Static      Moving      Links within
+                                                                               20 ns (static,
+                                                                               moving)
+=====================================================  ==========  ==========  ==============
+rounding only                                          14 + 10k    23 + 5k     0, 0
+rounding and half cycle (built)                        14 + 8k     23 + 5k     0, 0
+as built, with the TX phase to half a cycle            14 + 6k     23 + 3k     1, 0
+as above, with compares without the rounding           14 + 6k     13 + 3k     1, 2
+=====================================================  ==========  ==========  ==============
+
+Three terminals in a line with the first as reference give k = 2, which is
+30 ns with static phases and 33 ns with moving ones as built, so that case is
+not covered. The line model tests/cases/dc/dc_budget_model.py follows a frame
+down a line and back through terminals with their own core grids, slot
+roundings and TX phases, applies the method of doc/interface.rst and lets each
+follower settle where its mean compare difference is zero. The worst error
+of the terminals one to three links behind the reference stays within k
+times the per-link terms of the table above, over 200 seeds with static
+phases and 16 telegrams and over 20 seeds with moving phases and 1024
+telegrams and compares. With 300 seeds the rounding report alone reaches
+8.70 ns one link behind the reference, above the 8 ns of the built report.
+The drift loop residuals are model figures that the
+top-level DC test must confirm, and the top-level tests must run the 100 ppm
+reference with a line of three terminals, the first the reference, at moving
+and at static phases. Neither has been run.
 
 12 I/O Channels and Process Data
 ================================
@@ -2462,10 +2519,14 @@ store to one half of mtime replaces that half and the count of that cycle is
 lost. Reading the two halves is not atomic, so the firmware reads the upper
 half again to detect a carry.
 
-The CPU watchdog counts microseconds while its time is not 0. A write of the
-time or a kick restarts the count from 0. When the count reaches the time,
-the CPU domain is reset (13.7), between time and time + 1 microseconds after
-the last write or kick.
+The CPU watchdog counts the ticks of mtime while its time is not 0. A write
+of the time or a kick restarts the count from 0, and a tick in the same cycle
+is not counted. The ticks run free, so the first one comes 1 to 50 clk_cpu
+cycles after the write or kick. The watchdog expires at the first tick after
+the count has reached the time, and its CPU reset request (13.7, 14.3) rises
+two cycles after that tick. The CPU domain reset therefore rises between
+time + 0.10 and time + 1.08 microseconds after the cycle of the last write
+or kick.
 
 The protected image occupies the RAM from address 0 up to PROTECT_END - 1.
 The build sets PROTECT_END from the end of the load copy of initialized
@@ -2502,14 +2563,30 @@ Note that a byte or halfword load checks and reads all four bytes of its word
 against the SyncManagers (6.1), so it takes part in the buffer exchange of
 every byte of the word.
 
-An access holds its instruction in the memory stage for 8 + ceil((L + 1) /
-2) clk_cpu cycles, where L is the number of clk_core cycles from pb_req to
-pb_ack. With L = 3 this is 10 cycles. The request takes two clk_core
-flip-flops and a capture cycle to reach port B, and the acknowledge takes
-two clk_cpu flip-flops and a result register to return. The figure was
-measured in simulation for L from 1 to 12, and for L of 1, 3 and 4 at five
-further phases of clk_core against clk_cpu with the same result. A synchronizer flip-flop that resolves
-late in hardware adds up to one clk_cpu cycle.
+An access holds its instruction in the memory stage for 7 + floor((L - 1) /
+2) or 7 + floor(L / 2) clk_cpu cycles, where L is the number of clk_core
+cycles from pb_req to pb_ack. The request takes two clk_core flip-flops and a
+capture cycle to reach port B, and the acknowledge takes two clk_cpu
+flip-flops and a result register to return. Which of the two values holds
+depends on the phase of clk_core against clk_cpu. The lower one holds when
+the first clk_core edge after the clk_cpu edge that raises the request falls
+less than 10 ns after it. The higher one holds when the edges of the two
+clocks coincide, because the request is then first sampled 10 ns after it
+rises. The values differ only for even L, and with L = 3 both give 8 cycles.
+
+The clk_cpu side starts a new request only after the handshake of the
+previous one has returned to idle. An ESC access that enters the memory
+stage j cycles after the previous ESC access left it therefore waits
+max(0, 3 - j) cycles more, so one in the next instruction waits 3 cycles
+more.
+
+These figures hold in simulation at every phase. In hardware the PLL places
+the edges of both clocks together within the clock skew, and each
+synchronizer flip-flop can then resolve on either side of an edge, so an
+isolated access takes 6 + floor((L - 1) / 2) to 9 + floor((L - 1) / 2)
+cycles. No rule of this specification and no firmware function depends on
+the exact figure, because L itself varies with port B traffic (7.4) and the
+bridge treats the two clocks as unrelated.
 
 A byte that port B refuses (pb_refused) reads 0 and is not written, and it
 sets the refused bit of the PDI bridge status. The access then ends

@@ -58,6 +58,7 @@ module epu
 );
 
   localparam int ACCESSES = PHYS_PER_LOG;
+  localparam int PAIRS    = ACCESSES * (ACCESSES - 1) / 2;
 
   // --------------------------------------------------------------------------
   // Types
@@ -120,6 +121,7 @@ module epu
 
   typedef struct packed {
     logic                        or_mode;
+    logic [PAIRS-1:0][7:0]       read_above;
     access_t [ACCESSES-1:0]      acc;
   } plan_t;
 
@@ -140,6 +142,18 @@ module epu
   endfunction
 
   localparam logic [23:0] IDENTITY_SEL = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
+
+  // Pair of accesses j < k, in the order (0,1), (0,2), ... (2,3)
+  function automatic int pair_index(input int j, input int k);
+    int index;
+    index = 0;
+    for (int a = 0; a < ACCESSES; a++)
+      for (int c = a + 1; c < ACCESSES; c++) begin
+        if (a == j && c == k) return index;
+        index++;
+      end
+    return 0;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Parser registers
@@ -235,13 +249,16 @@ module epu
   assign consistent      = in.data[3] ? fits_more : fits_last;
   assign fcs_residue_ok  = crc_in == CRC32_RESIDUE;
 
-  // Length checks, registered. Their operands settle at a low nibble and
-  // are used at the high nibble four cycles later.
+  // Length checks, registered in two steps. Their operands settle at a low
+  // nibble and are used at the high nibble four cycles later.
+  logic [11:0] datagram_more;
+
   always_ff @(posedge clk_core) begin
     chain_length_ok <= chain_length >= 11'd12 && chain_length <= 11'd1498;
     datagram_size   <= {1'b0, dg_len} + 12'd12;
-    fits_more       <= {1'b0, dg_len} + 12'd24 <= chain_left;
-    fits_last       <= {1'b0, dg_len} + 12'd12 == chain_left;
+    datagram_more   <= {1'b0, dg_len} + 12'd24;
+    fits_more       <= datagram_more <= chain_left;
+    fits_last       <= datagram_size == chain_left;
   end
 
   // A processed frame that ends before its FCS is complete, or with an odd
@@ -681,6 +698,7 @@ module epu
   logic [ACCESSES-1:0]       map_write;
   logic [ACCESSES-1:0][7:0]  map_read_en;
   logic [ACCESSES-1:0][23:0] map_read_sel;
+  logic [ACCESSES-1:0][31:0] map_read_rank;
   logic [ACCESSES-1:0][7:0]  map_write_en;
   logic [ACCESSES-1:0][23:0] map_write_sel;
   logic                      map_overflow;
@@ -708,6 +726,7 @@ module epu
     .rsp_write     (map_write),
     .rsp_read_en   (map_read_en),
     .rsp_read_sel  (map_read_sel),
+    .rsp_read_rank (map_read_rank),
     .rsp_write_en  (map_write_en),
     .rsp_write_sel (map_write_sel),
     .rsp_overflow  (map_overflow)
@@ -739,8 +758,38 @@ module epu
   logic                  err_overflow;
   logic                  overflow_seen;
 
+  // Rank order of the reading accesses per logical bit, bit b of entry
+  // (j, k) set when access k reads bit b for a higher FMMU than access j
+  logic [PAIRS-1:0][7:0] above_now, above_list, above_keep;
+
   always_comb begin
-    check_gate = decoding && map_index < {1'b0, dg_len};
+    for (int j = 0; j < ACCESSES; j++)
+      for (int k = j + 1; k < ACCESSES; k++)
+        for (int b = 0; b < 8; b++)
+          above_now[pair_index(j, k)][b] = dg_logical && map_read_rank[k][4*b +: 4] > map_read_rank[j][4*b +: 4];
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (map_step)       above_list <= above_now;
+    if (check_phase[6]) above_keep <= above_list;
+  end
+
+  // Responses come with consecutive indices from 0, like the steps, so the
+  // length check and the physical address are counted and registered
+  // between responses.
+  logic [11:0] map_count;
+  logic        map_inside;
+  logic [15:0] map_phys;
+
+  always_ff @(posedge clk_core) begin
+    if (dg_start)      map_count <= '0;
+    else if (map_step) map_count <= map_count + 12'd1;
+    map_inside <= map_count < {1'b0, dg_len};
+    map_phys   <= dg_ado + {4'd0, map_count};
+  end
+
+  always_comb begin
+    check_gate = decoding && map_inside;
     for (int k = 0; k < ACCESSES; k++) begin
       if (dg_logical) begin
         check_now[k].valid     = check_gate && map_valid[k] && (map_read[k] || map_write[k]);
@@ -755,11 +804,36 @@ module epu
         check_now[k].valid     = check_gate && k == 0 && (dg_rd || dg_wr);
         check_now[k].rd        = dg_rd;
         check_now[k].wr        = dg_wr;
-        check_now[k].addr      = dg_ado + {4'd0, map_index};
+        check_now[k].addr      = map_phys;
         check_now[k].read_en   = 8'hFF;
         check_now[k].read_sel  = IDENTITY_SEL;
         check_now[k].write_en  = 8'hFF;
         check_now[k].write_sel = IDENTITY_SEL;
+      end
+    end
+  end
+
+  logic [2*ACCESSES-1:0] chk_on;
+  logic                  chk_valid_any;
+  logic [15:0]           chk_addr_any;
+
+  assign chk_on = {check_phase[2*ACCESSES-2:0], map_step};
+
+  // At most one slot is on, so the selection is an AND-OR and not a
+  // priority chain.
+  always_comb begin
+    chk_valid_any = 1'b0;
+    chk_addr_any  = '0;
+    if (map_step) begin
+      chk_valid_any = check_now[0].valid && check_now[0].rd;
+      chk_addr_any  = check_now[0].addr;
+    end
+    for (int slot = 1; slot < 2 * ACCESSES; slot++) begin
+      if (chk_on[slot]) begin
+        chk_valid_any = chk_valid_any | (check_list[slot % ACCESSES].valid && decoding
+                                         && (slot >= ACCESSES ? check_list[slot % ACCESSES].wr
+                                                              : check_list[slot % ACCESSES].rd));
+        chk_addr_any  = chk_addr_any | check_list[slot % ACCESSES].addr;
       end
     end
   end
@@ -795,19 +869,10 @@ module epu
 
       // One check per cycle, the reads of accesses 0 to 3 and then their
       // writes, as a byte reads before it writes
-      fs_chk_valid <= 1'b0;
-      if (map_step) begin
-        fs_chk_valid <= check_now[0].valid && check_now[0].rd;
-        fs_chk_addr  <= check_now[0].addr;
-        fs_chk_write <= 1'b0;
-      end
-      for (int slot = 1; slot < 2 * ACCESSES; slot++) begin
-        if (check_phase[slot-1]) begin
-          fs_chk_valid <= check_list[slot % ACCESSES].valid && decoding
-                          && (slot >= ACCESSES ? check_list[slot % ACCESSES].wr : check_list[slot % ACCESSES].rd);
-          fs_chk_addr  <= check_list[slot % ACCESSES].addr;
-          fs_chk_write <= slot >= ACCESSES;
-        end
+      fs_chk_valid <= chk_valid_any;
+      if (chk_on != '0) begin
+        fs_chk_addr  <= chk_addr_any;
+        fs_chk_write <= chk_on[2*ACCESSES-1:ACCESSES] != '0;
       end
 
       // Results, two cycles after each check
@@ -850,8 +915,9 @@ module epu
     if (!rst_core_n) begin
       plan_resolved <= '0;
     end else if (check_phase[10]) begin
-      plan_resolved         <= '0;
-      plan_resolved.or_mode <= dg_or;
+      plan_resolved            <= '0;
+      plan_resolved.or_mode    <= dg_or;
+      plan_resolved.read_above <= above_keep;
       for (int k = 0; k < ACCESSES; k++) begin
         plan_resolved.acc[k].valid     <= (resolve_rd[k] || resolve_wr[k]) && decoding;
         plan_resolved.acc[k].rd        <= resolve_rd[k];
@@ -1025,9 +1091,12 @@ module epu
   end
 
   // Output byte of the previous data byte. Read bits are gathered per access
-  // in cycle 1 and merged in cycle 2, later accesses winning.
+  // in cycle 1 and merged in cycle 2. Each bit comes from the reading access
+  // of highest rank, so a refused access or one with a parity error leaves
+  // the bit to the next lower FMMU that reads it.
   logic [ACCESSES-1:0][7:0] gathered;
   logic [ACCESSES-1:0][7:0] gathered_en;
+  logic [PAIRS-1:0][7:0]    gathered_above;
   logic                     gathered_or;
   logic [7:0]               merge_clear, merge_set;
   logic [7:0]               clear_bits, set_bits;
@@ -1036,21 +1105,29 @@ module epu
     clear_bits = '0;
     set_bits   = '0;
     for (int k = 0; k < ACCESSES; k++) begin
+      logic [7:0] wins;
+      wins = gathered_en[k];
+      for (int j = 0; j < ACCESSES; j++) begin
+        if (j < k) wins = wins & ~(gathered_en[j] & ~gathered_above[pair_index(j, k)]);
+        if (j > k) wins = wins & ~(gathered_en[j] & gathered_above[pair_index(k, j)]);
+      end
       clear_bits = clear_bits | gathered_en[k];
-      set_bits   = (set_bits & ~gathered_en[k]) | (gathered[k] & gathered_en[k]);
+      set_bits   = set_bits | (gathered[k] & wins);
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      gathered    <= '0;
-      gathered_en <= '0;
-      gathered_or <= 1'b0;
-      merge_clear <= '0;
-      merge_set   <= '0;
+      gathered       <= '0;
+      gathered_en    <= '0;
+      gathered_above <= '0;
+      gathered_or    <= 1'b0;
+      merge_clear    <= '0;
+      merge_set      <= '0;
     end else begin
       if (byte_cycle == 3'd1) begin
-        gathered_or <= plan_prev.or_mode;
+        gathered_or    <= plan_prev.or_mode;
+        gathered_above <= plan_prev.read_above;
         for (int k = 0; k < ACCESSES; k++) begin
           gathered[k]    <= select_bits(read_data[k], plan_prev.acc[k].read_sel);
           gathered_en[k] <= (plan_prev.acc[k].valid && plan_prev.acc[k].rd && !read_bad[k])
@@ -1191,7 +1268,6 @@ module epu
   // ==========================================================================
   // Output stage
   // ==========================================================================
-  stage_t      last;
   logic [31:0] crc_out;
   logic        crc_out_en;
   logic        crc_out_first;
@@ -1201,41 +1277,58 @@ module epu
   logic        out_carry;
   logic [31:0] fcs_word;
 
-  assign last     = pipe[11];
   assign fcs_word = ~crc_out;
+
+  // Output value of every kind but data and the two counters, and the decode
+  // of the kind, taken from pipe[10] one cycle ahead. The carry of the
+  // previous nibble is in by then because nibbles are four cycles apart.
+  logic       pre_merge;
+  logic       pre_high;
+  logic       pre_add;
+  logic [3:0] pre_addend;
+  logic [3:0] pre_data;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pre_merge  <= 1'b0;
+      pre_high   <= 1'b0;
+      pre_add    <= 1'b0;
+      pre_addend <= '0;
+      pre_data   <= '0;
+    end else begin
+      pre_merge  <= pipe[10].kind == K_DATA;
+      pre_high   <= pipe[10].idx[0];
+      pre_add    <= pipe[10].kind inside {K_ADP, K_WKC};
+      pre_addend <= {3'd0, carry};
+      if (pipe[10].idx == 3'd0) begin
+        if (pipe[10].kind == K_ADP) pre_addend <= 4'd1;
+        if (pipe[10].kind == K_WKC) pre_addend <= {2'd0, wkc_increment};
+      end
+
+      pre_data <= pipe[10].data;
+      unique case (pipe[10].kind)
+        K_IRQ:  pre_data <= pipe[10].data | irq_snap[4*pipe[10].idx[1:0] +: 4];
+        K_CIRC: pre_data <= pipe[10].data | 4'b0100;
+        K_FCS:  pre_data <= (pipe[10].fcs_last && pipe[10].fcs_bad) ? ~fcs_word[4*pipe[10].idx +: 4]
+                                                                    : fcs_word[4*pipe[10].idx +: 4];
+        default: ;
+      endcase
+    end
+  end
 
   always_comb begin
     logic [4:0] sum;
-    out_data  = last.data;
+    sum       = {1'b0, pipe[11].data} + {1'b0, pre_addend};
+    out_data  = pre_data;
     out_carry = 1'b0;
-    sum       = '0;
-    unique case (last.kind)
-      K_DATA: begin
-        if (last.idx[0]) out_data = (last.data & ~merge_clear[7:4]) | merge_set[7:4];
-        else             out_data = (last.data & ~merge_clear[3:0]) | merge_set[3:0];
-      end
-      K_ADP: begin
-        sum       = {1'b0, last.data} + {4'd0, last.idx == 3'd0 ? 1'b1 : carry};
-        out_data  = sum[3:0];
-        out_carry = sum[4];
-      end
-      K_WKC: begin
-        sum       = {1'b0, last.data} + (last.idx == 3'd0 ? {3'd0, wkc_increment} : {4'd0, carry});
-        out_data  = sum[3:0];
-        out_carry = sum[4];
-      end
-      K_IRQ: begin
-        out_data = last.data | irq_snap[4*last.idx[1:0] +: 4];
-      end
-      K_CIRC: begin
-        out_data = last.data | 4'b0100;
-      end
-      K_FCS: begin
-        out_data = fcs_word[4*last.idx +: 4];
-        if (last.fcs_last && last.fcs_bad) out_data = ~out_data;
-      end
-      default: ;
-    endcase
+    if (pre_merge) begin
+      if (pre_high) out_data = (pipe[11].data & ~merge_clear[7:4]) | merge_set[7:4];
+      else          out_data = (pipe[11].data & ~merge_clear[3:0]) | merge_set[3:0];
+    end
+    if (pre_add) begin
+      out_data  = sum[3:0];
+      out_carry = sum[4];
+    end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -1250,22 +1343,22 @@ module epu
       frame_end_bad  <= 1'b0;
       ev_epu_err     <= 1'b0;
     end else begin
-      out.stb  <= last.stb;
-      out.dv   <= last.stb && last.dv && !last.discard;
-      out.data <= last.stb ? out_data : 4'h0;
-      out.cut  <= last.stb && last.cut && !last.discard && !cut_sent;
+      out.stb  <= pipe[11].stb;
+      out.dv   <= pipe[11].stb && pipe[11].dv && !pipe[11].discard;
+      out.data <= pipe[11].stb ? out_data : 4'h0;
+      out.cut  <= pipe[11].stb && pipe[11].cut && !pipe[11].discard && !cut_sent;
 
-      if (last.stb && last.dv && last.cut) cut_sent <= 1'b1;
-      if (last.stb && !last.dv)            cut_sent <= 1'b0;
-      if (last.stb)                        carry    <= out_carry;
+      if (pipe[11].stb && pipe[11].dv && pipe[11].cut) cut_sent <= 1'b1;
+      if (pipe[11].stb && !pipe[11].dv)            cut_sent <= 1'b0;
+      if (pipe[11].stb)                        carry    <= out_carry;
 
       // Output CRC, one cycle behind the output register
-      crc_out_en    <= last.stb && last.dv && last.crc_en;
-      crc_out_first <= last.stb && last.dv && last.crc_first;
+      crc_out_en    <= pipe[11].stb && pipe[11].dv && pipe[11].crc_en;
+      crc_out_first <= pipe[11].stb && pipe[11].dv && pipe[11].crc_first;
       if (crc_out_en) crc_out <= crc32_nibble(crc_out_first ? CRC32_INIT : crc_out, out.data);
 
-      frame_end_good <= last.stb && !last.dv && last.end_good;
-      frame_end_bad  <= last.stb && !last.dv && last.end_bad;
+      frame_end_good <= pipe[11].stb && !pipe[11].dv && pipe[11].end_good;
+      frame_end_bad  <= pipe[11].stb && !pipe[11].dv && pipe[11].end_bad;
       ev_epu_err     <= err_queue != 3'd0;
     end
   end
@@ -1279,6 +1372,10 @@ module epu
     end else begin
       assert (!map_step || byte_cycle == 3'd1)
         else $error("epu: FMMU response out of step with the byte grid");
+      assert (!map_step || !decoding || map_index == map_count)
+        else $error("epu: FMMU response index %0d, %0d counted", map_index, map_count);
+      assert ($onehot0(chk_on))
+        else $error("epu: two SyncManager check slots at once");
       assert (!check_phase[11] || byte_cycle == 3'd5)
         else $error("epu: plan written after cycle 5, too late for the shift in cycle 6");
       assert (!read_meta[PORTA_LATENCY].issue || a_rvalid)

@@ -30,6 +30,7 @@ module fmmu_bank
   output logic [PHYS_PER_LOG-1:0]       rsp_write,
   output logic [PHYS_PER_LOG-1:0][7:0]  rsp_read_en,    // per logical bit
   output logic [PHYS_PER_LOG-1:0][23:0] rsp_read_sel,   // physical bit, 3 bits each
+  output logic [PHYS_PER_LOG-1:0][31:0] rsp_read_rank,  // reading FMMU, 4 bits each
   output logic [PHYS_PER_LOG-1:0][7:0]  rsp_write_en,   // per physical bit
   output logic [PHYS_PER_LOG-1:0][23:0] rsp_write_sel,  // logical bit, 3 bits each
   output logic                          rsp_overflow
@@ -259,27 +260,19 @@ module fmmu_bank
   // --------------------------------------------------------------------------
   // Round k takes the first remaining candidate as the leader of access k,
   // selects its physical address and removes every candidate with that
-  // address. What is left after the last round is not served. Entry k of
-  // the member, key and open arrays holds accesses 0 to k-1.
-  logic [NUM_FMMU-1:0]            remain0 [SLOTS+1];
-  logic [NUM_FMMU-1:0]            remain1 [SLOTS+1];
-  logic [NUM_FMMU-1:0]            swap_r  [SLOTS+1];
-  logic [NUM_FMMU-1:0]            lead0   [SLOTS];
-  logic [NUM_FMMU-1:0]            lead1   [SLOTS];
-  logic                           open_r  [SLOTS];
-  logic [15:0]                    key_r   [SLOTS];
-  logic [SLOTS-1:0][NUM_FMMU-1:0] member0 [SLOTS+1];
-  logic [SLOTS-1:0][NUM_FMMU-1:0] member1 [SLOTS+1];
-  logic [SLOTS-1:0][15:0]         keys    [SLOTS+1];
-  logic [SLOTS-1:0]               opened  [SLOTS+1];
+  // address. What is left after the last round is not served.
+  logic [NUM_FMMU-1:0] remain0 [SLOTS+1];
+  logic [NUM_FMMU-1:0] remain1 [SLOTS+1];
+  logic [NUM_FMMU-1:0] swap_r  [SLOTS+1];
+  logic [NUM_FMMU-1:0] lead0   [SLOTS];
+  logic [NUM_FMMU-1:0] lead1   [SLOTS];
+  logic [15:0]         key_r   [SLOTS];
+  logic [NUM_FMMU-1:0] member0 [SLOTS];
+  logic [NUM_FMMU-1:0] member1 [SLOTS];
 
   assign remain0[0] = valid0_m;
   assign remain1[0] = valid1_m;
   assign swap_r[0]  = swap_m;
-  assign member0[0] = '0;
-  assign member1[0] = '0;
-  assign keys[0]    = '0;
-  assign opened[0]  = '0;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_round
     // Leader. The lowest set bit of the candidates in order is found with a
@@ -301,7 +294,6 @@ module fmmu_bank
           lead0[k][n] <= swap_r[k][n] ? first[2*n + 1] : first[2*n];
           lead1[k][n] <= swap_r[k][n] ? first[2*n] : first[2*n + 1];
         end
-        open_r[k] <= order != '0;
       end
     end
 
@@ -324,163 +316,171 @@ module fmmu_bank
           same0[n] = base[n] == key_r[k];
           same1[n] = base1[n] == key_r[k];
         end
-        remain0[k+1]    <= remain0[k] & ~same0;
-        remain1[k+1]    <= remain1[k] & ~same1;
-        swap_r[k+1]     <= swap_r[k];
-        member0[k+1]    <= member0[k];
-        member1[k+1]    <= member1[k];
-        keys[k+1]       <= keys[k];
-        opened[k+1]     <= opened[k];
-        member0[k+1][k] <= remain0[k] & same0;
-        member1[k+1][k] <= remain1[k] & same1;
-        keys[k+1][k]    <= key_r[k];
-        opened[k+1][k]  <= open_r[k];
+        remain0[k+1] <= remain0[k] & ~same0;
+        remain1[k+1] <= remain1[k] & ~same1;
+        swap_r[k+1]  <= swap_r[k];
+        member0[k]   <= remain0[k] & same0;
+        member1[k]   <= remain1[k] & same1;
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // Assembly stage A, claims per group of four FMMUs
+  // Access assembly, one access per cycle
   // --------------------------------------------------------------------------
-  // A physical bit goes to the highest FMMU of its access that writes it, and
-  // a logical bit to the highest FMMU that reads it from a served access.
-  // Stage A picks within groups of four FMMUs and stage B among the groups.
-  localparam int GROUPS = NUM_FMMU / 4;
+  // One assembler serves access j in cycle 11 + j after the step (stage A)
+  // and 12 + j (stage B), when the members of all four rounds and the late
+  // masks are in place. Round k's key and members hold until cycle 11 + 3k,
+  // and each byte uses the assembler in four cycles of its eight, so bytes
+  // never meet in it.
+  // A physical bit goes to the highest FMMU of the access that writes it,
+  // and a logical bit to the highest FMMU of the access that reads it, with
+  // that FMMU's number as the rank that decides among the accesses. Stage A
+  // picks within pairs of FMMUs and stage B among the pairs.
+  localparam int GROUP  = 2;
+  localparam int GROUPS = NUM_FMMU / GROUP;
 
-  logic [SLOTS-1:0][15:0]                 addr_a;
-  logic [SLOTS-1:0]                       valid_a, read_a, write_a;
-  logic                                   overflow_a;
-  logic [11:0]                            index_a;
-  logic [SLOTS-1:0][7:0][GROUPS-1:0]      wr_hit_a;
-  logic [SLOTS-1:0][7:0][GROUPS-1:0][2:0] wr_shift_a;
-  logic [7:0][GROUPS-1:0]                 rd_hit_a;
-  logic [7:0][GROUPS-1:0][1:0]            rd_slot_a;
-  logic [7:0][GROUPS-1:0][2:0]            rd_shift_a;
+  logic [SLOTS-1:0]    pick_on;
+  logic [NUM_FMMU-1:0] fetch0, fetch1;
+  logic [15:0]         fetch_key;
+  logic [NUM_FMMU-1:0] in0, in1;
+  logic [15:0]         pick_key;
+
+  assign pick_on = step_pipe[10 +: SLOTS];
+
+  // Accesses 0 to 2 are fetched one cycle ahead. Access 3 comes straight
+  // from its round, whose members are written only in cycle 13.
+  always_ff @(posedge clk_core) begin
+    for (int j = 0; j < SLOTS - 1; j++)
+      if (step_pipe[9 + j]) begin
+        fetch0    <= member0[j];
+        fetch1    <= member1[j];
+        fetch_key <= key_r[j];
+      end
+  end
+
+  assign in0      = pick_on[SLOTS-1] ? member0[SLOTS-1] : fetch0;
+  assign in1      = pick_on[SLOTS-1] ? member1[SLOTS-1] : fetch1;
+  assign pick_key = pick_on[SLOTS-1] ? key_r[SLOTS-1]   : fetch_key;
+
+  logic [1:0]                  slot_a;
+  logic [15:0]                 addr_a;
+  logic                        valid_a, read_a, write_a;
+  logic [7:0][GROUPS-1:0]      wr_hit_a;
+  logic [7:0][GROUPS-1:0][2:0] wr_shift_a;
+  logic [7:0][GROUPS-1:0]      rd_hit_a;
+  logic [7:0][GROUPS-1:0]      rd_member_a;
+  logic [7:0][GROUPS-1:0][2:0] rd_shift_a;
 
   always_ff @(posedge clk_core) begin
-    if (step_pipe[1 + 3*SLOTS]) begin
-      logic [SLOTS-1:0][NUM_FMMU-1:0] in0, in1;
-      logic [NUM_FMMU-1:0]            served0, served1;
-      logic [NUM_FMMU-1:0][1:0]       slot0, slot1;
-      in0 = member0[SLOTS];
-      in1 = member1[SLOTS];
-
-      index_a    <= index_late;
-      overflow_a <= (remain0[SLOTS] | remain1[SLOTS]) != '0;
-      for (int k = 0; k < SLOTS; k++) begin
-        logic rd, wr;
-        rd = 1'b0;
-        wr = 1'b0;
-        for (int n = 0; n < NUM_FMMU; n++) begin
-          rd = rd | ((in0[k][n] | in1[k][n]) & map_read[n]);
-          wr = wr | ((in0[k][n] | in1[k][n]) & map_write[n]);
-        end
-        valid_a[k] <= opened[SLOTS][k];
-        read_a[k]  <= rd;
-        write_a[k] <= wr;
-        addr_a[k]  <= keys[SLOTS][k] + {4'd0, index_late};
-      end
-
-      // Writes
-      for (int k = 0; k < SLOTS; k++)
-        for (int q = 0; q < 8; q++)
-          for (int g = 0; g < GROUPS; g++) begin
-            logic       hit;
-            logic [2:0] pick;
-            hit  = 1'b0;
-            pick = '0;
-            for (int n = 4*g; n < 4*g + 4; n++)
-              if ((in0[k][n] && phys0_late[n][q]) || (in1[k][n] && phys1_late[n][q])) begin
-                hit  = 1'b1;
-                pick = shift[n];
-              end
-            wr_hit_a[k][q][g]   <= hit;
-            wr_shift_a[k][q][g] <= pick;
-          end
-
-      // Reads
+    if (pick_on != '0) begin
+      logic rd, wr;
+      rd = 1'b0;
+      wr = 1'b0;
       for (int n = 0; n < NUM_FMMU; n++) begin
-        served0[n] = 1'b0;
-        served1[n] = 1'b0;
-        slot0[n]   = '0;
-        slot1[n]   = '0;
-        for (int k = 0; k < SLOTS; k++) begin
-          served0[n] = served0[n] | in0[k][n];
-          served1[n] = served1[n] | in1[k][n];
-          slot0[n]   = slot0[n] | (in0[k][n] ? 2'(k) : 2'd0);
-          slot1[n]   = slot1[n] | (in1[k][n] ? 2'(k) : 2'd0);
-        end
+        rd = rd | ((in0[n] | in1[n]) & map_read[n]);
+        wr = wr | ((in0[n] | in1[n]) & map_write[n]);
       end
+      slot_a  <= {pick_on[3] | pick_on[2], pick_on[3] | pick_on[1]};
+      valid_a <= (in0 | in1) != '0;
+      read_a  <= rd;
+      write_a <= wr;
+      addr_a  <= pick_key + {4'd0, index_late};
+
+      for (int q = 0; q < 8; q++)
+        for (int g = 0; g < GROUPS; g++) begin
+          logic       hit;
+          logic [2:0] pick;
+          hit  = 1'b0;
+          pick = '0;
+          for (int n = GROUP*g; n < GROUP*g + GROUP; n++)
+            if ((in0[n] && phys0_late[n][q]) || (in1[n] && phys1_late[n][q])) begin
+              hit  = 1'b1;
+              pick = shift[n];
+            end
+          wr_hit_a[q][g]   <= hit;
+          wr_shift_a[q][g] <= pick;
+        end
+
       for (int b = 0; b < 8; b++)
         for (int g = 0; g < GROUPS; g++) begin
           logic       hit;
-          logic [1:0] slot;
+          logic       member;
           logic [2:0] pick;
-          hit  = 1'b0;
-          slot = '0;
-          pick = '0;
-          for (int n = 4*g; n < 4*g + 4; n++)
-            if ((read0_late[n][b] && served0[n]) || (read1_late[n][b] && served1[n])) begin
-              hit  = 1'b1;
-              slot = read1_late[n][b] ? slot1[n] : slot0[n];
-              pick = shift[n];
+          hit    = 1'b0;
+          member = 1'b0;
+          pick   = '0;
+          for (int n = GROUP*g; n < GROUP*g + GROUP; n++)
+            if ((in0[n] && read0_late[n][b]) || (in1[n] && read1_late[n][b])) begin
+              hit    = 1'b1;
+              member = 1'(n - GROUP*g);
+              pick   = shift[n];
             end
-          rd_hit_a[b][g]   <= hit;
-          rd_slot_a[b][g]  <= slot;
-          rd_shift_a[b][g] <= pick;
+          rd_hit_a[b][g]    <= hit;
+          rd_member_a[b][g] <= member;
+          rd_shift_a[b][g]  <= pick;
         end
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Assembly stage B, outputs
-  // --------------------------------------------------------------------------
-  always_ff @(posedge clk_core) begin
-    if (step_pipe[2 + 3*SLOTS]) begin
-      rsp_index    <= index_a;
-      rsp_overflow <= overflow_a;
-      for (int k = 0; k < SLOTS; k++) begin
-        rsp_valid[k] <= valid_a[k];
-        rsp_addr[k]  <= addr_a[k];
-        rsp_read[k]  <= read_a[k];
-        rsp_write[k] <= write_a[k];
-      end
+  // Stage B writes the response of its access, which holds until the same
+  // access of the next byte eight cycles later.
+  logic pick_b;
 
-      // Logical bit b is physical bit b + shift
-      for (int k = 0; k < SLOTS; k++)
-        for (int q = 0; q < 8; q++) begin
-          logic       hit;
-          logic [2:0] pick;
-          hit  = 1'b0;
-          pick = '0;
-          for (int g = 0; g < GROUPS; g++)
-            if (wr_hit_a[k][q][g]) begin
-              hit  = 1'b1;
-              pick = wr_shift_a[k][q][g];
-            end
-          rsp_write_en[k][q]         <= hit;
-          rsp_write_sel[k][3*q +: 3] <= 3'(q) - pick;
-        end
+  always_ff @(posedge clk_core) begin
+    if (pick_b) begin
+      rsp_valid[slot_a] <= valid_a;
+      rsp_addr[slot_a]  <= addr_a;
+      rsp_read[slot_a]  <= read_a;
+      rsp_write[slot_a] <= write_a;
+
+      // The pairs are taken in a tree, the higher half winning when it hits,
+      // to keep the pick to three levels. Logical bit b is physical bit
+      // b + shift.
+      for (int q = 0; q < 8; q++) begin
+        logic [GROUPS-1:0]      hit;
+        logic [GROUPS-1:0][2:0] pick;
+        hit  = wr_hit_a[q];
+        pick = wr_shift_a[q];
+        for (int width = GROUPS; width > 1; width = width / 2)
+          for (int i = 0; i < width / 2; i++) begin
+            pick[i] = hit[2*i + 1] ? pick[2*i + 1] : pick[2*i];
+            hit[i]  = hit[2*i + 1] | hit[2*i];
+          end
+        rsp_write_en[slot_a][q]         <= hit[0];
+        rsp_write_sel[slot_a][3*q +: 3] <= 3'(q) - pick[0];
+      end
 
       for (int b = 0; b < 8; b++) begin
-        logic       hit;
-        logic [1:0] slot;
-        logic [2:0] pick;
-        hit  = 1'b0;
-        slot = '0;
-        pick = '0;
-        for (int g = 0; g < GROUPS; g++)
-          if (rd_hit_a[b][g]) begin
-            hit  = 1'b1;
-            slot = rd_slot_a[b][g];
-            pick = rd_shift_a[b][g];
-          end
-        for (int k = 0; k < SLOTS; k++) begin
-          rsp_read_en[k][b]         <= hit && slot == 2'(k);
-          rsp_read_sel[k][3*b +: 3] <= 3'(b) + pick;
+        logic [GROUPS-1:0]      hit;
+        logic [GROUPS-1:0][3:0] rank;
+        logic [GROUPS-1:0][2:0] pick;
+        hit = rd_hit_a[b];
+        for (int g = 0; g < GROUPS; g++) begin
+          rank[g] = {3'(g), rd_member_a[b][g]};
+          pick[g] = rd_shift_a[b][g];
         end
+        for (int width = GROUPS; width > 1; width = width / 2)
+          for (int i = 0; i < width / 2; i++) begin
+            rank[i] = hit[2*i + 1] ? rank[2*i + 1] : rank[2*i];
+            pick[i] = hit[2*i + 1] ? pick[2*i + 1] : pick[2*i];
+            hit[i]  = hit[2*i + 1] | hit[2*i];
+          end
+        rsp_read_en[slot_a][b]          <= hit[0];
+        rsp_read_sel[slot_a][3*b +: 3]  <= 3'(b) + pick[0];
+        rsp_read_rank[slot_a][4*b +: 4] <= rank[0];
       end
     end
+
+    if (step_pipe[LATENCY-2]) begin
+      rsp_index    <= index_late;
+      rsp_overflow <= (remain0[SLOTS] | remain1[SLOTS]) != '0;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) pick_b <= 1'b0;
+    else             pick_b <= pick_on != '0;
   end
 
   assign rsp_step = step_pipe[LATENCY-1];
@@ -489,8 +489,9 @@ module fmmu_bank
   // Simulation checks
   // --------------------------------------------------------------------------
 `ifndef SYNTHESIS
-  // Each unrolled round holds one byte for three cycles and the assembly
-  // reads copies that the next byte overwrites eight cycles later.
+  // Each unrolled round holds one byte for three cycles, and the assembler
+  // reads keys, members and late masks that the next byte overwrites eight
+  // cycles later.
   int unsigned since_step;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -505,6 +506,8 @@ module fmmu_bank
         else $error("fmmu_bank: step inside the per-datagram stage");
       assert (!step || step_index == next_index)
         else $error("fmmu_bank: step index %0d out of sequence, %0d expected", step_index, next_index);
+      assert ($onehot0(pick_on))
+        else $error("fmmu_bank: two accesses in the assembler at once");
     end
   end
 `endif

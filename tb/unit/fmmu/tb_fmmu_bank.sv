@@ -29,12 +29,13 @@ module tb_fmmu_bank;
   logic [PHYS_PER_LOG-1:0][15:0] rsp_addr;
   logic [PHYS_PER_LOG-1:0][7:0]  rsp_read_en, rsp_write_en;
   logic [PHYS_PER_LOG-1:0][23:0] rsp_read_sel, rsp_write_sel;
+  logic [PHYS_PER_LOG-1:0][31:0] rsp_read_rank;
 
   fmmu_bank dut (
     .clk_core(clk), .rst_core_n(rst_n), .fmmu_cfg(cfg),
     .dg_start, .dg_addr, .dg_read, .dg_write, .step, .step_index,
     .rsp_step, .rsp_index, .rsp_valid, .rsp_addr, .rsp_read, .rsp_write,
-    .rsp_read_en, .rsp_read_sel, .rsp_write_en, .rsp_write_sel, .rsp_overflow
+    .rsp_read_en, .rsp_read_sel, .rsp_read_rank, .rsp_write_en, .rsp_write_sel, .rsp_overflow
   );
 
   initial foreach (cfg[n]) cfg[n] = '0;
@@ -47,6 +48,7 @@ module tb_fmmu_bank;
     logic [PHYS_PER_LOG-1:0][15:0] addr;
     logic [PHYS_PER_LOG-1:0][7:0]  read_en, write_en;
     logic [PHYS_PER_LOG-1:0][23:0] read_sel, write_sel;
+    logic [PHYS_PER_LOG-1:0][31:0] read_rank;
     logic                          overflow;
   } response_t;
 
@@ -59,6 +61,7 @@ module tb_fmmu_bank;
       r.valid = rsp_valid; r.read = rsp_read; r.write = rsp_write; r.addr = rsp_addr;
       r.read_en = rsp_read_en; r.write_en = rsp_write_en;
       r.read_sel = rsp_read_sel; r.write_sel = rsp_write_sel; r.overflow = rsp_overflow;
+      r.read_rank = rsp_read_rank;
       if (responses.exists(int'(rsp_index))) duplicate_responses++;
       responses[int'(rsp_index)] = r;
     end
@@ -132,10 +135,15 @@ module tb_fmmu_bank;
       foreach (phys[k]) phys[k] = 8'($urandom);
       out_want = input_byte;
       out_got  = input_byte;
-      for (int k = 0; k < served; k++) begin
-        out_want = read_merge(want[k], out_want, phys[k]);
-        for (int j = 0; j < 8; j++)
-          if (got.read_en[k][j]) out_got[j] = phys[k][got.read_sel[k][3 * j +: 3]];
+      for (int k = 0; k < served; k++) out_want = read_merge(want[k], out_want, phys[k]);
+      // Each logical bit comes from the access of highest rank that reads it
+      for (int j = 0; j < 8; j++) begin
+        int best;
+        best = -1;
+        for (int k = 0; k < served; k++)
+          if (got.read_en[k][j] && (best < 0 || got.read_rank[k][4 * j +: 4] > got.read_rank[best][4 * j +: 4]))
+            best = k;
+        if (best >= 0) out_got[j] = phys[best][got.read_sel[best][3 * j +: 3]];
       end
       if (rd && out_got !== out_want) begin
         why = $sformatf("byte %0d read merge 0x%02h, expected 0x%02h", index, out_got, out_want);
