@@ -49,7 +49,7 @@ UNIT_CPU_ARGS_cpu_reset := +resets=4 +once_word=4000
 UNIT_CPU_HEX := $(addprefix $(UNIT_CPU_DIR)/prog/,$(addsuffix .hex,$(UNIT_CPU_SHORT) fail_on_purpose))
 
 # Further clk_core phases against clk_cpu, outside CI
-UNIT_CPU_PHASES := 0 1000 2500 4000 6000 9000
+UNIT_CPU_PHASES := 0 1000 2500 4000 5000 6000 9000
 
 .PHONY: unit-cpu unit-cpu-selftest unit-cpu-long
 

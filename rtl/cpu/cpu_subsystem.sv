@@ -267,18 +267,25 @@ module cpu_subsystem
     else if (io_store && io_word == IO_BRIDGE_STATUS && io_wdata[0]) refused_sticky <= 1'b0;
   end
 
-  // CPU watchdog
+  // CPU watchdog. The tick runs free, so the first tick after a kick comes
+  // anywhere up to 1 us later. The expiry waits for the tick after the count
+  // has reached the time, which puts it between time and time + 1 us.
+  logic watchdog_restart;
+
+  assign watchdog_restart = io_store && (io_word == IO_WATCHDOG_TIME || io_word == IO_WATCHDOG_KICK);
+
   always_ff @(posedge clk_cpu) begin
     if (core_hold) begin
       watchdog_time    <= '0;
       watchdog_count   <= '0;
       watchdog_expired <= 1'b0;
     end else begin
-      watchdog_expired <= watchdog_time != '0 && watchdog_count == watchdog_time && !watchdog_expired;
+      watchdog_expired <= tick && !watchdog_restart && watchdog_time != '0
+                       && watchdog_count == watchdog_time;
       if (io_store && io_word == IO_WATCHDOG_TIME) begin
         watchdog_time  <= io_wdata;
         watchdog_count <= '0;
-      end else if (io_store && io_word == IO_WATCHDOG_KICK) begin
+      end else if (watchdog_restart) begin
         watchdog_count <= '0;
       end else if (tick && watchdog_time != '0 && watchdog_count != watchdog_time) begin
         watchdog_count <= watchdog_count + 32'd1;

@@ -29,7 +29,8 @@
   sub   s8, s3, s2
 
 # ----------------------------------------------------------------------------
-# ESC word access, 8 + ceil((L + 1) / 2) cycles for L of 1 to 12
+# ESC word access for L of 1 to 12: 7 + floor((L - 1) / 2) cycles, or
+# 7 + floor(L / 2) where the clk_core and clk_cpu edges coincide (13.2)
 # ----------------------------------------------------------------------------
 # Check 16 L + 10 is the load, 16 L + 11 the store
   li    s5, 1
@@ -37,22 +38,28 @@
 4:
   sw    s5, TB_LATENCY(tp)
   lw    a1, 0(s1)
-  addi  t6, s5, 2
+  addi  t6, s5, -1
   srli  t6, t6, 1
-  addi  t6, t6, 7
+  addi  t6, t6, 6
+  srli  t4, s5, 1
+  addi  t4, t4, 6
   slli  gp, s5, 4
   addi  gp, gp, 10
   BEGIN
   lw    a1, 0(s1)
   END
   mv    t5, a0
-  bne   t5, t6, fail
+  beq   t5, t6, 5f
+  bne   t5, t4, fail
+5:
   addi  gp, gp, 1
   BEGIN
   sw    a1, 4(s1)
   END
   mv    t5, a0
-  bne   t5, t6, fail
+  beq   t5, t6, 6f
+  bne   t5, t4, fail
+6:
   addi  s5, s5, 1
   bne   s5, s6, 4b
   li    a0, 3
