@@ -77,9 +77,11 @@ Every net that leaves one clock domain and is captured in another is listed
 in constraints/crossings.tsv, and scripts/check_crossings.py checks the
 routed delay of each against its bound on every full-size run
 (``make full``). nextpnr honours neither false paths nor multicycle
-constraints, so these bounds replace timing of the crossing paths. The
-instances are listed in the following table, with P from 0 to 3 for the
-per-port rows and names relative to ``ports[P].port``. The toggle bound is
+constraints, so these bounds replace timing of the crossing paths. Each
+input pin that feeds a synchronizer is listed as well, with a bound on the
+route from the pin to the first flip-flop. The instances are listed in the
+following table, with P from 0 to 3 for the per-port rows and names
+relative to ``ports[P].port``. The toggle bound is
 from the toggle flip-flop to the first synchronizer flip-flop, the data bound
 from the held data to its capture register, and the skew is the larger of
 (latest toggle minus earliest data) and (latest data minus earliest toggle).
@@ -166,9 +168,16 @@ from the held data to its capture register, and the skew is the larger of
      -
      -
    * - pdi_data
-     - clk_cpu to clk_core and back
-     - cpu.bridge.pdi_*_hold to cpu.bridge_core.pdi_*_cap, and
-       cpu.bridge_core.pdi_*_hold to cpu.bridge.pdi_*_cap
+     - clk_cpu to clk_core
+     - cpu.bridge.pdi_*_hold to cpu.bridge_core.pdi_*_cap
+     - bundled, held stable
+     -
+     - 10.0
+     -
+   * - pdi_rdata
+     - clk_core to clk_cpu
+     - cpu.bridge_core.pdi_*_hold to cpu.bridge.pdi_*_cap, through the
+       refusal select in front of pdi_rdata_cap and pdi_refused_cap
      - bundled, held stable
      -
      - 10.0
@@ -180,27 +189,72 @@ from the held data to its capture register, and the skew is the larger of
      - 5.0
      -
      -
-   * - cpu_state
-     - clk_cpu to clk_core, clk_core to clk_cpu
-     - cpu.in_reset to cpu.cpu_reset_sync.sync1, and rst_core_n to
-       cpu.core_reset_sync.sync1
+   * - cpu_in_reset
+     - clk_cpu to clk_core
+     - cpu.in_reset to cpu.cpu_reset_sync.sync1
      - sync_2ff
      - 5.0
      -
      -
-   * - level_sync
-     - any to clk_core
-     - LINK pins, LATCH and channel inputs (not built)
+   * - core_in_reset
+     - clk_core to clk_cpu
+     - the CPU copy of the core reset to cpu.core_reset_sync.sync1
      - sync_2ff
      - 5.0
+     -
+     -
+   * - pP_link
+     - LINK pin to clk_core
+     - pP_link to link_sync.sync1
+     - sync_2ff
+     - 5.0
+     -
+     -
+   * - ch_a, ch_b, ch_z
+     - channel pins to clk_core
+     - ch_a, ch_b and ch_z to channels.g_channel[c].u_channel.u_sync.sync1
+     - sync_2ff
+     - 5.0
+     -
+     -
+   * - latch0, latch1
+     - LATCH pins to clk_core
+     - latch0 and latch1 to distributed_clocks.latchN.pin_sync.sync1
+     - sync_2ff
+     - 5.0
+     -
+     -
+   * - eeprom_sda, mdio
+     - bidirectional pins to clk_core
+     - eeprom_sda to registers.u_eeprom.sda_meta, mdio to
+       registers.u_mdio.mdio_meta
+     - two flip-flops, inline
+     - 10.0
      -
      -
 
 Bounds are in nanoseconds. A row without a toggle and data pair has a single
-delay bound, shown in the toggle column for a strobe or reset and in the data
-column for bundled data. Every synchronizer flip-flop
+delay bound, shown in the toggle column for a strobe, reset, level or pin and
+in the data column for bundled data. Every synchronizer flip-flop
 carries ``async_reg``, and the first one of each RX and TX crossing must sit
 beside its capture register.
+
+A routed delay is the arrival time at the capture register after the
+launching clock edge, so it includes the clock-to-output delay and any logic
+on the way. nextpnr's detailed report lists only arcs that end at a
+register, each under a single launching clock, and a register of a second
+clock behind a logic cell does not appear in it. The flow therefore writes
+the route delay of every arc from inside nextpnr (scripts/route_delays.py),
+and the check traces every logic cell in front of a register back to the
+registers and pins that feed it. Such a path is timed as the largest
+clock-to-output delay plus its routes plus the largest logic cell delay
+once per cell, both taken from the critical paths of the same report. This
+is an upper estimate. In the synthesized netlist pdi_refused_cap of the PDI
+bridge has one logic cell in front (the refusal select), and pdi_rdata_cap
+takes pdi_rdata_hold directly. Synthesis renames the capture registers of
+bridge_core and pdi_refused_hold, so the pdi_data rows name only the held
+registers of the clk_cpu side and the pdi_rdata row only the capture
+registers of the clk_cpu side.
 
 2.2 RX capture
 --------------
@@ -294,8 +348,15 @@ the 5 ns bound is loose.
 Reset nets carry an asynchronous assertion and a release that reset_sync
 retimes with two flip-flops of the receiving clock. The 10 ns bound keeps
 them short and has no further timing role. Level inputs pass sync_2ff, whose
-output may lag by one cycle of the receiving clock. The LINK pins have no
-source clock, so they form no routed crossing.
+output may lag by one cycle of the receiving clock.
+
+Input pins have no source clock, so their bound is on the route from the pin
+to the first synchronizer flip-flop. For LINK, SDA and MDIO it only keeps the
+flip-flop near its pin. For LATCH0, LATCH1 and the channel inputs the route
+delays the sampled edge against the stamp, which specification 11.5 and 12.1
+place 0 to 10 ns before the pin edge, so the 5 ns bound moves that window by
+at most 5 ns. The EEPROM and MDIO synchronizers are written inline in
+eeprom_master and mdio_master, with ``async_reg`` on both flip-flops.
 
 2.5 CPU and core
 ----------------
@@ -515,7 +576,9 @@ records their results in runs/
        unlisted crossing
    * - ``make flow-selftest``
      - the crossing check fails on a bad bound, an unmatched row, an
-       unlisted crossing and an unparsed line (tests/cases/flow)
+       unlisted crossing, an unparsed line, a bound below a path through a
+       LUT, an unlisted crossing that the report hides behind a LUT, a pin
+       bound and a run without routed arcs (tests/cases/flow)
    * - ``make full``, scripts/pnr_report.py
      - hold of every clock on every seed (2.6)
    * - ``make flow-selftest``, hold_derived_clock.v

@@ -16,14 +16,16 @@ mkdir -p "$dir"
 # ----------------------------------------------------------------------------
 pnr_status=0
 if [ $check_only = 0 ]; then
-  rm -f "$dir"/{report.json,routed.json,floe_esc.config,floe_esc.bit,placement.png}
+  rm -f "$dir"/{report.json,route_delays.json,placed.json,routed.json,floe_esc.config,floe_esc.bit,placement.png}
 
   # A seed that has not routed in PNR_TIMEOUT seconds fails with status 124.
-  # Such a seed points at congestion, so its router progress lines are kept.
-  timeout "${PNR_TIMEOUT:-5400}" \
+  # Such a seed points at congestion, so its router progress lines and its
+  # placement, written before routing, are kept.
+  PLACED_CELLS="$dir/placed.json" ROUTE_DELAYS="$dir/route_delays.json" timeout "${PNR_TIMEOUT:-5400}" \
   nextpnr-ecp5 $PNR_PART --json "$FLOW_JSON" --lpf "$FLOW_LPF" \
     --seed "$seed" --placer "$PNR_PLACER" --router "$PNR_ROUTER" --threads "$PNR_THREADS" \
     --report "$dir/report.json" --detailed-timing-report \
+    --pre-route scripts/placed_cells.py --post-route scripts/route_delays.py \
     --write "$dir/routed.json" --textcfg "$dir/floe_esc.config" \
     -q -l "$dir/nextpnr.log" || pnr_status=$?
   echo "nextpnr exit status $pnr_status" > "$dir/nextpnr.status"
@@ -50,10 +52,12 @@ $PYTHON scripts/pnr_report.py --report "$dir/report.json" --log "$dir/nextpnr.lo
 [ "${PIPESTATUS[0]}" = 0 ] || report_status=1
 
 $PYTHON scripts/check_crossings.py --table "$CROSSINGS" --report "$dir/report.json" \
-  --netlist "$FLOW_JSON" | tee "$dir/crossings.txt"
+  --route-delays "$dir/route_delays.json" --netlist "$FLOW_JSON" | tee "$dir/crossings.txt"
 [ "${PIPESTATUS[0]}" = 0 ] || report_status=1
 
-$PYTHON scripts/placement_png.py "$dir/routed.json" "$dir/placement.png" \
+placed="$dir/routed.json"
+[ -f "$placed" ] || placed="$dir/placed.json"
+$PYTHON scripts/placement_png.py "$placed" "$dir/placement.png" \
   --legend "$dir/placement_legend.txt" || report_status=1
 
 if [ -f "$dir/floe_esc.bit" ]; then

@@ -9,7 +9,14 @@ import json
 import re
 import sys
 
-MEASURES = ("toggle", "data", "skew", "delay")
+MEASURES = ("toggle", "data", "skew", "delay", "pin")
+
+# Outputs of packed logic cells, and with the carry output those through
+# which a path is traced back
+LOGIC_OUTPUTS = ("F", "OFX")
+TRACE_OUTPUTS = ("F", "OFX", "FCO")
+SOURCE_LIMIT = 64
+sys.setrecursionlimit(20000)
 
 
 def glob_regex(pattern):
@@ -94,10 +101,13 @@ def netlist_aliases(path):
 # Routed arcs
 # ----------------------------------------------------------------------------
 def read_arcs(path, aliases):
-    with open(path) as handle:
-        report = json.load(handle)
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError):
+        return None, None, None, None
     if "detailed_net_timings" not in report:
-        return None, None
+        return None, None, None, None
     nets = report["detailed_net_timings"]
 
     outputs = {}
@@ -114,20 +124,144 @@ def read_arcs(path, aliases):
         for endpoint in net["endpoints"]:
             low, high = endpoint["delay"]
             arcs.append({
-                "net": net["net"], "driver": net["driver"],
+                "net": net["net"], "driver": net["driver"], "driver_port": net["port"],
                 "source_names": names_of(net["driver"]),
                 "sink": endpoint["cell"], "port": endpoint["port"],
                 "sink_nets": names_of(endpoint["cell"]),
                 "from_clock": clock_of(net["event"]), "to_clock": clock_of(endpoint["event"]),
                 "min": low, "max": high,
             })
-    return arcs, len(nets)
+    return arcs, len(nets), report, names_of
+
+
+# Clock-to-output and logic delays are not in the detailed report, so a path
+# through logic takes the largest of each kind that the same report shows on
+# its critical paths.
+def step_delays(report):
+    clock_to_out = [step["delay"] for path in report.get("critical_paths", ())
+                    for step in path.get("path", ()) if step.get("type") == "clk-to-q"]
+    logic = [step["delay"] for path in report.get("critical_paths", ())
+             for step in path.get("path", ()) if step.get("type") == "logic"
+             and step["from"]["cell"] == step["to"]["cell"] and step["to"]["port"] in LOGIC_OUTPUTS]
+    return (max(clock_to_out) if clock_to_out else None, max(logic) if logic else None)
 
 
 def crosses(arc):
     if "<async>" in (arc["from_clock"], arc["to_clock"]):
         return False
     return arc["from_clock"] != arc["to_clock"]
+
+
+def from_pin(arc):
+    return arc["from_clock"] == "<async>" and arc["to_clock"] != "<async>" and arc["driver_port"] == "O"
+
+
+# ----------------------------------------------------------------------------
+# Paths through logic
+# ----------------------------------------------------------------------------
+# nextpnr's detailed report lists only arcs that end at a register, each
+# under one launching clock, so a register of another clock behind a logic
+# cell is hidden. Every register arc driven by logic is traced back through
+# the routed arcs of route_delays.py to the registers and pins in front of
+# it, and each of those starts its own path.
+def read_route_delays(path):
+    try:
+        with open(path) as handle:
+            data = json.load(handle)
+    except (OSError, ValueError) as error:
+        return None, f"{path}: cannot read routed arcs ({error})"
+    if data.get("error") or not data.get("arcs"):
+        return None, f"{path}: no routed arcs ({data.get('error')})"
+    return data["arcs"], None
+
+
+def trace_logic(arcs, route_arcs, report, names_of, problems):
+    clock_to_out, logic_delay = step_delays(report)
+    inputs, driven, clock_pins, route = {}, {}, {}, {}
+    for net, driver, driver_port, user, user_port, delay in route_arcs:
+        inputs.setdefault(user, []).append((driver, driver_port, delay))
+        driven.setdefault(driver, set()).add(base_name(net))
+        route[(driver, user, user_port)] = delay
+        if user_port.startswith("CLK"):
+            clock_pins[(user, user_port)] = net
+
+    def clock_of_source(cell, port):
+        if port == "O":
+            return "<async>"
+        if (cell, "CLK") in clock_pins:
+            return clock_pins[(cell, "CLK")]
+        side = {"DOA": "CLKA", "DOB": "CLKB"}.get(port[:3])
+        return clock_pins.get((cell, side)) if side else None
+
+    # Per logic cell: clock -> {source cell: (route delay, logic cells)},
+    # keeping the SOURCE_LIMIT slowest sources of each clock.
+    cones, truncated = {}, set()
+
+    def cone(cell):
+        if cell in cones:
+            return cones[cell]
+        cones[cell] = {}
+        result = {}
+        for driver, driver_port, delay in inputs.get(cell, ()):
+            if driver_port in TRACE_OUTPUTS:
+                for clock, found in cone(driver).items():
+                    if (driver, clock) in truncated:
+                        truncated.add((cell, clock))
+                    for source, (time, cells) in found.items():
+                        merge(result, clock, source, time + delay, cells + 1)
+            else:
+                clock = clock_of_source(driver, driver_port)
+                if clock is not None:
+                    merge(result, clock, driver, delay, 1)
+        for clock, found in result.items():
+            if len(found) > SOURCE_LIMIT:
+                truncated.add((cell, clock))
+                result[clock] = dict(sorted(found.items(), key=lambda item: -item[1][0])[:SOURCE_LIMIT])
+        cones[cell] = result
+        return result
+
+    def merge(result, clock, source, time, cells):
+        old = result.setdefault(clock, {}).get(source)
+        if old is None or time > old[0]:
+            result[clock][source] = (time, max(cells, old[1] if old else 0))
+
+    # The report may list one logic arc once per launching clock under a
+    # single net clock, so each is taken once and every source is timed here.
+    paths, untraced, done = [], 0, set()
+    for arc in arcs:
+        if arc["driver_port"] not in TRACE_OUTPUTS:
+            paths.append({**arc, "via": 0})
+            continue
+        key = (arc["driver"], arc["sink"], arc["port"])
+        if key in done:
+            continue
+        done.add(key)
+        last = route.get(key)
+        if clock_to_out is None or logic_delay is None or last is None:
+            untraced += 1
+            paths.append({**arc, "via": 0})
+            continue
+        for start, found in cone(arc["driver"]).items():
+            from_clock = clock_of_event(start)
+            if from_clock not in ("<async>", arc["to_clock"]) and (arc["driver"], start) in truncated:
+                problems.append(f"logic cell {arc['driver']}: more than {SOURCE_LIMIT} sources of "
+                                f"{from_clock}, not all traced")
+            launch = 0.0 if from_clock == "<async>" else clock_to_out
+            for source, (time, cells) in found.items():
+                delay = launch + time + cells * logic_delay + last
+                paths.append({**arc, "from_clock": from_clock, "driver": source,
+                              "driver_port": "O" if from_clock == "<async>" else "Q",
+                              "source_names": sorted(set(names_of(source)) | driven.get(source, set())
+                                                     | set(arc["source_names"])),
+                              "min": delay, "max": delay, "via": cells})
+    if untraced:
+        problems.append(f"{untraced} register arcs driven by logic not traced (no routed arc, "
+                        "clock-to-output or logic delay)")
+    return paths
+
+
+def clock_of_event(name):
+    return clock_of(name) if name.startswith(("posedge ", "negedge ")) else name
 
 
 def match(row, arc):
@@ -140,6 +274,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--table", required=True)
     parser.add_argument("--report", required=True, help="nextpnr --report JSON with --detailed-timing-report")
+    parser.add_argument("--route-delays", help="routed arcs written by route_delays.py")
     parser.add_argument("--netlist", help="synthesized Yosys JSON, for register name aliases")
     parser.add_argument("--aliases", help="alias map written earlier with --write-aliases")
     parser.add_argument("--write-aliases", help="write the alias map of --netlist and stop")
@@ -159,30 +294,40 @@ def main():
         return 0
 
     rows, problems = read_table(args.table)
-    arcs, net_count = read_arcs(args.report, aliases)
+    arcs, net_count, report, names_of = read_arcs(args.report, aliases)
     if arcs is None:
-        print(f"{args.report}: no detailed_net_timings section (needs --detailed-timing-report)")
+        print(f"{args.report}: missing, unreadable or without detailed_net_timings "
+              "(needs --detailed-timing-report)")
         print("check_crossings: FAIL report incomplete")
         return 1
+    route_arcs, error = read_route_delays(args.route_delays or "(none given)")
+    if route_arcs is None:
+        print(error)
+        print("check_crossings: FAIL routed arcs missing, so paths through logic cannot be traced")
+        return 1
+    paths = trace_logic(arcs, route_arcs, report, names_of, problems)
 
-    # Match every arc against the table
-    crossing_arcs = [arc for arc in arcs if crosses(arc)]
+    # Match every path against the table
+    # Pin rows take only paths from an input pin, and the other rows only
+    # paths between two clocks. A pin path that no row names is not flagged,
+    # because the RX data pins are captured by their own PHY clock.
     listed = set()
     for row in rows:
         if row["measure"] == "skew":
             continue
-        for index, arc in enumerate(arcs):
-            if crosses(arc) and match(row, arc):
-                row["arcs"].append(arc)
+        for index, path in enumerate(paths):
+            if (row["measure"] == "pin") == from_pin(path) and match(row, path):
+                row["arcs"].append(path)
                 listed.add(index)
         if not row["arcs"]:
             problems.append(f"{args.table}:{row['line']}: {row['crossing']} {row['measure']}: "
                             f"pattern {row['source']} -> {row['sink']} matches no routed arc")
 
-    for index, arc in enumerate(arcs):
-        if crosses(arc) and index not in listed:
-            problems.append(f"unlisted crossing: {arc['net']} ({arc['from_clock']}) -> "
-                            f"{arc['sink']}.{arc['port']} ({arc['to_clock']})")
+    for index, path in enumerate(paths):
+        if crosses(path) and index not in listed:
+            via = f" through {path['via']} logic cells" if path["via"] else ""
+            problems.append(f"unlisted crossing: {path['net']} ({path['from_clock']}) -> "
+                            f"{path['sink']}.{path['port']} ({path['to_clock']}){via}")
 
     # Values
     print(f"{'crossing':<14} {'measure':<7} {'arcs':>4} {'ns':>7} {'bound':>7}  result")
@@ -204,10 +349,11 @@ def main():
         else:
             value = max((a["max"] for a in row["arcs"]), default=None)
             count = len(row["arcs"])
+        partial = any(arc.get("partial") for arc in row["arcs"])
         if value is None:
             result = "FAIL (no data)"
         elif value <= row["bound"]:
-            result = "PASS"
+            result = "PASS (from logic output)" if partial else "PASS"
         else:
             result = "FAIL"
             problems.append(f"{row['crossing']} {row['measure']}: {value:.3f} ns exceeds {row['bound']:.3f} ns")
@@ -215,12 +361,15 @@ def main():
         print(f"{row['crossing']:<14} {row['measure']:<7} {count:>4} {shown:>7} {row['bound']:>7.3f}  {result}")
         if args.verbose:
             for arc in row["arcs"]:
-                print(f"    {arc['net']} -> {arc['sink']}.{arc['port']} {arc['min']:.3f}..{arc['max']:.3f}")
+                via = f" via {arc['via']}" if arc["via"] else ""
+                via += " partial" if arc.get("partial") else ""
+                print(f"    {arc['net']} -> {arc['sink']}.{arc['port']}{via} {arc['min']:.3f}..{arc['max']:.3f}")
 
     for line in problems:
         print(line)
     verdict = "FAIL" if problems else "PASS"
-    print(f"check_crossings: {verdict} {len(rows)} rows, {len(crossing_arcs)} crossing arcs in "
+    crossing_count = sum(1 for path in paths if crosses(path))
+    print(f"check_crossings: {verdict} {len(rows)} rows, {crossing_count} crossing paths in "
           f"{net_count} nets, {len(problems)} problems")
     return 1 if problems else 0
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # placement_png.py
-# Placement picture of a routed design, colored by unit
+# Placement picture of a placed or routed design, by unit
 # ============================================================================
 
 import argparse
@@ -46,15 +46,20 @@ def unit_of(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("routed", help="nextpnr --write JSON")
+    parser.add_argument("routed", help="nextpnr --write JSON, or placed.json of placed_cells.py")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--grid", default="127x96", help="device tile grid, LFE5U-85F by default")
     parser.add_argument("--legend", help="text file for the color legend")
     args = parser.parse_args()
 
-    with open(args.routed) as handle:
-        design = json.load(handle)
+    try:
+        with open(args.routed) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        sys.exit(f"placement_png: FAIL {error}")
+    if design.get("error"):
+        sys.exit(f"placement_png: FAIL {args.routed}: {design['error']}")
     cells = {}
     for module in design["modules"].values():
         cells.update(module.get("cells", {}))

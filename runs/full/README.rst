@@ -317,3 +317,122 @@ some of them may lie in the ports or the ring. The paths of the processing
 unit and the SyncManager bank were not changed in this run.
 
 .. image:: run_d_seed1_placement.png
+
+5 Run E, commit bdef950, the whole image
+========================================
+
+5.1 Changes
+-----------
+
+Run E is the first full-size run of the whole image, with the distributed
+clocks, the sixteen I/O channels, port B and the CPU subsystem in. It ran
+from a clone of bdef950 whose flow files carried the new crossing check,
+which changes neither the netlist nor the nextpnr settings:
+
+* pnr.sh writes the route delay of every arc from inside nextpnr
+  (scripts/route_delays.py), and check_crossings.py traces each logic cell
+  in front of a register back to the registers and pins that feed it
+  (doc/clocks.rst 2.1).
+* The crossing table gained the PDI bridge, CPU state, LINK, channel, LATCH,
+  SDA and MDIO rows and lost the level_sync row, 61 rows in all.
+
+5.2 Synthesis and netlist
+-------------------------
+
+Yosys 0.69 took 628 s and gave 43,506 LUT4, 5,427 CCU2C, 33,220 TRELLIS_FF,
+128 DP16KD, 8 MULT18X18D and 40 TRELLIS_DPR16X4. The packed utilization
+that nextpnr-ecp5 0.11.1 printed is given in the following table.
+
+=============  =======  =========  ======
+Resource       Used     Available  Share
+=============  =======  =========  ======
+TRELLIS_COMB   57,084   83,640     68%
+TRELLIS_FF     33,176   83,640     39%
+DP16KD         128      208        61%
+MULT18X18D     8        156        5%
+TRELLIS_RAMW   40       10,455     0%
+IOLOGIC        44       224        19%
+TRELLIS_IO     140      365        38%
+DCCA           11       56         19%
+EHXPLLL        1        4          25%
+=============  =======  =========  ======
+
+The fourteen core reset copies of g_unit_reset are separate flip-flops in
+the netlist. Each has its D input tied to 1 and its asynchronous reset on
+the core reset, and drives one inverter into the LSR inputs of its unit.
+Synthesis renamed them after the core reset chain, so a copy is known by its
+loads. The core reset itself now drives 22 LSR inputs, 14 of them those of
+the copies. The nets of largest fanout, clocks left out, are given in the
+following table.
+
+=================================================  ============
+Net                                                Loads
+=================================================  ============
+reset copy, mostly registers and processing unit   4,254
+reset copy, SyncManagers                           3,605
+reset copy, I/O channels                           3,295
+reset copy, distributed clocks                     3,267
+reset copy, processing unit                        2,689
+dc_pdi_addr, two bits                              1,464, 1,457
+cpu.core_hold                                      1,292
+processing.dg_start                                1,258
+processing.u_fmmu_bank.dg_step1                    1,169
+processing.u_fmmu_bank.dg_step2                    1,004
+=================================================  ============
+
+The other nine copies drive 301, 219 (four ports), 188, 141, 91 and 32 LSR
+inputs. clk_core has 31,787 loads and clk_cpu 1,634.
+
+5.3 Result
+----------
+
+No seed finished. Each was stopped by the 5,400 s limit of pnr.sh while
+router1 still had tens of thousands of arcs to route, so run E has no routed
+timing, hold, crossing or bitstream figure. The placement and router
+figures that nextpnr printed are given in the following table. The clock
+figures are nextpnr's estimates after placement, before any routing.
+
+=====  ==========  ==========  ==========  =========  ==============
+Seed   SA place    clk_core    clk_cpu     Router1    Arcs left of
+                   estimate    estimate                242,688
+=====  ==========  ==========  ==========  =========  ==============
+1      1,255 s     58.93 MHz   50.59 MHz   3,070 s    46,522
+2      1,044 s     48.07 MHz   49.09 MHz   3,336 s    114,530
+3      949 s       64.11 MHz   47.48 MHz   3,390 s    71,995
+4      1,241 s     59.15 MHz   48.81 MHz   3,146 s    76,008
+=====  ==========  ==========  ==========  =========  ==============
+
+The last progress line of seed 1 before the stop was::
+
+  Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+  Info:     467000 |   118684     345269 |  324   674 |     46522|       5.52    3070.38|
+  nextpnr exit status 124
+  nextpnr: FAIL not finished in 5400 s
+
+5.4 Cause
+---------
+
+Two causes add up. The design is about twice run D in logic, and the
+placement wirelength after legalisation is 482,690 to 511,000 against
+163,580 for run D seed 1. Routing congests on every seed: router1 ripped up
+80 to 141 arcs per thousand at iteration 50,000 and 209 to 445 per thousand
+in its last batch, while run D seed 1 routed in 405 s. The limit of 5,400 s
+also covers placement, which took 33 to 39 minutes here with the machine at
+a load average of 27 to 33 on 15 cores, so routing had 51 to 57 minutes.
+The arc counts were still falling on every seed, by 20 to 38 arcs a second
+over the last eleven minutes, so the seeds were slow rather than stalled.
+
+Router1 prints no location of its rip-ups, and the stopped runs wrote no
+placement, so where the congestion sits was not found in this run. pnr.sh
+now writes the placement before routing (scripts/placed_cells.py) and draws
+the placement picture from it when a seed does not finish.
+
+5.5 Not checked
+---------------
+
+Nothing after routing was checked: the clocks, hold, the 61 crossing rows,
+the routed utilization, the bitstream and the placement picture, so run E
+has no picture. The new crossing check was run only on its fixture in the
+flow self-test. The placement estimates above are not results, and the
+clk_core estimates of 48 to 64 MHz say nothing of the routed figure, since
+run D estimated 75.05 MHz after placement and routed at 101.90 MHz.

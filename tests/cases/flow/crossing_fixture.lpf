@@ -111,3 +111,5 @@ LOCATE COMP "link[3]" SITE "C9";
 IOBUF PORT "link[3]" IO_TYPE=LVCMOS33;
 LOCATE COMP "led" SITE "D1";
 IOBUF PORT "led" IO_TYPE=LVCMOS33;
+LOCATE COMP "cpu_clear" SITE "D10";
+IOBUF PORT "cpu_clear" IO_TYPE=LVCMOS33;

@@ -67,7 +67,8 @@ module crossing_fixture (
   input  logic [3:0] tx_clk,
   output logic [15:0] txd,
   input  logic [3:0] link,
-  output logic       led
+  output logic       led,
+  input  logic       cpu_clear
 );
   logic clk_core, clk_cpu, lock;
 
@@ -116,6 +117,20 @@ module crossing_fixture (
     end
   end
 
+  // Return data through one LUT of the capturing clock
+  logic        clear_sync1, clear_sync2;
+  logic        pdi_refuse;
+  logic [15:0] pdi_rdata_hold, pdi_rdata_cap;
+  always_ff @(posedge clk_core)
+    if (pdi_req_sync2 != pdi_req_seen) pdi_rdata_hold <= pdi_wdata_cap;
+  always_ff @(posedge clk_cpu) begin
+    clear_sync1 <= cpu_clear;
+    clear_sync2 <= clear_sync1;
+    pdi_refuse  <= pdi_wdata[15] && !pdi_refuse;
+    if (clear_sync2)                        pdi_rdata_cap <= '0;
+    else if (pdi_ack_sync2 != pdi_ack_seen) pdi_rdata_cap <= pdi_rdata_hold ^ {16{pdi_refuse}};
+  end
+
   assign led = ^{nibble[0], nibble[1], nibble[2], nibble[3], link_up, pdi_wdata_cap, lock,
-                 pdi_ack_seen};
+                 pdi_ack_seen, pdi_rdata_cap};
 endmodule

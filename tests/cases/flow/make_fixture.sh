@@ -48,9 +48,11 @@ for name, port in top["ports"].items():
 PY
 
 # Place and route
+ROUTE_DELAYS=$out/route_delays.json \
 nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --placer static --threads 1 \
   --json $out/fixture.json --lpf tests/cases/flow/crossing_fixture.lpf \
-  --report $out/report.json --detailed-timing-report -q -l $out/nextpnr.log
+  --report $out/report.json --detailed-timing-report --post-route scripts/route_delays.py \
+  -q -l $out/nextpnr.log
 
 # Fixture
 # Only the sections that the checks read are kept, to keep the file small.
@@ -63,6 +65,13 @@ kept["_generator"] = "tests/cases/flow/make_fixture.sh from tests/cases/flow/cro
 json.dump(kept, sys.stdout, indent=1, sort_keys=True)
 print()
 PY
+python3 - $out/route_delays.json > tests/cases/flow/crossing_fixture_route_delays.json <<'PY'
+import json, sys
+data = json.load(open(sys.argv[1]))
+data["_generator"] = "tests/cases/flow/make_fixture.sh from tests/cases/flow/crossing_fixture.sv"
+json.dump(data, sys.stdout, indent=0, sort_keys=True)
+print()
+PY
 python3 scripts/check_crossings.py --netlist $out/fixture.json \
   --write-aliases $out/aliases.json --table - --report -
 python3 - $out/aliases.json > tests/cases/flow/crossing_fixture_aliases.json <<'PY'
@@ -72,4 +81,4 @@ aliases["_generator"] = ["tests/cases/flow/make_fixture.sh from tests/cases/flow
 json.dump(aliases, sys.stdout, indent=0, sort_keys=True)
 print()
 PY
-echo "make_fixture: wrote tests/cases/flow/crossing_fixture_report.json and _aliases.json"
+echo "make_fixture: wrote tests/cases/flow/crossing_fixture_report.json, _route_delays.json and _aliases.json"

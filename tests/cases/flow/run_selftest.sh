@@ -35,14 +35,23 @@ expect() {
 # ----------------------------------------------------------------------------
 report=$cases/crossing_fixture_report.json
 aliases=$cases/crossing_fixture_aliases.json
-crossings() { $PYTHON scripts/check_crossings.py --report "$2" --aliases $aliases --table "$1"; }
+delays=$cases/crossing_fixture_route_delays.json
+crossings() {
+  $PYTHON scripts/check_crossings.py --report "$2" --aliases $aliases --table "$1" \
+    --route-delays "${3:-$delays}"
+}
 
 expect pass "check_crossings: PASS"  crossings $cases/crossings_fixture.tsv  $report
 expect fail "exceeds"                crossings $cases/crossings_bad_bound.tsv $report
 expect fail "matches no routed arc"  crossings $cases/crossings_unmatched.tsv $report
 expect fail "unlisted crossing"      crossings $cases/crossings_unlisted.tsv  $report
 expect fail "unparsed line"          crossings $cases/crossings_unparsed.tsv  $report
-expect fail "no detailed_net_timings" crossings $cases/crossings_fixture.tsv $cases/report_no_detail.json
+expect fail "without detailed_net_timings" crossings $cases/crossings_fixture.tsv $cases/report_no_detail.json
+expect fail "FAIL report incomplete" crossings $cases/crossings_fixture.tsv $cases/missing_report.json
+expect fail "pdi_rdata delay: 1.686 ns exceeds" crossings $cases/crossings_logic_bound.tsv $report
+expect fail "through 1 logic cells"  crossings $cases/crossings_logic_unlisted.tsv $report
+expect fail "link pin: 1.800 ns exceeds" crossings $cases/crossings_pin_bound.tsv $report
+expect fail "routed arcs missing"    crossings $cases/crossings_fixture.tsv $report $cases/missing.json
 
 # ----------------------------------------------------------------------------
 # Routed report
