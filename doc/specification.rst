@@ -1819,6 +1819,14 @@ frame_end_good and is dropped at frame_end_bad. When every port is closed and
 the frame enters from the processing unit output, the time refers to that
 pass at epu_in.
 
+dc_unit also finds the port by which each frame entered, for the compare of
+11.4. A port is the source of the frame at epu_in when its own first strobe
+came one cycle before the first strobe at epu_in and every later strobe at
+epu_in repeats its strobe of the cycle before, up to the frame-end marker.
+The lowest such port gives its wait for that frame (w, 11.3). A frame with no
+such port, such as one that enters from the processing unit output, or one
+whose rounding lies out of range, gives a wait of 0.
+
 Other commands to 0x0900 latch nothing, and the data that a frame writes to
 0x0900 to 0x0903 is discarded.
 
@@ -1849,36 +1857,59 @@ forwarding delays of the slave are constant for the life of a link. Without
 it the processing delay of each frame lies anywhere from 260 to 310 ns, and
 the master cannot tell the parts apart.
 
-The following derivation shows what the correction removes and what is
-left. Take slave A with slave B behind its port 1, a link delay l each way,
-and constant delays P from a corrected receive time to the departure. Let u
-be the time from the RX pin edge to the slot instant at a receiving port,
-which lies in a 40 ns window set by the phase of the remote TX clock against
-the local slot grid. A latch frame gives at A
+The TX holding register phase (tx_load_phase) is measured to the nearest
+core cycle, and the slot grid of the destination already follows it. What it
+leaves open is g, the time from the TX edge to the core edge at which
+tx_tog_sync1 takes the phase toggle, 0 to 10 ns. The holding register is
+loaded a fixed number of cycles after that core edge and is sent at the next
+TX edge, so a frame leaves the port g earlier than it would with g at 0.
+mii_tx measures the half of g in the way mii_rx measures the capture wait
+(11.2). A second synchronizer (tx_tog_half1, tx_tog_half2) samples tx_tog on
+the falling edge of clk_core, and in the cycle in which the phase measurement
+ends, tx_phase_early is set when its sample from half a cycle before the
+tx_tog_sync1 edge already holds the new value, which puts g at 5 to 10 ns.
+The bit is kept for the life of the link and never moves the load phase or
+the holding register. It is reported as the TX phase of port p in
+0x093C + p, 5 ns when set and 0 ns otherwise.
 
-    t'(A1) - t'(A0) = P(A) + 2 l + u(B0) + P(B) + u(A1)
+The following derivation shows what the correction and the two reports
+remove and what is left. Take slave A with slave B behind its port 1, a link
+delay l each way, and constant delays P from a corrected receive time to the
+slot of the departure. Let u be the time from the RX pin edge to the slot
+instant at a receiving port, which lies in a 40 ns window set by the phase of
+the remote TX clock against the local slot grid, and let d be the time from
+that slot to the TX edge at which the frame leaves by a port, which is a
+constant less g. A latch frame gives at A
+
+    t'(A1) - t'(A0) = P(A) + d(A1) + 2 l + u(B0) + P(B) + d(B0) + u(A1)
 
 and the true delay from the slot instant at A to the one at B is
 
-    P(A) + l + u(B0).
+    P(A) + d(A1) + l + u(B0).
 
-A master that splits the loop evenly is wrong by (u(A1) - u(B0)) / 2, which
-reaches 20 ns. When neighbouring clocks are 0, 40 or 80 ppm apart and
+A master that splits the loop evenly is wrong by
+
+    ((u(A1) - d(A1)) - (u(B0) - d(B0))) / 2
+
+which reaches 25 ns. When neighbouring clocks are 0, 40 or 80 ppm apart and
 latch telegrams come every 1 ms, the phase moves by a whole slot or not at
 all between telegrams, so every telegram sees the same u, and the mean of
 many telegrams keeps the same error. The correction alone therefore turns the
 static error of (P(B) - P(A)) / 2, up to 25 ns, into a static link asymmetry
-of the same size. The rounding part of u and the half cycle of its capture
-part are known to each slave and reported in 0x0938 + p, so a master that
-subtracts (w(A1) - w(B0)) / 2 from each link, with w the reported wait, is
-left only with what the report does not hold of the capture part, which
-lies within 5 ns at each end. doc/interface.rst states this condition for
-the master, and the budget of 11.7 assumes it.
+of the same size. Each port p knows the rounding part of u and the half
+cycle of its capture part, reported as the wait w in 0x0938 + p, and the half
+cycle of g, reported as x in 0x093C + p. Since u - d equals w + x plus a
+constant and what the reports leave open, a master that subtracts
 
-The TX holding register phase (tx_load_phase) is known only to the nearest
-core cycle, and the slot grid of the destination already follows it. The part
-of P that it leaves open lies within the 10 ns of that cycle and is unknown
-to the controller, so it is not reported.
+    ((w(A1) + x(A1)) - (w(B0) + x(B0))) / 2
+
+from each link is left at each end with the capture part that w does not hold
+and the part of g that x does not hold, each within 2.5 ns plus the 0.5 ns of
+its half boundary. doc/interface.rst states this condition for the master,
+and the budget of 11.7 assumes it. The TX sweep tests/cases/dc/tx_half_sweep.sv
+moves TX_CLK across 40 ns in 97 steps against mii_tx and finds the time from
+the holding register load to the departing TX edge, plus x, within 25.00 to
+29.95 ns, a spread of 4.95 ns, where the time alone spreads over 9.90 ns.
 
 11.4 Drift compensation
 -----------------------
@@ -1895,13 +1926,31 @@ Every frame-side write to 0x0910 to 0x0917, of any command, is a compare and
 never sets time. The received value R holds the bytes that the frame wrote,
 and every byte it did not write is taken from S. The compare is 64 bits wide
 when the frame wrote any byte of 0x0914 to 0x0917 and 32 bits wide otherwise.
-The difference D = S - (R + delay) is taken modulo 2^w for the width w and
-read as a signed w-bit number, with the system time delay of 0x0928. A
+The difference D = S - w - (R + delay) is taken modulo 2^w' for the width w'
+and read as a signed w'-bit number, with the system time delay of 0x0928 and
+the wait w of the frame at the port by which it entered (11.2). A
 4-byte write therefore compares modulo 2^32 and never meets a stale upper
 half. The compare is made only for a frame that ends good. With
 frame_end_good in cycle c, 0x092C shows the result from cycle c+3 in sign
 and magnitude form: bit 31 is 1 when D is above 0 (local time ahead), and
 bits 30:0 hold the magnitude of D saturated at 2^31 - 1.
+
+The compare therefore refers to the RX edge of its frame, to within half a
+core cycle, and not to the slot instant. The master writes its value R at the
+reference's slot instant, and the frame leaves the reference on its slot
+grid, so the wait at the reference leaves no spread. A compare at S would
+carry the rounding and the capture wait of each compare frame at the
+follower, which spread over 40 ns against the frame when the clock phases
+move, while the delay holds only their mean over the latch telegrams. Taking
+w off leaves the capture part that the half cycle does not resolve, 5 ns
+wide. The master must then write the delay to the same point, as the mean
+over the latch telegrams of the propagation delay less the wait that port 0
+of the terminal reported for each of them (doc/interface.rst). A frame-side
+read of 0x0910 still returns S, because the departure of the frame follows
+the slot instant. dc_unit registers S - w two cycles after the frame-end
+marker at epu_in, and frame_end_good comes at least EPU_LATENCY cycles after
+it. An assertion in dc_unit stops the simulation when a commit falls within
+those two cycles.
 
 Each result drives a proportional-integral loop. Let m be the magnitude of D
 saturated at 2^31 - 1 and s its sign. The loop holds a phase correction P in nanoseconds
@@ -2108,86 +2157,89 @@ again to detect it.
 -----------------
 
 Local system time must track a reference that drifts 100 ppm to within 20
-ns once compensation settles. The budget below assumes the slot correction
-of 11.3 and a master that meets doc/interface.rst, which applies the reported
-wait, takes each link delay as the mean of at least 16 latch telegrams and
-sends the compare every 1 ms. Terminal B lies k links behind the reference A
-in a line. Let c be the part of the capture wait at a receiving port that
-the report leaves open (plus or minus 2.5 ns, and the 0.5 ns of the half
-boundary of 11.2) and g the sub-cycle TX holding register phase of a port
-(plus or minus 5 ns, 11.3). Following the derivation of 11.3, the error of B
-is
+ns once compensation settles. The budget below assumes a master that meets
+doc/interface.rst. It corrects each link by the reported waits (0x0938) and
+TX phases (0x093C), takes each link delay as the mean of at least 16 latch
+telegrams, writes each terminal's delay to its RX edge and sends the compare
+every 1 ms. Terminal B lies k links behind the reference A in a line.
 
-    E = sum over the links of ((g(next) - g(prev)) / 2
-        + (c(prev, 1) - c(next, 0)) / 2)
+Following 11.3, each link leaves at its receiving end the capture part c
+that the wait does not hold and at its sending end the part e of the TX
+phase that x does not hold, each within plus or minus 3 ns (2.5 ns and the
+0.5 ns of the half boundary). The mean error of B is
+
+    E = sum over the links of ((c + e)(next, 0) - (c + e)(prev, p)) / 2
 
 plus the terms of the drift loop. The receive time at port 0 of A and the
-departure of the frame from A both lie on the core grid of A, so the capture
-wait at A0 leaves no error. The capture wait at B0 delays the receive time of
-B in the compare, and it also lengthens the measured loop of the last link,
-of which the master gives B half. It is therefore left once, halved, in the
-last link term.
+departure of the frame from A both lie on the core grid of A, so the wait
+at A0 leaves no error. The compare at B and the delay of B both refer to
+the RX edge at B0, so the wait at B0 leaves only its capture part, once and
+halved, in the last link term.
 
-Two cases bound the terms. When the clock phases of neighbours move across
+Two cases bound the terms. When two clocks differ by a multiple of 10 ppm,
+or by less than about 0.1 ppm, the phases stay put, every c and e term is a
+static error and the compares carry no spread. When the phases move across
 the 10 ns capture window between telegrams, the mean of the latch telegrams
-removes the c terms from the delays, but each compare frame meets the
-follower at a new capture wait and rounding, which spread its receive time
-over 40 ns against the frame. When two clocks differ by a multiple of 10 ppm,
-or by less than about 0.1 ppm, the phase stays put and every c term is a
-static error. The TX phase is fixed for the life of a link in both cases.
-The terms are listed in the following table, each at its worst case and
-added without credit for averaging. The loop residual is the worst error
-after settling in the interval model tests/cases/dc/dc_loop_model.py over six
-seeds at plus and minus 100 ppm, with no stamp spread for static phases and
-with a uniform 40 ns spread of the follower's receive time for moving phases.
+removes the c terms, and each compare frame meets new waits. B takes its
+own wait off the compare (11.4), but every terminal between A and B forwards
+the compare frame on its own slot grid, 0 to 40 ns after its RX edge, so the
+compares of a terminal k links behind the reference spread over 5 ns plus up
+to 40 ns for each terminal in between. The TX phase is fixed for the life of
+a link in both cases. The terms are listed in the following table, each at
+its worst case and added without credit for averaging. The loop residual is
+the worst error after settling of the loop of tests/cases/dc/dc_loop_model.py
+at plus and minus 100 ppm over six seeds each, with the spread of single
+compares that the line model gives for that terminal as its noise.
 
 ==================================================  ==============  ==============
-Term                                                Phases move     Phases static
+Term                                                Phases static   Phases move
 ==================================================  ==============  ==============
-capture wait at the two ends of each link, halved   0               3 ns per link
-TX holding register phase, halved difference        5 ns per link   5 ns per link
+capture part at the two ends of each link, halved   3 ns per link   0
+TX phase at the two ends of each link, halved       3 ns per link   3 ns per link
 local time resolution of 10 ns                      5 ns            5 ns
 drift loop step of 1 ns per cycle                   1 ns            1 ns
-drift loop residual at 100 ppm (11.4 model)         17 ns           8 ns
-Total for k links                                   23 + 5k ns      14 + 8k ns
+drift loop residual at 100 ppm, k = 1               7 ns            7 ns
+drift loop residual at 100 ppm, k = 2               6 ns            14 ns
+drift loop residual at 100 ppm, k = 3               6 ns            18 ns
+Total for k = 1, 2 and 3                            19, 24, 30 ns   16, 26, 33 ns
 ==================================================  ==============  ==============
 
-The half-cycle report lowers the static capture term from 5 ns to 3 ns per
-link, but no terminal behind the reference is within 20 ns in either case.
-The following table compares the report of the rounding alone, the built
-report and two further reductions that the terminal does not have. The TX
-phase would need the phase toggle sampled on both clock edges and reported
-beside the wait. A compare without the rounding would take r out of the
-follower's receive time for the compare and out of the delay, which leaves
-a spread of 10 ns and a loop residual of 7 ns in the same model.
+One terminal behind the reference is within 20 ns with static and with
+moving phases, and no terminal further away is. Three terminals in a line
+with the first as reference give k = 2, so that case is not covered. The
+following table gives the totals of the line model for each report and
+compare point. Each step of the table is built, and the last row is the
+terminal as built.
 
-=====================================================  ==========  ==========  ==============
-Receive report                                         Static      Moving      Links within
-                                                                               20 ns (static,
-                                                                               moving)
-=====================================================  ==========  ==========  ==============
-rounding only                                          14 + 10k    23 + 5k     0, 0
-rounding and half cycle (built)                        14 + 8k     23 + 5k     0, 0
-as built, with the TX phase to half a cycle            14 + 6k     23 + 3k     1, 0
-as above, with compares without the rounding           14 + 6k     13 + 3k     1, 2
-=====================================================  ==========  ==========  ==============
+==========================================  ============  ============  ==============
+Receive report and compare point            Static,       Moving,       Links within
+                                            k = 1, 2, 3   k = 1, 2, 3   20 ns (static,
+                                                                        moving)
+==========================================  ============  ============  ==============
+rounding only, compare at the slot          24, 34, 44    25, 33, 43    0, 0
+rounding and half cycle                     22, 30, 38    25, 33, 43    0, 0
+as above, with the TX phase to half a cycle 20, 26, 32    23, 29, 37    1, 0
+as above, with compares at the RX edge      19, 24, 30    16, 26, 33    1, 1
+==========================================  ============  ============  ==============
 
-Three terminals in a line with the first as reference give k = 2, which is
-30 ns with static phases and 33 ns with moving ones as built, so that case is
-not covered. The line model tests/cases/dc/dc_budget_model.py follows a frame
-down a line and back through terminals with their own core grids, slot
-roundings and TX phases, applies the method of doc/interface.rst and lets each
-follower settle where its mean compare difference is zero. The worst error
-of the terminals one to three links behind the reference stays within k
-times the per-link terms of the table above, over 200 seeds with static
-phases and 16 telegrams and over 20 seeds with moving phases and 1024
-telegrams and compares. With 300 seeds the rounding report alone reaches
-8.70 ns one link behind the reference, above the 8 ns of the built report.
-The drift loop residuals are model figures that the
-top-level DC test must confirm, and the top-level tests must run the 100 ppm
-reference with a line of three terminals, the first the reference, at moving
-and at static phases. Neither has been run.
-
+A compare at the RX edge takes out only the wait of the terminal that
+compares. With compares at the slot, a terminal two links behind the
+reference sees its compares spread over 79 ns and a loop residual of 17 ns,
+and at the RX edge it still sees 45 ns and 14 ns, which is why no second
+link comes within 20 ns with moving phases. The line model
+tests/cases/dc/dc_budget_model.py follows a frame down a line and back
+through terminals with their own core grids, slot roundings and TX phases,
+applies the method of doc/interface.rst and lets each follower settle where
+its mean compare difference is zero. The mean errors of the terminals one to
+three links behind the reference stay within k times the per-link terms of
+the tables above, over 200 seeds with static phases and 16 telegrams and over
+20 seeds with moving phases and 1024 telegrams and compares, and its check
+requires the link counts of the last column. With moving phases the master
+averages 16 telegrams, and the mean of a wait spread over 40 ns then keeps a
+sampling error of about 3 ns for each terminal in between, which the table
+does not hold. The drift loop residuals are model figures that the top-level
+DC tests confirm only for one follower directly behind the reference. A line
+of three terminals has not been simulated.
 12 I/O Channels and Process Data
 ================================
 
@@ -2580,7 +2632,7 @@ stage j cycles after the previous ESC access left it therefore waits
 max(0, 3 - j) cycles more, so one in the next instruction waits 3 cycles
 more.
 
-These figures hold in simulation at every phase. In hardware the PLL places
+These figures hold in zero-delay simulation. In hardware the PLL places
 the edges of both clocks together within the clock skew, and each
 synchronizer flip-flop can then resolve on either side of an edge, so an
 isolated access takes 6 + floor((L - 1) / 2) to 9 + floor((L - 1) / 2)
@@ -2826,6 +2878,14 @@ The firmware starts the CPU watchdog (peripheral 0x14) with 100 ms and kicks
 it in every pass. A trap of the core stops the firmware in a loop, so the
 CPU watchdog then resets the CPU domain and AL status returns to INIT (4.6).
 
+After a reset of clk_core alone the firmware starts again from INIT. A
+refused PDI access outside the mailbox buffers, or an AL status whose state
+differs from the one written, marks that reset, because register accesses
+are refused only while clk_core is in reset. The firmware then writes AL
+status code 0 and AL status INIT, writes the station alias and SYNC pulse
+length of a loaded SII image again and stops the mailbox service. It repeats
+this in every pass until none of these writes is refused.
+
 13.6 CoE SDO server
 -------------------
 
@@ -2879,6 +2939,9 @@ SDO request                                    SDO response, CoE service 3
 
 The counter of the last request is cleared on entering PRE-OP from INIT.
 Replies carry counters 1 to 7 in turn, starting with 1 after that entry.
+The refused bit of the PDI bridge is taken after the B0 words have been read
+and after a reply has been written, and a request with a refused word is
+dropped.
 
 13.6.2 SDO transfers
 ~~~~~~~~~~~~~~~~~~~~

@@ -221,15 +221,11 @@ void esm_init(void)
   publish();
 }
 
-// Returns 1 when AL status no longer holds the state that was written,
-// which only a reset of clk_core alone can cause; the state machine then
-// starts again from INIT.
+// Returns 1 and does nothing else when AL status no longer holds the
+// written state, which only a reset of clk_core alone causes.
 int esm_poll(void)
 {
-  if ((esc_read32(ESC_AL_STATUS) & AL_STATE_MASK) != state) {
-    esm_init();
-    return 1;
-  }
+  if ((esc_read32(ESC_AL_STATUS) & AL_STATE_MASK) != state) return 1;
 
   if (esc_read32(ESC_AL_EVENT_REQUEST) & 1u) {
     request((uint16_t)esc_read32(ESC_AL_CONTROL));

@@ -47,6 +47,11 @@ static void send_message(void)
     esc_write32((uint16_t)(send_start + offset), word);
   }
   message_pending = 0;
+
+  // A write refused because the master turned SyncManager 1 off loses this
+  // copy, and the repeat request sends it again. The refusal is taken here
+  // so that it is not read as a clk_core reset.
+  esc_refused_take();
 }
 
 static void compose(uint8_t type, const uint8_t *data, uint16_t length)

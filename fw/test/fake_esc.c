@@ -29,6 +29,11 @@ static uint8_t  pd_running;
 static uint8_t  refused;
 static uint32_t now_us;
 
+static uint8_t  core_reset_held;
+static uint8_t  core_reset_armed;
+static unsigned core_reset_wait;
+static unsigned core_reset_left;
+
 static struct mailbox receive;   // SyncManager 0, master writes
 static struct mailbox send;      // SyncManager 1, master reads
 
@@ -75,6 +80,10 @@ void fake_reset(void)
   pd_running = 0;
   refused = 0;
   now_us = 0;
+  core_reset_held = 0;
+  core_reset_armed = 0;
+  core_reset_wait = 0;
+  core_reset_left = 0;
   eeprom_offered = 0;
   eeprom_pdi_access = 0;
   eeprom_control = 0x00C0;
@@ -147,6 +156,63 @@ void fake_repeat_toggle(void) { memory[ESC_SM_BASE + 8 + 6] ^= 2u; }
 int fake_repeat_acknowledged(void)
 {
   return (memory[ESC_SM_BASE + 8 + 6] & 2u) == (memory[ESC_SM_BASE + 8 + 7] & 2u);
+}
+
+// ============================================================================
+// clk_core reset
+// ============================================================================
+
+// Registers, SyncManager states and the io_engine counts return to their
+// reset values, and process memory keeps its content.
+static void core_registers_reset(void)
+{
+  memset(memory, 0, 0x1000);
+  memset(&receive, 0, sizeof receive);
+  memset(&send, 0, sizeof send);
+  fake_poke32(ESC_IO_STATUS, 0);
+  al_control = 0;
+  al_control_event = 0;
+  al_status = AL_STATE_INIT;
+  al_code = 0;
+  eeprom_offered = 0;
+  eeprom_pdi_access = 0;
+  eeprom_control = 0x00C0;
+  eeprom_busy_left = 0;
+}
+
+void fake_core_reset(int held)
+{
+  if (core_reset_held && !held) core_registers_reset();
+  core_reset_held = (uint8_t)held;
+}
+
+void fake_core_reset_short(unsigned after, unsigned refused_accesses)
+{
+  core_reset_armed = 1;
+  core_reset_wait  = after;
+  core_reset_left  = refused_accesses;
+}
+
+int fake_core_reset_waiting(void) { return core_reset_armed; }
+
+// Returns 1 when the access falls in a clk_core reset. A short reset ends
+// just before the first access after its refused ones, so with no refused
+// access it falls wholly between two accesses.
+static int core_reset_refuses(void)
+{
+  if (core_reset_held) return 1;
+  if (!core_reset_armed) return 0;
+  if (core_reset_wait) {
+    core_reset_wait--;
+    return 0;
+  }
+  if (core_reset_left) {
+    core_reset_left--;
+    return 1;
+  }
+  core_reset_armed = 0;
+  core_registers_reset();
+  return 0;
 }
 
 uint16_t fake_al_status(void) { return al_status; }
@@ -249,6 +315,10 @@ static uint32_t sm_word(unsigned n)
 uint32_t esc_read32(uint16_t address)
 {
   now_us++;
+  if (core_reset_refuses()) {
+    refused = 1;
+    return 0;
+  }
   if (address & 3u) {
     violation("unaligned read");
     return 0;
@@ -305,6 +375,10 @@ static void write_word(uint16_t address, uint32_t value, unsigned enables)
   uint16_t word = (uint16_t)(address & ~3u);
 
   now_us++;
+  if (core_reset_refuses()) {
+    refused = 1;
+    return;
+  }
   if (in_mailbox(&send, word)) {
     mailbox_write(word, value, enables);
     return;

@@ -22,6 +22,12 @@ int      fake_mailbox_read(uint8_t *message);
 void     fake_repeat_toggle(void);
 int      fake_repeat_acknowledged(void);
 
+// clk_core reset alone, held until released, or short: a number of good
+// accesses, then a number of refused ones, and the reset is over
+void     fake_core_reset(int held);
+void     fake_core_reset_short(unsigned after, unsigned refused);
+int      fake_core_reset_waiting(void);
+
 // AL status as written by the firmware
 uint16_t fake_al_status(void);
 uint16_t fake_al_code(void);

@@ -828,6 +828,117 @@ static void test_mailbox(void)
   CHECK(fake_violations() == 0, "violation: %s", fake_last_violation());
 }
 
+// ============================================================================
+// Reset of clk_core alone
+// ============================================================================
+
+#define DEVICE_TYPE_VALUE  0x00001389u
+#define TEST_ALIAS         0x0A5Cu
+
+// The image with a nonzero station alias and its checksum made good again
+static void load_image_with_alias(void)
+{
+  uint8_t *image = fake_eeprom();
+  uint8_t  crc = 0xFF;
+
+  fake_eeprom_load(sii_path);
+  image[8] = (uint8_t)TEST_ALIAS;
+  image[9] = (uint8_t)(TEST_ALIAS >> 8);
+  for (unsigned i = 0; i < 14; i++) {
+    crc ^= image[i];
+    for (unsigned bit = 0; bit < 8; bit++) crc = (uint8_t)((crc & 0x80u) ? (unsigned)(crc << 1) ^ 0x07u : (unsigned)(crc << 1));
+  }
+  image[14] = crc;
+}
+
+static void start_loaded(const char *name)
+{
+  start(name);
+  load_image_with_alias();
+  fake_eeprom_offer(1);
+  poll(40);
+}
+
+// What a master does after the reset: mailboxes, PRE-OP and an SDO upload
+static void check_restarted(const char *what)
+{
+  uint32_t value = 0;
+
+  CHECK(fake_al_status() == AL_STATE_INIT && fake_al_code() == 0, "%s: status 0x%04x code 0x%04x", what,
+        fake_al_status(), fake_al_code());
+  CHECK((fake_peek32(ESC_STATION_ALIAS & ~3u) >> 16) == TEST_ALIAS, "%s: alias 0x%08x", what,
+        fake_peek32(ESC_STATION_ALIAS & ~3u));
+  CHECK((fake_peek32(ESC_DC_PULSE_LENGTH & ~3u) >> 16) == 1000, "%s: pulse length 0x%08x", what,
+        fake_peek32(ESC_DC_PULSE_LENGTH & ~3u));
+
+  mailboxes(128);
+  CHECK(request(AL_STATE_PREOP) == AL_STATE_PREOP, "%s: PRE-OP 0x%04x code 0x%04x", what, fake_al_status(),
+        fake_al_code());
+  master_counter = 0;
+  CHECK(upload_u32(0x1000, 0, &value) == 0 && value == DEVICE_TYPE_VALUE, "%s: 1000:00 = 0x%08x", what, value);
+  CHECK(fake_violations() == 0, "%s: violation: %s", what, fake_last_violation());
+}
+
+static void test_core_reset(void)
+{
+  static const uint8_t states[] = {AL_STATE_INIT, AL_STATE_PREOP, AL_STATE_OP};
+  uint8_t  message[128] = {0};
+  uint8_t  answer[128];
+  uint32_t value;
+  char     name[96];
+
+  // As cpu_core_reset runs it: PRE-OP asked first, then INIT and PRE-OP
+  start_loaded("core reset held over several passes in PRE-OP");
+  CHECK(sii_phase() == SII_LOADED, "phase %d", sii_phase());
+  enter_preop(128);
+  CHECK(upload_u32(0x1000, 0, &value) == 0, "upload before the reset");
+  fake_core_reset(1);
+  poll(5);
+  fake_core_reset(0);
+  poll(3);
+  CHECK(fake_al_status() == AL_STATE_INIT, "status 0x%04x after the reset", fake_al_status());
+  CHECK((fake_peek32(ESC_STATION_ALIAS & ~3u) >> 16) == TEST_ALIAS, "alias not written again");
+  mailboxes(128);
+  CHECK(request(AL_STATE_PREOP) == AL_STATE_PREOP, "PRE-OP after the reset 0x%04x", fake_al_status());
+  CHECK(request(AL_STATE_INIT) == AL_STATE_INIT, "INIT after the reset 0x%04x", fake_al_status());
+  check_restarted("held reset");
+
+  // A reset shorter than a pass, at every access of a few passes, with a
+  // mailbox request in flight so that it also meets the buffer accesses
+  for (unsigned s = 0; s < sizeof states; s++) {
+    for (unsigned refused = 0; refused <= 3; refused++) {
+      // Wholly between two accesses it shows only in AL status, so INIT has
+      // nothing to see it by
+      if (refused == 0 && states[s] == AL_STATE_INIT) continue;
+      for (unsigned after = 0; after < 48; after++) {
+        snprintf(name, sizeof name, "short core reset in state %u, %u refused after %u accesses",
+                 states[s], refused, after);
+        start_loaded(name);
+        if (states[s] == AL_STATE_PREOP) enter_preop(128);
+        if (states[s] == AL_STATE_OP) reach_op();
+        if (states[s] != AL_STATE_INIT) {
+          message[0] = 10;
+          message[5] = 0x13;
+          message[6] = 0x00;
+          message[7] = 0x20;
+          message[8] = 0x40;
+          message[9] = 0x00;
+          message[10] = 0x10;
+          fake_mailbox_write(message, 128);
+        }
+        fake_core_reset_short(after, refused);
+        for (unsigned pass = 0; pass < 64 && fake_core_reset_waiting(); pass++) {
+          poll(1);
+          fake_mailbox_read(answer);
+        }
+        poll(4);
+        CHECK(!fake_core_reset_waiting(), "%s: the reset never came", name);
+        check_restarted(name);
+      }
+    }
+  }
+}
+
 int main(int argc, char **argv)
 {
   if (argc != 2) {
@@ -851,6 +962,7 @@ int main(int argc, char **argv)
   test_sdo_download();
   test_sdo_aborts();
   test_mailbox();
+  test_core_reset();
 
   printf("%s fw-test: %u checks passed, %u failed\n", failed ? "FAIL" : "ok  ", passed, failed);
   return failed ? 1 : 0;
