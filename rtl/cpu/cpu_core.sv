@@ -7,7 +7,7 @@ module cpu_core #(
   parameter logic [31:0] PROTECT_END = 32'd0
 ) (
   input  logic        clk_cpu,
-  input  logic        reset,
+  input  logic [4:0]  reset,        // one copy per stage, all equal
 
   // Instruction fetch, RAM port A
   output logic        fetch_enable,
@@ -91,6 +91,15 @@ module cpu_core #(
   localparam logic [3:0] CAUSE_IRQ_EXTERNAL     = 4'd11;
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+  localparam int RESET_FETCH   = 0;
+  localparam int RESET_EXECUTE = 1;
+  localparam int RESET_CSR     = 2;
+  localparam int RESET_MULDIV  = 3;
+  localparam int RESET_MEMORY  = 4;
+
+  // ==========================================================================
   // Pipeline control
   // ==========================================================================
   logic        e_stall;
@@ -124,11 +133,11 @@ module cpu_core #(
   logic [31:0] skid_pc;
 
   assign fetch_pc     = redirect_q ? redirect_pc_q : f_pc + 32'd4;
-  assign fetch_enable = !reset && (redirect_q || (!e_stall && !skid_valid));
+  assign fetch_enable = !reset[RESET_FETCH] && (redirect_q || (!e_stall && !skid_valid));
   assign squash       = redirect || redirect_q;
 
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_FETCH]) begin
       redirect_q    <= 1'b0;
       redirect_pc_q <= '0;
     end else begin
@@ -139,7 +148,7 @@ module cpu_core #(
   assign fetch_word   = fetch_pc[16:2];
 
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_FETCH]) begin
       f_pc    <= 32'hFFFF_FFFC;
       f_valid <= 1'b0;
     end else if (fetch_enable) begin
@@ -382,7 +391,7 @@ module cpu_core #(
                  && ((dec.uses_rs1 && rs1 == e_rd) || (dec.uses_rs2 && rs2 == e_rd));
 
   always_ff @(posedge clk_cpu) begin
-    if (reset || squash) begin
+    if (reset[RESET_FETCH] || squash) begin
       skid_valid <= 1'b0;
     end else if (!e_stall) begin
       if (d_valid && load_use && !skid_valid) skid_valid <= 1'b1;
@@ -391,7 +400,7 @@ module cpu_core #(
   end
 
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_FETCH]) begin
       skid_instr <= '0;
       skid_pc    <= '0;
     end else if (!skid_valid) begin
@@ -428,7 +437,7 @@ module cpu_core #(
   assign e_forwards = e_valid && e_dec.writes_rd && !e_dec.is_load && e_rd != 5'd0;
 
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_EXECUTE]) begin
       fwd_a_m <= 1'b0;
       fwd_a_w <= 1'b0;
       fwd_b_m <= 1'b0;
@@ -447,12 +456,12 @@ module cpu_core #(
   end
 
   always_ff @(posedge clk_cpu) begin
-    if (reset || squash)  e_valid <= 1'b0;
+    if (reset[RESET_EXECUTE] || squash)  e_valid <= 1'b0;
     else if (!e_stall)    e_valid <= d_valid && !load_use;
   end
 
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_EXECUTE]) begin
       e_pc          <= '0;
       e_instr       <= '0;
       e_fetch_fault <= 1'b0;
@@ -706,7 +715,7 @@ module cpu_core #(
   assign csr_write_now = e_fire && e_dec.is_csr && csr_writes;
 
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_CSR]) begin
       mstatus_mie  <= 1'b0;
       mstatus_mpie <= 1'b0;
       mie_meie     <= 1'b0;
@@ -766,7 +775,7 @@ module cpu_core #(
   // ==========================================================================
   cpu_muldiv muldiv (
     .clk_cpu   (clk_cpu),
-    .reset     (reset),
+    .reset     (reset[RESET_MULDIV]),
     .start     (e_valid && e_dec.is_muldiv && !md_busy && !m_stall && !irq_pending),
     .funct3    (e_funct3),
     .operand_a (op_a),
@@ -822,7 +831,7 @@ module cpu_core #(
   assign m_stall = m_valid && m_region == REGION_ESC && (m_is_load || m_is_store) && !esc_done;
 
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_MEMORY]) begin
       m_valid     <= 1'b0;
       m_writes_rd <= 1'b0;
       m_is_load   <= 1'b0;
@@ -882,7 +891,7 @@ module cpu_core #(
   // Write-back stage
   // ==========================================================================
   always_ff @(posedge clk_cpu) begin
-    if (reset) begin
+    if (reset[RESET_MEMORY]) begin
       w_valid     <= 1'b0;
       w_writes_rd <= 1'b0;
       w_rd        <= '0;

@@ -44,7 +44,7 @@ module cpu_subsystem
 
   logic       ram_enable    = 1'b0;
   logic       domain_reset  = 1'b1;
-  logic       core_hold     = 1'b1;
+  logic [7:0] core_hold     = '1;
   logic       in_reset      = 1'b1;
   logic [5:0] watchdog_hold = '0;
   logic       request;
@@ -67,8 +67,23 @@ module cpu_subsystem
 
     ram_enable   <= next_ram_enable;
     domain_reset <= next_domain_reset;
-    core_hold    <= next_domain_reset || (!next_ram_enable && !request);
     in_reset     <= next_domain_reset || !next_ram_enable;
+  end
+
+  // core_hold copies
+  // Each copy takes one share of the pipeline and peripheral registers,
+  // because the single hold reached about 1,300 loads. The keep on each
+  // always_ff stops synthesis from merging the copies.
+  localparam int HOLD_CORE     = 0;  // five copies, one per pipeline stage
+  localparam int HOLD_TIMER    = 5;
+  localparam int HOLD_REGISTER = 6;
+  localparam int HOLD_BRIDGE   = 7;
+  localparam int HOLD_COPIES   = 8;
+
+  for (genvar c = 0; c < HOLD_COPIES; c++) begin : g_core_hold
+    (* keep *)
+    always_ff @(posedge clk_cpu)
+      core_hold[c] <= next_domain_reset || (!next_ram_enable && !request);
   end
 
   // Domain state for clk_core
@@ -151,7 +166,7 @@ module cpu_subsystem
     .PROTECT_END (32'(FW_PROTECT_END))
   ) core (
     .clk_cpu      (clk_cpu),
-    .reset        (core_hold),
+    .reset        (core_hold[HOLD_CORE +: 5]),
     .fetch_enable (fetch_enable),
     .fetch_word   (fetch_word),
     .fetch_data   (fetch_data),
@@ -235,7 +250,7 @@ module cpu_subsystem
 
   // Microsecond tick
   always_ff @(posedge clk_cpu) begin
-    if (core_hold) begin
+    if (core_hold[HOLD_TIMER]) begin
       tick_count <= '0;
       tick       <= 1'b0;
     end else begin
@@ -246,7 +261,7 @@ module cpu_subsystem
 
   // Timer
   always_ff @(posedge clk_cpu) begin
-    if (core_hold) begin
+    if (core_hold[HOLD_TIMER]) begin
       mtime     <= '0;
       mtimecmp  <= '1;
       irq_timer <= 1'b0;
@@ -262,7 +277,7 @@ module cpu_subsystem
 
   // Bridge status
   always_ff @(posedge clk_cpu) begin
-    if (core_hold)                                           refused_sticky <= 1'b0;
+    if (core_hold[HOLD_REGISTER])                            refused_sticky <= 1'b0;
     else if (esc_refused)                                    refused_sticky <= 1'b1;
     else if (io_store && io_word == IO_BRIDGE_STATUS && io_wdata[0]) refused_sticky <= 1'b0;
   end
@@ -275,7 +290,7 @@ module cpu_subsystem
   assign watchdog_restart = io_store && (io_word == IO_WATCHDOG_TIME || io_word == IO_WATCHDOG_KICK);
 
   always_ff @(posedge clk_cpu) begin
-    if (core_hold) begin
+    if (core_hold[HOLD_REGISTER]) begin
       watchdog_time    <= '0;
       watchdog_count   <= '0;
       watchdog_expired <= 1'b0;
@@ -298,7 +313,7 @@ module cpu_subsystem
 
   // Read data, one cycle after the access like the RAM
   always_ff @(posedge clk_cpu) begin
-    if (core_hold) begin
+    if (core_hold[HOLD_REGISTER]) begin
       io_rdata <= '0;
     end else if (io_enable && !io_write) begin
       case (io_word)
@@ -329,7 +344,7 @@ module cpu_subsystem
 
   cpu_bridge bridge (
     .clk_cpu          (clk_cpu),
-    .reset            (core_hold),
+    .reset            (core_hold[HOLD_BRIDGE]),
     .core_in_reset    (core_in_reset),
     .esc_req          (esc_req),
     .esc_we           (esc_we),

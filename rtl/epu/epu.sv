@@ -708,11 +708,33 @@ module epu
   // each, and the plan is complete at the end of cycle 5 of byte N-1.
   assign plan_step = byte_cycle == 3'd1 && ctx_step && decoding;
 
-  fmmu_bank u_fmmu_bank (
+  // dg_start copies
+  // Each FMMU pair takes its own copy of dg_start, because the single
+  // register reached over a thousand enables. The D input repeats the one
+  // write of dg_start in the parser, and the simulation checks compare them.
+  localparam int DG_COPIES = 8;
+
+  logic                 dg_start_next;
+  logic [DG_COPIES-1:0] dg_start_copy;
+
+  assign dg_start_next = nibble_in && byte_done && state == ST_DG_HDR
+                      && section_byte[3:0] == 4'd5 && decoding;
+
+  for (genvar g = 0; g < DG_COPIES; g++) begin : g_dg_start
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) dg_start_copy[g] <= 1'b0;
+      else             dg_start_copy[g] <= dg_start_next;
+    end
+  end
+
+  fmmu_bank #(
+    .DG_COPIES     (DG_COPIES)
+  ) u_fmmu_bank (
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .fmmu_cfg      (fmmu_cfg),
-    .dg_start      (dg_start),
+    .dg_start      (dg_start_copy),
     .dg_addr       ({dg_ado, dg_adp}),
     .dg_read       (dg_cmd == CMD_LRD || dg_cmd == CMD_LRW),
     .dg_write      (dg_cmd == CMD_LWR || dg_cmd == CMD_LRW),
@@ -1382,6 +1404,8 @@ module epu
         else $error("epu: port A read data missing");
       assert (kill == (marker_in || (nibble_in && tag.cut && decoding)))
         else $error("epu: short form of kill differs from the parser cut");
+      assert (dg_start_copy == {DG_COPIES{dg_start}})
+        else $error("epu: dg_start copies differ from dg_start");
     end
   end
 `endif

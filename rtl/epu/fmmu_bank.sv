@@ -5,14 +5,16 @@
 
 module fmmu_bank
   import floe_esc_pkg::*;
-(
+#(
+  parameter int DG_COPIES = 1
+) (
   input  logic                          clk_core,
   input  logic                          rst_core_n,
 
   input  fmmu_cfg_t                     fmmu_cfg [NUM_FMMU],
 
   // Datagram header
-  input  logic                          dg_start,
+  input  logic [DG_COPIES-1:0]          dg_start,       // copies, all equal
   input  logic [31:0]                   dg_addr,
   input  logic                          dg_read,
   input  logic                          dg_write,
@@ -46,7 +48,10 @@ module fmmu_bank
   // --------------------------------------------------------------------------
   // Per-datagram stage, three cycles
   // --------------------------------------------------------------------------
-  logic                dg_step1, dg_step2, dg_step3;
+  localparam int FMMU_PER_COPY = NUM_FMMU / DG_COPIES;
+
+  logic [DG_COPIES-1:0] dg_step1, dg_step2;
+  logic                dg_step3;
   logic [15:0]         dg_addr1;
   logic signed [33:0]  first_diff  [NUM_FMMU];
   logic signed [18:0]  last_diff   [NUM_FMMU];
@@ -74,24 +79,33 @@ module fmmu_bank
   logic                stop_cut    [NUM_FMMU];
   logic                wrap_near   [NUM_FMMU];
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      dg_step1 <= 1'b0;
-      dg_step2 <= 1'b0;
-      dg_step3 <= 1'b0;
-    end else begin
-      dg_step1 <= dg_start;
-      dg_step2 <= dg_step1;
-      dg_step3 <= dg_step2;
+  // Each copy of the stage strobes serves one group of FMMUs, because one
+  // strobe reached over a thousand enables. The keep on each always_ff
+  // stops synthesis from merging the copies.
+  for (genvar g = 0; g < DG_COPIES; g++) begin : g_dg_step
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        dg_step1[g] <= 1'b0;
+        dg_step2[g] <= 1'b0;
+      end else begin
+        dg_step1[g] <= dg_start[g];
+        dg_step2[g] <= dg_step1[g];
+      end
     end
   end
 
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) dg_step3 <= 1'b0;
+    else             dg_step3 <= dg_step2[0];
+  end
+
   always_ff @(posedge clk_core) begin
-    if (dg_start) dg_addr1 <= dg_addr[15:0];
+    if (dg_start[0]) dg_addr1 <= dg_addr[15:0];
 
     for (int n = 0; n < NUM_FMMU; n++) begin
       // Offsets and type
-      if (dg_start) begin
+      if (dg_start[n / FMMU_PER_COPY]) begin
         first_diff[n]  <= $signed({2'b00, fmmu_cfg[n].log_start}) - $signed({2'b00, dg_addr});
         byte_delta[n]  <= fmmu_cfg[n].phys_start - fmmu_cfg[n].log_start[15:0]
                           - {15'd0, fmmu_cfg[n].phys_start_bit < fmmu_cfg[n].log_start_bit};
@@ -108,7 +122,7 @@ module fmmu_bank
       // Last byte, physical base and the bit masks. An FMMU that starts more
       // than 64 KB before the datagram or past index 2047 never reaches it,
       // so the rest fits 19 bits.
-      if (dg_step1) begin
+      if (dg_step1[n / FMMU_PER_COPY]) begin
         logic [7:0]  first_mask, last_mask;
         logic [15:0] spread;
         far[n]       <= first_diff[n] > 34'sd2047 || first_diff[n] < -34'sd65536;
@@ -130,7 +144,7 @@ module fmmu_bank
       end
 
       // Window of datagram byte indices, second key and the wrap point
-      if (dg_step2) begin
+      if (dg_step2[n / FMMU_PER_COPY]) begin
         win_lo[n]     <= first_diff[n][33] ? 12'd0 : first_diff[n][11:0];
         start_cut[n]  <= !first_diff[n][33];
         win_hi[n]     <= (last_diff[n] > 19'sd2047) ? 12'd2047 : last_diff[n][11:0];
@@ -158,11 +172,11 @@ module fmmu_bank
   logic                swap_f   [NUM_FMMU];
 
   always_ff @(posedge clk_core) begin
-    if (dg_step2)  next_index <= '0;
-    else if (step) next_index <= next_index + 12'd1;
+    if (dg_step2[0]) next_index <= '0;
+    else if (step)   next_index <= next_index + 12'd1;
 
     for (int n = 0; n < NUM_FMMU; n++) begin
-      if (dg_step2) begin
+      if (dg_step2[n / FMMU_PER_COPY]) begin
         started[n] <= 1'b0;
         ended[n]   <= 1'b0;
       end else if (step) begin
@@ -502,8 +516,10 @@ module fmmu_bank
       else if (since_step < 8) since_step <= since_step + 1;
       assert (!step || since_step >= 8)
         else $error("fmmu_bank: steps less than eight cycles apart");
-      assert (!step || (!dg_start && !dg_step1 && !dg_step2 && !dg_step3))
+      assert (!step || (dg_start == '0 && dg_step1 == '0 && dg_step2 == '0 && !dg_step3))
         else $error("fmmu_bank: step inside the per-datagram stage");
+      assert (dg_start == '0 || dg_start == '1)
+        else $error("fmmu_bank: dg_start copies differ");
       assert (!step || step_index == next_index)
         else $error("fmmu_bank: step index %0d out of sequence, %0d expected", step_index, next_index);
       assert ($onehot0(pick_on))
