@@ -3,6 +3,8 @@
 # Top-level build, test and implementation targets
 # ============================================================================
 
+.DEFAULT_GOAL := all
+
 SHELL   := /bin/bash
 BUILD   ?= build
 PYTHON  ?= python3

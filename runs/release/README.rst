@@ -1,0 +1,233 @@
+.. ============================================================================
+.. README.rst
+.. Release checks: coverage, netlist smoke test, four-state run
+.. ============================================================================
+
+==============
+Release Checks
+==============
+
+The three release checks of the verification plan were built and run on
+the working tree on top of commit 27eec53: line coverage of the RTL
+(``make coverage``), the smoke test on the synthesized netlist
+(``make gate-smoke``) and the four-state run after reset (``make xcheck``).
+Every output is in build/rel. The tools were Verilator 5.046, Icarus 13.0
+and Yosys 0.69. The machine carried a load of 25 to 48 on 15 cores during
+the runs, so the times below are long.
+
+1 Four-State Run
+================
+
+1.1 Method
+----------
+
+tb/xcheck/tb_xcheck.sv runs the RTL in Icarus from the all-unknown state.
+Nothing is initialized except what the RTL itself declares. clock_reset
+with the PLL model makes both clocks and both domain resets from a 25 MHz
+oscillator and a reset pin released at 2 us, with the power-on count cut to
+64 cycles as in the top-level testbench. The run lasts 100 us, long enough
+for the firmware to clear its RAM and reach port B (first access at
+69.64 us). Each listed signal is sampled on every falling clk_core edge once
+its domain is out of reset, and one unknown or floating sample fails it.
+
+Icarus 13 cannot read floe_esc_top, because it rejects constructs in nine
+of its files, so each unit that it can read is instantiated alone with its
+inputs held at their idle values. The units left out, and the smallest
+rewrite that would let Icarus read each one, are listed in the following
+table.
+
+=========================  ===========  =====================================  ================================================
+File                       Line         Construct                              Rewrite
+=========================  ===========  =====================================  ================================================
+rtl/mii/mii_rx.sv          355, 360,    named assignment pattern to a          packed concatenation in field order, for
+                           370          packed struct (``'{stb: ...}``)        example ``{1'b1, 1'b1, 1'b1, 4'h0}``
+rtl/sm/sm_unit.sv          339          named pattern in a localparam          concatenation in field order
+rtl/epu/epu.sv             214 to 223,  ``inside``                             OR of equality compares
+                           355, 1301
+rtl/regs/eeprom_master.sv  224          bit select of a function result        result into a variable, then select bit 7
+rtl/mii/mii_tx.sv          191          enum assigned from a ternary           if and else, or a cast to the enum type
+rtl/dc/dc_rx_stamp.sv      142, 217     enum assigned from a ternary           if and else, or a cast to the enum type
+rtl/epu/fmmu_bank.sv       273 to 275,  ``assign`` to element 0 of unpacked    element 0 as its own signal, struct member of
+                           95           arrays written in always_ff, then an   an array element copied to a variable first
+                                        Icarus assertion on a struct member
+rtl/ring/port_ring.sv      183          Icarus assertion on a struct member    element copied to a nibble_t variable first
+                                        of an array element (``source[s].stb``)
+rtl/pb/pb_mux.sv           198 to 209   part select of a packed array          ``client_addr[pick]`` into a variable first
+                                        element with a variable index
+=========================  ===========  =====================================  ================================================
+
+1.2 Result
+----------
+
+The run passed all 20 signal groups, with 7 of 8 sampled signals unknown at
+1 ps, which shows that the run did start from the unknown state. The
+checked signals are listed in the following table.
+
+=========================  ==============================================================
+Unit                       Signals
+=========================  ==============================================================
+clock_reset                rst_cpu_n, por_done
+pmem                       a_rvalid, b_gnt, b_rvalid
+io_engine                  ch_out_pin (16 output pins), pb_req, pb_we while pb_req
+cpu_subsystem              pb_req, pb_we while pb_req, cpu_in_reset
+esc_regs_watchdog          running, expire
+esc_regs_leds              led_run, led_err
+mdio_master                busy, done, mdc, mdio_oe
+mii_clock_monitor          running, with a running and with a stopped PHY clock
+=========================  ==============================================================
+
+Some lines of the run::
+
+  unknown at 1 ps: 7 of 8 signals
+  first CPU port B access at 69640000 ps
+  CPU fetches 4555, highest address 0x00001b38
+  port B accesses acknowledged: CPU 24, io_engine 0
+  20 passed, 0 failed
+
+A 400 us run gave 244 CPU port B accesses and the same 20 passes. The
+bench compiled with tests/cases/release/xcheck_unreset.sv, whose valid flag
+comes from a register without reset, fails on that flag
+(``make xcheck-selftest``). Both targets take about 15 s and are in CI.
+
+Not checked: the four units that hold the frame path (mii_port, port_ring,
+epu with fmmu_bank, sm_bank with pb_mux) and esc_regs, hence every MII
+output pin, SYNC0, SYNC1, the EEPROM lines and the whole top level.
+io_engine ran with its SyncManagers disabled, so it made no port B access.
+
+2 Netlist Smoke Test
+====================
+
+2.1 Method
+----------
+
+The top-level testbench cannot run on the netlist. It reads internal
+signals of the design by hierarchical name (dut.port_up, dut.client_ack,
+dut.registers), which synth_ecp5 flattens away, and it needs the reference
+model through DPI, which Icarus does not offer. tb/gate/tb_gate.sv is a
+smaller smoke test of the same kind. It powers up with port 0 linked and
+ports 1 to 3 down, so every frame leaves at port 0 again, and sends six
+frames: a BRD of 0x0000, an APWR of the station address, an FPRD of it, an
+FPWR of eight bytes to 0x1000, an FPRD of them and a BRD of AL status. It
+checks length, FCS, working counter and read data of every returned frame
+and prints the frame. The same bench runs on the RTL in Verilator, and
+tb/gate/compare_frames.py requires the netlist's frames to equal the RTL's
+byte for byte.
+
+The netlist is the synthesis of flow.mk (flow/synth.tcl with the firmware
+image) with two counters shortened so the run reaches traffic in
+microseconds: POR_CYCLES 64 and UP_DELAY_CYCLES 500. It is written with
+``write_verilog -noattr`` from the JSON. Icarus reads it with the Yosys cell
+models (cells_sim.v, cells_ff.vh and cells_io.vh from ``yosys-config
+--datdir``), the PLL model tb/sim/ecp5_pll.sv and tb/gate/ecp5_gate_cells.v,
+the project's models of DP16KD and MULT18X18D, for which Yosys installs
+only black boxes. Three changes are made to the simulation copy in the
+write step. DP16KD is renamed to dp16kd_model, because cells_sim.v declares
+an empty DP16KD. The 13 EHXPLLL parameters that the PLL model lacks are
+removed (trims, lock settings and the unused CLKOS2 and CLKOS3 phases, all
+at their defaults). cells_sim.v and common_sim.vh both include the
+flip-flop and I/O cells, so Icarus reads them once with NO_INCLUDES set.
+
+The netlist holds the cells in the following table.
+
+==================  ======
+Cell                Count
+==================  ======
+LUT4                41,444
+TRELLIS_FF          33,854
+CCU2C               5,392
+DP16KD              128
+TRELLIS_DPR16X4     40
+MULT18X18D          8
+TRELLIS_IO          2
+EHXPLLL             1
+==================  ======
+
+The block RAMs run at width 9 (32, process memory), width 1 (64, CPU RAM)
+and width 36 with separate read and write ports (32, event FIFOs). The bit
+layout of widths 1 and 36 in the INITVAL strings was read from a Yosys
+mapping of known contents. ``make gate-cells`` synthesizes
+tests/cases/release/gate_cells_fixture.sv, which holds every one of these
+shapes and both multiplier signs, and runs its netlist against its RTL in
+Icarus, 2,048 cycles of reads of the initial contents and 2,048 random
+cycles. The fixture with one initial byte changed
+(gate_cells_bad_fixture.sv) must fail.
+
+2.2 Result
+----------
+
+The smoke test on the netlist did not finish, so it is not shown to pass.
+The bench passes on the RTL in Verilator (29 passed, 0 failed, 86 us in
+1.7 s), and its frames are kept as tests/cases/release/gate_frames.txt.
+The first netlist run stood at 0 ps for 9 minutes: the first block RAM
+model copied its initial contents bit by bit out of one 20480-bit vector,
+which Icarus does for each of the 128 blocks at a cost of minutes each. The
+model now copies one INITVAL at a time, and the fixture check with it
+passed (4,096 cycles, 12.8 s). Compiling the 62 MB netlist again in Icarus
+had not ended after 30 minutes on the loaded machine when this record was
+written.
+
+The comparison self-test (``make gate-selftest``) passes: the reference
+against itself passes, and a frame with one changed byte, a run with a
+failed check and a run without its summary are each refused.
+
+Not checked: the netlist run itself, the smoke test at ports 1 to 3, any
+reset other than power-up, and timing, since the netlist runs without
+delays.
+
+3 Line Coverage
+===============
+
+3.1 Method
+----------
+
+The top-level testbench was built again with ``--coverage-line`` (-Og) in
+build/rel/coverage/top and run on tests/cases/top/full.lst less the five
+DC tracking runs, which simulate about 100 ms each and take hours. Each run
+writes its own coverage file. The ten unit benches were built with
+coverage as well and run in their CI form. verilator_coverage merges the
+files into one lcov file, and scripts/coverage_report.py gives each file of
+rtl/files.f its lines and hits and fails when the total is under 90%, a
+source has no data, or a line of the file cannot be parsed
+(``make coverage-selftest`` runs the bad cases of tests/cases/release).
+The package and the two I/O register wrappers hold no statement and are
+allowed no data.
+
+3.2 Result
+----------
+
+All 86 runs of the set (every seed, not only the first) ran at 8 jobs in
+17 minutes. 85 passed and one failed, so that run wrote no coverage file::
+
+  FAIL dc_s2_follower seed 82: 1 failed checks, first: FAIL dc_s2_follower:
+    S2 follower: 8-byte compare difference 0x7fffffff is within 200 ns
+
+The ten unit benches all passed with coverage on. The totals are given in
+the following table.
+
+=========================  ======  ======  ======
+Data                       Lines   Hit     Cover
+=========================  ======  ======  ======
+top-level testbench        4,031   3,878   96.2%
+top-level and unit benches 4,365   4,308   98.7%
+=========================  ======  ======  ======
+
+Both reach the 90% target. The files under 90% are given in the following
+table, with the lines that no run reached.
+
+==========================  =========  ========  =================================================
+File                        Top level  Merged    Lines not reached by the top-level testbench
+==========================  =========  ========  =================================================
+rtl/regs/esc_regs_leds.sv   85.7%      85.7%     26 to 27 and 42, LED states no test enters
+rtl/cpu/cpu_core.sv         86.4%      99.5%     276 to 324 (decode of unused instructions),
+                                                 502 to 818 (traps, CSR and interrupt paths)
+rtl/cpu/cpu_subsystem.sv    87.3%      100.0%    65, 254 to 313 (CPU watchdog and peripheral
+                                                 registers the firmware does not use)
+==========================  =========  ========  =================================================
+
+The line counts of the top-level and merged data differ because the unit
+benches elaborate some units with other parameters. ``make coverage``
+would run the first seed of each test only (40 runs), since the whole set
+was expected to pass 40 minutes; the figures above come from the whole set.
+
+Not checked: the five DC tracking runs, the failing dc_s2_follower seed 82
+run, and branch or toggle coverage.
