@@ -18,7 +18,7 @@ import time
 COLUMNS = ["id", "file", "line", "operator", "original", "mutated", "check", "status", "note"]
 TABLE = "tests/cases/mutations/table.tsv"
 SKIP_DIRS = {".git", "build", "__pycache__", "obj_dir"}
-BUILD_CHECK = "make lint-elaborate"
+BUILD_CHECK = {"rtl": "make lint-elaborate", "c": "make fw"}
 DEFAULT_CHECK = {"lpf": "make pack", "flow": "make pack"}
 
 
@@ -173,6 +173,14 @@ OPERATORS = {
         "changed_frequency": op_frequency,
         "removed_locate": op_remove_locate,
     },
+    "c": {
+        "relational_swap": op_relational,
+        "equality_swap": op_equality,
+        "logical_swap": op_logical,
+        "off_by_one": op_off_by_one,
+        "inverted_condition": op_invert_condition,
+        "swapped_mux_arms": op_mux_arms,
+    },
     "flow": {
         "changed_speed": op_speed,
         "changed_package": op_package,
@@ -186,6 +194,8 @@ def kind_of(path):
         return "rtl"
     if path.endswith(".lpf"):
         return "lpf"
+    if path.startswith("fw/") and path.endswith(".c"):
+        return "c"
     if path.startswith("flow/"):
         return "flow"
     return None
@@ -356,10 +366,11 @@ def run_mutant(row, root, work, args):
         handle.write("\n".join(lines))
 
     log_path = os.path.join(target, "mutant.log")
-    if kind_of(row["file"]) == "rtl":
-        status, _ = run_command(BUILD_CHECK, target, log_path, args.timeout)
+    build_check = BUILD_CHECK.get(kind_of(row["file"]))
+    if build_check:
+        status, _ = run_command(build_check, target, log_path, args.timeout)
         if status != 0:
-            return "error", (f"{row['id']} ERROR does not build ({BUILD_CHECK}, status {status}). "
+            return "error", (f"{row['id']} ERROR does not build ({build_check}, status {status}). "
                              f"Delete the row and draw a replacement.")
     status, seconds = run_command(row["check"], target, log_path, args.timeout)
     if not args.keep:

@@ -124,6 +124,9 @@ static int sdo(const uint8_t *sdo_bytes, uint16_t length, uint8_t *reply)
   memcpy(coe + 2, sdo_bytes, length);
   result = exchange(coe, (uint16_t)(length + 2), MAILBOX_TYPE_COE, reply, &type);
   if (result >= 0 && type != 3) return -2;
+
+  // CoE header of the reply: service 3 (SDO response) in bits 15:12
+  if (result >= 2 && (reply[1] >> 4) != 3u) return -3;
   return result;
 }
 
