@@ -327,6 +327,15 @@ at most 20 ns less two clock-to-output delays and the setup time, and the hold
 side has at least 10 ns. The phase is measured once per link, so a late
 toggle moves the update towards the next TX edge for the life of the link.
 
+The receive and transmit toggles are also sampled on the falling edge of
+clk_core (rx_tog_half1 and rx_tog_half2, tx_tog_half1 and tx_tog_half2, each
+stage with a full cycle to settle). The result tells in which half of its
+core cycle an RX edge or the TX edge fell and feeds only the receive wait
+and TX phase reports of the distributed clocks (rx_sof_early,
+tx_phase_early), never the nibble path. Each falling-edge synchronizer has a
+toggle row in the crossing table, grouped with the rising-edge toggle route
+so that the skew row bounds the half-cycle boundary to 0.5 ns.
+
 Here g and h add instead of offsetting each other. The toggle bound of 3 ns
 and the data bound of 4 ns limit g + h to 7 ns, which leaves about 10 ns of
 setup margin. The skew row of 2 ns does not bound the edge margin and is

@@ -542,9 +542,10 @@ where requests meet are given in the following table.
 6.1 Distributed clocks
 ----------------------
 
-The controller corrects every receive time by the slot rounding that it
-applied to the frame, as doc/specification.rst 11.3 makes mandatory, and
-reports that rounding per port in 0x0938 to 0x093B (0, 10, 20 or 30 ns). The
+The controller reports per port the receive wait of the frame that set the
+receive time in 0x0938 to 0x093B (0 to 35 ns in 5 ns steps) and the TX phase
+in 0x093C to 0x093F (0 or 5 ns), and it compares the reference time at the
+RX edge of the compare frame (doc/specification.rst 11.3 and 11.4). The
 master keeps the standard propagation delay measurement and must do the
 following to reach the specification's 20 ns tracking with the budget of
 doc/specification.rst 11.7:
@@ -552,16 +553,20 @@ doc/specification.rst 11.7:
 1. Latch the receive times with a BWR to 0x0900, or an FPWR to 0x0900 at the
    station address, in a frame that ends good at every port.
 2. Read the port receive times (0x0900 to 0x090F), the processing unit
-   receive time (0x0918) and the roundings (0x0938 to 0x093B) of every slave
-   before the next latch, because the roundings belong to that frame.
+   receive time (0x0918), the receive waits (0x0938 to 0x093B) and the TX
+   phases (0x093C to 0x093F) of every slave before the next latch, because
+   they belong to that frame.
 3. Compute each link delay by the standard method and subtract
-   (r(A,p) - r(B,0)) / 2 from it, where A is the upstream slave, p the port
-   of A towards B and r the reported rounding.
-4. Repeat steps 1 to 3 at least 16 times and take the mean of each link
-   delay.
-5. Write the system time delay (0x0928) and offset (0x0920), then send the
-   reference time with an ARMW or FRMW to 0x0910 every 1 ms, the interval
-   that the budget assumes.
+   ((w(A,p) + x(A,p)) - (w(B,0) + x(B,0))) / 2 from it, where A is the
+   upstream slave, p the port of A towards B, w the reported wait and x the
+   reported TX phase.
+4. Repeat steps 1 to 3 at least 16 times, take the mean of each link delay
+   and the mean w(B,0) of each terminal.
+5. Compute the offset from the propagation delay as usual, write the
+   system time delay (0x0928) as that delay less the mean w(B,0) (it may be
+   negative), write the offset (0x0920), then send the reference time with
+   an ARMW or FRMW to 0x0910 every 1 ms, the interval that the budget
+   assumes.
 
 A write to 0x0910 to 0x0917 by any command is only a compare and never sets
 time (doc/specification.rst 11.4). Time is set only through the system time
@@ -570,14 +575,11 @@ loop, so the master writes the offset once after step 4 and not in every
 cycle. An FPWR of the master's own time to 0x0910 of a terminal that is the
 reference clock steers that terminal's loop towards the master.
 
-With steps 1 to 5 the budget of doc/specification.rst 11.7 gives 12 + 5k ns
-for a terminal k links behind the reference while the clock phases of
-neighbours move against each other, and 18 + 10k ns while they are static
-(clocks a multiple of 10 ppm apart or within about 0.1 ppm). The 20 ns
-target is therefore met only one link behind the reference and only with
-moving phases. Without step 3 every link keeps the static rounding error of
-doc/specification.rst 11.3, and the budget exceeds the target at any
-distance.
+With steps 1 to 5 the budget of doc/specification.rst 11.7 gives 19 ns with
+static phases and 16 ns with moving phases one link behind the reference,
+and 24 and 26 ns two links behind. The 20 ns target is therefore met only
+one link behind the reference. A master that writes the plain propagation
+delay in step 5 leaves the mean wait, about 20 ns, as a static error.
 
 6.2 Encoder events
 ------------------

@@ -127,7 +127,11 @@ rx_sof                  out    pulse when the first nibble of a frame reaches
                                the core (before the elastic buffer)
 tx_in                   in     stream to send
 tx_load_phase[1:0]      out    measured load phase, valid when tx_ready
+rx_sof_early            out    with rx_sof: the RX edge of the first nibble
+                               fell in the earlier half of its core cycle
 tx_ready                out    TX domain out of reset and phase known
+tx_phase_early          out    the TX edge falls in the earlier half of its
+                               core cycle, valid with tx_ready
 tx_busy                 out    a frame is being sent, cut tail included
 port_up                 out    link, RX_CLK and TX_CLK present for the set
                                time and both data paths out of reset
@@ -582,6 +586,8 @@ station_addr[15:0]            in     committed station address, for the FPWR
                                      mark of the receive times
 rx_stream[4], rx_sof[4]       in     from mii_port
 rx_frame_bad[4]               in     OR of the error pulses of each port
+rx_sof_early[4]               in     half-cycle RX edge, from mii_port
+tx_phase_early[4]             in     half-cycle TX phase, from mii_port
                                      (invalid frame, forwarded error, RX_ER,
                                      underrun)
 epu_in                        in     stream into the processing unit

@@ -1927,13 +1927,13 @@ never sets time. The received value R holds the bytes that the frame wrote,
 and every byte it did not write is taken from S. The compare is 64 bits wide
 when the frame wrote any byte of 0x0914 to 0x0917 and 32 bits wide otherwise.
 The difference D = S - w - (R + delay) is taken modulo 2^w' for the width w'
-and read as a signed w'-bit number, with the system time delay of 0x0928 and
-the wait w of the frame at the port by which it entered (11.2). A
-4-byte write therefore compares modulo 2^32 and never meets a stale upper
-half. The compare is made only for a frame that ends good. With
-frame_end_good in cycle c, 0x092C shows the result from cycle c+3 in sign
-and magnitude form: bit 31 is 1 when D is above 0 (local time ahead), and
-bits 30:0 hold the magnitude of D saturated at 2^31 - 1.
+and read as a signed w'-bit number, with the system time delay of 0x0928 read
+as a signed 32-bit number and the wait w of the frame at the port by which it
+entered (11.2). A 4-byte write therefore compares modulo 2^32 and never
+meets a stale upper half. The compare is made only for a frame that ends
+good. With frame_end_good in cycle c, 0x092C shows the result from cycle c+3
+in sign and magnitude form: bit 31 is 1 when D is above 0 (local time
+ahead), and bits 30:0 hold the magnitude of D saturated at 2^31 - 1.
 
 The compare therefore refers to the RX edge of its frame, to within half a
 core cycle, and not to the slot instant. The master writes its value R at the
@@ -1945,12 +1945,14 @@ move, while the delay holds only their mean over the latch telegrams. Taking
 w off leaves the capture part that the half cycle does not resolve, 5 ns
 wide. The master must then write the delay to the same point, as the mean
 over the latch telegrams of the propagation delay less the wait that port 0
-of the terminal reported for each of them (doc/interface.rst). A frame-side
-read of 0x0910 still returns S, because the departure of the frame follows
-the slot instant. dc_unit registers S - w two cycles after the frame-end
-marker at epu_in, and frame_end_good comes at least EPU_LATENCY cycles after
-it. An assertion in dc_unit stops the simulation when a commit falls within
-those two cycles.
+of the terminal reported for each of them (doc/interface.rst). With the
+reference time taken at the port 0 pins, as the top-level testbench does,
+that delay lies a few ns below zero, which is why 0x0928 is signed. A
+frame-side read of 0x0910 still returns S, because the departure of the
+frame follows the slot instant. dc_unit registers S - w two cycles after the
+frame-end marker at epu_in, and frame_end_good comes at least EPU_LATENCY
+cycles after it. An assertion in dc_unit stops the simulation when a commit
+falls within those two cycles.
 
 Each result drives a proportional-integral loop. Let m be the magnitude of D
 saturated at 2^31 - 1 and s its sign. The loop holds a phase correction P in nanoseconds
@@ -2113,8 +2115,10 @@ Addr.   Size  Register                            ECAT        PDI       Reset
 0x0934  1     phase depth dp, bits 3:0            R/W commit  R         0
 0x0935  1     rate depth di, bits 3:0             R/W commit  R         4
 0x0936  2     phase gain Gp                       R/W commit  R         0x2000
-0x0938  4     receive slot rounding, port 0 to    R           R         0
-              3, in ns
+0x0938  4     receive wait (rounding and half     R           R         0
+              cycle), port 0 to 3, in ns
+0x093C  4     TX phase, port 0 to 3, in ns        R           R         0
+              (11.3)
 0x0980  1     cyclic unit control, bits 0, 4, 5   R/W commit  R         0
 0x0981  1     activation, bits 2:0 (SYNC)         R/W commit  R/W       0
 0x0982  2     pulse length of SYNC signals        R           R/W       0
@@ -2135,8 +2139,9 @@ Addr.   Size  Register                            ECAT        PDI       Reset
 0x09C8  8     latch1 time negative edge           R           R         0
 ======  ====  ==================================  ==========  ========  ==========
 
-Register bits that the table does not name read 0. Registers 0x0936 and
-0x0938 are specific to this terminal and are plain memory on other slaves.
+Register bits that the table does not name read 0. Registers 0x0936, 0x0938
+and 0x093C are specific to this terminal and are plain memory on other
+slaves.
 The pulse length at 0x0982 is written by the firmware from the SII EEPROM
 through the PDI.
 
@@ -2211,16 +2216,16 @@ following table gives the totals of the line model for each report and
 compare point. Each step of the table is built, and the last row is the
 terminal as built.
 
-==========================================  ============  ============  ==============
-Receive report and compare point            Static,       Moving,       Links within
-                                            k = 1, 2, 3   k = 1, 2, 3   20 ns (static,
-                                                                        moving)
-==========================================  ============  ============  ==============
-rounding only, compare at the slot          24, 34, 44    25, 33, 43    0, 0
-rounding and half cycle                     22, 30, 38    25, 33, 43    0, 0
-as above, with the TX phase to half a cycle 20, 26, 32    23, 29, 37    1, 0
-as above, with compares at the RX edge      19, 24, 30    16, 26, 33    1, 1
-==========================================  ============  ============  ==============
+============================================  ============  ============  ==============
+Receive report and compare point              Static,       Moving,       Links within
+                                              k = 1, 2, 3   k = 1, 2, 3   20 ns (static,
+                                                                          moving)
+============================================  ============  ============  ==============
+rounding only, compare at the slot            24, 34, 44    25, 33, 43    0, 0
+rounding and half cycle                       22, 30, 38    25, 33, 43    0, 0
+as above, with the TX phase to half a cycle   20, 26, 32    23, 29, 37    1, 0
+as above, with compares at the RX edge        19, 24, 30    16, 26, 33    1, 1
+============================================  ============  ============  ==============
 
 A compare at the RX edge takes out only the wait of the terminal that
 compares. With compares at the slot, a terminal two links behind the
@@ -2237,9 +2242,10 @@ the tables above, over 200 seeds with static phases and 16 telegrams and over
 requires the link counts of the last column. With moving phases the master
 averages 16 telegrams, and the mean of a wait spread over 40 ns then keeps a
 sampling error of about 3 ns for each terminal in between, which the table
-does not hold. The drift loop residuals are model figures that the top-level
-DC tests confirm only for one follower directly behind the reference. A line
-of three terminals has not been simulated.
+does not hold. The drift loop residuals are model figures. The top-level
+tracking tests hold one follower directly behind an ideal reference at the
+port 0 pins, so they can confirm only the row k = 1, and a line of three
+terminals has not been simulated.
 12 I/O Channels and Process Data
 ================================
 

@@ -38,15 +38,17 @@ $(GATE_JSON): $(RTL_FILES) rtl/files.f $(SYNTH_SCRIPT) $(SYNTH_CELLS) $(REL_FW_D
 
 # cells_sim.v of Yosys declares DP16KD as an empty black box, so the block
 # RAMs are renamed to the project's model before the netlist is written. The
-# PLL model has no parameters for the trim, lock and unused outputs, which
-# stay at their defaults in the design, so they are dropped from the copy.
+# pads are renamed as well, because Verilator refuses the Yosys pad model.
+# The PLL model has no parameters for the trim, lock and unused outputs,
+# which stay at their defaults in the design, so they are dropped from the
+# copy.
 GATE_PLL_UNSET := CLKOP_TRIM_DELAY CLKOP_TRIM_POL CLKOS_TRIM_DELAY CLKOS_TRIM_POL CLKOS2_CPHASE \
                   CLKOS2_FPHASE CLKOS3_CPHASE CLKOS3_FPHASE INT_LOCK_STICKY PLL_LOCK_DELAY \
                   PLL_LOCK_MODE REFIN_RESET SYNC_ENABLE
 
 $(GATE_NETLIST): $(GATE_JSON)
 	TMPDIR=/tmp yosys -q -l $(GATE_DIR)/write.log -p "read_json $<; chtype -map DP16KD dp16kd_model; \
-	  setparam $(addprefix -unset ,$(GATE_PLL_UNSET)) t:EHXPLLL; write_verilog -noattr $@"
+	  chtype -map TRELLIS_IO trellis_io_model; setparam $(addprefix -unset ,$(GATE_PLL_UNSET)) t:EHXPLLL; write_verilog -noattr $@"
 
 gate-netlist: $(GATE_NETLIST)
 
@@ -75,22 +77,58 @@ $(GATE_DIR)/rtl/run.log: $(GATE_RTL_BIN) $(REL_FW_DIR)/firmware.hex
 # ----------------------------------------------------------------------------
 # Netlist run
 # ----------------------------------------------------------------------------
-# Icarus with the cell models that Yosys installs, read where Yosys keeps
-# them, the project's DP16KD and MULT18X18D models and its PLL model.
-# cells_sim.v and common_sim.vh both include the flip-flop and I/O cells, so
-# both includes are turned off and the two files are read once here.
-GATE_YOSYS_CELLS = $(shell yosys-config --datdir)/ecp5
+# Verilator by default, or Icarus with GATE_SIMULATOR=icarus. Both take the
+# cell models that Yosys installs where Yosys keeps them, the project's
+# DP16KD, MULT18X18D and pad models and its PLL model. cells_sim.v and
+# common_sim.vh both include the flip-flop and I/O cells, which the netlist
+# does not use, so NO_INCLUDES turns both includes off. Verilator is two-state,
+# so the bench's checks for unknown pins pass trivially there and only the
+# Icarus run can fail them.
+GATE_SIMULATOR   ?= verilator
+GATE_YOSYS_CELLS  = $(shell yosys-config --datdir)/ecp5
 GATE_MODELS      := tb/gate/ecp5_gate_cells.v tb/sim/ecp5_pll.sv
+GATE_WAIVERS     := tb/gate/gate_sim.vlt
+GATE_FLAT        := $(GATE_DIR)/floe_esc_flat.v
+GATE_NET_BIN     := $(GATE_DIR)/netlist/obj/Vtb_gate
+GATE_NET_JOBS    ?= 4
 
 .PHONY: gate-netlist gate-smoke gate-selftest
+
+# Verilator given the 80,000 parameterized cell instances grew past 16 GB
+# while still elaborating, so Yosys first inlines the installed LUT4, CCU2C,
+# TRELLIS_FF and TRELLIS_DPR16X4 models into plain logic. Block RAM,
+# multiplier, pad and PLL stay instances of the project's models. Even so,
+# Verilator needs about 20 GB and a quarter of an hour to convert the flat
+# netlist, so gate-smoke stays out of CI.
+$(GATE_FLAT): $(GATE_NETLIST)
+	test -f $(GATE_YOSYS_CELLS)/cells_sim.v || { echo "FAIL no cells_sim.v in $(GATE_YOSYS_CELLS)"; exit 1; }
+	TMPDIR=/tmp yosys -q -l $(GATE_DIR)/flat.log -p "read_verilog $<; \
+	  read_verilog -DNO_INCLUDES -I$(GATE_YOSYS_CELLS) $(GATE_YOSYS_CELLS)/cells_sim.v; \
+	  hierarchy -top $(RTL_TOP); proc; flatten -noscopeinfo; opt_expr -mux_bool; opt_clean; memory_collect; \
+	  stat; write_verilog -noattr $@"
+
+$(GATE_NET_BIN): $(GATE_FLAT) $(GATE_MODELS) $(GATE_WAIVERS) $(GATE_BENCH)
+	@rm -rf $(GATE_DIR)/netlist/obj
+	@mkdir -p $(GATE_DIR)/netlist
+	verilator --binary --timing -j $(GATE_NET_JOBS) --top-module tb_gate --timescale 1ps/1ps \
+	  -Wno-fatal -fno-dfg -CFLAGS -O1 --Mdir $(GATE_DIR)/netlist/obj -o Vtb_gate \
+	  $(GATE_WAIVERS) $(GATE_MODELS) $(GATE_FLAT) $(GATE_BENCH) \
+	  > $(GATE_DIR)/netlist/build.log 2>&1 || { tail -n 30 $(GATE_DIR)/netlist/build.log; exit 1; }
 
 $(GATE_DIR)/tb_gate.vvp: $(GATE_NETLIST) $(GATE_MODELS) $(GATE_BENCH)
 	test -f $(GATE_YOSYS_CELLS)/cells_sim.v || { echo "FAIL no cells_sim.v in $(GATE_YOSYS_CELLS)"; exit 1; }
 	$(GATE_ICARUS) -s tb_gate -o $@ $(GATE_MODELS) $(GATE_NETLIST) $(GATE_BENCH) \
 	  > $(GATE_DIR)/iverilog.log 2>&1 || { tail -n 20 $(GATE_DIR)/iverilog.log; exit 1; }
 
+ifeq ($(GATE_SIMULATOR),icarus)
 $(GATE_DIR)/netlist.log: $(GATE_DIR)/tb_gate.vvp
 	timeout 7200 vvp -n $< > $@.new 2>&1; status=$$?; mv $@.new $@; exit $$status
+else ifeq ($(GATE_SIMULATOR),verilator)
+$(GATE_DIR)/netlist.log: $(GATE_NET_BIN)
+	timeout 3600 $(abspath $<) > $@.new 2>&1; status=$$?; mv $@.new $@; exit $$status
+else
+$(error GATE_SIMULATOR must be verilator or icarus, not $(GATE_SIMULATOR))
+endif
 
 gate-smoke: $(GATE_DIR)/rtl/run.log $(GATE_DIR)/netlist.log
 	@grep -h "^FAIL\|passed, " $^ || true

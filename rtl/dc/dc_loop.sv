@@ -37,8 +37,11 @@ module dc_loop (
   logic [63:0] own_1;
   logic [63:0] target_1;
   logic [63:0] error_2;
+  logic [63:0] negated_2;
+  logic [63:0] delay_wide;
 
-  // Sign and magnitude of the error, saturating at 2^31 - 1
+  // Sign and magnitude of the error, saturating at 2^31 - 1. The negated
+  // error is registered beside the error, so no carry chain follows them.
   logic        ahead_next;
   logic [30:0] magnitude_next;
 
@@ -46,10 +49,10 @@ module dc_loop (
     logic [63:0] absolute;
     if (wide_2) begin
       ahead_next = !error_2[63] && error_2 != '0;
-      absolute   = error_2[63] ? -error_2 : error_2;
+      absolute   = error_2[63] ? negated_2 : error_2;
     end else begin
       ahead_next = !error_2[31] && error_2[31:0] != '0;
-      absolute   = {32'd0, error_2[31] ? -error_2[31:0] : error_2[31:0]};
+      absolute   = {32'd0, error_2[31] ? negated_2[31:0] : error_2[31:0]};
     end
     magnitude_next = absolute[63:31] != '0 ? MAGNITUDE_MAX[30:0] : absolute[30:0];
   end
@@ -62,21 +65,46 @@ module dc_loop (
       own_1      <= '0;
       target_1   <= '0;
       error_2    <= '0;
+      negated_2  <= '0;
+      delay_wide <= '0;
       difference <= '0;
     end else begin
       stage <= clear ? 8'd0 : {stage[6:0], compare};
 
-      // Received value plus delay
-      wide_1   <= compare_wide;
-      own_1    <= own_time;
-      target_1 <= received + {32'd0, delay};
+      // Received value plus delay. The delay is signed, because a delay to
+      // the RX edge can lie below zero. It is widened into a register one
+      // cycle early, which maps to far fewer LUTs than the sign bit inside
+      // the add, and it changes only at a commit, one per frame, so the
+      // extra cycle never meets a compare.
+      delay_wide <= {{32{delay[31]}}, delay};
+      wide_1     <= compare_wide;
+      own_1      <= own_time;
+      target_1   <= received + delay_wide;
 
       // Own minus target, positive when local time is ahead
-      wide_2  <= wide_1;
-      error_2 <= own_1 - target_1;
+      wide_2    <= wide_1;
+      error_2   <= own_1 - target_1;
+      negated_2 <= target_1 - own_1;
 
       if (stage[1]) difference <= {ahead_next, magnitude_next};
       if (clear)    difference <= '0;
+    end
+  end
+
+  // Copies of the magnitude for the two pairs of multipliers, loaded with
+  // difference, so the route from difference to the MULT18X18D blocks stays
+  // short. A clear leaves them alone, because it also empties stage and no
+  // product is used before the next compare loads them again.
+  logic [30:0] phase_operand;
+  logic [30:0] rate_operand;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      phase_operand <= '0;
+      rate_operand  <= '0;
+    end else if (stage[1]) begin
+      phase_operand <= magnitude_next;
+      rate_operand  <= magnitude_next;
     end
   end
 
@@ -108,10 +136,10 @@ module dc_loop (
       phase_add_5     <= '0;
       rate_add_5      <= '0;
     end else begin
-      phase_low_3  <= difference[16:0]  * phase_gain;
-      phase_high_3 <= difference[30:17] * phase_gain;
-      rate_low_3   <= difference[16:0]  * rate_gain;
-      rate_high_3  <= difference[30:17] * rate_gain;
+      phase_low_3  <= phase_operand[16:0]  * phase_gain;
+      phase_high_3 <= phase_operand[30:17] * phase_gain;
+      rate_low_3   <= rate_operand[16:0]   * rate_gain;
+      rate_high_3  <= rate_operand[30:17]  * rate_gain;
 
       phase_product_4 <= {14'd0, phase_low_3} + {phase_high_3, 17'd0};
       rate_product_4  <= {14'd0, rate_low_3}  + {rate_high_3, 17'd0};

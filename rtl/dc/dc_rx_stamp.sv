@@ -14,6 +14,7 @@ module dc_rx_stamp
 
   input  nibble_t               stream,
   input  logic                  sof,
+  input  logic                  sof_early,    // with sof: RX edge in the earlier half cycle
   input  logic                  frame_bad,
   input  logic [15:0]           station_addr,
   input  logic [TIME_WIDTH-1:0] time_now,
@@ -21,7 +22,7 @@ module dc_rx_stamp
   output logic [TIME_WIDTH-1:0] start_time,   // held from the first strobe to the next frame
   output logic                  done,         // pulse, frame-end marker seen
   output logic                  keep,         // with done: latch frame, ended good
-  output logic [1:0]            rounding      // with done: slot rounding in cycles
+  output logic [2:0]            rounding      // with done: slot rounding and half cycle, 0 if not measured
 );
 
   // --------------------------------------------------------------------------
@@ -37,6 +38,8 @@ module dc_rx_stamp
   logic [3:0] since_sof;
   logic       round_ok;
   logic [1:0] round_cycles;
+  logic       sof_early_held;
+  logic       round_early;
   logic       bad_seen;
 
   wire first_nibble = stream.stb && stream.dv && !in_frame;
@@ -45,15 +48,18 @@ module dc_rx_stamp
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      sof_seen     <= 1'b0;
-      since_sof    <= '0;
-      round_ok     <= 1'b0;
-      round_cycles <= '0;
-      bad_seen     <= 1'b0;
+      sof_seen       <= 1'b0;
+      since_sof      <= '0;
+      round_ok       <= 1'b0;
+      round_cycles   <= '0;
+      sof_early_held <= 1'b0;
+      round_early    <= 1'b0;
+      bad_seen       <= 1'b0;
     end else begin
       if (sof) begin
-        sof_seen  <= 1'b1;
-        since_sof <= 4'd1;
+        sof_seen       <= 1'b1;
+        since_sof      <= 4'd1;
+        sof_early_held <= sof_early;
       end else if (since_sof != 4'hF && sof_seen) begin
         since_sof <= since_sof + 1'b1;
       end
@@ -61,6 +67,7 @@ module dc_rx_stamp
       if (first_nibble) begin
         round_ok     <= !USE_SOF || (sof_seen && since_sof >= SOF_TO_STROBE && round_raw < 4'd4);
         round_cycles <= USE_SOF ? round_raw[1:0] : 2'd0;
+        round_early  <= USE_SOF && sof_seen && sof_early_held;
         sof_seen     <= sof;
       end
 
@@ -152,7 +159,7 @@ module dc_rx_stamp
         in_frame <= 1'b0;
         done     <= 1'b1;
         keep     <= marked && round_ok && !cut_seen && !bad_seen && !frame_bad;
-        rounding <= round_cycles;
+        rounding <= round_ok ? {round_cycles, round_early} : 3'd0;
         walk     <= W_PREAMBLE;
       end
 

@@ -64,7 +64,9 @@ module dc_sync (
   wire reach0 = above0_high || (equal0_high && reach0_low);
   wire reach1 = above1_high || (equal1_high && reach1_low);
   wire fire0  = activation[0] && armed0 && reach0 && !stale0;
-  wire fire1  = activation[0] && ((armed1 && reach1 && !stale1) || (fire0 && cycle1 == '0));
+
+  // A SYNC0 replaces a pending SYNC1 that falls due in the same cycle
+  wire fire1  = activation[0] && ((armed1 && reach1 && !stale1 && !fire0) || (fire0 && cycle1 == '0));
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

@@ -34,6 +34,8 @@ module dc_unit
   input  logic [15:0]           station_addr,
   input  nibble_t               rx_stream [NUM_PORTS],
   input  logic [NUM_PORTS-1:0]  rx_sof,
+  input  logic [NUM_PORTS-1:0]  rx_sof_early,
+  input  logic [NUM_PORTS-1:0]  tx_phase_early,
   input  logic [NUM_PORTS-1:0]  rx_frame_bad,
   input  nibble_t               epu_in,
 
@@ -243,10 +245,10 @@ module dc_unit
   logic [63:0] lead_time;      // system time plus SYNC_LEAD
   logic [63:0] lag_time;       // system time less LATCH_LAG
   logic [63:0] offset;
-  logic [63:0] offset_next;
+  logic [63:0] offset_before;
   logic        offset_load;
   logic [63:0] offset_change;
-  logic        offset_apply;
+  logic [1:0]  offset_apply;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -259,7 +261,7 @@ module dc_unit
       lag_time      <= -LATCH_LAG;
     end else begin
       step_now      <= step;
-      system_step   <= offset_apply ? offset_change + 64'(step) : 64'(step);
+      system_step   <= offset_apply[1] ? offset_change + 64'(step) : 64'(step);
       rx_local      <= rx_local + 64'(step_now);
       rx_local_prev <= rx_local;
       system_time   <= system_time + system_step;
@@ -268,24 +270,26 @@ module dc_unit
     end
   end
 
-  // System time offset, frame commit only
+  // System time offset, frame commit only. The register takes the commit at
+  // once, and the difference reaches system time four cycles after the
+  // commit cycle through offset_apply.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       offset        <= '0;
-      offset_next   <= '0;
+      offset_before <= '0;
       offset_load   <= 1'b0;
       offset_change <= '0;
-      offset_apply  <= 1'b0;
+      offset_apply  <= '0;
     end else begin
-      offset_load  <= 1'b0;
-      offset_apply <= offset_load;
-      if (offset_load) begin
-        offset_change <= offset_next - offset;
-        offset        <= offset_next;
-      end
+      offset_load   <= 1'b0;
+      offset_before <= offset;
+      offset_apply  <= {offset_apply[0], offset_load};
+      if (offset_load) offset_change <= offset - offset_before;
       for (int b = 0; b < 8; b++) begin
-        offset_next[8*b +: 8] <= commits('h20 + b) ? stage['h20 + b] : offset[8*b +: 8];
-        if (commits('h20 + b)) offset_load <= 1'b1;
+        if (commits('h20 + b)) begin
+          offset[8*b +: 8] <= stage['h20 + b];
+          offset_load      <= 1'b1;
+        end
       end
     end
   end
@@ -296,9 +300,9 @@ module dc_unit
   logic [31:0] port_start [NUM_PORTS];
   logic [NUM_PORTS-1:0] port_done;
   logic [NUM_PORTS-1:0] port_keep;
-  logic [1:0]  port_rounding [NUM_PORTS];
+  logic [2:0]  port_rounding [NUM_PORTS];
   logic [31:0] rx_time [NUM_PORTS];
-  logic [1:0]  rx_rounding [NUM_PORTS];
+  logic [2:0]  rx_rounding [NUM_PORTS];
 
   for (genvar p = 0; p < NUM_PORTS; p++) begin : g_port
     dc_rx_stamp #(
@@ -309,6 +313,7 @@ module dc_unit
       .rst_core_n   (rst_core_n),
       .stream       (rx_stream[p]),
       .sof          (rx_sof[p]),
+      .sof_early    (rx_sof_early[p]),
       .frame_bad    (rx_frame_bad[p]),
       .station_addr (station_addr),
       .time_now     (rx_local[31:0]),
@@ -349,6 +354,7 @@ module dc_unit
     .rst_core_n   (rst_core_n),
     .stream       (epu_in),
     .sof          (1'b0),
+    .sof_early    (1'b0),
     .frame_bad    (1'b0),
     .station_addr (station_addr),
     .time_now     (rx_local_prev),
@@ -379,6 +385,74 @@ module dc_unit
     end
   end
 
+  // Receive wait in ns from the slot rounding and the half cycle
+  function automatic logic [7:0] wait_ns(input logic [2:0] rounding);
+    return {3'd0, rounding, 2'd0} + {5'd0, rounding};
+  endfunction
+
+  // Port that gave the frame at epu_in. port_ring passes the stream of one
+  // port to epu_in one cycle late, so a port stays the source while every
+  // strobe at epu_in repeats that port's strobe of the cycle before.
+  nibble_t              rx_last [NUM_PORTS];
+  logic [NUM_PORTS-1:0] rx_in_frame;
+  logic [NUM_PORTS-1:0] rx_first_last;
+  logic                 epu_in_frame;
+  logic [NUM_PORTS-1:0] pu_source;
+  logic [7:0]           source_wait;
+  logic [7:0]           pu_wait;
+  logic [63:0]          compare_time;
+
+  always_comb begin
+    source_wait = '0;
+    for (int p = NUM_PORTS - 1; p >= 0; p--) begin
+      if (pu_source[p]) source_wait = wait_ns(port_rounding[p]);
+    end
+  end
+
+  // The compare takes the wait of its own frame off the receive time, so it
+  // refers to the RX edge and not to the slot instant, and the master must
+  // write the delay to the same point. Frame reads of 0x0910 keep pu_system,
+  // because the departure of the frame follows the slot instant.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      for (int p = 0; p < NUM_PORTS; p++) rx_last[p] <= NIBBLE_IDLE;
+      rx_in_frame   <= '0;
+      rx_first_last <= '0;
+      epu_in_frame  <= 1'b0;
+      pu_source     <= '0;
+      pu_wait       <= '0;
+      compare_time  <= '0;
+    end else begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        rx_last[p]       <= rx_stream[p];
+        rx_first_last[p] <= rx_stream[p].stb && rx_stream[p].dv && !rx_in_frame[p];
+        if (rx_stream[p].stb) rx_in_frame[p] <= rx_stream[p].dv;
+      end
+
+      if (epu_in.stb) begin
+        epu_in_frame <= epu_in.dv;
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          pu_source[p] <= (epu_in_frame ? pu_source[p] : rx_first_last[p]) && rx_last[p] == epu_in;
+        end
+      end
+
+      if (pu_done) pu_wait <= source_wait;
+      compare_time <= pu_held_system - 64'(pu_wait);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // compare_time follows pu_done by two cycles
+  logic pu_done_last;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) pu_done_last <= 1'b0;
+    else             pu_done_last <= pu_done;
+    if (rst_core_n && commit && (pu_done || pu_done_last))
+      $error("dc_unit: frame end within two cycles of the epu_in frame end");
+  end
+`endif
+
   // ==========================================================================
   // Drift loop
   // ==========================================================================
@@ -404,7 +478,7 @@ module dc_unit
     .rst_core_n       (rst_core_n),
     .compare          (compare),
     .compare_wide     (compare_wide),
-    .own_time         (pu_held_system),
+    .own_time         (compare_time),
     .received         (compare_value),
     .delay            (delay),
     .clear            (offset_load),
@@ -501,10 +575,12 @@ module dc_unit
   // Register image
   // ==========================================================================
   logic [31:0] rounding_ns;
+  logic [31:0] tx_phase_ns;
 
   always_comb begin
     for (int p = 0; p < NUM_PORTS; p++) begin
-      rounding_ns[8*p +: 8] = {3'd0, rx_rounding[p], 3'd0} + {5'd0, rx_rounding[p], 1'b0};
+      rounding_ns[8*p +: 8] = wait_ns(rx_rounding[p]);
+      tx_phase_ns[8*p +: 8] = tx_phase_early[p] ? 8'd5 : 8'd0;
     end
   end
 
@@ -528,6 +604,7 @@ module dc_unit
       6'h0C: word = {speed_difference, rate_gain};
       6'h0D: word = {phase_gain, rate_depth, phase_depth};
       6'h0E: word = rounding_ns;
+      6'h0F: word = tx_phase_ns;
       6'h20: word = {pulse_length, activation, cyclic_control};
       6'h23: begin word = {7'd0, sync1_status, 7'd0, sync0_status, 16'h0000}; hit = 4'b1100; end
       6'h24: word = next0[31:0];

@@ -144,15 +144,18 @@ module epu
   localparam logic [23:0] IDENTITY_SEL = {3'd7, 3'd6, 3'd5, 3'd4, 3'd3, 3'd2, 3'd1, 3'd0};
 
   // Pair of accesses j < k, in the order (0,1), (0,2), ... (2,3)
+  // The loops run to the end, because vvp crashes on a return from inside
+  // a loop of an automatic function
   function automatic int pair_index(input int j, input int k);
-    int index;
+    int index, found;
     index = 0;
+    found = 0;
     for (int a = 0; a < ACCESSES; a++)
       for (int c = a + 1; c < ACCESSES; c++) begin
-        if (a == j && c == k) return index;
+        if (a == j && c == k) found = index;
         index++;
       end
-    return 0;
+    return found;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -201,8 +204,10 @@ module epu
   logic        late_cut;
   logic        err_input;
 
-  stage_t      tag;
-  stage_t      pipe [1:11];
+  // pipe is a packed array, because Icarus aborts on a struct member of an
+  // unpacked array element
+  stage_t        tag;
+  stage_t [11:1] pipe;
 
   // --------------------------------------------------------------------------
   // Command decode
@@ -211,16 +216,21 @@ module epu
   logic cmd_reads, cmd_writes, cmd_both;
 
   always_comb begin
-    cmd_auto    = dg_cmd inside {CMD_APRD, CMD_APWR, CMD_APRW, CMD_ARMW};
-    cmd_fixed   = dg_cmd inside {CMD_FPRD, CMD_FPWR, CMD_FPRW, CMD_FRMW};
-    cmd_bcast   = dg_cmd inside {CMD_BRD, CMD_BWR, CMD_BRW};
-    cmd_logical = dg_cmd inside {CMD_LRD, CMD_LWR, CMD_LRW};
-    cmd_rmw     = dg_cmd inside {CMD_ARMW, CMD_FRMW};
-    cmd_reads   = dg_cmd inside {CMD_APRD, CMD_APRW, CMD_FPRD, CMD_FPRW, CMD_BRD, CMD_BRW,
-                                 CMD_LRD, CMD_LRW};
-    cmd_writes  = dg_cmd inside {CMD_APWR, CMD_APRW, CMD_FPWR, CMD_FPRW, CMD_BWR, CMD_BRW,
-                                 CMD_LWR, CMD_LRW};
-    cmd_both    = dg_cmd inside {CMD_APRW, CMD_FPRW, CMD_BRW, CMD_LRW};
+    cmd_auto    = dg_cmd == CMD_APRD || dg_cmd == CMD_APWR || dg_cmd == CMD_APRW
+               || dg_cmd == CMD_ARMW;
+    cmd_fixed   = dg_cmd == CMD_FPRD || dg_cmd == CMD_FPWR || dg_cmd == CMD_FPRW
+               || dg_cmd == CMD_FRMW;
+    cmd_bcast   = dg_cmd == CMD_BRD || dg_cmd == CMD_BWR || dg_cmd == CMD_BRW;
+    cmd_logical = dg_cmd == CMD_LRD || dg_cmd == CMD_LWR || dg_cmd == CMD_LRW;
+    cmd_rmw     = dg_cmd == CMD_ARMW || dg_cmd == CMD_FRMW;
+    cmd_reads   = dg_cmd == CMD_APRD || dg_cmd == CMD_APRW || dg_cmd == CMD_FPRD
+               || dg_cmd == CMD_FPRW || dg_cmd == CMD_BRD || dg_cmd == CMD_BRW
+               || dg_cmd == CMD_LRD || dg_cmd == CMD_LRW;
+    cmd_writes  = dg_cmd == CMD_APWR || dg_cmd == CMD_APRW || dg_cmd == CMD_FPWR
+               || dg_cmd == CMD_FPRW || dg_cmd == CMD_BWR || dg_cmd == CMD_BRW
+               || dg_cmd == CMD_LWR || dg_cmd == CMD_LRW;
+    cmd_both    = dg_cmd == CMD_APRW || dg_cmd == CMD_FPRW || dg_cmd == CMD_BRW
+               || dg_cmd == CMD_LRW;
   end
 
   // ==========================================================================
@@ -352,7 +362,8 @@ module epu
     if (marker_in) begin
       tag.discard = discard;
       if (cut_pending || truncated) tag.cut = 1'b1;
-      if (!ecat_frame && !frame_bad && fwd_rule && state inside {ST_PRE, ST_ETH, ST_ECAT_HDR})
+      if (!ecat_frame && !frame_bad && fwd_rule
+          && (state == ST_PRE || state == ST_ETH || state == ST_ECAT_HDR))
         tag.cut = 1'b1;
       if (!frame_bad && !tag.cut && !high_nibble
           && (ecat_frame ? (state == ST_OVER && fcs_ok) : fcs_residue_ok))
@@ -547,7 +558,7 @@ module epu
                 4'd9: begin
                   section_byte <= '0;
                   chain_left   <= chain_left - datagram_size;
-                  state        <= dg_len == 11'd0 ? ST_DG_WKC : ST_DG_DATA;
+                  state        <= state_e'(dg_len == 11'd0 ? ST_DG_WKC : ST_DG_DATA);
                 end
                 default: ;
               endcase
@@ -784,11 +795,19 @@ module epu
   // (j, k) set when access k reads bit b for a higher FMMU than access j
   logic [PAIRS-1:0][7:0] above_now, above_list, above_keep;
 
+  // Each entry is built whole, because Icarus takes only one variable index
+  // on a packed array select
   always_comb begin
+    logic [31:0] rank_j, rank_k;
+    logic [7:0]  above;
     for (int j = 0; j < ACCESSES; j++)
-      for (int k = j + 1; k < ACCESSES; k++)
+      for (int k = j + 1; k < ACCESSES; k++) begin
+        rank_j = map_read_rank[j];
+        rank_k = map_read_rank[k];
         for (int b = 0; b < 8; b++)
-          above_now[pair_index(j, k)][b] = dg_logical && map_read_rank[k][4*b +: 4] > map_read_rank[j][4*b +: 4];
+          above[b] = dg_logical && rank_k[4*b +: 4] > rank_j[4*b +: 4];
+        above_now[pair_index(j, k)] = above;
+      end
   end
 
   always_ff @(posedge clk_core) begin
@@ -810,28 +829,32 @@ module epu
     map_phys   <= dg_ado + {4'd0, map_count};
   end
 
+  // Each entry is built in check and stored whole, because Icarus cannot
+  // write a member of a packed array element picked by a variable
   always_comb begin
+    check_t check;
     check_gate = decoding && map_inside;
     for (int k = 0; k < ACCESSES; k++) begin
       if (dg_logical) begin
-        check_now[k].valid     = check_gate && map_valid[k] && (map_read[k] || map_write[k]);
-        check_now[k].rd        = map_read[k];
-        check_now[k].wr        = map_write[k];
-        check_now[k].addr      = map_addr[k];
-        check_now[k].read_en   = map_read_en[k];
-        check_now[k].read_sel  = map_read_sel[k];
-        check_now[k].write_en  = map_write_en[k];
-        check_now[k].write_sel = map_write_sel[k];
+        check.valid     = check_gate && map_valid[k] && (map_read[k] || map_write[k]);
+        check.rd        = map_read[k];
+        check.wr        = map_write[k];
+        check.addr      = map_addr[k];
+        check.read_en   = map_read_en[k];
+        check.read_sel  = map_read_sel[k];
+        check.write_en  = map_write_en[k];
+        check.write_sel = map_write_sel[k];
       end else begin
-        check_now[k].valid     = check_gate && k == 0 && (dg_rd || dg_wr);
-        check_now[k].rd        = dg_rd;
-        check_now[k].wr        = dg_wr;
-        check_now[k].addr      = map_phys;
-        check_now[k].read_en   = 8'hFF;
-        check_now[k].read_sel  = IDENTITY_SEL;
-        check_now[k].write_en  = 8'hFF;
-        check_now[k].write_sel = IDENTITY_SEL;
+        check.valid     = check_gate && k == 0 && (dg_rd || dg_wr);
+        check.rd        = dg_rd;
+        check.wr        = dg_wr;
+        check.addr      = map_phys;
+        check.read_en   = 8'hFF;
+        check.read_sel  = IDENTITY_SEL;
+        check.write_en  = 8'hFF;
+        check.write_sel = IDENTITY_SEL;
       end
+      check_now[k] = check;
     end
   end
 
@@ -920,6 +943,28 @@ module epu
   plan_t plan_resolved;
   plan_t plan_built;
 
+  // Icarus takes no variable index on an array inside a struct, so the
+  // access lists are read through these copies
+  access_t [ACCESSES-1:0] cur_acc, prev_acc, resolved_acc, built_acc;
+
+  assign cur_acc      = plan_cur.acc;
+  assign prev_acc     = plan_prev.acc;
+  assign resolved_acc = plan_resolved.acc;
+  assign built_acc    = plan_built.acc;
+
+  function automatic plan_t without_valid(input plan_t plan);
+    access_t [ACCESSES-1:0] accesses;
+    access_t                access;
+    accesses = plan.acc;
+    for (int k = 0; k < ACCESSES; k++) begin
+      access       = accesses[k];
+      access.valid = 1'b0;
+      accesses[k]  = access;
+    end
+    without_valid     = plan;
+    without_valid.acc = accesses;
+  endfunction
+
   // Accesses as the checks left them, in cycle 4 of byte N-1
   logic [ACCESSES-1:0]       resolve_rd, resolve_wr;
   logic [ACCESSES-1:0][15:0] resolve_addr;
@@ -933,40 +978,72 @@ module epu
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      plan_resolved <= '0;
-    end else if (check_phase[10]) begin
-      plan_resolved            <= '0;
-      plan_resolved.or_mode    <= dg_or;
-      plan_resolved.read_above <= above_keep;
-      for (int k = 0; k < ACCESSES; k++) begin
-        plan_resolved.acc[k].valid     <= (resolve_rd[k] || resolve_wr[k]) && decoding;
-        plan_resolved.acc[k].rd        <= resolve_rd[k];
-        plan_resolved.acc[k].wr        <= resolve_wr[k];
-        plan_resolved.acc[k].addr      <= resolve_addr[k];
-        plan_resolved.acc[k].read_en   <= check_keep[k].read_en;
-        plan_resolved.acc[k].read_sel  <= check_keep[k].read_sel;
-        plan_resolved.acc[k].write_en  <= check_keep[k].write_en;
-        plan_resolved.acc[k].write_sel <= check_keep[k].write_sel;
-        plan_resolved.acc[k].partial   <= resolve_wr[k] && check_keep[k].write_en != 8'hFF;
-        plan_resolved.acc[k].need_rd   <= resolve_rd[k] || (resolve_wr[k] && check_keep[k].write_en != 8'hFF);
-        plan_resolved.acc[k].is_reg    <= resolve_addr[k] <= REG_WINDOW_END;
-      end
+  plan_t resolved;
+
+  always_comb begin
+    access_t [ACCESSES-1:0] accesses;
+    access_t                access;
+    resolved            = '0;
+    resolved.or_mode    = dg_or;
+    resolved.read_above = above_keep;
+    for (int k = 0; k < ACCESSES; k++) begin
+      access           = '0;
+      access.valid     = (resolve_rd[k] || resolve_wr[k]) && decoding;
+      access.rd        = resolve_rd[k];
+      access.wr        = resolve_wr[k];
+      access.addr      = resolve_addr[k];
+      access.read_en   = check_keep[k].read_en;
+      access.read_sel  = check_keep[k].read_sel;
+      access.write_en  = check_keep[k].write_en;
+      access.write_sel = check_keep[k].write_sel;
+      access.partial   = resolve_wr[k] && check_keep[k].write_en != 8'hFF;
+      access.need_rd   = resolve_rd[k] || (resolve_wr[k] && check_keep[k].write_en != 8'hFF);
+      access.is_reg    = resolve_addr[k] <= REG_WINDOW_END;
+      accesses[k]      = access;
     end
+    resolved.acc = accesses;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n)          plan_resolved <= '0;
+    else if (check_phase[10]) plan_resolved <= resolved;
   end
 
   // Write bypass against the previous byte, in cycle 5 of byte N-1
   always_comb begin
-    plan_built = plan_resolved;
+    access_t [ACCESSES-1:0] accesses;
+    access_t                access;
+    accesses = resolved_acc;
     for (int k = 0; k < ACCESSES; k++) begin
-      plan_built.acc[k].valid = plan_resolved.acc[k].valid && decoding;
+      access       = accesses[k];
+      access.valid = resolved_acc[k].valid && decoding;
       for (int j = 0; j < ACCESSES; j++) begin
-        if (plan_cur.acc[j].valid && plan_cur.acc[j].wr && plan_cur.acc[j].addr == plan_resolved.acc[k].addr) begin
-          plan_built.acc[k].bypass_en  = 1'b1;
-          plan_built.acc[k].bypass_sel = 2'(j);
+        if (cur_acc[j].valid && cur_acc[j].wr && cur_acc[j].addr == resolved_acc[k].addr) begin
+          access.bypass_en  = 1'b1;
+          access.bypass_sel = 2'(j);
         end
       end
+      accesses[k] = access;
+    end
+    plan_built     = plan_resolved;
+    plan_built.acc = accesses;
+  end
+
+  // Plans after the write in cycle 5, the shift in cycle 6 and a kill
+  plan_t next_plan, current_plan;
+
+  always_comb begin
+    next_plan    = check_phase[11] ? plan_built : plan_next;
+    current_plan = plan_cur;
+
+    if (byte_cycle == 3'd6) begin
+      current_plan = plan_next;
+      next_plan    = without_valid(next_plan);
+    end
+
+    if (kill) begin
+      next_plan    = without_valid(next_plan);
+      current_plan = without_valid(current_plan);
     end
   end
 
@@ -976,20 +1053,9 @@ module epu
       plan_cur    <= '0;
       plan_prev   <= '0;
     end else begin
-      if (check_phase[11]) plan_next <= plan_built;
-
-      if (byte_cycle == 3'd6) begin
-        plan_prev <= plan_cur;
-        plan_cur  <= plan_next;
-        for (int k = 0; k < ACCESSES; k++) plan_next.acc[k].valid <= 1'b0;
-      end
-
-      if (kill) begin
-        for (int k = 0; k < ACCESSES; k++) begin
-          plan_next.acc[k].valid <= 1'b0;
-          plan_cur.acc[k].valid  <= 1'b0;
-        end
-      end
+      plan_next <= next_plan;
+      plan_cur  <= current_plan;
+      if (byte_cycle == 3'd6) plan_prev <= plan_cur;
     end
   end
 
@@ -999,7 +1065,7 @@ module epu
   logic [7:0]            in_cur, in_prev;
   logic [ACCESSES-1:0][7:0] read_data;
   logic [ACCESSES-1:0][7:0] write_data;
-  read_meta_t            read_meta [0:5];
+  read_meta_t [5:0]      read_meta;
   logic                  err_parity;
   logic [1:0]            read_slot, write_slot;
 
@@ -1039,26 +1105,26 @@ module epu
 
       // Reads of this byte. Only the request bits wait for kill.
       if (byte_cycle == 3'd7 || byte_cycle <= 3'd2) begin
-        read_issue              = plan_cur.acc[read_slot].valid && plan_cur.acc[read_slot].need_rd && !kill;
+        read_issue              = cur_acc[read_slot].valid && cur_acc[read_slot].need_rd && !kill;
         a_req                   <= read_issue;
-        a_addr                  <= plan_cur.acc[read_slot].addr;
-        reg_rd_req              <= read_issue && plan_cur.acc[read_slot].is_reg;
-        reg_rd_addr             <= plan_cur.acc[read_slot].addr[11:0];
+        a_addr                  <= cur_acc[read_slot].addr;
+        reg_rd_req              <= read_issue && cur_acc[read_slot].is_reg;
+        reg_rd_addr             <= cur_acc[read_slot].addr[11:0];
         read_meta[0].issue      <= read_issue;
-        read_meta[0].frame_read <= plan_cur.acc[read_slot].rd;
+        read_meta[0].frame_read <= cur_acc[read_slot].rd;
         read_meta[0].slot       <= read_slot;
-        read_meta[0].is_reg     <= plan_cur.acc[read_slot].is_reg;
-        read_meta[0].bypass_en  <= plan_cur.acc[read_slot].bypass_en;
-        read_meta[0].bypass_sel <= plan_cur.acc[read_slot].bypass_sel;
+        read_meta[0].is_reg     <= cur_acc[read_slot].is_reg;
+        read_meta[0].bypass_en  <= cur_acc[read_slot].bypass_en;
+        read_meta[0].bypass_sel <= cur_acc[read_slot].bypass_sel;
       // Writes of the previous byte
       end else begin
-        if (plan_prev.acc[write_slot].valid && plan_prev.acc[write_slot].wr) begin
+        if (prev_acc[write_slot].valid && prev_acc[write_slot].wr) begin
           a_req       <= 1'b1;
           a_we        <= 1'b1;
-          a_addr      <= plan_prev.acc[write_slot].addr;
+          a_addr      <= prev_acc[write_slot].addr;
           a_wdata     <= write_data[write_slot];
-          reg_wr_en   <= plan_prev.acc[write_slot].is_reg;
-          reg_wr_addr <= plan_prev.acc[write_slot].addr[11:0];
+          reg_wr_en   <= prev_acc[write_slot].is_reg;
+          reg_wr_addr <= prev_acc[write_slot].addr[11:0];
           reg_wr_data <= write_data[write_slot];
         end
       end
@@ -1101,14 +1167,14 @@ module epu
   logic [7:0] inserted;
 
   assign merge_slot = 2'(byte_cycle - 3'd1);
-  assign inserted   = select_bits(in_prev, plan_prev.acc[merge_slot].write_sel);
+  assign inserted   = select_bits(in_prev, prev_acc[merge_slot].write_sel);
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_data <= '0;
     end else if (byte_cycle >= 3'd1 && byte_cycle <= 3'd4) begin
-      write_data[merge_slot] <= (read_data[merge_slot] & ~plan_prev.acc[merge_slot].write_en)
-                                | (inserted & plan_prev.acc[merge_slot].write_en);
+      write_data[merge_slot] <= (read_data[merge_slot] & ~prev_acc[merge_slot].write_en)
+                                | (inserted & prev_acc[merge_slot].write_en);
     end
   end
 
@@ -1151,9 +1217,9 @@ module epu
         gathered_or    <= plan_prev.or_mode;
         gathered_above <= plan_prev.read_above;
         for (int k = 0; k < ACCESSES; k++) begin
-          gathered[k]    <= select_bits(read_data[k], plan_prev.acc[k].read_sel);
-          gathered_en[k] <= (plan_prev.acc[k].valid && plan_prev.acc[k].rd && !read_bad[k])
-                            ? plan_prev.acc[k].read_en : 8'h00;
+          gathered[k]    <= select_bits(read_data[k], prev_acc[k].read_sel);
+          gathered_en[k] <= (prev_acc[k].valid && prev_acc[k].rd && !read_bad[k])
+                            ? prev_acc[k].read_en : 8'h00;
         end
       end
       if (byte_cycle == 3'd2) begin
@@ -1194,9 +1260,9 @@ module epu
       lock_want[k]      = lock_older[k].valid && lock_older[k].partial
                           && (lock_shifted || lock_target <= 3'(k + 4));
       lock_want_word[k] = lock_older[k].addr[15:2];
-      lock_want[k + ACCESSES]      = plan_cur.acc[k].valid && plan_cur.acc[k].partial
+      lock_want[k + ACCESSES]      = cur_acc[k].valid && cur_acc[k].partial
                                      && !lock_shifted && lock_target >= 3'(k);
-      lock_want_word[k + ACCESSES] = plan_cur.acc[k].addr[15:2];
+      lock_want_word[k + ACCESSES] = cur_acc[k].addr[15:2];
     end
 
     // Slot 3 of the oldest byte writes in cycle 7
@@ -1234,8 +1300,8 @@ module epu
       end
       if (check_phase[11]) begin
         for (int k = 0; k < ACCESSES; k++) begin
-          if (plan_built.acc[k].valid && plan_built.acc[k].rd) wkc_read  <= 1'b1;
-          if (plan_built.acc[k].valid && plan_built.acc[k].wr) wkc_write <= 1'b1;
+          if (built_acc[k].valid && built_acc[k].rd) wkc_read  <= 1'b1;
+          if (built_acc[k].valid && built_acc[k].wr) wkc_write <= 1'b1;
         end
       end
       if (err_parity) wkc_perr <= 1'b1;
@@ -1320,7 +1386,7 @@ module epu
     end else begin
       pre_merge  <= pipe[10].kind == K_DATA;
       pre_high   <= pipe[10].idx[0];
-      pre_add    <= pipe[10].kind inside {K_ADP, K_WKC};
+      pre_add    <= pipe[10].kind == K_ADP || pipe[10].kind == K_WKC;
       pre_addend <= {3'd0, carry};
       if (pipe[10].idx == 3'd0) begin
         if (pipe[10].kind == K_ADP) pre_addend <= 4'd1;

@@ -50,6 +50,14 @@ module fmmu_bank
   // --------------------------------------------------------------------------
   localparam int FMMU_PER_COPY = NUM_FMMU / DG_COPIES;
 
+  // Icarus cannot select a member of an unpacked array element, so the
+  // configuration is read through a packed copy
+  fmmu_cfg_t [NUM_FMMU-1:0] cfg;
+
+  always_comb begin
+    for (int n = 0; n < NUM_FMMU; n++) cfg[n] = fmmu_cfg[n];
+  end
+
   logic [DG_COPIES-1:0] dg_step1, dg_step2;
   logic                dg_step3;
   logic [15:0]         dg_addr1;
@@ -106,17 +114,17 @@ module fmmu_bank
     for (int n = 0; n < NUM_FMMU; n++) begin
       // Offsets and type
       if (dg_start[n / FMMU_PER_COPY]) begin
-        first_diff[n]  <= $signed({2'b00, fmmu_cfg[n].log_start}) - $signed({2'b00, dg_addr});
-        byte_delta[n]  <= fmmu_cfg[n].phys_start - fmmu_cfg[n].log_start[15:0]
-                          - {15'd0, fmmu_cfg[n].phys_start_bit < fmmu_cfg[n].log_start_bit};
-        last_offset[n] <= fmmu_cfg[n].length - 16'd1;
-        shift[n]       <= fmmu_cfg[n].phys_start_bit - fmmu_cfg[n].log_start_bit;
-        start_bit[n]   <= fmmu_cfg[n].log_start_bit;
-        stop_bit[n]    <= fmmu_cfg[n].log_stop_bit;
-        map_read[n]    <= fmmu_cfg[n].type_read & dg_read;
-        map_write[n]   <= fmmu_cfg[n].type_write & dg_write;
-        use1[n]        <= fmmu_cfg[n].active && fmmu_cfg[n].length != 16'd0
-                          && ((fmmu_cfg[n].type_read & dg_read) || (fmmu_cfg[n].type_write & dg_write));
+        first_diff[n]  <= $signed({2'b00, cfg[n].log_start}) - $signed({2'b00, dg_addr});
+        byte_delta[n]  <= cfg[n].phys_start - cfg[n].log_start[15:0]
+                          - {15'd0, cfg[n].phys_start_bit < cfg[n].log_start_bit};
+        last_offset[n] <= cfg[n].length - 16'd1;
+        shift[n]       <= cfg[n].phys_start_bit - cfg[n].log_start_bit;
+        start_bit[n]   <= cfg[n].log_start_bit;
+        stop_bit[n]    <= cfg[n].log_stop_bit;
+        map_read[n]    <= cfg[n].type_read & dg_read;
+        map_write[n]   <= cfg[n].type_write & dg_write;
+        use1[n]        <= cfg[n].active && cfg[n].length != 16'd0
+                          && ((cfg[n].type_read & dg_read) || (cfg[n].type_write & dg_write));
       end
 
       // Last byte, physical base and the bit masks. An FMMU that starts more
@@ -262,10 +270,12 @@ module fmmu_bank
   always_ff @(posedge clk_core) begin
     if (step_pipe[7]) begin
       index_late <= index_m;
-      phys0_late <= phys0_m;
-      phys1_late <= phys1_m;
-      read0_late <= read0_m;
-      read1_late <= read1_m;
+      for (int n = 0; n < NUM_FMMU; n++) begin
+        phys0_late[n] <= phys0_m[n];
+        phys1_late[n] <= phys1_m[n];
+        read0_late[n] <= read0_m[n];
+        read1_late[n] <= read1_m[n];
+      end
     end
   end
 
@@ -275,28 +285,38 @@ module fmmu_bank
   // Round k takes the first remaining candidate as the leader of access k,
   // selects its physical address and removes every candidate with that
   // address. What is left after the last round is not served.
-  logic [NUM_FMMU-1:0] remain0 [SLOTS+1];
-  logic [NUM_FMMU-1:0] remain1 [SLOTS+1];
-  logic [NUM_FMMU-1:0] swap_r  [SLOTS+1];
+  logic [NUM_FMMU-1:0] remain0 [1:SLOTS];
+  logic [NUM_FMMU-1:0] remain1 [1:SLOTS];
+  logic [NUM_FMMU-1:0] swap_r  [1:SLOTS];
   logic [NUM_FMMU-1:0] lead0   [SLOTS];
   logic [NUM_FMMU-1:0] lead1   [SLOTS];
   logic [15:0]         key_r   [SLOTS];
   logic [NUM_FMMU-1:0] member0 [SLOTS];
   logic [NUM_FMMU-1:0] member1 [SLOTS];
 
-  assign remain0[0] = valid0_m;
-  assign remain1[0] = valid1_m;
-  assign swap_r[0]  = swap_m;
-
   for (genvar k = 0; k < SLOTS; k++) begin : g_round
+    // Round 0 reads the candidates directly. Icarus refuses a continuous
+    // assignment to element 0 of an array that always_ff writes elsewhere.
+    logic [NUM_FMMU-1:0] round0, round1, round_swap;
+
+    if (k == 0) begin : g_head
+      assign round0     = valid0_m;
+      assign round1     = valid1_m;
+      assign round_swap = swap_m;
+    end else begin : g_tail
+      assign round0     = remain0[k];
+      assign round1     = remain1[k];
+      assign round_swap = swap_r[k];
+    end
+
     // Leader. The lowest set bit of the candidates in order is found with a
     // subtract, which runs on the carry chain instead of a long priority chain.
     logic [2*NUM_FMMU-1:0] order, below, first;
 
     always_comb begin
       for (int n = 0; n < NUM_FMMU; n++) begin
-        order[2*n]     = swap_r[k][n] ? remain1[k][n] : remain0[k][n];
-        order[2*n + 1] = swap_r[k][n] ? remain0[k][n] : remain1[k][n];
+        order[2*n]     = round_swap[n] ? round1[n] : round0[n];
+        order[2*n + 1] = round_swap[n] ? round0[n] : round1[n];
       end
       below = order - 1'b1;
       first = order & ~below;
@@ -305,8 +325,8 @@ module fmmu_bank
     always_ff @(posedge clk_core) begin
       if (step_pipe[1 + 3*k]) begin
         for (int n = 0; n < NUM_FMMU; n++) begin
-          lead0[k][n] <= swap_r[k][n] ? first[2*n + 1] : first[2*n];
-          lead1[k][n] <= swap_r[k][n] ? first[2*n] : first[2*n + 1];
+          lead0[k][n] <= round_swap[n] ? first[2*n + 1] : first[2*n];
+          lead1[k][n] <= round_swap[n] ? first[2*n] : first[2*n + 1];
         end
       end
     end
@@ -330,11 +350,11 @@ module fmmu_bank
           same0[n] = base[n] == key_r[k];
           same1[n] = base1[n] == key_r[k];
         end
-        remain0[k+1] <= remain0[k] & ~same0;
-        remain1[k+1] <= remain1[k] & ~same1;
-        swap_r[k+1]  <= swap_r[k];
-        member0[k]   <= remain0[k] & same0;
-        member1[k]   <= remain1[k] & same1;
+        remain0[k+1] <= round0 & ~same0;
+        remain1[k+1] <= round1 & ~same1;
+        swap_r[k+1]  <= round_swap;
+        member0[k]   <= round0 & same0;
+        member1[k]   <= round1 & same1;
       end
     end
   end
@@ -388,7 +408,10 @@ module fmmu_bank
 
   always_ff @(posedge clk_core) begin
     if (pick_on != '0) begin
-      logic rd, wr;
+      logic                   rd, wr;
+      logic [7:0]             late0, late1;
+      logic [GROUPS-1:0]      row_hit, row_member;
+      logic [GROUPS-1:0][2:0] row_shift;
       rd = 1'b0;
       wr = 1'b0;
       for (int n = 0; n < NUM_FMMU; n++) begin
@@ -401,22 +424,28 @@ module fmmu_bank
       write_a <= wr;
       addr_a  <= pick_key + {4'd0, index_late};
 
-      for (int q = 0; q < 8; q++)
+      for (int q = 0; q < 8; q++) begin
         for (int g = 0; g < GROUPS; g++) begin
           logic       hit;
           logic [2:0] pick;
           hit  = 1'b0;
           pick = '0;
-          for (int n = GROUP*g; n < GROUP*g + GROUP; n++)
-            if ((in0[n] && phys0_late[n][q]) || (in1[n] && phys1_late[n][q])) begin
+          for (int n = GROUP*g; n < GROUP*g + GROUP; n++) begin
+            late0 = phys0_late[n];
+            late1 = phys1_late[n];
+            if ((in0[n] && late0[q]) || (in1[n] && late1[q])) begin
               hit  = 1'b1;
               pick = shift[n];
             end
-          wr_hit_a[q][g]   <= hit;
-          wr_shift_a[q][g] <= pick;
+          end
+          row_hit[g]   = hit;
+          row_shift[g] = pick;
         end
+        wr_hit_a[q]   <= row_hit;
+        wr_shift_a[q] <= row_shift;
+      end
 
-      for (int b = 0; b < 8; b++)
+      for (int b = 0; b < 8; b++) begin
         for (int g = 0; g < GROUPS; g++) begin
           logic       hit;
           logic       member;
@@ -424,16 +453,23 @@ module fmmu_bank
           hit    = 1'b0;
           member = 1'b0;
           pick   = '0;
-          for (int n = GROUP*g; n < GROUP*g + GROUP; n++)
-            if ((in0[n] && read0_late[n][b]) || (in1[n] && read1_late[n][b])) begin
+          for (int n = GROUP*g; n < GROUP*g + GROUP; n++) begin
+            late0 = read0_late[n];
+            late1 = read1_late[n];
+            if ((in0[n] && late0[b]) || (in1[n] && late1[b])) begin
               hit    = 1'b1;
               member = 1'(n - GROUP*g);
               pick   = shift[n];
             end
-          rd_hit_a[b][g]    <= hit;
-          rd_member_a[b][g] <= member;
-          rd_shift_a[b][g]  <= pick;
+          end
+          row_hit[g]    = hit;
+          row_member[g] = member;
+          row_shift[g]  = pick;
         end
+        rd_hit_a[b]    <= row_hit;
+        rd_member_a[b] <= row_member;
+        rd_shift_a[b]  <= row_shift;
+      end
     end
   end
 
@@ -443,6 +479,14 @@ module fmmu_bank
 
   always_ff @(posedge clk_core) begin
     if (pick_b) begin
+      // The fields are built whole and then stored, because Icarus cannot
+      // write a bit of rsp_*[slot_a] with a second variable index
+      logic [7:0]  write_en;
+      logic [23:0] write_sel;
+      logic [7:0]  read_en;
+      logic [23:0] read_sel;
+      logic [31:0] read_rank;
+
       rsp_valid[slot_a] <= valid_a;
       rsp_addr[slot_a]  <= addr_a;
       rsp_read[slot_a]  <= read_a;
@@ -461,29 +505,35 @@ module fmmu_bank
             pick[i] = hit[2*i + 1] ? pick[2*i + 1] : pick[2*i];
             hit[i]  = hit[2*i + 1] | hit[2*i];
           end
-        rsp_write_en[slot_a][q]         <= hit[0];
-        rsp_write_sel[slot_a][3*q +: 3] <= 3'(q) - pick[0];
+        write_en[q]         = hit[0];
+        write_sel[3*q +: 3] = 3'(q) - pick[0];
       end
 
       for (int b = 0; b < 8; b++) begin
         logic [GROUPS-1:0]      hit;
         logic [GROUPS-1:0][3:0] rank;
         logic [GROUPS-1:0][2:0] pick;
-        hit = rd_hit_a[b];
-        for (int g = 0; g < GROUPS; g++) begin
-          rank[g] = {3'(g), rd_member_a[b][g]};
-          pick[g] = rd_shift_a[b][g];
-        end
+        logic [GROUPS-1:0]      member;
+        hit    = rd_hit_a[b];
+        pick   = rd_shift_a[b];
+        member = rd_member_a[b];
+        for (int g = 0; g < GROUPS; g++) rank[g] = {3'(g), member[g]};
         for (int width = GROUPS; width > 1; width = width / 2)
           for (int i = 0; i < width / 2; i++) begin
             rank[i] = hit[2*i + 1] ? rank[2*i + 1] : rank[2*i];
             pick[i] = hit[2*i + 1] ? pick[2*i + 1] : pick[2*i];
             hit[i]  = hit[2*i + 1] | hit[2*i];
           end
-        rsp_read_en[slot_a][b]          <= hit[0];
-        rsp_read_sel[slot_a][3*b +: 3]  <= 3'(b) + pick[0];
-        rsp_read_rank[slot_a][4*b +: 4] <= rank[0];
+        read_en[b]          = hit[0];
+        read_sel[3*b +: 3]  = 3'(b) + pick[0];
+        read_rank[4*b +: 4] = rank[0];
       end
+
+      rsp_write_en[slot_a]  <= write_en;
+      rsp_write_sel[slot_a] <= write_sel;
+      rsp_read_en[slot_a]   <= read_en;
+      rsp_read_sel[slot_a]  <= read_sel;
+      rsp_read_rank[slot_a] <= read_rank;
     end
 
     if (step_pipe[LATENCY-2]) begin

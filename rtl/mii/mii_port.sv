@@ -27,8 +27,10 @@ module mii_port
   input  logic [1:0]  rx_read_phase,
   output nibble_t     rx_out,
   output logic        rx_sof,
+  output logic        rx_sof_early,
   input  nibble_t     tx_in,
   output logic [1:0]  tx_load_phase,
+  output logic        tx_phase_early,
   output logic        tx_ready,
   output logic        tx_busy,
   output logic        port_up,
@@ -117,6 +119,7 @@ module mii_port
     .rx_read_phase (rx_read_phase),
     .rx_out        (rx_out),
     .rx_sof        (rx_sof),
+    .rx_sof_early  (rx_sof_early),
     .ev_crc_err    (ev_crc_err),
     .ev_fwd_err    (ev_fwd_err),
     .ev_rx_err     (ev_rx_err),
@@ -124,17 +127,18 @@ module mii_port
   );
 
   mii_tx tx (
-    .clk_core      (clk_core),
-    .rst_core_n    (rst_core_n),
-    .tx_clk        (tx_clk),
-    .tx_en         (tx_en),
-    .txd           (txd),
-    .path_enable   (path_enable),
-    .core_phase    (core_phase),
-    .tx_in         (tx_in),
-    .tx_load_phase (tx_load_phase),
-    .tx_ready      (tx_ready),
-    .tx_busy       (tx_busy)
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .tx_clk         (tx_clk),
+    .tx_en          (tx_en),
+    .txd            (txd),
+    .path_enable    (path_enable),
+    .core_phase     (core_phase),
+    .tx_in          (tx_in),
+    .tx_load_phase  (tx_load_phase),
+    .tx_phase_early (tx_phase_early),
+    .tx_ready       (tx_ready),
+    .tx_busy        (tx_busy)
   );
 
 endmodule

@@ -28,6 +28,7 @@ module mii_rx
   input  logic [1:0]  rx_read_phase,
   output nibble_t     rx_out,
   output logic        rx_sof,
+  output logic        rx_sof_early,
   output logic        ev_crc_err,
   output logic        ev_fwd_err,
   output logic        ev_rx_err,
@@ -93,6 +94,29 @@ module mii_rx
       cap_valid    <= capture;
       path_running <= path_enable && (path_running || capture);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Half-cycle phase of the RX toggle
+  // --------------------------------------------------------------------------
+  // A second synchronizer samples the toggle on the falling edge. In the
+  // capture cycle rx_tog_half_seen holds its sample from half a cycle before
+  // rx_tog_sync1 took the toggle, so a sample that already has the new value
+  // puts the RX edge in the earlier half of that core cycle. The bit only
+  // refines the receive time report and never reaches the nibble path.
+  (* async_reg = "true" *) logic rx_tog_half1 = 1'b0;
+  (* async_reg = "true" *) logic rx_tog_half2 = 1'b0;
+  logic rx_tog_half_seen = 1'b0;
+  logic cap_early;
+
+  always_ff @(negedge clk_core) begin
+    rx_tog_half1 <= rx_tog;
+    rx_tog_half2 <= rx_tog_half1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    rx_tog_half_seen <= rx_tog_half2;
+    if (capture) cap_early <= rx_tog_half_seen == rx_tog_sync2;
   end
 
   wire       cap_dv   = rx_cap[5];
@@ -188,6 +212,12 @@ module mii_rx
 
       if (abort_seen) wr_drop <= 1'b1;
     end
+  end
+
+  // Half of the first nibble's RX edge, beside rx_sof
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) rx_sof_early <= 1'b0;
+    else             rx_sof_early <= start_ok && cap_early;
   end
 
   // --------------------------------------------------------------------------
@@ -352,12 +382,12 @@ module mii_rx
       if (read_slot) begin
         if (rd_abort) begin
           // Cut at once and never replay what is left
-          rx_out      <= '{stb: 1'b1, dv: 1'b1, cut: 1'b1, data: 4'h0};
+          rx_out      <= {1'b1, 1'b1, 1'b1, 4'h0};
           ev_underrun <= up;
           rptr        <= wptr;
           rd_state    <= RD_END;
         end else begin
-          rx_out <= '{stb: 1'b1, dv: rd_entry[5], cut: rd_entry[4], data: rd_entry[3:0]};
+          rx_out <= {1'b1, rd_entry[5:0]};
           rptr   <= rptr + 1'b1;
           if (!rd_entry[5])     rd_state <= RD_GAP;
           else if (rd_entry[4]) rd_state <= RD_END;
@@ -367,7 +397,7 @@ module mii_rx
         case (rd_state)
           RD_END: begin
             if (slot) begin
-              rx_out   <= '{stb: 1'b1, dv: 1'b0, cut: 1'b0, data: 4'h0};
+              rx_out   <= {1'b1, 1'b0, 1'b0, 4'h0};
               rd_state <= RD_GAP;
             end
           end

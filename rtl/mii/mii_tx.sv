@@ -20,6 +20,7 @@ module mii_tx
   input  logic [1:0]  core_phase,
   input  nibble_t     tx_in,
   output logic [1:0]  tx_load_phase,
+  output logic        tx_phase_early,
   output logic        tx_ready,
   output logic        tx_busy
 );
@@ -66,6 +67,25 @@ module mii_tx
 
   wire tx_edge = path_enable && (tx_tog_sync2 ^ tx_tog_seen);
 
+  // A second synchronizer samples the toggle on the falling edge, as mii_rx
+  // does for its toggle. In the detect cycle tx_tog_half_seen holds its
+  // sample from half a cycle before tx_tog_sync1 took the toggle, so a
+  // sample that already has the new value puts the TX edge in the earlier
+  // half of that core cycle. The bit is only reported and never moves the
+  // load phase or the holding register.
+  (* async_reg = "true" *) logic tx_tog_half1 = 1'b0;
+  (* async_reg = "true" *) logic tx_tog_half2 = 1'b0;
+  logic tx_tog_half_seen = 1'b0;
+
+  always_ff @(negedge clk_core) begin
+    tx_tog_half1 <= tx_tog;
+    tx_tog_half2 <= tx_tog_half1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    tx_tog_half_seen <= tx_tog_half2;
+  end
+
   // The edge is seen two cycles after the cycle in which sync1 took it.
   // Loading in the cycle before the detect cycle updates the holding
   // register 15 to 25 ns after a TX edge with about 5 ns of toggle delay.
@@ -77,17 +97,19 @@ module mii_tx
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      edge_count    <= '0;
-      tx_load_phase <= '0;
-      tx_ready      <= 1'b0;
+      edge_count     <= '0;
+      tx_load_phase  <= '0;
+      tx_phase_early <= 1'b0;
+      tx_ready       <= 1'b0;
     end else if (!path_enable) begin
       edge_count <= '0;
       tx_ready   <= 1'b0;
     end else if (tx_edge && !tx_ready) begin
       edge_count <= edge_count + 1'b1;
       if (edge_count == EDGE_WIDTH'(PHASE_EDGES - 1)) begin
-        tx_load_phase <= core_phase + LOAD_OFFSET;
-        tx_ready      <= 1'b1;
+        tx_load_phase  <= core_phase + LOAD_OFFSET;
+        tx_phase_early <= tx_tog_half_seen == tx_tog_sync2;
+        tx_ready       <= 1'b1;
       end
     end
   end

@@ -161,11 +161,13 @@ module pb_mux
   // Sequence
   // ==========================================================================
 
-  logic       pick;
-  logic [3:0] left;
+  logic        pick;
+  logic [15:2] pick_addr;
+  logic [3:0]  left;
 
-  assign pick = !client_req[0];
-  assign left = remaining & ~decided;
+  assign pick      = !client_req[0];
+  assign pick_addr = pick ? client_addr[1][15:2] : client_addr[0][15:2];
+  assign left      = remaining & ~decided;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -195,18 +197,18 @@ module pb_mux
           if (|client_req) begin
             owner     <= pick;
             write     <= client_we[pick];
-            word      <= client_addr[pick][15:2];
+            word      <= pick_addr[15:2];
             enables   <= client_be[pick];
             wdata     <= client_wdata[pick];
-            remaining <= client_addr[pick][15:12] == 4'h0 ? 4'b0000 : client_be[pick];
-            window    <= client_addr[pick][15:12] == 4'h0;
+            remaining <= pick_addr[15:12] == 4'h0 ? 4'b0000 : client_be[pick];
+            window    <= pick_addr[15:12] == 4'h0;
             rdata     <= '0;
             refused   <= '0;
             perr      <= '0;
 
             // The register window takes the word as it stands, so its
             // round is planned here and goes straight to pmem.
-            part_word  <= {14'd0, client_addr[pick][15:2]};
+            part_word  <= {14'd0, pick_addr[15:2]};
             shift      <= 2'd0;
             allowed    <= client_be[pick];
             guarded    <= 1'b0;
@@ -215,9 +217,9 @@ module pb_mux
             part_wdata <= {32'b0, client_wdata[pick]};
             part_rdata <= '0;
             part_perr  <= '0;
-            if (client_be[pick] == 4'b0000)          step <= ACK;
-            else if (client_addr[pick][15:12] == 4'h0) step <= ACCESS;
-            else                                      step <= CHECK;
+            if (client_be[pick] == 4'b0000)    step <= ACK;
+            else if (pick_addr[15:12] == 4'h0) step <= ACCESS;
+            else                               step <= CHECK;
           end
         end
 
@@ -265,7 +267,7 @@ module pb_mux
         MERGE: begin
           rdata <= rdata | round_rdata;
           perr  <= perr | round_perr;
-          step  <= remaining != 4'b0000 ? CHECK : ACK;
+          step  <= step_e'(remaining != 4'b0000 ? CHECK : ACK);
         end
 
         default: step <= IDLE;
@@ -282,7 +284,7 @@ module pb_mux
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) window_issue <= 1'b0;
     else             window_issue <= step == IDLE && |client_req
-                                     && client_be[pick] != 4'b0000 && client_addr[pick][15:12] == 4'h0;
+                                     && client_be[pick] != 4'b0000 && pick_addr[15:12] == 4'h0;
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin

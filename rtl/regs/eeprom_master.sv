@@ -177,12 +177,14 @@ module eeprom_master (
   logic       byte_end;
   logic       stop_end;
   logic       poll_give_up;
+  logic       first_bit;
   logic [7:0] next_byte;
 
   assign last_byte    = step == LAST_READ_STEP;
   assign byte_end     = state == STATE_BYTE && symbol_end && bit_index == 4'd8;
   assign stop_end     = state == STATE_STOP && symbol_end;
   assign poll_give_up = poll_count == 9'(POLL_LIMIT);
+  assign first_bit    = 1'(transmit_byte(step, write_command, polling, address, data_out) >> 7);
   assign next_byte    = transmit_byte(step + 4'd1, write_command, polling, address, data_out);
 
   // A write that was acknowledged throughout ends only when a poll is
@@ -202,13 +204,13 @@ module eeprom_master (
       STATE_IDLE: begin
         if (start) begin
           launch        = 1'b1;
-          launch_symbol = clear_pending ? SYMBOL_BIT : SYMBOL_START;
+          launch_symbol = symbol_t'(clear_pending ? SYMBOL_BIT : SYMBOL_START);
         end
       end
       STATE_CLEAR: begin
         if (symbol_end) begin
           launch        = 1'b1;
-          launch_symbol = bit_index == 4'd8 ? SYMBOL_STOP : SYMBOL_BIT;
+          launch_symbol = symbol_t'(bit_index == 4'd8 ? SYMBOL_STOP : SYMBOL_BIT);
           launch_value  = bit_index == 4'd8 ? 1'b0 : 1'b1;
         end
       end
@@ -221,7 +223,7 @@ module eeprom_master (
       STATE_START: begin
         if (symbol_end) begin
           launch       = 1'b1;
-          launch_value = transmit_byte(step, write_command, polling, address, data_out)[7];
+          launch_value = first_bit;
         end
       end
       STATE_BYTE: begin
@@ -275,7 +277,7 @@ module eeprom_master (
       case (state)
         STATE_IDLE: begin
           if (start) begin
-            state         <= clear_pending ? STATE_CLEAR : STATE_START;
+            state         <= state_t'(clear_pending ? STATE_CLEAR : STATE_START);
             write_command <= write;
             address       <= byte_address;
             data_out      <= write_data;

@@ -158,7 +158,9 @@ module port_ring
   // A frame keeps the destination of the table that gave its read phase,
   // one cycle before its first strobe. The processing unit output takes the
   // table of PROC_LATENCY cycles earlier, when its source started reading.
-  nibble_t    source [NUM_NODES];
+  // source and rx_q are packed arrays, because Icarus aborts on a struct
+  // member of an unpacked array element
+  nibble_t    [NUM_NODES-1:0] source;
   logic [2:0] dest_prev [NUM_NODES];
   logic [2:0] epu_dest_history [PROC_LATENCY];
   logic [2:0] frame_dest [NUM_NODES];
@@ -211,7 +213,7 @@ module port_ring
       release_sink <= '0;
       good_frame   <= '0;
     end else begin
-      dest_prev           <= dest;
+      for (int s = 0; s < NUM_NODES; s++) dest_prev[s] <= dest[s];
       epu_dest_history[0] <= dest[NODE_EPU];
       for (int k = 1; k < PROC_LATENCY; k++) epu_dest_history[k] <= epu_dest_history[k-1];
 
@@ -245,7 +247,7 @@ module port_ring
   // --------------------------------------------------------------------------
   // RX to TX passes two registers and RX to the processing unit one, so
   // forwarding takes RING_LATENCY cycles and processing PROC_LATENCY.
-  nibble_t    rx_q [NUM_PORTS];
+  nibble_t    [NUM_PORTS-1:0] rx_q;
   logic [2:0] route_q [NUM_PORTS];
 
   function automatic nibble_t pick(input nibble_t stream, input logic take);
@@ -275,7 +277,7 @@ module port_ring
 
       epu_in <= pick(epu_out, route[NODE_EPU] == NODE_EPU);
       for (int j = 0; j < NUM_PORTS; j++) begin
-        if (route[j] == NODE_EPU && rx[j].stb) epu_in <= rx[j];
+        if (route[j] == NODE_EPU && source[j].stb) epu_in <= source[j];
       end
     end
   end

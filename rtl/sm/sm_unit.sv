@@ -335,10 +335,11 @@ module sm_unit
     logic       event_read;
   } state_t;
 
-  localparam state_t STATE_RESET = '{
-    full: 1'b0, write_buf: 3'b001, read_buf: 3'b010, spare_buf: 3'b100, newest: 2'd3,
-    new_data: 1'b0, open_fs: 1'b0, open_pb: 1'b0, pending: 1'b0,
-    read_pending: 1'b0, pb_complete: 1'b0, event_write: 1'b0, event_read: 1'b0
+  // Field order of state_t, from full down to event_read
+  localparam state_t STATE_RESET = {
+    1'b0, 3'b001, 3'b010, 3'b100, 2'd3,
+    1'b0, 1'b0, 1'b0, 1'b0,
+    1'b0, 1'b0, 1'b0, 1'b0
   };
 
   function automatic logic [1:0] index(input logic [2:0] buffer);

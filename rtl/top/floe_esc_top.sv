@@ -180,6 +180,8 @@ module floe_esc_top
   logic [1:0]           rx_read_phase [NUM_PORTS];
   logic [1:0]           tx_load_phase [NUM_PORTS];
   logic [NUM_PORTS-1:0] rx_sof;
+  logic [NUM_PORTS-1:0] rx_sof_early;
+  logic [NUM_PORTS-1:0] tx_phase_early;
   logic [NUM_PORTS-1:0] tx_ready;
   logic [NUM_PORTS-1:0] tx_busy;
   logic [NUM_PORTS-1:0] port_up;
@@ -210,8 +212,10 @@ module floe_esc_top
       .rx_read_phase (rx_read_phase[i]),
       .rx_out        (rx_stream[i]),
       .rx_sof        (rx_sof[i]),
+      .rx_sof_early  (rx_sof_early[i]),
       .tx_in         (tx_stream[i]),
       .tx_load_phase (tx_load_phase[i]),
+      .tx_phase_early (tx_phase_early[i]),
       .tx_ready      (tx_ready[i]),
       .tx_busy       (tx_busy[i]),
       .port_up       (port_up[i]),
@@ -605,6 +609,8 @@ module floe_esc_top
     .station_addr   (station_addr),
     .rx_stream      (rx_stream),
     .rx_sof         (rx_sof),
+    .rx_sof_early   (rx_sof_early),
+    .tx_phase_early (tx_phase_early),
     .rx_frame_bad   (ev_crc_err | ev_fwd_err | ev_rx_err | ev_underrun),
     .epu_in         (epu_in),
     .system_time    (system_time),

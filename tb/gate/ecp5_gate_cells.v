@@ -298,3 +298,36 @@ module MULT18X18D (
   assign SIGNEDP = SIGNEDA || SIGNEDB;
 
 endmodule
+
+// ----------------------------------------------------------------------------
+// I/O pad
+// ----------------------------------------------------------------------------
+// The Yosys model compares T with z, which Verilator takes for a tristate
+// driven inside the design and refuses. The netlist names the pad
+// trellis_io_model, and this model drives B from T alone.
+module trellis_io_model (
+  inout  B,
+  input  I,
+  input  T,
+  output O
+);
+  parameter DIR = "INPUT";
+
+  generate
+    if (DIR == "INPUT") begin : input_pad
+      assign O = B;
+    end else if (DIR == "OUTPUT") begin : output_pad
+      assign B = T ? 1'bz : I;
+      assign O = 1'b0;
+    end else if (DIR == "BIDIR") begin : bidir_pad
+      assign B = T ? 1'bz : I;
+      assign O = B;
+    end else begin : unknown_pad
+      initial begin
+        $display("FAIL trellis_io_model %m: direction %0s is not modelled", DIR);
+        $finish(1);
+      end
+    end
+  endgenerate
+
+endmodule

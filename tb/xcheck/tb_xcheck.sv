@@ -215,6 +215,224 @@ module tb_xcheck #(
   );
 
   // --------------------------------------------------------------------------
+  // Frame path units, inputs idle
+  // --------------------------------------------------------------------------
+  // The ring sees idle streams with every port down, the SII master and the
+  // SyncManager and FMMU units are never started, and one MII receive path
+  // runs on the free PHY clock with its pins idle.
+  nibble_t              idle_rx [NUM_PORTS];
+  logic [1:0]           idle_phase [NUM_PORTS];
+  nibble_t              ring_tx [NUM_PORTS];
+  logic [1:0]           ring_read_phase [NUM_PORTS];
+  nibble_t              ring_epu_in;
+  wire [NUM_PORTS-1:0]  ring_port_open;
+  wire                  ring_port0_open;
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      idle_rx[p]    = NIBBLE_IDLE;
+      idle_phase[p] = 2'd0;
+    end
+  end
+
+  port_ring ring (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .rx            (idle_rx),
+    .rx_read_phase (ring_read_phase),
+    .tx            (ring_tx),
+    .tx_load_phase (idle_phase),
+    .tx_ready      ({NUM_PORTS{1'b1}}),
+    .tx_busy       ({NUM_PORTS{1'b0}}),
+    .port_up       ({NUM_PORTS{1'b0}}),
+    .loop_ctrl     (8'h00),
+    .port_open     (ring_port_open),
+    .epu_in        (ring_epu_in),
+    .epu_out       (NIBBLE_IDLE),
+    .port0_open    (ring_port0_open)
+  );
+
+  reg  [1:0] core_phase = 2'd0;
+  wire       rx_running, rx_sof, rx_sof_early;
+  wire       rx_crc_err, rx_fwd_err, rx_err, rx_underrun;
+  nibble_t   rx_nibble;
+
+  always @(posedge clk_core) core_phase <= core_phase + 2'd1;
+
+  mii_rx receive (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .rx_clk        (phy_clk),
+    .rx_dv         (1'b0),
+    .rx_er         (1'b0),
+    .rxd           (4'h0),
+    .path_enable   (rst_core_n),
+    .accept        (1'b1),
+    .path_running  (rx_running),
+    .core_phase    (core_phase),
+    .rx_read_phase (2'd0),
+    .rx_out        (rx_nibble),
+    .rx_sof        (rx_sof),
+    .rx_sof_early  (rx_sof_early),
+    .ev_crc_err    (rx_crc_err),
+    .ev_fwd_err    (rx_fwd_err),
+    .ev_rx_err     (rx_err),
+    .ev_underrun   (rx_underrun)
+  );
+
+  wire        sii_busy, sii_done, sii_error, sii_scl_oe, sii_sda_oe;
+  wire [63:0] sii_read_data;
+
+  eeprom_master sii (
+    .clk_core     (clk_core),
+    .rst_core_n   (rst_core_n),
+    .start        (1'b0),
+    .write        (1'b0),
+    .byte_address (16'h0000),
+    .write_data   (16'h0000),
+    .busy         (sii_busy),
+    .done         (sii_done),
+    .done_error   (sii_error),
+    .read_data    (sii_read_data),
+    .scl_oe       (sii_scl_oe),
+    .sda_oe       (sii_sda_oe),
+    .sda_in       (1'b1)
+  );
+
+  wire        sm_fs_inside, sm_fs_allow, sm_pb_inside, sm_pb_allow;
+  wire        sm_pdi_event, sm_ecat_event;
+  wire [15:0] sm_fs_delta, sm_pb_delta;
+  wire [3:0]  sm_range_lanes, sm_visible_lanes;
+  wire [7:0]  sm_status;
+
+  sm_unit syncmanager (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .cfg              (sm_cfg[0]),
+    .fs_valid         (1'b0),
+    .fs_addr          (16'h0000),
+    .fs_write         (1'b0),
+    .fs_inside        (sm_fs_inside),
+    .fs_lead          (1'b0),
+    .fs_select        (1'b0),
+    .fs_allow         (sm_fs_allow),
+    .fs_delta         (sm_fs_delta),
+    .frame_end_good   (1'b0),
+    .frame_end_bad    (1'b0),
+    .pb_valid         (1'b0),
+    .pb_word          (14'h0000),
+    .pb_byte          (2'd0),
+    .pb_be            (4'h0),
+    .pb_write         (1'b0),
+    .pb_inside        (sm_pb_inside),
+    .pb_lead          (1'b0),
+    .pb_select        (1'b0),
+    .pb_allow         (sm_pb_allow),
+    .pb_range_lanes   (sm_range_lanes),
+    .pb_visible_lanes (sm_visible_lanes),
+    .pb_delta         (sm_pb_delta),
+    .pb_gnt           (1'b0),
+    .status           (sm_status),
+    .pdi_event        (sm_pdi_event),
+    .ecat_event       (sm_ecat_event)
+  );
+
+  fmmu_cfg_t                       fmmu_cfg [NUM_FMMU];
+  wire                             fmmu_step, fmmu_overflow;
+  wire [11:0]                      fmmu_index;
+  wire [PHYS_PER_LOG-1:0]          fmmu_valid, fmmu_read, fmmu_write;
+  wire [PHYS_PER_LOG-1:0][15:0]    fmmu_addr;
+  wire [PHYS_PER_LOG-1:0][7:0]     fmmu_read_en, fmmu_write_en;
+  wire [PHYS_PER_LOG-1:0][23:0]    fmmu_read_sel, fmmu_write_sel;
+  wire [PHYS_PER_LOG-1:0][31:0]    fmmu_read_rank;
+
+  initial for (int n = 0; n < NUM_FMMU; n++) fmmu_cfg[n] = '0;
+
+  fmmu_bank fmmus (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .fmmu_cfg      (fmmu_cfg),
+    .dg_start      (1'b0),
+    .dg_addr       (32'h0),
+    .dg_read       (1'b0),
+    .dg_write      (1'b0),
+    .step          (1'b0),
+    .step_index    (12'h000),
+    .rsp_step      (fmmu_step),
+    .rsp_index     (fmmu_index),
+    .rsp_valid     (fmmu_valid),
+    .rsp_addr      (fmmu_addr),
+    .rsp_read      (fmmu_read),
+    .rsp_write     (fmmu_write),
+    .rsp_read_en   (fmmu_read_en),
+    .rsp_read_sel  (fmmu_read_sel),
+    .rsp_read_rank (fmmu_read_rank),
+    .rsp_write_en  (fmmu_write_en),
+    .rsp_write_sel (fmmu_write_sel),
+    .rsp_overflow  (fmmu_overflow)
+  );
+
+  // Port B multiplexer with both clients and every target idle
+  wire [1:0]       mux_ack;
+  wire [1:0][31:0] mux_rdata;
+  wire [1:0][3:0]  mux_refused, mux_perr;
+  wire             mux_b_req, mux_b_we, mux_chk_valid, mux_chk_write, mux_gnt;
+  wire [13:0]      mux_b_word;
+  wire [3:0]       mux_b_be, mux_chk_be, mux_regs_be, mux_dc_be;
+  wire [31:0]      mux_b_wdata, mux_regs_wdata, mux_dc_wdata;
+  wire [15:0]      mux_chk_addr;
+  wire             mux_regs_req, mux_regs_we, mux_dc_req, mux_dc_we;
+  wire [11:2]      mux_regs_addr, mux_dc_addr;
+
+  pb_mux port_b (
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .client_req     (2'b00),
+    .client_we      (2'b00),
+    .client_addr    ({2{16'h0000}}),
+    .client_be      ({2{4'h0}}),
+    .client_wdata   ({2{32'h0}}),
+    .client_ack     (mux_ack),
+    .client_rdata   (mux_rdata),
+    .client_refused (mux_refused),
+    .client_perr    (mux_perr),
+    .b_req          (mux_b_req),
+    .b_we           (mux_b_we),
+    .b_word         (mux_b_word),
+    .b_be           (mux_b_be),
+    .b_wdata        (mux_b_wdata),
+    .b_gnt          (1'b0),
+    .b_rvalid       (1'b0),
+    .b_rdata        (32'h0),
+    .b_perr         (4'h0),
+    .pb_chk_valid   (mux_chk_valid),
+    .pb_chk_addr    (mux_chk_addr),
+    .pb_chk_be      (mux_chk_be),
+    .pb_chk_write   (mux_chk_write),
+    .pb_res_hit     (1'b0),
+    .pb_res_lanes   (4'h0),
+    .pb_res_allow   (4'h0),
+    .pb_res_addr    (16'h0000),
+    .pb_gnt         (mux_gnt),
+    .regs_req       (mux_regs_req),
+    .regs_we        (mux_regs_we),
+    .regs_addr      (mux_regs_addr),
+    .regs_be        (mux_regs_be),
+    .regs_wdata     (mux_regs_wdata),
+    .regs_ack       (1'b0),
+    .regs_hit       (1'b0),
+    .regs_rdata     (32'h0),
+    .dc_req         (mux_dc_req),
+    .dc_we          (mux_dc_we),
+    .dc_addr        (mux_dc_addr),
+    .dc_be          (mux_dc_be),
+    .dc_wdata       (mux_dc_wdata),
+    .dc_ack         (1'b0),
+    .dc_hit         (1'b0),
+    .dc_rdata       (32'h0)
+  );
+
+  // --------------------------------------------------------------------------
   // Bad case for the self-test
   // --------------------------------------------------------------------------
 `ifdef XCHECK_BAD_CASE
@@ -232,7 +450,8 @@ module tb_xcheck #(
   // --------------------------------------------------------------------------
   // Each group is checked on every falling clk_core edge once its domain is
   // out of reset. The first sample is the falling edge after the release.
-  localparam integer GROUPS = 21;
+  localparam integer GROUPS = 38;
+  localparam integer BAD    = GROUPS - 1;
 
   reg [GROUPS-1:0] seen_unknown = '0;
   reg [GROUPS-1:0] sampled      = '0;
@@ -259,7 +478,24 @@ module tb_xcheck #(
     group_name[17] = "mdio_master.mdc";
     group_name[18] = "mdio_master.mdio_oe";
     group_name[19] = "mii_clock_monitor.running";
-    group_name[20] = "xcheck_unreset.valid";
+    group_name[20] = "port_ring.port_open";
+    group_name[21] = "port_ring.tx";
+    group_name[22] = "port_ring.epu_in";
+    group_name[23] = "port_ring.rx_read_phase";
+    group_name[24] = "mii_rx.path_running";
+    group_name[25] = "mii_rx.rx_out";
+    group_name[26] = "mii_rx.events";
+    group_name[27] = "eeprom_master.busy";
+    group_name[28] = "eeprom_master.scl_oe";
+    group_name[29] = "eeprom_master.sda_oe";
+    group_name[30] = "sm_unit.events";
+    group_name[31] = "sm_unit.status";
+    group_name[32] = "fmmu_bank.rsp_step";
+    group_name[33] = "fmmu_bank.rsp_valid while rsp_step";
+    group_name[34] = "pb_mux.client_ack";
+    group_name[35] = "pb_mux.requests";
+    group_name[36] = "pb_mux.pb_gnt";
+    group_name[BAD] = "xcheck_unreset.valid";
   end
 
   function automatic bit unknown(input logic [63:0] value);
@@ -293,8 +529,27 @@ module tb_xcheck #(
       sample(17, {63'd0, mdc});
       sample(18, {63'd0, mdio_oe});
       sample(19, {62'd0, phy_running, phy_stopped});
+      sample(20, {59'd0, ring_port_open, ring_port0_open});
+      sample(21, {36'd0, ring_tx[0], ring_tx[1], ring_tx[2], ring_tx[3]});
+      sample(22, {57'd0, ring_epu_in});
+      sample(23, {56'd0, ring_read_phase[0], ring_read_phase[1], ring_read_phase[2],
+                  ring_read_phase[3]});
+      sample(24, {63'd0, rx_running});
+      sample(25, {57'd0, rx_nibble});
+      sample(26, {58'd0, rx_sof, rx_sof_early, rx_crc_err, rx_fwd_err, rx_err, rx_underrun});
+      sample(27, {61'd0, sii_busy, sii_done, sii_error});
+      sample(28, {63'd0, sii_scl_oe});
+      sample(29, {63'd0, sii_sda_oe});
+      sample(30, {58'd0, sm_fs_inside, sm_fs_allow, sm_pb_inside, sm_pb_allow, sm_pdi_event,
+                  sm_ecat_event});
+      sample(31, {56'd0, sm_status});
+      sample(32, {63'd0, fmmu_step});
+      sample(33, {59'd0, fmmu_step ? {fmmu_valid, fmmu_overflow} : 5'd0});
+      sample(34, {62'd0, mux_ack});
+      sample(35, {60'd0, mux_b_req, mux_regs_req, mux_dc_req, mux_chk_valid});
+      sample(36, {63'd0, mux_gnt});
 `ifdef XCHECK_BAD_CASE
-      sample(20, {63'd0, bad_valid});
+      sample(BAD, {63'd0, bad_valid});
 `endif
     end
     if (rst_core_n === 1'b1 && rst_cpu_n !== 1'b0) begin
@@ -362,7 +617,7 @@ module tb_xcheck #(
     end
     for (int i = 0; i < GROUPS; i++) begin
 `ifndef XCHECK_BAD_CASE
-      if (i == 20) continue;
+      if (i == BAD) continue;
 `endif
       if (!sampled[i]) begin
         $display("FAIL %s: never sampled", group_name[i]);

@@ -31,7 +31,7 @@ def saturate(value, limit):
 
 
 def run(ppm, interval_cycles, gp, depth_p, gi, depth_i, compares, seed, offset0,
-        capture_ns):
+        capture_ns, spread_ns=(), samples=None):
     rng = random.Random(seed)
     phase = 0
     integral = 0
@@ -41,6 +41,10 @@ def run(ppm, interval_cycles, gp, depth_p, gi, depth_i, compares, seed, offset0,
     for k in range(compares):
         # Compare: both stamps carry a capture error
         measured = error + rng.uniform(-capture_ns, capture_ns) + rng.uniform(-capture_ns, capture_ns)
+        for width in spread_ns:
+            measured += rng.uniform(-width / 2, width / 2)
+        if samples:
+            measured += rng.choice(samples)
         delta = saturate(int(round(measured)), (1 << 31) - 1)
         sign = 1 if delta > 0 else -1
         magnitude = abs(delta)
@@ -82,6 +86,8 @@ def main():
     parser.add_argument("--compares", type=int, default=3000)
     parser.add_argument("--offset", type=float, default=1000.0)
     parser.add_argument("--capture-ns", type=float, default=5.0)
+    parser.add_argument("--spread-ns", type=float, nargs="*", default=[],
+                        help="widths of independent uniform spreads of the follower stamp against the frame")
     parser.add_argument("--bound", type=float, default=10.0)
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--check", action="store_true")
@@ -92,7 +98,7 @@ def main():
     for ppm in args.ppm:
         for seed in range(args.seeds):
             history = run(ppm, interval, args.gp, args.depth_p, args.gi, args.depth_i,
-                          args.compares, seed, args.offset, args.capture_ns)
+                          args.compares, seed, args.offset, args.capture_ns, args.spread_ns)
             settled = settle(history, args.bound)
             tail = history[len(history) // 2:]
             worst = max(peak for _k, _e, peak in tail)
