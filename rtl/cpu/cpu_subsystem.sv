@@ -6,7 +6,7 @@
 module cpu_subsystem
   import floe_esc_pkg::*;
 #(
-  parameter string FW_HEX         = "",
+  parameter        FW_HEX         = "",
   parameter int    FW_PROTECT_END = 0
 ) (
   input  logic        clk_cpu,

@@ -146,7 +146,7 @@ module dc_rx_stamp
       if (first_nibble) begin
         in_frame    <= 1'b1;
         start_time  <= time_now;
-        walk        <= stream.data == 4'hD ? W_ETHERNET : W_PREAMBLE;
+        walk        <= walk_e'(stream.data == 4'hD ? W_ETHERNET : W_PREAMBLE);
         high_nibble <= 1'b0;
         eth_pos     <= '0;
         vlan        <= 1'b0;
@@ -221,7 +221,7 @@ module dc_rx_stamp
           W_SKIP: begin
             skip_left <= skip_left - 1'b1;
             if (skip_left == 12'd1) begin
-              walk  <= more ? W_HEADER : W_DONE;
+              walk  <= walk_e'(more ? W_HEADER : W_DONE);
               field <= '0;
             end
           end

@@ -409,6 +409,13 @@ module dc_unit
     end
   end
 
+  // A packed copy of the port streams, read by member
+  nibble_t [NUM_PORTS-1:0] rx_packed;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PORTS; p++) rx_packed[p] = rx_stream[p];
+  end
+
   // The compare takes the wait of its own frame off the receive time, so it
   // refers to the RX edge and not to the slot instant, and the master must
   // write the delay to the same point. Frame reads of 0x0910 keep pu_system,
@@ -425,8 +432,8 @@ module dc_unit
     end else begin
       for (int p = 0; p < NUM_PORTS; p++) begin
         rx_last[p]       <= rx_stream[p];
-        rx_first_last[p] <= rx_stream[p].stb && rx_stream[p].dv && !rx_in_frame[p];
-        if (rx_stream[p].stb) rx_in_frame[p] <= rx_stream[p].dv;
+        rx_first_last[p] <= rx_packed[p].stb && rx_packed[p].dv && !rx_in_frame[p];
+        if (rx_packed[p].stb) rx_in_frame[p] <= rx_packed[p].dv;
       end
 
       if (epu_in.stb) begin

@@ -210,7 +210,7 @@ module mii_tx
               tail_left <= tail_left - 1'b1;
             end else begin
               hold_en  <= 1'b0;
-              tx_state <= (source_in_frame && !(tx_in.stb && !tx_in.dv)) ? TX_DRAIN : TX_IDLE;
+              tx_state <= tx_state_e'((source_in_frame && !(tx_in.stb && !tx_in.dv)) ? TX_DRAIN : TX_IDLE);
             end
           end
 

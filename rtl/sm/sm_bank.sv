@@ -240,10 +240,17 @@ module sm_bank
   logic [NUM_SM-1:0] fs_wrote_now;
   logic [NUM_SM-1:0] wdog_trigger;
 
+  // A packed copy of the configuration, read by member
+  sm_cfg_t [NUM_SM-1:0] cfg_packed;
+
+  always_comb begin
+    for (int n = 0; n < NUM_SM; n++) cfg_packed[n] = sm_cfg[n];
+  end
+
   always_comb begin
     for (int n = 0; n < NUM_SM; n++) begin
       fs_wrote_now[n] = fs_write_rule && fs_select[n] && fs_allow[n];
-      wdog_trigger[n] = sm_cfg[n].wdog_enable;
+      wdog_trigger[n] = cfg_packed[n].wdog_enable;
     end
   end
 

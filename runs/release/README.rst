@@ -284,15 +284,17 @@ their defaults.
 ----------
 
 The rewrites were checked on a copy of the working tree, with the seven
-changed files against the same tree with those files as they were. Yosys
-equivalence (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq
-2``, after ``proc``, ``flatten`` and ``memory -nomap``) proved mii_rx,
+changed files against the same tree with those files as they were. A
+Yosys equivalence script, which is not part of the project (``equiv_make``,
+``equiv_simple -seq 2``, ``equiv_induct -seq 2``, after ``proc``,
+``flatten`` and ``memory -nomap``), proved mii_rx,
 sm_unit, eeprom_master, pb_mux and port_ring equal to their earlier form.
 port_ring needed ``source`` and ``rx_q`` kept out of the name matching,
 because the packed arrays number their elements the other way round.
-fmmu_bank and epu were not proved: their arrays become memories, and the
-renumbered round arrays of fmmu_bank leave 801 of 5,782 compare points
-unmatched. They rest on the tests below.
+fmmu_bank was not proved, because its arrays become memories that the
+check cannot compare, and with the memories mapped to flip-flops the
+renumbered round arrays leave 801 of 5,782 compare points unproved. epu was
+not tried. Both rest on the tests below.
 
 The results are given in the following table.
 
@@ -304,15 +306,97 @@ Check                              Before                      After
 LUT4 / TRELLIS_FF / CCU2C          41,493 / 34,205 / 5,426     41,563 / 34,205 / 5,426
 DP16KD / MULT18X18D / DPR16X4      128 / 8 / 40                128 / 8 / 40
 epu alone, LUT4 / TRELLIS_FF       11,234 / 9,814              11,253 / 9,814
-``make sim-short``                 see below                   35 passed, 0 failed
+``make sim-short``                 35 passed, 0 failed         35 passed, 0 failed
 Unit benches (section 4.3)         not run                     all pass except dc_unit
-``make xcheck``                    20 groups                   36 groups, passed
+``make xcheck``                    20 groups, passed           37 groups, passed
 ``make xcheck-top``                not built                   fails to compile
 =================================  ==========================  ==========================
 
-The 70 LUT4 more (0.17%) come mostly from outside epu, whose files are
-proved equal, so they are taken as mapping noise. The flip-flop, carry,
-block RAM and multiplier counts are unchanged.
+Of the 70 more LUT4 (0.17%), 19 appear with epu alone and the rest in
+units whose rewrites are proved equal, so the difference is taken as
+mapping noise. The flip-flop, carry, block RAM and multiplier counts are
+unchanged.
+
+The 35 test logs of ``make sim-short`` are the same line for line before
+and after, apart from paths and run times, so every frame, delay figure and
+check came out alike. The processing delay means were 299.29 to 314.51 ns
+over 12 power-ups and link-ups in both runs.
+
+4.3 Unit Benches
+----------------
+
+The unit benches ran on the working tree with the rewrites, one compile job
+at a time. The results are given in the following table.
+
+========================  =======================================  ============
+Target                    Bench                                    Result
+========================  =======================================  ============
+``make unit``             pmem, esc_regs, mii_ring, fmmu_bank,     69, 73, 66, 15 and 58 passed, 0 failed
+                          sm_bank
+``make unit-pb``          pb_mux                                   119 passed, 0 failed
+``make unit-io``          io_engine                                88 passed, 0 failed
+``make unit-cpu``         cpu, 14 programs                         all passed
+``make unit-regs-ext``    esc_regs_ext                             286 passed, 0 failed
+``make unit-dc``          dc_unit                                  121 passed, 8 failed
+========================  =======================================  ============
+
+dc_unit compiles only the package, sync_2ff and rtl/dc, none of which was
+rewritten here. Its eight failures (compare4_positive, compare4_negative,
+compare8_positive, loop_ahead_difference, loop_ahead_rate_register,
+loop_behind_difference, loop_behind_rate_register and wrap_compare) lie in
+the distributed clock bench and RTL, which were changing in the same tree
+during the run, and the same eight fail on commit 6c4ce04, for example::
+
+  FAIL compare4_positive got 0x8000005a, expected 0x80000064
+  FAIL wrap_compare 10 of 10 wrong, first k=-2, 4 bytes, S 0x1fffffff1: 0x8000000b, expected 0x80000015
+
+4.4 Four-State Runs
+-------------------
+
+``make xcheck`` now also holds port_ring, mii_rx on a running PHY clock,
+eeprom_master, sm_unit, fmmu_bank and pb_mux, each with idle inputs, and
+checks 37 signal groups. It passed all 37, and its self-test still fails
+on the unreset flag::
+
+  unknown at 1 ps: 7 of 8 signals
+  first CPU port B access at 69660000 ps
+  37 passed, 0 failed
+
+fmmu_bank leaves rsp_valid and rsp_overflow unreset, because they count only
+with rsp_step, so that group is sampled while rsp_step is high. The FMMUs
+never step in this run, so only rsp_step itself is checked there.
+
+tb/xcheck/tb_xcheck_top.sv runs floe_esc_top with the PLL, I/O register and
+pad models of tb/sim (``make xcheck-top``, self-test ``make
+xcheck-top-selftest``). Port 0 has running PHY clocks and its link up, port
+1 running clocks without a link, and ports 2 and 3 no clock and no link.
+MDIO and EEPROM SDA are pulled up, and every other input is low. Every
+device output is sampled on each falling clk_core edge from the release of
+the core reset, TXD only while TX_EN is high, for 150 us. Icarus still
+cannot read five files that are outside the files rewritten here: mii_tx
+and dc_rx_stamp (enum ternaries), sm_bank and dc_unit (struct member of an
+unpacked array element) and cpu_subsystem (typed string parameter). With
+those five changed on a copy as in section 4.1 (a cast, a packed copy and
+an untyped FW_HEX), the device compiled, linted clean in Verilator and
+passed::
+
+  unknown at 1 ps: 8 of 8 signals
+  first CPU port B access at 69670000 ps
+  port 0 up 1, CPU port B accesses 59, EEPROM clock falls 0
+  17 passed, 0 failed
+
+The self-test with the unreset flag failed as it must, 17 passed and 2
+failed. Compile and both runs took 2 minutes. On the working tree as it
+stands ``make xcheck-top`` fails to compile, which is counted as a failure.
+
+Before the core reset is first asserted, every unit's clock runs while its
+reset is still unknown, so the simulation checks of epu (six), fmmu_bank
+(four), sm_bank and pb_mux each print one ERROR at 0.7 us. No bench judges
+these lines.
+
+Not checked: frames in the four-state device run (the line is idle, so the
+frame path only leaves reset), the EEPROM lines under traffic, resets other
+than power-up, and the Yosys equivalence of epu and fmmu_bank.
 
 
 5 Netlist Smoke Test in Verilator
