@@ -102,7 +102,8 @@ bench of tb/unit. The findings are listed in the following table.
      - Per-frame slot correction mandatory, the receive wait reported in
        0x0938, an error budget per link in specification 11.7 with the
        master's conditions in interface 6.1.
-     - open: the budget of 11.7 does not reach 20 ns, see S3
+     - open: one link behind the reference is within 20 ns by the budget of
+       11.7, see S3
      - tb/top dc_track_* (make sim-dc-track)
    * - R10
      - A hold register loaded from the I/O input register adds an RX_CLK
@@ -154,7 +155,9 @@ bench of tb/unit. The findings are listed in the following table.
      - serious
      - Slot correction mandatory, and the master subtracts the reported
        receive wait (specification 11.3, interface 6.1).
-     - open: tracking at 40 and 80 ppm relative misses 20 ns
+     - open: the budget of 11.7 meets 20 ns one link behind the
+       reference; no settled top-level figure of the built design, see
+       section 2
      - tb/top dc_track_r0, dc_track_r40, dc_track_r80 (make sim-dc-track)
    * - C5
      - An event FIFO entry written into a three-buffer record can be
@@ -192,11 +195,14 @@ bench of tb/unit. The findings are listed in the following table.
      - Three terminals in a line: the static per-link terms do not average
        out and add along the line, so the third sees about 28 ns.
      - serious
-     - Budget per link in specification 11.7; the receive wait is measured to
-       half a core cycle (mii_rx, 0x0938 in 5 ns steps).
-     - open: the budget keeps no follower within 20 ns; the three-terminal
-       bench is not built
-     - tb/top dc_track_* for one link; tests/cases/dc budget model
+     - Budget per link in specification 11.7; the receive wait and the TX
+       phase are measured to half a core cycle (0x0938, 0x093C), and the
+       drift compare takes the compare frame at its RX edge. One link is
+       within 20 ns (19 ns static, 16 ns moving); two links give 24 and 26
+       ns.
+     - open for two or more links; the three-terminal bench is not built
+     - make dc-cases (budget model with its link count, half-cycle sweeps,
+       compare source); tb/top dc_track_* for one link
    * - S4
      - The overflow clear erases overflows the master never sees, because the
        clear bit stays set over several records.
@@ -267,8 +273,12 @@ the synchronous reset and the RAM enable sequence of C2 from it. A loss of
 PLL lock can disturb clk_cpu before the enables drop, and no fix is given
 for that case.
 
-The distributed clock budget of specification 11.7 keeps no follower within
-20 ns (S3, and with it R9 and C4 for relative offsets at which the phases
-stay static). The top-level tracking runs meet 20 ns at -100 ppm and at 0 ppm
-relative and miss it at +100 ppm (one SYNC0 of 21 over by 1 ns) and at 40
-and 80 ppm relative (about 30 ns), as README.md lists.
+The distributed clock budget of specification 11.7 keeps one follower
+within 20 ns, with a master that follows interface 6.1, and two links at 24
+and 26 ns (S3). The top-level tracking runs were last completed before the
+half-cycle measurements: they met 20 ns at -100 ppm and at 0 ppm relative
+and missed it at +100 ppm (21 ns at one SYNC0 of 21) and at 40 and 80 ppm
+relative (25 to 34 ns in two sets of runs). The runs with both reductions reached -7, 19, 5, -4 and -5 ns at
++100 ppm, -100 ppm and 0, 40 and 80 ppm relative at 61 to 64 ms and were
+stopped before their check window of 70 to 90 ms, so no settled figure of
+the built design exists.

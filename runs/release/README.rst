@@ -51,7 +51,8 @@ rtl/epu/fmmu_bank.sv       273 to 275,  ``assign`` to element 0 of unpacked    e
                            95           arrays written in always_ff, then an   an array element copied to a variable first
                                         Icarus assertion on a struct member
 rtl/ring/port_ring.sv      183          Icarus assertion on a struct member    element copied to a nibble_t variable first
-                                        of an array element (``source[s].stb``)
+                                        of an array element
+                                        (``source[s].stb``)
 rtl/pb/pb_mux.sv           198 to 209   part select of a packed array          ``client_addr[pick]`` into a variable first
                                         element with a variable index
 =========================  ===========  =====================================  ================================================
@@ -204,12 +205,12 @@ All 86 runs of the set (every seed, not only the first) ran at 8 jobs in
 The ten unit benches all passed with coverage on. The totals are given in
 the following table.
 
-=========================  ======  ======  ======
-Data                       Lines   Hit     Cover
-=========================  ======  ======  ======
-top-level testbench        4,031   3,878   96.2%
-top-level and unit benches 4,365   4,308   98.7%
-=========================  ======  ======  ======
+==========================  ======  ======  ======
+Data                        Lines   Hit     Cover
+==========================  ======  ======  ======
+top-level testbench         4,031   3,878   96.2%
+top-level and unit benches  4,365   4,308   98.7%
+==========================  ======  ======  ======
 
 Both reach the 90% target. The files under 90% are given in the following
 table, with the lines that no run reached.
@@ -499,3 +500,21 @@ would show is missed, although ``make gate-cells`` still runs the models
 uninlined in Icarus. The Icarus path was not run again. Also not checked, as
 in section 2: ports 1 to 3, resets other than power-up, and timing. The
 build needs about 20 GB of memory, so it stays out of CI.
+
+6 Four-State Run of the Whole Device, commit 3623224
+====================================================
+
+With the last five files rewritten in commit 3623224 (enum casts in mii_tx
+and dc_rx_stamp, packed copies in sm_bank and dc_unit, an untyped image
+parameter in cpu_subsystem), Icarus reads every RTL file, so the unit list
+of section 1 no longer holds. ``make xcheck-top`` runs floe_esc_top with
+the project's PLL, I/O and pad models from the all-unknown state for 150 us
+and checks every device output. It passed 17 of 17 groups, with the CPU
+making port B accesses, and its bad case, a run of 20 us, failed as
+required::
+
+  run_vvp.sh .../tb_xcheck_top.vvp: 17 passed, 0 failed, exit 0
+  run_vvp.sh .../tb_xcheck_top_bad.vvp +run_us=20: 17 passed, 2 failed, exit 1
+
+The line is idle in this run, so only the power-up reset is covered and no
+frame passes.
