@@ -436,3 +436,94 @@ has no picture. The new crossing check was run only on its fixture in the
 flow self-test. The placement estimates above are not results, and the
 clk_core estimates of 48 to 64 MHz say nothing of the routed figure, since
 run D estimated 75.05 MHz after placement and routed at 101.90 MHz.
+
+6 Runs F, G and H, the whole image after the FMMU pipelining
+============================================================
+
+Run F (commit cc9c549) carried the pipelined FMMU windows of epu. It was
+stopped after placement, because run G followed with the copied CPU stall
+and FMMU strobe registers. Run G (commit 5d8e5cc) ran ``PNR_TIMEOUT=10800
+make full SEEDS="1 2 3 4"`` with router1, the committed settings. Run H took
+the synthesis of run G and ran the same four seeds with ``PNR_ROUTER=router2``
+to see whether the other router finishes where router1 is slow.
+
+6.1 Result
+----------
+
+Synthesis of run G gave 41,481 LUT4, 5,406 CCU2C, 33,914 TRELLIS_FF, 128
+DP16KD, 40 TRELLIS_DPR16X4 and 8 MULT18X18D, which nextpnr packed into
+55,005 LUT cells (65%). The placement estimates and the state of each seed
+at the time of this record are given in the following table.
+
+=====  ==============  ===============  =====================================
+Seed   clk_core after  Router1          State at 02:30
+       placement
+=====  ==============  ===============  =====================================
+1      52.47 MHz       still routing    32,553 of 236,933 arcs left
+2      55.54 MHz       still routing    24,469 of 237,153 arcs left
+3      56.63 MHz       still routing    14,320 of 236,899 arcs left
+4      51.30 MHz       routed, 4,822 s  see below
+=====  ==============  ===============  =====================================
+
+Seed 4 routed in 4,822 s. Its figures, from flow/pnr.sh and
+scripts/pnr_report.py, are given in the following table.
+
+===================  ============  ======================================
+Clock                Achieved      Result
+===================  ============  ======================================
+clk_core, 100 MHz    68.17 MHz     fail, worst path 14.67 ns
+clk_cpu, 50 MHz      58.67 MHz     pass
+clk25, 25 MHz        297.18 MHz    pass
+PHY clocks, 25 MHz   149.30 MHz    pass, the lowest is p1_tx_clk
+                     or more
+hold, every clock    no violation  pass (same-clock check of nextpnr)
+===================  ============  ======================================
+
+The worst clk_core path runs from the word address register of port B
+(pb_mux, which drives about 1,060 loads as the register window address of
+esc_regs and dc_unit) into the MDIO master's write decode in esc_regs::
+
+  $glbnet$clk_core  delay 14.67 ns  slack -4.67 ns
+    port_b.word_TRELLIS_FF_Q_8 -> registers.u_mdio.write_..._TRELLIS_FF_Q
+  $glbnet$clk_cpu   delay 17.04 ns  slack 2.96 ns
+    cpu.ram.memory.0.6 -> cpu.core.fwd_a_w_TRELLIS_FF_Q
+
+The crossing check of seed 4 passed 60 of the 61 rows of that commit and
+failed one: core_in_reset, the synchronized core reset that the PDI bridge
+reads in clk_cpu, measured 5.415 ns against its bound of 5.0 ns. The 24
+rows of the half-cycle synchronizers were added after commit 5d8e5cc and
+were not checked on a routed design. The bitstream of seed 4 was written.
+
+The placement of seed 1 (run_g_seed1_placement.png, drawn from the
+placement before routing) shows the processing unit (red), the registers
+(green) and the SyncManagers (yellow) spread over most of the die, with the
+channels (blue) at the top right, the distributed clocks (orange) at the
+bottom right and the CPU (purple) on the right edge. The frame path no
+longer has a compact region, and its cross-die routes are what router1
+keeps ripping up.
+
+Run H did not converge: router2 reached iteration 15 to 28 with 12,204 to
+17,336 overused wires, the count rising again on every seed, and was
+stopped.
+
+6.2 Not checked
+---------------
+
+Seeds 1 to 3 had not finished routing when this record was written and
+are reported by their state only; their clocks, hold and crossings are not
+checked. Run F and run H have no routed figures. The half-cycle
+synchronizers of commit 6c4ce04 and the Icarus rewrites of commit 3623224
+came after commit 5d8e5cc and were not placed and routed.
+
+6.3 What follows
+----------------
+
+The gap is not one path. The placement estimate sits at 51 to 57 MHz on
+every seed, and seed 4 routed at 68.17 MHz, 1.33 times its estimate, as in
+runs C and D.
+Closing 100 MHz needs a floorplan that keeps the frame path (ports, ring,
+processing unit, FMMUs, SyncManagers and process memory) in one region with
+the channels, the distributed clocks and the CPU outside it, and the
+remaining high-fanout nets (the register window address of port B at about
+1,060 loads, the SyncManager and register reset copies at 3,300 to 4,300
+loads) cut inside their units.
