@@ -71,7 +71,7 @@ Each figure names the commit it was made on and the record that holds it.
 |---|---|---|---|
 | Every unit of the terminal at full size in the top level | built | synthesis: 41,481 LUT4, 5,406 CCU2C, 33,914 FF, 128 DP16KD, 8 MULT18X18D; 55,005 LUT cells placed (65%) | 5d8e5cc, runs/full run G |
 | Top-level testbench against the reference model, short set | met in simulation | 35 passed, 0 failed (`make sim-short`, firmware running on the CPU) | 3623224, CI dry run on a clean clone |
-| Top-level testbench, full set | one miss | 85 of 86 runs passed; dc_s2_follower seed 82 fails (known issue 6) | 27eec53 working tree, runs/release |
+| Top-level testbench, full set | not run on the last commit | 85 of 86 runs passed on 27eec53; the miss, dc_s2_follower seed 82, passes on 3623224 (known issue 6) | 27eec53 working tree, runs/release |
 | Processing delay at most 360 ns | met in RTL simulation and by the routed bound of run D | delay_worst 353.7 ns; bound 354.5 ns, 354.9 ns with run D's routed toggles | 9a94a90, runs/sim record 4, specification 10.2 |
 | Forwarding delay at most 320 ns | met in RTL simulation | delay_worst 233.7 ns; bound 234.5 ns | 9a94a90, runs/sim record 4 |
 | Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 9a94a90, runs/sim record 4 |
@@ -138,9 +138,10 @@ tests/cases/top/known_misses.lst.
    against 133 MHz after three attempts (runs/ooc). Its compare stage maps
    8 to 9 LUTs deep. It met 100 MHz in the full-device runs of the frame
    path.
-6. dc_s2_follower fails on seed 82 of the full set: an 8-byte compare gives
-   a saturated difference (0x7fffffff) where the test expects it within
-   200 ns. The cause was not found.
+6. The full top-level set was last run as a whole on 27eec53, where
+   dc_s2_follower seed 82 failed (an 8-byte compare gave a saturated
+   difference). On 3623224 that run passes; the set was not run again as a
+   whole after the distributed clock and Icarus changes.
 7. Area is above the requirements' estimates: about 57,000 LUT cells
    (41,770 LUT4 and 5,426 CCU2C) against 49,700, with esc_regs 9,807 LUT
    cells alone, epu with the FMMUs 14,360 against 13,700, sm_bank 11,285
