@@ -135,11 +135,11 @@ led_run           out    RUN indication from AL status: off   0
                          flash in SAFE-OP, on in OP
 led_err           out    1 while the AL status error          0
                          indication is set
-mdc               out    MII management clock, 2.5 MHz        0
+mdc               out    MII management clock, 2.38 MHz       0
                          (4.11)
 mdio              inout  MII management data, driven only     released
                          during the bits of the master
-eeprom_scl        out    SII EEPROM clock, I2C at 400 kHz,    released
+eeprom_scl        out    SII EEPROM clock, I2C at 384.6 kHz,  released
                          open drain (4.10)
 eeprom_sda        inout  SII EEPROM data, open drain          released
 sync0, sync1      out    SYNC pulses of the distributed       0

@@ -721,7 +721,8 @@ outputs_enable is 0 (12.5).
 
 The EEPROM interface at 0x0500 drives a 24Cxx-type I2C EEPROM with two
 address bytes, from the 24C32 (4 KB) to the 24C512 (64 KB), with its address
-pins A2 to A0 tied low. SCL runs at 400 kHz. Either the master or the
+pins A2 to A0 tied low. SCL runs at 384.6 kHz, below the 400 kHz of Fast
+mode with the oscillator 100 ppm fast. Either the master or the
 firmware owns the interface, and only the owner can start a command. The
 registers are listed in the following table.
 
@@ -784,17 +785,19 @@ the EEPROM acknowledges. Bytes are sent MSB first.
 
 A byte that the master sends and the EEPROM does not acknowledge ends the
 command with a STOP after the acknowledge bit and sets bit 13. A write whose
-polls stay unacknowledged for 400 polls (12 ms) also ends with bit 13. When
+polls stay unacknowledged for 400 polls (12.5 ms) also ends with bit 13. When
 busy falls, bits 13 and 15 and, after a read without error, 0x0508 to
 0x050F change in the same cycle, and bit 0 and bits 10:8 return to 0. A read
 that ends with bit 13 leaves the data bytes as they were.
 
-The bus timing is built from segments of 50 core cycles (500 ns), as the
+The bus timing is built from segments of 52 core cycles (520 ns), as the
 following table gives. Every symbol begins with SCL pulled low and SDA held
 at its previous level for one segment. SDA then takes its first value for
 two segments with SCL low and two with SCL high. START and STOP add their
-second value with SCL still high. SCL therefore runs at 400 kHz with 1.5 us
-low and 1.0 us high. The master samples SDA at the end of segment 3, 500 ns
+second value with SCL still high. SCL therefore runs at 384.6 kHz with 1.56
+us low and 1.04 us high, which leaves the 600 ns of SCL high, START setup
+and STOP setup of Fast mode for an SCL rise of up to 300 ns. The master
+samples SDA at the end of segment 3, 520 ns
 after it releases SCL, through a two flip-flop synchronizer. The master does
 not read SCL back, so a slave that stretches the clock is not supported. A
 24Cxx EEPROM never does.
@@ -815,11 +818,11 @@ changes one cycle after the step that sets it.
 ==============================================  ===============  ============
 Command                                         Segments         Cycles
 ==============================================  ===============  ============
-read                                            562              28,100
-write, first poll acknowledged                  300              15,000
-write, each further poll                        60               3,000
-device address not acknowledged                 60               3,000
-first command after a clk_core reset, added     53               2,650
+read                                            562              29,224
+write, first poll acknowledged                  300              15,600
+write, each further poll                        60               3,120
+device address not acknowledged                 60               3,120
+first command after a clk_core reset, added     53               2,756
 ==============================================  ===============  ============
 
 A clk_core reset abandons a transfer and releases both lines. The first
@@ -874,16 +877,17 @@ A command sends one [802.3] clause 22 frame of 64 bits, MSB first within
 each field: 32 preamble ones, start 01, opcode 10 for a read or 01 for a
 write, the PHY address, the register address, the turnaround and 16 data
 bits. A write drives the turnaround as 10 and the data from 0x0514. A read
-releases MDIO from the first turnaround bit on. Every bit lasts 40 core
-cycles, with MDC low for 20 cycles and high for 20, so MDC runs at 2.5 MHz.
-MDIO changes at the falling MDC edge, 200 ns before the rising edge. The
+releases MDIO from the first turnaround bit on. Every bit lasts 42 core
+cycles, with MDC low for 21 cycles and high for 21, so MDC runs at 2.38
+MHz, below the 2.5 MHz of [802.3] 22.2.2.13 with the oscillator 100 ppm
+fast. MDIO changes at the falling MDC edge, 210 ns before the rising edge. The
 master samples MDIO through a two flip-flop synchronizer in the cycle in
 which it raises MDC, so it sees the pin about 20 ns before the rising edge
-and 380 ns after the previous one. MDC and MDIO come from registers and
+and 400 ns after the previous one. MDC and MDIO come from registers and
 change one cycle after the step that sets them. Between commands MDC is low
 and MDIO is released.
 
-busy is 1 for exactly 2,560 cycles (25.6 us) from the cycle in which the
+busy is 1 for exactly 2,688 cycles (26.88 us) from the cycle in which the
 command takes effect. A read error (bit 13) is set when MDIO is 1 in the
 second turnaround bit, which is what an absent PHY gives. When busy falls,
 bits 13 and 15 change in the same cycle, bit 0 and bits 9:8 return to 0, and

@@ -23,8 +23,10 @@ module eeprom_master (
   input  logic        sda_in
 );
 
-  localparam int          SEGMENT_CYCLES = 50;     // 500 ns, five per SCL period
-  localparam int          POLL_LIMIT     = 400;    // about 12 ms of write polling
+  // 52 cycles keep SCL below 400 kHz with the oscillator 100 ppm fast and
+  // leave 1.04 us of SCL high for a 300 ns rise
+  localparam int          SEGMENT_CYCLES = 52;     // 520 ns, five per SCL period
+  localparam int          POLL_LIMIT     = 400;    // about 12.5 ms of write polling
   localparam logic [7:0]  DEVICE_WRITE   = 8'hA0;
   localparam logic [7:0]  DEVICE_READ    = 8'hA1;
   localparam logic [3:0]  LAST_READ_STEP = 4'd11;

@@ -25,7 +25,8 @@ module mdio_master (
   input  logic        mdio_in
 );
 
-  localparam int BIT_CYCLES   = 40;    // MDC 2.5 MHz, 20 cycles low then 20 high
+  // 42 cycles keep MDC below 2.5 MHz with the oscillator 100 ppm fast
+  localparam int BIT_CYCLES   = 42;    // MDC 2.38 MHz, 21 cycles low then 21 high
   localparam int FRAME_BITS   = 64;
   localparam int READ_RELEASE = 46;    // first turnaround bit of a read
   localparam int READ_TA_ZERO = 47;
@@ -105,7 +106,7 @@ module mdio_master (
   // Pins
   // ==========================================================================
 
-  // MDIO changes with the falling MDC edge, 200 ns before the rising edge at
+  // MDIO changes with the falling MDC edge, 210 ns before the rising edge at
   // which the PHY samples it. A read releases MDIO from the turnaround on.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin

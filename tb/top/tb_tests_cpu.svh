@@ -16,9 +16,9 @@ localparam int AL_SAFEOP   = 4;
 localparam int AL_OP       = 8;
 localparam int AL_ERROR    = 16'h10;
 
-localparam int EEPROM_READ_CYCLES  = 28_100;
-localparam int EEPROM_FIRST_CYCLES = 2_650;
-localparam int MDIO_CYCLES         = 2_560;
+localparam int EEPROM_READ_CYCLES  = 29_224;
+localparam int EEPROM_FIRST_CYCLES = 2_756;
+localparam int MDIO_CYCLES         = 2_688;
 
 localparam string LABEL_TEXT = {
   "floe-esc EtherCAT encoder terminal with sixteen channels. Each channel ",
