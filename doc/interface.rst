@@ -201,8 +201,11 @@ frame change of a SyncManager's control   at the commit, and resets that SyncMan
 frame write to the station address        at the commit, so later datagrams of the same frame
                                           still match the old address
 frame write to a loop setting             at the commit, then at each TX between frames
-PDI write, any byte                       in the cycle in which port B grants it
-PDI read side effect                      in the cycle in which port B grants it
+PDI write to plain memory                 in the cycle in which port B grants it
+PDI write to a register                   in the second cycle of its port B request, which is the
+                                          earliest grant cycle, whether or not pmem waits
+PDI read of a register                    as a PDI write to a register, both for the value
+                                          returned and for a side effect
 PDI SyncManager completion                in the cycle in which port B grants the last byte
 ========================================  ====================================================
 

@@ -429,7 +429,13 @@ lock in the cycle of its read issue and drops it after its write issue.
 esc_regs holds the registers of the window 0x0000 to 0x0FFF that need logic.
 Frame-side writes are staged per byte and take effect together on
 ``frame_end_good``; ``frame_end_bad`` drops them. Frame-side reads return the
-committed values. The PDI side (32-bit, from the PDI bridge) writes at once.
+committed values. The PDI side (32-bit, from pb_mux) registers each request
+before any decode, so a PDI access writes or takes its read side effect in
+the cycle after ``pdi_req`` and is answered one cycle later. The entry
+registers are kept in several copies that synthesis does not merge: one
+each for the EEPROM and MII masters, for the other writes and side effects
+and for the answer, and one address copy per nibble of the read
+multiplexer, so no copy drives much more than 200 loads.
 Bytes of the window without logic are plain memory in pmem, so epu reads and
 writes pmem for every address and takes ``reg_rdata`` instead where
 ``reg_rd_hit`` is set.
@@ -580,7 +586,7 @@ frame_end_good/bad            in     commit or drop of the staged writes
 pdi_req, pdi_we,              in     PDI word access from pb_mux, one cycle
 pdi_addr[11:2], pdi_be[3:0],
 pdi_wdata[31:0]
-pdi_ack, pdi_hit,             out    one cycle after pdi_req, hit for a word
+pdi_ack, pdi_hit,             out    two cycles after pdi_req, hit for a word
 pdi_rdata[31:0]                      with a byte of the register table
 station_addr[15:0]            in     committed station address, for the FPWR
                                      mark of the receive times
@@ -696,12 +702,12 @@ regs_req, regs_we,            out    register window access to esc_regs, one
 regs_addr[11:2],                     cycle
 regs_be[3:0],
 regs_wdata[31:0]
-regs_ack, regs_hit,           in     one cycle after regs_req
+regs_ack, regs_hit,           in     two cycles after regs_req
 regs_rdata[31:0]
 dc_req, dc_we,                out    the same access to dc_unit
 dc_addr[11:2], dc_be[3:0],
 dc_wdata[31:0]
-dc_ack, dc_hit,               in     one cycle after dc_req
+dc_ack, dc_hit,               in     two cycles after dc_req
 dc_rdata[31:0]
 ============================  =====  ===========================================
 
@@ -753,10 +759,19 @@ perr[3:0]             out    with ack, parity error per byte read
 
 An access with no enabled byte is acknowledged without any other action. An
 access to 0x0000 to 0x0FFF is presented for one cycle on the PDI ports of
-esc_regs and dc_unit (``regs_*`` and ``dc_*``, ack one cycle later) and is
-also made on pmem at its own word, without a SyncManager check. A write
-goes to both. A read returns the register word when either unit answers
-with its hit and the pmem word otherwise, masked to the enabled bytes.
+esc_regs and dc_unit (``regs_*`` and ``dc_*``) and is also made on pmem at
+its own word, without a SyncManager check. A write goes to both. A read
+returns the register word when either unit answers with its hit and the
+pmem word otherwise, masked to the enabled bytes.
+
+The request to the units is presented in the first cycle of the pmem
+request. Both units act on it in the next cycle, which is the earliest
+grant cycle of pmem, and answer in the cycle after that. The answer
+therefore comes at least three cycles before the pmem read data, because
+pmem never grants in the first cycle of a request and returns read data
+four cycles after the grant. A write is acknowledged two cycles after its
+request at the earliest, so the answer of a write still falls inside its
+own access. A simulation assertion in pb_mux checks both.
 
 Every other access runs in rounds. A round checks the bytes still open on
 sm_bank, which decides the bytes of one SyncManager, or all of them when

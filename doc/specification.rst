@@ -420,8 +420,10 @@ effects of frame reads, such as the clearing of an event flag, are staged and
 committed in the same way, because the master receives the data only with a
 good frame.
 
-PDI writes take effect in the cycle in which port B grants them. PDI read
-side effects take effect at once.
+PDI writes to plain memory take effect in the cycle in which port B grants
+them. PDI writes to a register and the side effects of PDI register reads
+take effect in the second cycle of the port B request, which is the earliest
+cycle in which port B can grant it, whether or not pmem waits.
 
 A frame write and a PDI write to the same register byte are ordered by the
 time at which they take effect. A PDI write made while the frame is in
@@ -711,8 +713,8 @@ the first cycle in which AL status reads other than OP, in which the process
 data watchdog stops running (0x0440 bit 0 reads 0 from the same cycle when it
 expires), in which DL status bit 1 reads 0, and in the cycle after
 cpu_in_reset is first 1, which is also the first cycle in which AL status
-reads 0x0001. For a PDI write of AL status granted in cycle t, AL status and
-outputs_enable change in cycle t + 1. io_engine forces every output to 0 and
+reads 0x0001. For a PDI write of AL status that takes effect in cycle t
+(4.1), AL status and outputs_enable change in cycle t + 1. io_engine forces every output to 0 and
 clears its staging register from the cycle after the first one in which
 outputs_enable is 0 (12.5).
 
@@ -2041,7 +2043,7 @@ no status. sync0_active, which io_engine uses to stage outputs, is bit 0 and
 bit 1 together. A pin stays high for the pulse length (0x0982) in 10 ns
 cycles, and a later start in that time restarts the count. A pulse length of
 0 selects acknowledged mode, in which the pin stays high until a PDI read of
-the word at 0x098C and falls in the cycle after it. Each enabled start sets
+the word at 0x098C takes effect (4.1) and falls in the cycle after it. Each enabled start sets
 bit 0 of its status byte (0x098E for SYNC0, 0x098F for SYNC1). A PDI read of
 the word at 0x098C clears both status bits, and a start in the same cycle
 wins. Frame reads have no side effect. The SYNC0 and SYNC1 events of AL event
@@ -2155,7 +2157,7 @@ table. A frame-side read of 0x0910 to 0x0917 returns S of 11.4, and the
 write data of 0x0900 to 0x0903 is not stored. The PDI side reads whole 32-bit
 words, and a word that holds at least one byte of the table is a hit with
 its other bytes at 0. A PDI read of 0x0910 returns the live system time of
-the request cycle, and a PDI read of 0x0914 returns the upper half of the
+the cycle in which the read takes effect (4.1), and a PDI read of 0x0914 returns the upper half of the
 system time held by the last PDI read of 0x0910, so the pair is never torn.
 Other 64-bit registers are read in two words or eight bytes without such a
 hold. A latch time in continuous mode or 0x0990 and 0x0998 of a running unit

@@ -20,7 +20,7 @@ module dc_unit
   input  logic                  frame_end_good,
   input  logic                  frame_end_bad,
 
-  // PDI side, 32-bit, acknowledged one cycle after the request
+  // PDI side, 32-bit, acknowledged two cycles after the request
   input  logic                  pdi_req,
   input  logic                  pdi_we,
   input  logic [11:2]           pdi_addr,
@@ -132,16 +132,64 @@ module dc_unit
   end
 
   // ==========================================================================
-  // PDI writes
+  // PDI entry
   // ==========================================================================
-  wire pdi_dc_write = pdi_req && pdi_we && pdi_addr[11:8] == 4'h9;
+  // The PDI request is registered before any decode, so an access acts in
+  // the cycle after pdi_req and is answered one cycle later. The write
+  // decode, the answer and each byte of the image multiplexer have their
+  // own copy to keep the address nets short. The keep on each block stops
+  // synthesis from merging the copies.
+  localparam int COPY_DECODE = 0;   // writes and read side effects
+  localparam int COPY_ANSWER = 1;   // hit and answer
+  localparam int COPIES      = 2;
+
+  logic [COPIES-1:0]       entry_req;
+  logic [COPIES-1:0]       entry_we;
+  logic [COPIES-1:0][11:2] entry_addr;
+  logic [3:0][7:2]         entry_lane_addr;
+  logic [3:0]              entry_be;
+  logic [31:0]             entry_wdata;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_entry
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) entry_req[copy] <= 1'b0;
+      else             entry_req[copy] <= pdi_req;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      entry_we[copy]   <= pdi_we;
+      entry_addr[copy] <= pdi_addr;
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_entry_lane
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      entry_lane_addr[lane] <= pdi_addr[7:2];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    entry_be    <= pdi_be;
+    entry_wdata <= pdi_wdata;
+  end
+
+  // Writes and read side effects
+  wire pdi_dc_write = entry_req[COPY_DECODE] && entry_we[COPY_DECODE] && entry_addr[COPY_DECODE][11:8] == 4'h9;
 
   function automatic logic pdi_writes(input int offset);
-    return pdi_dc_write && pdi_addr[7:2] == 6'(offset >> 2) && pdi_be[offset % 4];
+    return pdi_dc_write && entry_addr[COPY_DECODE][7:2] == 6'(offset >> 2) && entry_be[offset % 4];
   endfunction
 
   function automatic logic [7:0] pdi_byte(input int offset);
-    return pdi_wdata[8*(offset % 4) +: 8];
+    return entry_wdata[8*(offset % 4) +: 8];
+  endfunction
+
+  function automatic logic pdi_reads(input int offset);
+    return entry_req[COPY_DECODE] && !entry_we[COPY_DECODE] && entry_addr[COPY_DECODE][11:8] == 4'h9
+        && entry_addr[COPY_DECODE][7:2] == 6'(offset >> 2);
   endfunction
 
   // ==========================================================================
@@ -507,7 +555,7 @@ module dc_unit
   logic        sync1_status;
   logic        sync_status_clear;
 
-  assign sync_status_clear = pdi_req && !pdi_we && pdi_addr == 10'(12'h98C >> 2);
+  assign sync_status_clear = pdi_reads('h8C);
 
   dc_sync cyclic (
     .clk_core     (clk_core),
@@ -545,8 +593,7 @@ module dc_unit
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      rearm[k] = (commit && rearm_staged[k]) ||
-                 (pdi_req && !pdi_we && pdi_addr == 10'((32'h9B0 + 8*k) >> 2));
+      rearm[k] = (commit && rearm_staged[k]) || pdi_reads('hB0 + 8*k);
     end
   end
 
@@ -691,10 +738,23 @@ module dc_unit
   // A read of 0x0910 holds the upper half of the same system time for the
   // read of 0x0914 that follows, so the two reads are never torn.
   logic [31:0] system_high_held;
-  logic [35:0] pdi_word;
-  wire         pdi_dc = pdi_addr[11:8] == 4'h9;
+  logic [31:0] pdi_image [64];
+  logic [3:0]  pdi_image_hit [64];
+  logic [11:2] answer_addr;
+  logic [31:0] pdi_word;
+  wire         pdi_dc = answer_addr[11:8] == 4'h9;
 
-  assign pdi_word = image(pdi_addr[7:2], {system_high_held, system_time[31:0]});
+  always_comb begin
+    for (int index = 0; index < 64; index++) begin
+      {pdi_image_hit[index], pdi_image[index]} = image(6'(index), {system_high_held, system_time[31:0]});
+    end
+  end
+
+  assign answer_addr = entry_addr[COPY_ANSWER];
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_pdi_lane
+    assign pdi_word[8*lane +: 8] = pdi_image[entry_lane_addr[lane]][8*lane +: 8];
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -703,10 +763,11 @@ module dc_unit
       pdi_rdata        <= '0;
       system_high_held <= '0;
     end else begin
-      pdi_ack   <= pdi_req;
-      pdi_hit   <= pdi_req && pdi_dc && pdi_word[35:32] != 4'h0;
-      pdi_rdata <= (pdi_req && !pdi_we && pdi_dc) ? pdi_word[31:0] : 32'h0;
-      if (pdi_req && !pdi_we && pdi_addr == 10'(12'h910 >> 2)) system_high_held <= system_time[63:32];
+      pdi_ack          <= entry_req[COPY_ANSWER];
+      pdi_hit          <= entry_req[COPY_ANSWER] && pdi_dc && pdi_image_hit[answer_addr[7:2]] != 4'h0;
+      pdi_rdata        <= (entry_req[COPY_ANSWER] && !entry_we[COPY_ANSWER] && pdi_dc) ? pdi_word : 32'h0;
+      if (entry_req[COPY_ANSWER] && !entry_we[COPY_ANSWER] && answer_addr == 10'(12'h910 >> 2))
+        system_high_held <= system_time[63:32];
     end
   end
 

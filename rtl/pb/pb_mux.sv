@@ -111,7 +111,7 @@ module pb_mux
   logic [3:0]  refused;
   logic [3:0]  perr;
 
-  // Register answers, taken from the cycle after the request
+  // Register answers, taken from the second cycle after the request
   logic        reg_seen;
   logic        reg_hit;
   logic [31:0] reg_rdata;
@@ -275,10 +275,13 @@ module pb_mux
     end
   end
 
-  // esc_regs and dc_unit answer exactly one cycle after the request, which
-  // is issued in the first ACCESS cycle of a register window access. pmem
-  // never grants a request in its first cycle, so the answer is in before
-  // the read data returns.
+  // The request to esc_regs and dc_unit is issued in the first ACCESS cycle
+  // of a register window access, and both units register it before any
+  // decode and answer exactly two cycles later. pmem never grants a request
+  // in its first cycle and returns read data four cycles after the grant,
+  // so a read has its answer at least three cycles before the data. A write
+  // reaches ACK two cycles after the request at the earliest, so its answer
+  // still falls inside the access and never into the next one.
   logic window_issue;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -344,10 +347,19 @@ module pb_mux
   // Simulation checks
   // ==========================================================================
 
-  // A register window read must have its register answer before it merges
+  // Both units answer in exactly the second cycle after the request, and
+  // a register window read must have that answer before it merges.
+  logic [1:0] issue_history;
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      issue_history <= '0;
     end else begin
+      issue_history <= {issue_history[0], window_issue};
+      assert ((regs_ack == issue_history[1]) && (dc_ack == issue_history[1]))
+        else $error("pb_mux: register answer %b%b not two cycles after the request", regs_ack, dc_ack);
+      assert (!(issue_history[1] && step == IDLE))
+        else $error("pb_mux: register answer after the end of its access");
       assert (!(step == MERGE && window && !reg_seen))
         else $error("pb_mux: register answer missing at the merge");
     end

@@ -20,7 +20,7 @@ module esc_regs
   input  logic              frame_end_good,
   input  logic              frame_end_bad,
 
-  // PDI side, 32-bit, acknowledged one cycle after the request
+  // PDI side, 32-bit, acknowledged two cycles after the request
   input  logic              pdi_req,
   input  logic              pdi_we,
   input  logic [11:2]       pdi_addr,
@@ -220,20 +220,71 @@ module esc_regs
   assign flag_commit = commit ? flag_staged : 6'h00;
 
   // ==========================================================================
-  // PDI writes
+  // PDI entry
   // ==========================================================================
 
-  // Writes take effect in the request cycle
+  // The PDI request is registered before any decode, so an access acts in
+  // the cycle after pdi_req and is answered one cycle later. Each group of
+  // consumers and each nibble of the read multiplexer has its own copy to
+  // keep the address nets short. The keep on each block stops synthesis
+  // from merging the copies, which are packed for the reason given at the
+  // frame-side read pipeline.
+  localparam int COPY_MASTERS = 0;   // 0x0500 to 0x051F
+  localparam int COPY_CONTROL = 1;   // every other write and read side effect
+  localparam int COPY_ANSWER  = 2;   // word select, hit and answer
+  localparam int COPIES       = 3;
+  localparam int LANES        = 8;
+
+  logic [COPIES-1:0]       entry_req;
+  logic [COPIES-1:0]       entry_we;
+  logic [COPIES-1:0][11:2] entry_addr;
+  logic [LANES-1:0][7:2]   entry_lane_addr;
+  logic [3:0]              entry_be;
+  logic [31:0]             entry_wdata;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_entry
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) entry_req[copy] <= 1'b0;
+      else             entry_req[copy] <= pdi_req;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      entry_we[copy]   <= pdi_we;
+      entry_addr[copy] <= pdi_addr;
+    end
+  end
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_entry_lane
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      entry_lane_addr[lane] <= pdi_addr[7:2];
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    entry_be    <= pdi_be;
+    entry_wdata <= pdi_wdata;
+  end
+
+  // Write and read decode on the copy of the address's group
+  function automatic int copy_of(input logic [11:0] address);
+    return address[11:5] == 7'(12'h500 >> 5) ? COPY_MASTERS : COPY_CONTROL;
+  endfunction
+
   function automatic logic pdi_writes(input logic [11:0] address);
-    return pdi_req && pdi_we && pdi_addr == address[11:2] && pdi_be[address[1:0]];
+    return entry_req[copy_of(address)] && entry_we[copy_of(address)]
+        && entry_addr[copy_of(address)] == address[11:2] && entry_be[address[1:0]];
   endfunction
 
   function automatic logic [7:0] pdi_byte(input logic [11:0] address);
-    return pdi_wdata[8*address[1:0] +: 8];
+    return entry_wdata[8*address[1:0] +: 8];
   endfunction
 
   function automatic logic pdi_reads(input logic [11:0] address);
-    return pdi_req && !pdi_we && pdi_addr == address[11:2];
+    return entry_req[copy_of(address)] && !entry_we[copy_of(address)]
+        && entry_addr[copy_of(address)] == address[11:2];
   endfunction
 
   // ==========================================================================
@@ -348,8 +399,8 @@ module esc_regs
   logic       reset_frame_write;
   logic [7:0] reset_frame_value;
 
-  assign reset_pdi_write   = pdi_req && pdi_we && pdi_addr == 10'h010 && pdi_be[1];
-  assign reset_pdi_value   = pdi_wdata[15:8];
+  assign reset_pdi_write   = pdi_writes(12'h041);
+  assign reset_pdi_value   = pdi_byte(12'h041);
   assign reset_frame_write = commit && misc_staged[slot(12'h041)];
   assign reset_frame_value = misc_stage[slot(12'h041)];
 
@@ -818,7 +869,9 @@ module esc_regs
       else if (pdi_reads(12'h120))              al_control_event <= 1'b0;
 
       if (sm_activation_changed) sm_activation_event <= 1'b1;
-      else if (pdi_req && !pdi_we && pdi_addr[11:7] == 5'b10000 && pdi_addr[2]) sm_activation_event <= 1'b0;
+      else if (entry_req[COPY_CONTROL] && !entry_we[COPY_CONTROL] && entry_addr[COPY_CONTROL][11:7] == 5'b10000
+               && entry_addr[COPY_CONTROL][2])
+        sm_activation_event <= 1'b0;
 
       if (pd_expire)               wdog_pd_event <= 1'b1;
       else if (pdi_reads(12'h440)) wdog_pd_event <= 1'b0;
@@ -867,7 +920,7 @@ module esc_regs
   logic op_written;
   logic outputs_enable_next;
 
-  assign op_written      = !cpu_held && pdi_writes(12'h130) && pdi_wdata[3:0] == AL_STATE_OP;
+  assign op_written      = !cpu_held && pdi_writes(12'h130) && entry_wdata[3:0] == AL_STATE_OP;
   assign safe_state_set  = (pd_running && !pd_running_next)
                         || (!pdi_expired && pdi_expired_next)
                         || cpu_held
@@ -1109,31 +1162,46 @@ module esc_regs
 
   // A word with at least one byte of logic is a hit as a whole. Its bytes
   // without logic read 0 on this side.
+  logic [11:2] answer_addr;
+  logic [31:0] pdi_misc;
+  logic        pdi_misc_hit;
   logic [31:0] pdi_word;
   logic        pdi_word_hit;
-  logic [FMMU_BYTES*8-1:0] pdi_fmmu;
-  logic [SM_BYTES*8-1:0]   pdi_sm;
 
+  assign answer_addr = entry_addr[COPY_ANSWER];
+
+  // The word addresses differ, so an OR of the selected words replaces a
+  // priority chain
   always_comb begin
-    pdi_fmmu        = fmmu_image[pdi_addr[7:4]];
-    pdi_sm          = sm_image[pdi_addr[6:3]];
-    pdi_word        = '0;
-    pdi_word_hit    = 1'b0;
-    if (pdi_addr[11:8] == 4'h6) begin
-      pdi_word     = pdi_fmmu[32*pdi_addr[3:2] +: 32];
-      pdi_word_hit = 1'b1;
-    end else if (pdi_addr[11:7] == 5'b10000) begin
-      pdi_word     = pdi_sm[32*pdi_addr[2] +: 32];
-      pdi_word_hit = 1'b1;
-    end else begin
-      // The word addresses differ, so an OR of the selected words replaces
-      // a priority chain
-      for (int i = 0; i < MISC_WORDS; i++) begin
-        pdi_word     |= pdi_addr == MISC_WORD[12*i+2 +: 10] ? misc_word[i] : 32'h0;
-        pdi_word_hit |= pdi_addr == MISC_WORD[12*i+2 +: 10];
-      end
+    pdi_misc     = '0;
+    pdi_misc_hit = 1'b0;
+    for (int i = 0; i < MISC_WORDS; i++) begin
+      pdi_misc     |= answer_addr == MISC_WORD[12*i+2 +: 10] ? misc_word[i] : 32'h0;
+      pdi_misc_hit |= answer_addr == MISC_WORD[12*i+2 +: 10];
     end
   end
+
+  // FMMU and SyncManager nibbles, one lane each
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pdi_lane
+    logic [7:2]              address;
+    logic [FMMU_BYTES*8-1:0] fmmu;
+    logic [SM_BYTES*8-1:0]   sm;
+    logic [3:0]              value;
+
+    assign address = entry_lane_addr[lane];
+    assign fmmu    = fmmu_image[address[7:4]];
+    assign sm      = sm_image[address[6:3]];
+
+    always_comb begin
+      if (answer_addr[11:8] == 4'h6)          value = fmmu[32*address[3:2] + 4*lane +: 4];
+      else if (answer_addr[11:7] == 5'b10000) value = sm[32*address[2] + 4*lane +: 4];
+      else                                    value = pdi_misc[4*lane +: 4];
+    end
+
+    assign pdi_word[4*lane +: 4] = value;
+  end
+
+  assign pdi_word_hit = answer_addr[11:8] == 4'h6 || answer_addr[11:7] == 5'b10000 || pdi_misc_hit;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -1141,9 +1209,9 @@ module esc_regs
       pdi_hit   <= 1'b0;
       pdi_rdata <= '0;
     end else begin
-      pdi_ack   <= pdi_req;
-      pdi_hit   <= pdi_req && pdi_word_hit;
-      pdi_rdata <= (pdi_req && !pdi_we) ? pdi_word : 32'h0;
+      pdi_ack   <= entry_req[COPY_ANSWER];
+      pdi_hit   <= entry_req[COPY_ANSWER] && pdi_word_hit;
+      pdi_rdata <= (entry_req[COPY_ANSWER] && !entry_we[COPY_ANSWER]) ? pdi_word : 32'h0;
     end
   end
 

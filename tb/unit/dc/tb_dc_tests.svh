@@ -545,9 +545,9 @@ task automatic test_compare_width();
     longint e;
     foreach (end_at[k]) e = k;
     until_cycle(e);
-    pdi_read(12'h92C, early);       // request in cycle e + 1 (commit cycle)
+    pdi_read(12'h92C, early);       // acts in cycle e + 1 (commit cycle)
     until_cycle(e + 2);
-    pdi_read(12'h92C, word);        // request in cycle e + 3
+    pdi_read(12'h92C, word);        // acts in cycle e + 3
   end
   check_eq("compare_result_not_before_c3", 64'(early), 64'h0);
   check_eq("compare4_positive", 64'(word), 64'(difference_word(100)));

@@ -394,18 +394,21 @@ module tb_dc_unit;
   longint pdi_last_req;
   int     pdi_ack_errors = 0;
 
+  // The access acts in the cycle after its request and is answered one
+  // cycle later, so the request is raised at once and pdi_last_req is the
+  // cycle in which the access acts.
   task automatic pdi_access(bit we, logic [11:0] addr, logic [3:0] be, logic [31:0] data,
                             output logic [31:0] rdata, output logic hit);
-    @(negedge clk_core);
     pdi_req   = 1'b1;
     pdi_we    = we;
     pdi_addr  = addr[11:2];
     pdi_be    = be;
     pdi_wdata = data;
-    pdi_last_req = cycle;
+    pdi_last_req = cycle + 1;
     @(negedge clk_core);
     pdi_req = 1'b0;
     pdi_we  = 1'b0;
+    @(negedge clk_core);
     if (!pdi_ack) pdi_ack_errors++;
     rdata = pdi_rdata;
     hit   = pdi_hit;

@@ -66,6 +66,8 @@ module tb_pb_mux;
   logic [31:0] regs_wdata, dc_wdata;
   logic        regs_ack = 0, regs_hit = 0, dc_ack = 0, dc_hit = 0;
   logic [31:0] regs_rdata = '0, dc_rdata = '0;
+  logic        regs_ack_next = 0, regs_hit_next = 0, dc_ack_next = 0, dc_hit_next = 0;
+  logic [31:0] regs_rdata_next = '0, dc_rdata_next = '0;
 
   logic        a_req = 0, a_we = 0;
   logic [15:0] a_addr = '0;
@@ -770,6 +772,10 @@ module tb_pb_mux;
       dc_ack   <= 1'b0;
       regs_hit <= 1'b0;
       dc_hit   <= 1'b0;
+      regs_ack_next <= 1'b0;
+      dc_ack_next   <= 1'b0;
+      regs_hit_next <= 1'b0;
+      dc_hit_next   <= 1'b0;
     end else begin
 
       // ----------------------------------------------------------------------
@@ -955,15 +961,21 @@ module tb_pb_mux;
       for (int k = 0; k < RMW_LOCKS; k++) lock_prev_word[k] = lock_word[k];
 
       // ----------------------------------------------------------------------
-      // Register units, ack one cycle after the request
+      // Register units, ack two cycles after the request
       // ----------------------------------------------------------------------
-      regs_ack <= regs_req;
-      dc_ack   <= dc_req;
-      regs_hit <= regs_req && regs_word_hit(regs_addr);
-      dc_hit   <= dc_req && dc_word_hit(dc_addr);
+      regs_ack <= regs_ack_next;
+      dc_ack   <= dc_ack_next;
+      regs_hit <= regs_hit_next;
+      dc_hit   <= dc_hit_next;
+      regs_rdata <= regs_rdata_next;
+      dc_rdata   <= dc_rdata_next;
+      regs_ack_next <= regs_req;
+      dc_ack_next   <= dc_req;
+      regs_hit_next <= regs_req && regs_word_hit(regs_addr);
+      dc_hit_next   <= dc_req && dc_word_hit(dc_addr);
       if (regs_req) begin
         service.regs_requests++;
-        regs_rdata <= unit_value(1'b0, int'(regs_addr));
+        regs_rdata_next <= unit_value(1'b0, int'(regs_addr));
         if (regs_word_hit(regs_addr)) begin
           service.regs_hit_seen = 1'b1;
           service.regs_value = unit_value(1'b0, int'(regs_addr));
@@ -973,7 +985,7 @@ module tb_pb_mux;
       end
       if (dc_req) begin
         service.dc_requests++;
-        dc_rdata <= unit_value(1'b1, int'(dc_addr));
+        dc_rdata_next <= unit_value(1'b1, int'(dc_addr));
         if (dc_word_hit(dc_addr)) begin
           service.dc_hit_seen = 1'b1;
           service.dc_value = unit_value(1'b1, int'(dc_addr));

@@ -113,11 +113,11 @@ module tb_esc_regs;
     frame_end_bad  = 1'b0;
   endtask
 
-  // PDI access, acknowledged one cycle after the request
+  // PDI access. It acts in the cycle after its request and is acknowledged
+  // one cycle later, so the request is raised at once.
   int pdi_ack_errors;
   task automatic pdi_access(bit we, logic [11:0] addr, logic [3:0] be, logic [31:0] data,
                             output logic [31:0] rdata);
-    @(negedge clk);
     pdi_req   = 1'b1;
     pdi_we    = we;
     pdi_addr  = addr[11:2];
@@ -126,6 +126,7 @@ module tb_esc_regs;
     @(negedge clk);
     pdi_req = 1'b0;
     pdi_we  = 1'b0;
+    @(negedge clk);
     if (!pdi_ack) pdi_ack_errors++;
     rdata = pdi_rdata;
   endtask
@@ -279,7 +280,7 @@ module tb_esc_regs;
       end
     end
     check("pdi_hit_only_for_register_words", wrong_pdi_hit == 0, $sformatf("%0d words wrong", wrong_pdi_hit));
-    check_eq("pdi_ack_one_cycle_after_request", pdi_ack_errors, 0);
+    check_eq("pdi_ack_two_cycles_after_request", pdi_ack_errors, 0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -390,13 +391,16 @@ module tb_esc_regs;
     check_eq("pdi_write_during_frame_overwritten_by_commit", quiet_time[7:0], 8'h44);
     check_eq("pdi_byte_not_written_by_frame_kept", quiet_time[15:8], 8'h01);
 
-    // PDI write and commit in the same cycle: the commit is applied last
+    // PDI write and commit in the same cycle: the commit is applied last.
+    // The write acts one cycle after its request.
     frame_write(12'hE00, 8'h66);
     @(negedge clk);
     pdi_req = 1'b1; pdi_we = 1'b1; pdi_addr = 10'(12'hE00 >> 2); pdi_be = 4'b0001; pdi_wdata = 32'h77;
+    @(negedge clk);
+    pdi_req = 1'b0; pdi_we = 1'b0;
     frame_end_good = 1'b1;
     @(negedge clk);
-    pdi_req = 1'b0; pdi_we = 1'b0; frame_end_good = 1'b0;
+    frame_end_good = 1'b0;
     cycles(2);
     check_eq("pdi_write_same_cycle_as_commit", quiet_time[7:0], 8'h66);
   endtask

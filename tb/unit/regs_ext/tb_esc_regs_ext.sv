@@ -174,19 +174,22 @@ module tb_esc_regs_ext;
     frame_end_bad  = 1'b0;
   endtask
 
+  // The access acts in the cycle after its request and is answered one
+  // cycle later, so the request is raised at once and pdi_cycle is the
+  // cycle in which the access acts.
   longint pdi_cycle;
   task automatic pdi_access_word(bit we, logic [11:0] addr, logic [3:0] be, logic [31:0] data,
                                  output logic [31:0] rdata);
-    @(negedge clk);
     pdi_req   = 1'b1;
     pdi_we    = we;
     pdi_addr  = addr[11:2];
     pdi_be    = be;
     pdi_wdata = data;
-    pdi_cycle = cycle;
+    pdi_cycle = cycle + 1;
     @(negedge clk);
     pdi_req = 1'b0;
     pdi_we  = 1'b0;
+    @(negedge clk);
     rdata = pdi_rdata;
   endtask
 

@@ -627,7 +627,7 @@
     pdi_write(12'h517, 1, 32'h00);
     frame_write(12'h516, 8'h00);
     frame_end(1'b1);
-    check("mdio_mdc_high_20_cycles", mdc_high_wrong == 0, mdio_timing_first);
+    check("mdio_mdc_high_half_bit", mdc_high_wrong == 0, mdio_timing_first);
     check("mdio_mdc_low_20_cycles", mdc_low_wrong == 0, mdio_timing_first);
     check("mdio_setup_200ns", mdio_setup_wrong == 0, mdio_timing_first);
     check("mdio_stable_while_mdc_high", mdio_high_change_wrong == 0, mdio_timing_first);
@@ -902,6 +902,7 @@
     pdi_req = 1'b1; pdi_we = 1'b1; pdi_addr = 10'(12'h130 >> 2); pdi_be = 4'b0011; pdi_wdata = 32'h0002;
     @(negedge clk);
     pdi_req = 1'b0; pdi_we = 1'b0;
+    @(negedge clk);
     cpu_in_reset = 1'b0;
     released = cycle;
     cycles(3);
@@ -916,12 +917,11 @@
     @(negedge clk);
     cpu_in_reset = 1'b1;
     cycles(5);
+    pdi_req = 1'b1; pdi_we = 1'b1; pdi_addr = 10'(12'h130 >> 2); pdi_be = 4'b0011; pdi_wdata = 32'h0008;
     @(negedge clk);
     cpu_in_reset = 1'b0;
-    pdi_req = 1'b1; pdi_we = 1'b1; pdi_addr = 10'(12'h130 >> 2); pdi_be = 4'b0011; pdi_wdata = 32'h0008;
-    released = cycle;
-    @(negedge clk);
     pdi_req = 1'b0; pdi_we = 1'b0;
+    released = cycle;
     cycles(3);
     frame_read(12'h130, value);
     check_eq("cpu_reset_write_in_first_cycle_after_taken", value, 8'h08);
@@ -1078,7 +1078,7 @@
       if (!pdi_req && $urandom_range(0, 5) == 0) begin
         mask = {$urandom} & 32'h0000_000E;
         pdi_req = 1'b1; pdi_we = 1'b1; pdi_addr = 10'(12'h204 >> 2); pdi_be = 4'hF; pdi_wdata = mask;
-        mask_at[cycle + 1] = mask;
+        mask_at[cycle + 2] = mask;
       end else begin
         pdi_req = 1'b0; pdi_we = 1'b0;
       end
@@ -1160,7 +1160,7 @@
         name = $sformatf("l4_al_status_length%0d_offset%0d", lengths[n], offset);
         pdi_write(12'h130, 2, 32'(value));
         value = (value == 16'h0002) ? 16'h0004 : 16'h0002;
-        l4_round(12'h130, lengths[n], offset, 0, read_value, value, 1'b0);
+        l4_round(12'h130, lengths[n], offset, 1, read_value, value, 1'b0);
         l4_event(events);
         check_eq({name, "_event"}, events[3], offset >= 2);
         check_eq({name, "_read"}, read_value, (offset <= 1) ? value[7:0] : ((value == 16'h0002) ? 8'h04 : 8'h02));
