@@ -49,23 +49,27 @@ as unrelated. Every FREQUENCY constraint of constraints/floe_esc.lpf is
 1.2 Global networks
 -------------------
 
-Every clock is placed on a global network, as the following table counts.
+Every clock is placed on a global network, and five copies of the core
+reset take the globals that the clocks leave free (3.6). The use of the 16
+globals is given in the following table.
 
 =========================================  =======
-Clocks                                     Globals
+Net                                        Globals
 =========================================  =======
 clk25                                      1
 clk_core                                   1
 clk_cpu                                    1
 rx_clk[0..3]                               4
 tx_clk[0..3]                               4
-Total of 16                                11
+core reset copies 5, 7, 9, 10 and 11       5
+Total of 16                                16
 =========================================  =======
 
 The eight PHY clocks enter on primary clock pins and reach their DCCs
-without general routing. Five globals stay free, and the later release adds
-no clock. Runs A to D of runs/full placed 10 DCCA, because clk_cpu carried
-no logic in the netlists they routed.
+without general routing. No global stays free, so a later clock would have
+to take the place of a reset copy. Runs A to D of runs/full placed 10 DCCA,
+because clk_cpu carried no logic in the netlists they routed, and runs E to
+H placed 11.
 
 2 Crossings
 ===========
@@ -559,6 +563,16 @@ Copy    Unit
 12      cpu_subsystem, core side of the PDI bridge and its clk_core reset flag
 13      floe_esc_top registers (link and activity LEDs, frame start at epu_in)
 ======  ========================================================================
+
+The five copies of largest fanout, 5, 7, 9, 10 and 11 with 2,700 to 4,300
+LSR inputs each in run E, run through a DCCA onto a global network. Such a
+copy is registered active high, set by rst_core_n and cleared on the first
+edge after its release, and inverted after the DCCA. The flip-flops take
+their reset active high, so the inversion cancels the one that synthesis
+places in front of every LSR, and the global drives the LSR inputs directly.
+With the inversion ahead of the DCCA, the global would feed one LUT and the
+LUT the 4,000 loads on local routing. The other nine copies stay on local
+routing.
 
 Every copy asserts within the routing delay of rst_core_n and releases on the
 same clk_core edge, so the units leave reset together, one cycle after

@@ -127,14 +127,45 @@ module floe_esc_top
   localparam int RST_TOP   = 13;
   localparam int RST_UNITS = 14;
 
-  // The keep on each register stops synthesis from merging the copies.
+  // The keep on each register stops synthesis from merging the copies. The
+  // five copies of 2,500 to 4,300 loads each run through a global buffer on
+  // one of the five primary clock networks that the eleven clocks leave free,
+  // which takes them out of the general routing. Such a copy is registered
+  // active high and inverted after the buffer, because the flip-flops take
+  // their reset active high and the two inversions then cancel. Inverted
+  // ahead of the buffer, it would reach them through one LUT on local routing.
+  localparam logic [RST_UNITS-1:0] RST_GLOBAL = 14'b00_1110_1010_0000;
+
   logic [RST_UNITS-1:0] unit_rst_n;
 
   for (genvar u = 0; u < RST_UNITS; u++) begin : g_unit_reset
-    (* keep *)
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
-      if (!rst_core_n) unit_rst_n[u] <= 1'b0;
-      else             unit_rst_n[u] <= 1'b1;
+    if (RST_GLOBAL[u]) begin : g_global
+      logic held;
+      logic held_global;
+
+      (* keep *)
+      always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) held <= 1'b1;
+        else             held <= 1'b0;
+      end
+
+      DCCA buffer (
+        .CLKI (held),
+        .CE   (1'b1),
+        .CLKO (held_global)
+      );
+
+      assign unit_rst_n[u] = !held_global;
+    end else begin : g_local
+      logic held_n;
+
+      (* keep *)
+      always_ff @(posedge clk_core or negedge rst_core_n) begin
+        if (!rst_core_n) held_n <= 1'b0;
+        else             held_n <= 1'b1;
+      end
+
+      assign unit_rst_n[u] = held_n;
     end
   end
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // ecp5_pll.sv
-// Behavioural EHXPLLL model, integer ratios only
+// Behavioural EHXPLLL and DCCA models
 // ============================================================================
 
 `timescale 1ps / 1ps
@@ -154,4 +154,15 @@ module EHXPLLL #(
     end
   end
 
+endmodule
+
+// ----------------------------------------------------------------------------
+// Global buffer
+// ----------------------------------------------------------------------------
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+  assign CLKO = CLKI & CE;
 endmodule
