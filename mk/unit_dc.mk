@@ -52,6 +52,8 @@ DC_TOP_DIR    := $(BUILD)/tbdc/top
 DC_SKEWED     := tests/cases/unit/dc/top_skewed.lst
 DC_TRACK      := dc_track_p100 dc_track_m100 dc_track_r0 dc_track_r40 dc_track_r80
 DC_TRACK_JOBS ?= 4
+# Seconds a tracking run may take; a run cut off by it fails.
+DC_TRACK_TIMEOUT ?= 14400
 
 .PHONY: sim-dc-selftest sim-dc-track
 
@@ -62,7 +64,7 @@ sim-dc-track: $(SIM_BIN)
 	@mkdir -p $(DC_TOP_DIR)/track
 	@status=0; seed=66; \
 	for test in $(DC_TRACK); do \
-	  (cd $(DC_TOP_DIR)/track && timeout 14400 $(abspath $(SIM_BIN)) +test=$$test +seed=$$seed \
+	  (cd $(DC_TOP_DIR)/track && timeout $(DC_TRACK_TIMEOUT) $(abspath $(SIM_BIN)) +test=$$test +seed=$$seed \
 	    > $$test.log 2>&1) & \
 	  seed=$$((seed + 1)); \
 	  while [ $$(jobs -rp | wc -l) -ge $(DC_TRACK_JOBS) ]; do sleep 5; done; \
@@ -70,7 +72,7 @@ sim-dc-track: $(SIM_BIN)
 	grep -h '^DCRESULT' $(DC_TOP_DIR)/track/*.log; \
 	$(PYTHON) tb/top/run_sim.py --binary $(SIM_BIN) --out $(DC_TOP_DIR)/track \
 	  --judge $(addprefix $(DC_TOP_DIR)/track/,$(addsuffix .log,$(DC_TRACK))) || status=1; \
-	DC_TIMEOUT=14400 bash tb/unit/dc/run_top_skewed.sh $(SIM_BIN) $(DC_TOP_DIR)/track_skewed $(DC_SKEWED) long \
+	DC_TIMEOUT=$(DC_TRACK_TIMEOUT) bash tb/unit/dc/run_top_skewed.sh $(SIM_BIN) $(DC_TOP_DIR)/track_skewed $(DC_SKEWED) long \
 	  || status=1; \
 	exit $$status
 

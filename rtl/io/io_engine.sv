@@ -201,7 +201,10 @@ module io_engine
   // Input record snapshot
   // ==========================================================================
 
-  // Taken in the cycle in which an input job starts, the record time
+  // Taken in the cycle in which an input job starts, the record time. The
+  // registers follow the channels in every idle cycle and hold through a job,
+  // which gives the same values as a load at the start and keeps the decode
+  // of the job start off their 750 enables. Only an input job reads them.
   logic [31:0] snap_count [CHANNELS];
   logic [6:0]  snap_status [CHANNELS];
   logic [7:0]  snap_level [CHANNELS];
@@ -214,7 +217,7 @@ module io_engine
         snap_status[c] <= '0;
         snap_level[c]  <= '0;
       end
-    end else if (start_input) begin
+    end else if (state == IDLE) begin
       for (int c = 0; c < CHANNELS; c++) begin
         snap_count[c]  <= count[c];
         snap_status[c] <= {outputs[c], filtered[c], quad_error[c], overflow[c], head_valid[c]};
