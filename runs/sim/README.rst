@@ -162,3 +162,35 @@ Each mean is within -0.85 to +0.66 ns of its prediction. The selftest row of
 delay_worst with the aim 20 ns off the worst phase failed with "reaches the
 analytic bound", as it must, and is now in tests/cases/top/selftest.lst.
 
+
+5 Distributed clock tracking, commit f8717b5
+============================================
+
+``make sim-dc-track DC_TRACK_JOBS=5 DC_TRACK_TIMEOUT=28000`` built the
+top-level testbench of commit f8717b5 (Verilator 5.046, -O0, firmware on the
+CPU) and ran the five tracking runs of specification 11.7 to the end of
+their 100 ms, in 55 minutes each with five side by side. A run passes when
+the local system time lies within 20 ns of the reference at every SYNC0 of
+its check window, which starts at 70 ms. Every run passed. The figures of
+``DCRESULT`` are given in the following table.
+
+=============  ==========  ==========  ========  ========  =================
+Run            Reference   Relative    Settled   Worst     SYNC0 over 20 ns
+=============  ==========  ==========  ========  ========  =================
+dc_track_p100  +100 ppm    +100 ppm    52 ms     14 ns     0 of 21
+dc_track_m100  -100 ppm    -100 ppm    49 ms     17 ns     0 of 21
+dc_track_r0    -40 ppm     0 ppm       1 ms      5 ns      0 of 21
+dc_track_r40   0 ppm       +40 ppm     47 ms     7 ns      0 of 21
+dc_track_r80   +40 ppm     +80 ppm     51 ms     9 ns      0 of 21
+=============  ==========  ==========  ========  ========  =================
+
+The settle time is the first SYNC0 from which the error stays within 20 ns.
+The worst figures lie inside the one-link budget of specification 11.7,
+19 ns with static and 16 ns with moving phases, except dc_track_m100 at
+17 ns, whose phases move and which stays under the 20 ns of the
+requirement. The six long self-test runs of tests/cases/unit/dc/top_skewed.lst
+each failed with their message, as they must.
+
+These runs have one terminal behind the reference. The register window of
+commit 7e47190 moved each PDI register access by one cycle and changed no
+frame-side timing of dc_unit, and the runs were not repeated on it.
