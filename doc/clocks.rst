@@ -71,6 +71,67 @@ to take the place of a reset copy. Runs A to D of runs/full placed 10 DCCA,
 because clk_cpu carried no logic in the netlists they routed, and runs E to
 H placed 11.
 
+1.3 Endpoint timing report
+--------------------------
+
+nextpnr-ecp5 0.11.1 names only the worst path of each clock, so
+scripts/timing_paths.py times every register, RAM and output endpoint of a
+placed or routed design again and counts the failing ones by the units at
+both ends of their worst path. It reads the design written by nextpnr and
+the delay of every net arc, which scripts/route_delays.py writes after
+routing and scripts/arc_delays.py before it. nextpnr runs no pre-route
+hook under ``--no-route``, so a placed design is taken with ``--pre-route
+scripts/arc_delays.py`` and ``ARC_DELAYS_STOP=1``, which ends the run once
+both files are written. Until a net is routed, nextpnr gives each arc the
+estimate that its placer uses. Clock periods come from flow/clocks.tsv and
+are checked against the FREQUENCY lines of the LPF. The script follows
+nextpnr's timing model, as the following table lists.
+
+=================================  ===============================================
+Item                               Treatment
+=================================  ===============================================
+Cell delays and setup times        speed-8 Trellis database, the larger of the
+                                   rise and fall figures at the slow corner
+Upper half of a carry slice        FCI to F is FCI to F1 less FCI to FCO, and
+                                   FCI to FCO is zero
+I/O registers (IOLOGIC)            0.5 ns clock to output, 0.1 ns setup
+Clock networks                     ideal, without insertion delay or skew
+Flip-flop LSR                      0.287 ns setup, also when SRMODE is ASYNC
+Opposite edges of one clock        half a period
+Two clocks, or an input pin        crossing, counted but not timed
+Output pin                         arrival against one period, not counted as
+                                   failing
+PLL LOCK output                    not timed
+=================================  ===============================================
+
+For each clock the report gives the endpoint count, the failing count and
+the total negative slack, and the 30 worst endpoints with their source,
+logic levels (a carry chain counts as one) and the net of largest fanout on
+the path. Failing endpoints are counted by source and destination unit, the
+instance name before the first dot, and a cell named after a top-level net
+is shown with its RTL file. The last table lists the nets on the most
+failing paths, counted over the worst path of each failing endpoint and
+without the dedicated carry nets. Negative slack alone does not fail the
+script, because scripts/pnr_report.py judges each clock.
+
+With ``--check-worst`` and a routed report, the worst path of every clock
+must have the start and end pins of nextpnr's critical path and a delay
+within 0.3 ns, or tie with it within 0.3 ns, and the arrival time at every
+endpoint of the detailed report must agree within 0.3 ns. A report written
+under ``--no-route`` holds no path, so a placed run is checked against the
+Max frequency lines of its log before routing, which compares the worst
+delay of each clock but no endpoint. The script fails on a missing or
+unparsed input, an arc without a delay, a cell type or database entry
+without timing and a failed comparison, and the flow self-test shows each
+case on the crossing fixture. A full-size placed report takes about 12 s::
+
+  ARC_DELAYS=arcs.json ARC_DESIGN=placed.json ARC_DELAYS_STOP=1 \
+    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --json floe_esc.json \
+    --lpf constraints/floe_esc.lpf --seed 1 --placer static \
+    --pre-route scripts/arc_delays.py -q -l nextpnr.log
+  scripts/timing_paths.py --design placed.json --arcs arcs.json \
+    --clocks flow/clocks.tsv --lpf constraints/floe_esc.lpf --check-worst nextpnr.log
+
 2 Crossings
 ===========
 

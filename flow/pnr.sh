@@ -55,6 +55,18 @@ $PYTHON scripts/check_crossings.py --table "$CROSSINGS" --report "$dir/report.js
   --route-delays "$dir/route_delays.json" --netlist "$FLOW_JSON" | tee "$dir/crossings.txt"
 [ "${PIPESTATUS[0]}" = 0 ] || report_status=1
 
+# Every endpoint of the routed design, grouped by unit
+if [ -f "$dir/routed.json" ]; then
+  $PYTHON scripts/timing_paths.py --design "$dir/routed.json" --arcs "$dir/route_delays.json" \
+    --clocks "$PNR_CLOCKS" --lpf "$FLOW_LPF" --check-worst "$dir/report.json" > "$dir/timing_paths.txt"
+  if [ $? = 0 ]; then
+    echo "timing_paths: $dir/timing_paths.txt"
+  else
+    tail -3 "$dir/timing_paths.txt"
+    report_status=1
+  fi
+fi
+
 placed="$dir/routed.json"
 [ -f "$placed" ] || placed="$dir/placed.json"
 $PYTHON scripts/placement_png.py "$placed" "$dir/placement.png" \

@@ -120,5 +120,58 @@ expect pass "1 caught"               $PYTHON scripts/mutate.py --table $mutants/
 expect fail "SURVIVED"               $PYTHON scripts/mutate.py --table $mutants/selftest_survivor.tsv run
 expect fail "line gone"              $PYTHON scripts/mutate.py --table $mutants/selftest_line_gone.tsv run
 
+# ----------------------------------------------------------------------------
+# Endpoint timing report
+# ----------------------------------------------------------------------------
+# The synthesized crossing fixture is placed and routed once, with its placed
+# snapshot taken before routing, and each bad case is an edited copy.
+paths_run() {
+  ARC_DELAYS=$out/paths_placed_arcs.json ARC_DESIGN=$out/paths_placed.json \
+  ROUTE_DELAYS=$out/paths_routed_arcs.json timeout 600 \
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --placer static --threads 1 \
+    --json $out/crossing_fixture.json --lpf $cases/crossing_fixture.lpf \
+    --pre-route scripts/arc_delays.py --post-route scripts/route_delays.py \
+    --report $out/paths_report.json --detailed-timing-report --write $out/paths_routed.json \
+    -q -l $out/paths_pnr.log && grep -m1 "Routing complete" $out/paths_pnr.log
+}
+# paths <design> <arcs> <report or log> [clock table] [options], with files
+# named relative to the output folder unless given with a folder
+paths() {
+  local files=() file
+  for file in "$1" "$2" "$3"; do
+    [[ $file == */* ]] || file=$out/paths_$file
+    files+=("$file")
+  done
+  timeout 300 $PYTHON scripts/timing_paths.py --design "${files[0]}" --arcs "${files[1]}" \
+    --check-worst "${files[2]}" --clocks "${4:-$cases/clocks_fixture.tsv}" \
+    --lpf $cases/crossing_fixture.lpf --paths 5 "${@:5}"
+}
+bad() { $PYTHON $cases/timing_paths_bad.py "$1" "$2" "$out/paths_$3"; }
+
+expect pass "Routing complete"       paths_run
+database=${TRELLIS_TIMING:-/usr/local/share/trellis/database/ECP5/timing/speed_8/cells.json}
+bad drop-arc        $out/paths_routed_arcs.json missing_arc.json
+bad arc-error       $out/paths_routed_arcs.json error_arcs.json
+bad unknown-type    $out/paths_routed.json      unknown_type.json
+bad slow-worst      $out/paths_report.json      slow_report.json
+bad other-endpoint  $out/paths_report.json      other_report.json
+bad no-carry-timing $database                   no_carry_database.json
+bad slow-log        $out/paths_pnr.log          slow_pnr.log
+
+expect pass "worst paths agree"      paths routed.json routed_arcs.json report.json
+expect pass "worst paths agree"      paths placed.json placed_arcs.json pnr.log
+expect fail "arc without a delay"    paths routed.json missing_arc.json report.json
+expect fail "written with an error"  paths routed.json error_arcs.json report.json
+expect fail "ALU54B has no timing"   paths unknown_type.json routed_arcs.json report.json
+expect fail "no cell SCCU2C"         paths routed.json routed_arcs.json report.json "" \
+  --database $out/paths_no_carry_database.json
+expect fail "differs from nextpnr"   paths routed.json routed_arcs.json slow_report.json
+expect fail "differs from nextpnr"   paths routed.json routed_arcs.json other_report.json
+expect fail "differs from nextpnr"   paths placed.json placed_arcs.json slow_pnr.log
+expect fail "holds no critical path" paths routed.json routed_arcs.json $cases/report_no_detail.json
+expect fail "unparsed line"          paths routed.json routed_arcs.json report.json \
+  $cases/timing_paths_unparsed.tsv
+expect fail "cannot read the design" paths missing.json routed_arcs.json report.json
+
 echo "flow-selftest: $([ $failures = 0 ] && echo PASS || echo FAIL) ($failures wrong)"
 [ $failures = 0 ]
