@@ -18,12 +18,18 @@ pnr_status=0
 if [ $check_only = 0 ]; then
   rm -f "$dir"/{report.json,route_delays.json,placed.json,routed.json,floe_esc.config,floe_esc.bit,placement.png}
 
+  floorplan=()
+  if [ -n "${PNR_FLOORPLAN:-}" ]; then
+    floorplan=(--pre-place flow/floorplan.py)
+    export FLOORPLAN=$PNR_FLOORPLAN FLOORPLAN_LOG=$dir/floorplan.txt
+  fi
+
   # A seed that has not routed in PNR_TIMEOUT seconds fails with status 124.
   # Such a seed points at congestion, so its router progress lines and its
   # placement, written before routing, are kept.
   PLACED_CELLS="$dir/placed.json" ROUTE_DELAYS="$dir/route_delays.json" timeout "${PNR_TIMEOUT:-5400}" \
   nextpnr-ecp5 $PNR_PART --json "$FLOW_JSON" --lpf "$FLOW_LPF" \
-    --seed "$seed" --placer "$PNR_PLACER" --router "$PNR_ROUTER" --threads "$PNR_THREADS" \
+    --seed "$seed" --placer "$PNR_PLACER" --router "$PNR_ROUTER" --threads "$PNR_THREADS" "${floorplan[@]}" \
     --report "$dir/report.json" --detailed-timing-report \
     --pre-route scripts/placed_cells.py --post-route scripts/route_delays.py \
     --write "$dir/routed.json" --textcfg "$dir/floe_esc.config" \

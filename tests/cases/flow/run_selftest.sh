@@ -173,5 +173,39 @@ expect fail "unparsed line"          paths routed.json routed_arcs.json report.j
   $cases/timing_paths_unparsed.tsv
 expect fail "cannot read the design" paths missing.json routed_arcs.json report.json
 
+# ----------------------------------------------------------------------------
+# Floorplan regions
+# ----------------------------------------------------------------------------
+# The good case must also leave every constrained cell inside its region.
+floorplan() {
+  FLOORPLAN=$1 FLOORPLAN_LOG=$out/floorplan.txt timeout 600 \
+  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --seed 1 --placer static --threads 1 \
+    --json $out/crossing_fixture.json --lpf $cases/crossing_fixture.lpf \
+    --pre-place flow/floorplan.py --no-route --write $out/floorplan_placed.json \
+    -q -l $out/floorplan_pnr.log || { grep -h -A3 "Error\|Traceback" $out/floorplan_pnr.log; return 1; }
+  $PYTHON - $out/floorplan_placed.json <<'PY'
+import json, re, sys
+cells = {}
+for module in json.load(open(sys.argv[1]))["modules"].values():
+    cells.update(module.get("cells", {}))
+boxes = {"g_port[0]": (10, 30, 20, 40), "g_port[1]": (10, 30, 20, 40),
+         "g_port[2]": (100, 30, 110, 40), "g_port[3]": (100, 30, 110, 40)}
+outside = 0
+for name, cell in cells.items():
+    box = boxes.get(name.split(".")[0])
+    bel = re.match(r"X(\d+)/Y(\d+)/", cell["attributes"].get("NEXTPNR_BEL", ""))
+    if box and bel and cell["type"] in ("TRELLIS_COMB", "TRELLIS_FF"):
+        x, y = int(bel[1]), int(bel[2])
+        outside += not (box[0] <= x <= box[2] and box[1] <= y <= box[3])
+print(f"floorplan check: {outside} cells outside their regions")
+sys.exit(1 if outside else 0)
+PY
+}
+
+expect pass "0 cells outside"        floorplan $cases/floorplan_fixture.tsv
+expect fail "unparsed line"          floorplan $cases/floorplan_unparsed.tsv
+expect fail "matches no cell"        floorplan $cases/floorplan_no_cell.tsv
+expect fail "sites for"              floorplan $cases/floorplan_small.tsv
+
 echo "flow-selftest: $([ $failures = 0 ] && echo PASS || echo FAIL) ($failures wrong)"
 [ $failures = 0 ]
