@@ -314,6 +314,11 @@ in which ``sm_cfg`` changes is answered from the previous configuration, and
 the change resets the buffer state after that check. The status bytes and
 events change two cycles after the event that changes them.
 
+sm_bank registers a port B check on entry, so that the range compares of
+the sixteen SyncManagers start from a register inside the unit. A check that
+pb_mux issues in cycle c therefore takes part in the order above in cycle
+c + 1, and its result comes one cycle after that of a frame-side check.
+
 A port B check decides the enabled bytes of one SyncManager at a time. When
 an enabled byte lies in a guarded range, the lowest-numbered SyncManager
 that guards any enabled byte is selected, and ``pb_res_lanes`` holds the
@@ -342,7 +347,7 @@ pb_chk_addr[15:0]          in     byte address of the word, bits 1:0 zero
 pb_chk_be[3:0]             in     bytes still to be decided
 pb_chk_write               in     access writes
 pb_res_hit                 out    an enabled byte lies in a guarded range,
-                                  two cycles after pb_chk_valid
+                                  three cycles after pb_chk_valid
 pb_res_lanes[3:0]          out    enabled bytes that this check decides
 pb_res_allow[3:0]          out    of those, the bytes that may be accessed
 pb_res_addr[15:0]          out    redirected address of byte lane 0
@@ -792,13 +797,13 @@ pmem adds a wait for every collision and lock.
 =========================  =========================================
 Step                       Cycles
 =========================  =========================================
-check to result            3
+check to result            4
 pmem request to grant      2 per access
 grant to read data         5 per read access, merge included
 =========================  =========================================
 
 For a word that needs one round and one access, the acknowledge therefore
-comes 11 cycles after the first cycle of a read request and 6 cycles after
+comes 12 cycles after the first cycle of a read request and 7 cycles after
 that of a write request.
 
 5 Implemented Registers

@@ -74,9 +74,10 @@ module pb_mux
   // pmem accesses. The round ends with pb_gnt on the grant of its last
   // access when a SyncManager decided it, which applies a held completion
   // exactly once.
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     IDLE,
     CHECK,
+    COMPARE,
     SETTLE,
     RESULT,
     ACCESS,
@@ -223,8 +224,9 @@ module pb_mux
           end
         end
 
-        CHECK:  step <= SETTLE;
-        SETTLE: step <= RESULT;
+        CHECK:   step <= COMPARE;
+        COMPARE: step <= SETTLE;
+        SETTLE:  step <= RESULT;
 
         RESULT: begin
           remaining  <= left;

@@ -63,6 +63,30 @@ module sm_bank
 
   localparam int GROUPS = NUM_SM / 4;
 
+  // Port B check request
+  // The request is registered on entry, so the range compares of all
+  // sixteen SyncManagers start from a local register and not from the word
+  // register of pb_mux, which lies outside the unit. A port B check answers
+  // one cycle later than a frame-side check for it.
+  logic        pb_valid_in;
+  logic [15:0] pb_addr_in;
+  logic [3:0]  pb_be_in;
+  logic        pb_write_in;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      pb_valid_in <= 1'b0;
+      pb_addr_in  <= '0;
+      pb_be_in    <= '0;
+      pb_write_in <= 1'b0;
+    end else begin
+      pb_valid_in <= pb_chk_valid;
+      pb_addr_in  <= pb_chk_addr;
+      pb_be_in    <= pb_chk_be;
+      pb_write_in <= pb_chk_write;
+    end
+  end
+
   logic [NUM_SM-1:0] fs_inside, fs_lead, fs_select, fs_allow;
   logic [NUM_SM-1:0] pb_inside, pb_lead, pb_select, pb_allow;
   logic [15:0]       fs_delta [NUM_SM];
@@ -85,11 +109,11 @@ module sm_bank
       .fs_delta         (fs_delta[n]),
       .frame_end_good   (frame_end_good),
       .frame_end_bad    (frame_end_bad),
-      .pb_valid         (pb_chk_valid),
-      .pb_word          (pb_chk_addr[15:2]),
-      .pb_byte          (pb_chk_addr[1:0]),
-      .pb_be            (pb_chk_be),
-      .pb_write         (pb_chk_write),
+      .pb_valid         (pb_valid_in),
+      .pb_word          (pb_addr_in[15:2]),
+      .pb_byte          (pb_addr_in[1:0]),
+      .pb_be            (pb_be_in),
+      .pb_write         (pb_write_in),
       .pb_inside        (pb_inside[n]),
       .pb_lead          (pb_lead[n]),
       .pb_select        (pb_select[n]),
@@ -163,8 +187,8 @@ module sm_bank
       pb_be_q   <= '0;
     end else begin
       fs_addr_q <= fs_chk_addr;
-      pb_addr_q <= pb_chk_addr;
-      pb_be_q   <= pb_chk_be;
+      pb_addr_q <= pb_addr_in;
+      pb_be_q   <= pb_be_in;
     end
   end
 

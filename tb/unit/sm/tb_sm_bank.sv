@@ -67,14 +67,16 @@ module tb_sm_bank;
     logic [15:0] addr;
   } result_t;
 
-  // Both check ports answer RESULT_CYCLES after the check and the status
-  // bytes follow an event after STATUS_CYCLES (microarchitecture 3.4).
-  // test_result_latency measures the result latency, and the later tests use
-  // the measured value so that they still run when it differs.
-  localparam int RESULT_CYCLES = 2;
-  localparam int STATUS_CYCLES = 2;
+  // The frame-side check answers RESULT_CYCLES after the check, the port B
+  // check PB_RESULT_CYCLES after it, and the status bytes follow an event
+  // after STATUS_CYCLES (microarchitecture 3.4). test_result_latency
+  // measures the result latency, and the later tests use the measured value
+  // so that they still run when it differs.
+  localparam int RESULT_CYCLES    = 2;
+  localparam int PB_RESULT_CYCLES = 3;
+  localparam int STATUS_CYCLES    = 2;
   int fs_latency = RESULT_CYCLES;
-  int pb_latency = RESULT_CYCLES;
+  int pb_latency = PB_RESULT_CYCLES;
 
   // Called at the falling edge of the cycle after the event
   task automatic status_settle();
@@ -557,7 +559,7 @@ module tb_sm_bank;
       @(negedge clk);
     end
     check_eq("fs_result_latency", fs_seen, RESULT_CYCLES);
-    check_eq("pb_result_latency", pb_seen, RESULT_CYCLES);
+    check_eq("pb_result_latency", pb_seen, PB_RESULT_CYCLES);
     if (fs_seen > 0) fs_latency = fs_seen;
     if (pb_seen > 0) pb_latency = pb_seen;
     $display("  result latency %0d cycles on the frame side, %0d on port B, used for the later tests", fs_latency, pb_latency);
