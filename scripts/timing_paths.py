@@ -27,9 +27,14 @@ IO_REGISTER_SETUP = 0.1
 IO_REGISTER_UNTIMED = {"CLK", "ECLK", "IOLDO", "IOLDOI", "IOLDOD", "IOLTO", "PADDI",
                        "DQSR90", "DQSW", "DQSW270"}
 
-# Clock buffers and the PLL have no timed data pin. nextpnr does not time the
-# PLL LOCK output either, so logic behind it starts no path.
-UNTIMED_TYPES = {"DCCA", "EHXPLLL"}
+# The PLL has no timed data pin, and nextpnr does not time its LOCK output,
+# so logic behind it starts no path.
+UNTIMED_TYPES = {"EHXPLLL"}
+
+# A global buffer passes CLKI to CLKO without delay in nextpnr. It matters
+# where a register drives a global, as the core reset copies do, and the
+# path then runs on to the LSR inputs.
+DCCA_DELAY = 0.0
 
 LUT_INPUTS = ("A", "B", "C", "D")
 EDGE_NAMES = {"rise": "posedge", "fall": "negedge"}
@@ -348,6 +353,9 @@ class Builder:
         for port, pin in pins.items():
             self.end(name, port, domain, self.database.setup("SLOGICB", "CLK", pin), "register")
 
+    def dcca(self, name, cell):
+        self.comb(name, {("CLKI", "CLKO"): DCCA_DELAY})
+
     def trellis_ramw(self, name, cell):
         self.comb(name, self.database.arcs("SRAMWB"))
 
@@ -429,7 +437,8 @@ class Builder:
         models = {"TRELLIS_COMB": self.trellis_comb, "TRELLIS_FF": self.trellis_ff,
                   "TRELLIS_RAMW": self.trellis_ramw, "DP16KD": self.dp16kd,
                   "MULT18X18D": self.mult18x18d, "TRELLIS_IO": self.trellis_io,
-                  "IOLOGIC": self.io_register, "SIOLOGIC": self.io_register}
+                  "IOLOGIC": self.io_register, "SIOLOGIC": self.io_register,
+                  "DCCA": self.dcca}
         unknown = collections.Counter()
         for name, cell in self.cells.items():
             model = models.get(cell["type"])
