@@ -30,7 +30,7 @@ the four-state check and the self-tests of every check, and runs the
 planted-bug (mutation) checks. `.ci/run` installs the Debian packages it
 needs (among them gcc-riscv64-unknown-elf and picolibc-riscv64-unknown-elf)
 and expects Yosys, nextpnr-ecp5, ecppack, Verilator and Icarus on PATH. It
-runs `make -j6`.
+runs `make -j10`.
 
 Other targets, run outside CI:
 
