@@ -527,3 +527,114 @@ the channels, the distributed clocks and the CPU outside it, and the
 remaining high-fanout nets (the register window address of port B at about
 1,060 loads, the SyncManager and register reset copies at 3,300 to 4,300
 loads) cut inside their units.
+
+7 Run I, the register window and the reset globals
+==================================================
+
+Run I ran ``PNR_TIMEOUT=10800 make full SEEDS="1 2 3 4"`` on a clean clone
+of commit 389c7b9. Against run G it registers the PDI request on entry to
+esc_regs and dc_unit, drives the five largest core reset copies over the
+free global networks, loads the input snapshot of io_engine in every idle
+cycle and runs MDC and SCL below their limits. Synthesis gave 41,614 LUT4,
+5,429 CCU2C and 34,373 TRELLIS_FF, which nextpnr packed into 55,188 LUT
+cells (66%) with all 16 DCCAs in use.
+
+7.1 Result
+----------
+
+Every seed routed, in 28 to 54 minutes of router1. The figures of
+pnr_report.py, check_crossings.py and timing_paths.py are given in the
+following table.
+
+=====  =========  ========  ==========  ====  ========================  ==========
+Seed   clk_core   clk_cpu   PHY clocks  Hold  clk_core endpoints        Crossing
+                                              failing, worst slack      rows
+=====  =========  ========  ==========  ====  ========================  ==========
+1      69.11 MHz  68.18     367.51+     pass  348, -4.470 ns            84 of 85
+2      81.63 MHz  62.80     231.27+     pass  171, -2.250 ns            83 of 85
+3      77.91 MHz  67.35     270.34+     pass  305, -2.835 ns            84 of 85
+4      77.89 MHz  64.03     282.65+     pass  286, -2.839 ns            81 of 85
+=====  =========  ========  ==========  ====  ========================  ==========
+
+clk_core misses 100 MHz on every seed, by 2.25 to 4.47 ns, and the other
+ten clocks pass on every seed. On the committed seed 1 the worst path lies
+inside the elastic buffer read of port 3, whose cells were spread from x =
+18 to 124. On the other seeds the worst path runs from the word register
+of pb_mux through the range compares of the sixteen SyncManagers::
+
+  seed 2  port_b.word -> syncmanagers.g_sm[10].u_sm...   12.25 ns, 11 levels
+  seed 1  ports[3].port.rx.buffer DO -> rx.rd_abort      14.47 ns, 8 levels
+
+The failing endpoints of seed 2 by unit were port_b to syncmanagers 98,
+ports[3] within itself 19, ports[3] to the ring 18 and ports[3] to
+processing 9. The register window of run G, 395 failing endpoints on the
+routed seed 1 of commit f8717b5, no longer appears.
+
+The crossing check measured every row, the 24 half-cycle rows for the first
+time on a routed design, and found these misses:
+
+=====  ==================================================================
+Seed   Rows over their bound
+=====  ==================================================================
+1      pdi_rdata delay 10.188 ns against 10.0
+2      core_in_reset delay 5.137 ns against 5.0, p1_tx_half skew 0.732 ns
+       against 0.5
+3      p0_tx_half skew 1.005 ns against 0.5
+4      core_in_reset 5.787 ns, ch_a pin 5.118 ns against 5.0, p1_rx_half
+       skew 1.387 ns and p1_tx_half skew 1.507 ns against 0.5
+=====  ==================================================================
+
+The skew rows bound the difference of the two routes from a toggle to its
+rising-edge and falling-edge capture flip-flops, which the half-cycle
+measurement of specification 11.3 takes as equal. The placer puts the two
+flip-flops up to 1.5 ns of routing apart, and nothing in the flow holds
+them together.
+
+The routed toggle terms of specification 10.2 over the four seeds were RX
+0.778 to 1.574 ns and TX 0.764 to 1.401 ns, with a less g at most +0.67 ns
+(seed 4), which gives a processing bound of 355.2 ns and a forwarding bound
+of 235.2 ns.
+
+7.2 Placement trials
+--------------------
+
+Before run I, placement alone (``--pre-route scripts/arc_delays.py`` with
+``ARC_DELAYS_STOP=1``) was run to try floorplans, on the netlist of run I
+(389c7b9), on that of commit f8717b5 and on a working tree with the reset
+globals but without the register window (globals only). The estimates are
+given in the following table.
+
+========================================  ============  =======  ====  =================
+Trial                                     Netlist       Placer   Seed  clk_core estimate
+========================================  ============  =======  ====  =================
+no regions                                389c7b9       static   1     50.00 MHz
+no regions                                389c7b9       static   2     65.30 MHz
+no regions                                389c7b9       HeAP     1     53.50 MHz
+port RX logic in boxes at its pins        389c7b9       static   1     47.37 MHz
+channels, CPU and DC in regions           389c7b9       HeAP     1     no site for a
+                                                                       CCU2C after
+                                                                       10,001 attempts
+channels, CPU and DC in regions           globals only  static   1     legaliser stopped
+                                                                       after 15 minutes
+whole-image table, constraints/           globals only  static   1     legaliser stopped
+floorplan.tsv                                                          after 15 minutes
+whole-image table, an earlier version     f8717b5       static   1     legaliser stopped
+with distributed RAM in regions                                        after 14 minutes
+no regions                                globals only  static   1     59.21 MHz
+no regions                                f8717b5       static   1     50.31 MHz
+========================================  ============  =======  ====  =================
+
+None of the region trials beat the free placement, so run I used none. The
+estimates of seeds 1 to 4 routed 1.20 to 1.38 times faster.
+
+7.3 Not checked
+---------------
+
+The SDF of run I was not simulated. The crossing misses above are listed
+in README known issue 3 and were not fixed before run J.
+
+7.4 What follows
+----------------
+
+Run J adds the registered port B check of commit 9bee669, which takes the
+word register out of the SyncManager compares.
