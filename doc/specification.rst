@@ -1589,17 +1589,19 @@ its route. The clock-to-output cancels. nextpnr 0.11.1 times the global
 clock networks as ideal and reports no insertion delay, so the RX_CLK and
 TX_CLK insertion delays are assumed equal, since both clocks enter on
 PCLKT pins and reach a global network through a DCC in the same way. The
-routed terms of run D (runs/full, seeds 1 to 4) are given in the following
-table, taken from the crossing check.
+routed terms of run D (the frame path alone) and of run I (the whole image)
+in runs/full, seeds 1 to 4 each, are given in the following table, taken
+from the crossing check.
 
-=========================================  ==============  ==============
-Routed term                                Port 0 to 3     Any RX to TX
-=========================================  ==============  ==============
-RX toggle route to rx_tog_sync1            0.775 to 1.136  0.764 to 1.136
-TX toggle route to tx_tog_sync1            0.764 to 0.990  0.764 to 1.116
-a less g, worst seed                       +0.37           +0.37
-Holding register to TX output register     1.389 to 2.074  1.136 to 2.314
-=========================================  ==============  ==============
+=========================================  ==============  ==============  ==============
+Routed term                                Run D,          Run D,          Run I,
+                                           port 0 to 3     any RX to TX    any RX to TX
+=========================================  ==============  ==============  ==============
+RX toggle route to rx_tog_sync1            0.775 to 1.136  0.764 to 1.136  0.778 to 1.574
+TX toggle route to tx_tog_sync1            0.764 to 0.990  0.764 to 1.116  0.764 to 1.401
+a less g, worst seed                       +0.37           +0.37           +0.67
+Holding register to TX output register     1.389 to 2.074  1.136 to 2.314  1.432 to 2.751
+=========================================  ==============  ==============  ==============
 
 The holding register route only has to meet the setup of the TX output
 register within the 20 ns left before the TX edge, so it does not enter the
@@ -1610,12 +1612,14 @@ Bound                                                     Forwarding  Processing
 ========================================================  ==========  ==========
 zero routing delay                                        234.5       354.5
 routed, run D                                             234.9       354.9
+routed, run I                                             235.2       355.2
 routed, at the crossing bounds (toggle at most 3.0 ns)    237.5       357.5
 limit                                                     320         360
 ========================================================  ==========  ==========
 
 Forwarding meets its limit with 85 ns to spare and processing with 5.5 ns
-at zero routing delay and 2.5 ns at the crossing bounds. The elastic margin
+at zero routing delay, 4.8 ns with the routed terms of run I and 2.5 ns at
+the crossing bounds. The elastic margin
 is three cycles because no more is needed. A capture falls on the first core
 edge after its toggle, so nibble i is captured at most 4i plus the drift plus
 one cycle after the first nibble, which is less than 3.45 cycles late over
