@@ -84,7 +84,8 @@ bench of tb/unit. The findings are listed in the following table.
      - serious
      - Toggle, data and skew bounded for RX and TX, checked on the routed
        design (clocks 2).
-     - fixed in the constraints and flow
+     - checked in the flow; on run I the skew rows of the half-cycle
+       captures fail on three of four seeds (up to 1.507 ns against 0.5 ns)
      - make full (scripts/check_crossings.py) on every seed, and make flow-
        selftest with tests/cases/flow/crossings_bad_bound.tsv
    * - R8
@@ -227,7 +228,8 @@ bench of tb/unit. The findings are listed in the following table.
      - serious
      - Budget rederived stage by stage with the routed terms (specification
        10.2). The bound was 364.5 ns, so the elastic start was cut by one
-       cycle; the bound is now 354.5 ns, 354.9 ns routed.
+       cycle; the bound is now 354.5 ns, 355.2 ns with the routed toggle
+       terms of the whole image (runs/full run I).
      - fixed in the RTL
      - tb/top delay_worst (353.7 ns against the bound), delay_margin
    * - L2
@@ -237,7 +239,7 @@ bench of tb/unit. The findings are listed in the following table.
        clock, which nextpnr 0.11.1 does not check for hold (clocks 2.6).
      - fixed in the flow
      - make flow-selftest (hold_derived_clock); hold rows of every seed in
-       runs/full
+       runs/full, no violation on the four seeds of run I
    * - L3
      - Sixteen single-bit FMMUs on one logical byte fit the four-physical-
        byte limit, yet candidates past the sixth were lost.
@@ -275,10 +277,7 @@ for that case.
 
 The distributed clock budget of specification 11.7 keeps one follower
 within 20 ns, with a master that follows interface 6.1, and two links at 24
-and 26 ns (S3). The top-level tracking runs were last completed before the
-half-cycle measurements: they met 20 ns at -100 ppm and at 0 ppm relative
-and missed it at +100 ppm (21 ns at one SYNC0 of 21) and at 40 and 80 ppm
-relative (25 to 34 ns in two sets of runs). The runs with both reductions reached -7, 19, 5, -4 and -5 ns at
-+100 ppm, -100 ppm and 0, 40 and 80 ppm relative at 61 to 64 ms and were
-stopped before their check window of 70 to 90 ms, so no settled figure of
-the built design exists.
+and 26 ns (S3). The top-level tracking runs of the built design, one link
+behind the reference, settled within 20 ns at +100 ppm (14 ns), -100 ppm
+(17 ns) and 0, 40 and 80 ppm relative (5, 7 and 9 ns) on commit f8717b5
+(runs/sim record 5). Two or more links are not shown within 20 ns.
