@@ -445,6 +445,25 @@ Bytes of the window without logic are plain memory in pmem, so epu reads and
 writes pmem for every address and takes ``reg_rdata`` instead where
 ``reg_rd_hit`` is set.
 
+The frame-side write (``reg_wr_en``, ``reg_wr_addr``, ``reg_wr_data``) is
+also registered before any decode, so a frame write reaches its staging
+register in the cycle after ``reg_wr_en``. It has four copies, one each for
+the misc slots and counter groups, for FMMU 0 to 7, for FMMU 8 to 15 and
+for the SyncManagers. dc_unit keeps one copy of its own. The frame-side
+read path is not delayed, so ``PORTA_LATENCY`` holds, and the commit and
+drop keep their cycle. The write must therefore leave its entry register
+before the frame end, which epu ensures with a wide margin. It issues the
+write of a data byte in the write slots of the next byte (4), so the last
+register write of a frame is followed by at least the second working
+counter byte and the FCS (40 cycles) before the frame-end marker enters
+epu, and by ``EPU_LATENCY`` more cycles before ``frame_end_good`` or
+``frame_end_bad``. A frame that ends early has its last write within eight
+cycles of the marker. esc_regs and dc_unit assert in simulation that no
+write is in an entry register in a frame-end cycle. The counter group
+clears are frame writes and pass the entry register. The staged side
+effects of frame reads (the DL status and AL status event clears and the
+latch re-arm of dc_unit) are taken from the read path and keep their cycle.
+
 The frame-side read takes the register value in its third stage, two cycles
 after ``reg_rd_req``. A frame read of DL status or AL status stages the
 clear of its event in that cycle, and any set of the event from that cycle
@@ -566,8 +585,9 @@ receive times, dc_loop for the compare and the drift loop, dc_sync for SYNC0
 and SYNC1, and one dc_latch per LATCH pin. Its frame-side and PDI ports have
 the timing of esc_regs (3.6), and floe_esc_top merges the two units: the
 frame-side hit is the OR of both hits, and the read data is taken from
-dc_unit where its hit is set. Frame writes to 0x0900 to 0x09FF are staged
-per byte and applied on ``frame_end_good``. The owner bits of 0x0980 decide
+dc_unit where its hit is set. Frame writes to 0x0900 to 0x09FF pass an
+entry register as in esc_regs, are staged per byte and are applied on
+``frame_end_good``. The owner bits of 0x0980 decide
 which side may write the SYNC and LATCH registers, so a commit and a PDI
 write never meet on one of them.
 

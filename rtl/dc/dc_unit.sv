@@ -81,21 +81,57 @@ module dc_unit
            (offset >= 'h90 && offset <= 'h97) || (offset >= 'hA0 && offset <= 'hA9);
   endfunction
 
-  logic       frame_end;
-  logic       commit;
-  logic       wr_dc;
-  logic [7:0] stage [256];
+  logic         frame_end;
+  logic         commit;
+  logic         wr_dc;
+  logic [7:0]   stage [256];
   logic [255:0] stage_flag;
 
   assign frame_end = frame_end_good || frame_end_bad;
   assign commit    = frame_end_good;
-  assign wr_dc     = reg_wr_en && reg_wr_addr[11:8] == 4'h9;
+
+  // Frame write entry
+  // The frame write is registered before any decode, so it reaches its
+  // staging register one cycle after reg_wr_en, while the reads keep their
+  // latency. The 54 staged bytes need one copy, and the keep stops
+  // synthesis from merging it with the copies of esc_regs.
+  //
+  // The delay cannot move a write across a frame end. epu issues the write
+  // of a data byte in the slot of the byte after it, so the last register
+  // write of a frame is followed by at least the rest of the working counter
+  // and the FCS (40 cycles) before the end marker enters epu, and by
+  // EPU_LATENCY more cycles before frame_end_good or frame_end_bad. A frame
+  // that ends early has its last write within eight cycles of the marker.
+  logic        frame_entry_en;
+  logic [11:0] frame_entry_addr;
+  logic [7:0]  frame_entry_data;
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) frame_entry_en <= 1'b0;
+    else             frame_entry_en <= reg_wr_en;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    frame_entry_addr <= reg_wr_addr;
+    frame_entry_data <= reg_wr_data;
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core) begin
+    if (frame_end && frame_entry_en)
+      $error("dc_unit: frame write in its entry register at a frame end");
+  end
+`endif
+
+  assign wr_dc = frame_entry_en && frame_entry_addr[11:8] == 4'h9;
 
   for (genvar i = 0; i < 256; i++) begin : g_stage
     if (frame_writable(i)) begin : g_byte
-      wire write = wr_dc && reg_wr_addr[7:0] == 8'(i);
+      wire write = wr_dc && frame_entry_addr[7:0] == 8'(i);
 
-      // A write in the frame-end cycle belongs to the next frame
+      // A write decoded in the frame-end cycle would count for the next frame
       always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n)    stage_flag[i] <= 1'b0;
         else if (write)     stage_flag[i] <= 1'b1;
@@ -103,7 +139,7 @@ module dc_unit
       end
 
       always_ff @(posedge clk_core) begin
-        if (write) stage[i] <= reg_wr_data;
+        if (write) stage[i] <= frame_entry_data;
       end
     end else begin : g_none
       assign stage_flag[i] = 1'b0;

@@ -122,9 +122,53 @@ module esc_regs
   assign frame_end = frame_end_good || frame_end_bad;
   assign commit    = frame_end_good;
 
+  // Frame write entry
+  // The frame write is registered before any decode, so it reaches its
+  // staging register one cycle after reg_wr_en. Each group of consumers has
+  // its own copy, and the keep stops synthesis from merging the copies here
+  // and with those of dc_unit. The reads are not delayed.
+  //
+  // The delay cannot move a write across a frame end. epu issues the write
+  // of a data byte in the slot of the byte after it, so the last register
+  // write of a frame is followed by at least the rest of the working counter
+  // and the FCS (40 cycles) before the end marker enters epu, and by
+  // EPU_LATENCY more cycles before frame_end_good or frame_end_bad. A frame
+  // that ends early has its last write within eight cycles of the marker.
+  localparam int WRITE_MISC      = 0;   // misc slots and counter groups
+  localparam int WRITE_FMMU_LOW  = 1;   // FMMU 0 to 7
+  localparam int WRITE_FMMU_HIGH = 2;   // FMMU 8 to 15
+  localparam int WRITE_SM        = 3;
+  localparam int WRITE_COPIES    = 4;
+
+  logic [WRITE_COPIES-1:0]       frame_entry_en;
+  logic [WRITE_COPIES-1:0][11:0] frame_entry_addr;
+  logic [WRITE_COPIES-1:0][7:0]  frame_entry_data;
+
+  for (genvar copy = 0; copy < WRITE_COPIES; copy++) begin : g_frame_entry
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) frame_entry_en[copy] <= 1'b0;
+      else             frame_entry_en[copy] <= reg_wr_en;
+    end
+
+    (* keep *)
+    always_ff @(posedge clk_core) begin
+      frame_entry_addr[copy] <= reg_wr_addr;
+      frame_entry_data[copy] <= reg_wr_data;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk_core) begin
+    if (frame_end && frame_entry_en != '0)
+      $error("esc_regs: frame write in its entry register at a frame end");
+  end
+`endif
+
+  // Misc slots
   for (genvar i = 0; i < MISC_SLOTS; i++) begin : g_misc_stage
     logic write;
-    assign write = reg_wr_en && reg_wr_addr == MISC_ADDRESS[12*i +: 12];
+    assign write = frame_entry_en[WRITE_MISC] && frame_entry_addr[WRITE_MISC] == MISC_ADDRESS[12*i +: 12];
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
       if (!rst_core_n)    misc_staged[i] <= 1'b0;
@@ -133,12 +177,12 @@ module esc_regs
     end
 
     always_ff @(posedge clk_core) begin
-      if (write) misc_stage[i] <= reg_wr_data;
+      if (write) misc_stage[i] <= frame_entry_data[WRITE_MISC];
     end
   end
 
-  // A write in the cycle of a frame end belongs to the next frame, so the
-  // commit uses the staged state from before that cycle.
+  // The commit uses the staged state from before its cycle, so a write
+  // decoded in a frame-end cycle would count for the next frame.
   function automatic logic commits(input logic [11:0] address);
     return commit && misc_staged[slot(address)];
   endfunction
@@ -154,9 +198,11 @@ module esc_regs
   logic       sm_staged [NUM_SM][SM_BYTES];
 
   for (genvar n = 0; n < NUM_FMMU; n++) begin : g_fmmu_stage
+    localparam int COPY = n < NUM_FMMU / 2 ? WRITE_FMMU_LOW : WRITE_FMMU_HIGH;
+
     for (genvar b = 0; b < FMMU_BYTES; b++) begin : g_byte
       logic write;
-      assign write = reg_wr_en && reg_wr_addr == 12'(32'h600 + 16*n + b);
+      assign write = frame_entry_en[COPY] && frame_entry_addr[COPY] == 12'(32'h600 + 16*n + b);
 
       always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n)    fmmu_staged[n][b] <= 1'b0;
@@ -165,7 +211,7 @@ module esc_regs
       end
 
       always_ff @(posedge clk_core) begin
-        if (write) fmmu_stage[n][b] <= reg_wr_data;
+        if (write) fmmu_stage[n][b] <= frame_entry_data[COPY];
       end
     end
   end
@@ -174,7 +220,8 @@ module esc_regs
   for (genvar n = 0; n < NUM_SM; n++) begin : g_sm_stage
     for (genvar b = 0; b < SM_BYTES; b++) begin : g_byte
       logic write;
-      assign write = b != 5 && b != 7 && reg_wr_en && reg_wr_addr == 12'(32'h800 + 8*n + b);
+      assign write = b != 5 && b != 7 && frame_entry_en[WRITE_SM]
+                  && frame_entry_addr[WRITE_SM] == 12'(32'h800 + 8*n + b);
 
       always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n)    sm_staged[n][b] <= 1'b0;
@@ -183,7 +230,7 @@ module esc_regs
       end
 
       always_ff @(posedge clk_core) begin
-        if (write) sm_stage[n][b] <= reg_wr_data;
+        if (write) sm_stage[n][b] <= frame_entry_data[WRITE_SM];
       end
     end
   end
@@ -199,15 +246,19 @@ module esc_regs
   logic [5:0] flag_set;
   logic [5:0] flag_staged;
 
+  logic [11:0] flag_addr;
+
+  assign flag_addr = frame_entry_addr[WRITE_MISC];
+
   always_comb begin
     flag_set = '0;
-    if (reg_wr_en) begin
-      flag_set[GROUP_RX]       = reg_wr_addr >= 12'h300 && reg_wr_addr <= 12'h30B;
-      flag_set[GROUP_EPU]      = reg_wr_addr == 12'h30C;
-      flag_set[GROUP_PDI]      = reg_wr_addr == 12'h30D;
-      flag_set[GROUP_LOST]     = reg_wr_addr[11:2] == 10'(12'h310 >> 2);
-      flag_set[GROUP_WDOG_PD]  = reg_wr_addr == 12'h442;
-      flag_set[GROUP_WDOG_PDI] = reg_wr_addr == 12'h443;
+    if (frame_entry_en[WRITE_MISC]) begin
+      flag_set[GROUP_RX]       = flag_addr >= 12'h300 && flag_addr <= 12'h30B;
+      flag_set[GROUP_EPU]      = flag_addr == 12'h30C;
+      flag_set[GROUP_PDI]      = flag_addr == 12'h30D;
+      flag_set[GROUP_LOST]     = flag_addr[11:2] == 10'(12'h310 >> 2);
+      flag_set[GROUP_WDOG_PD]  = flag_addr == 12'h442;
+      flag_set[GROUP_WDOG_PDI] = flag_addr == 12'h443;
     end
   end
 
