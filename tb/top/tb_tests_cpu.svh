@@ -245,7 +245,7 @@ task automatic master_eeprom_read(int word, string what, bit first = 1'b0);
   one(CMD_FPWR, phys(STATION, 16'h0502), {8'h00, 8'h01, 8'(word), 8'(word >> 8), 8'h00, 8'h00},
       {what, ": command"});
   wait_quiet();
-  wait_us(first ? 312 : 286);
+  wait_us((EEPROM_READ_CYCLES + (first ? EEPROM_FIRST_CYCLES : 0)) / 100 + 5);
   read_reg(16'h0502, 14, {what, ": result"}, data);
   check(le(data, 0, 2) == 16'h00C0, $sformatf("%s: status 0x%04x", what, le(data, 0, 2)));
   check(same_bytes(data[6:13], eeprom_bytes(word, 4)),
