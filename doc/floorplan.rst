@@ -100,8 +100,8 @@ script fails when a row does not parse, a prefix matches no cell or a
 region has fewer sites than its cells need (85% for logic), and the flow
 self-test shows each case on the crossing fixture.
 
-Two tables were tried on the whole image, as the following table gives,
-with the placement figures recorded in runs/full run I.
+The tables tried on the whole image are given in the following table,
+with the placement figures recorded in runs/full runs I and L.
 
 ================================================  ========  ===========================
 Table                                             Placer    Result
@@ -112,10 +112,16 @@ channels, CPU and DC only (periphery)             static    legaliser not finish
                                                             after 15 minutes
 channels, CPU and DC only (periphery)             HeAP      no legal site for a CCU2C
                                                             after 10,001 attempts
+constraints/toggle_pairs.tsv: each toggle with    static    stopped in the legaliser
+its two captures in two by two tiles                        after 31 minutes of placement
+constraints/toggle_pairs.tsv                      HeAP      no legal site for a toggle
+                                                            cell after 10,001 attempts
 none                                              HeAP      53.50 MHz estimate
 none                                              static    50.00 to 65.30 MHz
                                                             estimate (four seeds)
 ================================================  ========  ===========================
 
 The flow therefore places without regions. A floorplan that keeps the
-frame path compact remains open (README known issue 1).
+frame path compact remains open (README known issue 1), and so does a
+placement that holds each toggle beside its two capture flip-flops, which
+the skew rows of the crossing check ask for (README known issue 2).
