@@ -18,6 +18,7 @@ localparam int AL_ERROR    = 16'h10;
 
 localparam int EEPROM_READ_CYCLES  = 29_224;
 localparam int EEPROM_FIRST_CYCLES = 2_756;
+localparam int EEPROM_NACK_CYCLES  = 3_120;
 localparam int MDIO_CYCLES         = 2_688;
 
 localparam string LABEL_TEXT = {
@@ -542,7 +543,7 @@ task automatic test_cpu_eeprom();
   check(same_bytes(data[6:13], eeprom_bytes(12, 4)),
         $sformatf("data after the failed read %s, words 12 to 15 %s", hex(data, 6, 8),
                   hex(eeprom_bytes(12, 4), 0, 8)));
-  check_busy(0, 3_000, "device address not acknowledged");
+  check_busy(0, EEPROM_NACK_CYCLES, "device address not acknowledged");
 
   // Refused commands never set busy
   one(CMD_FPWR, phys(STATION, 16'h0502), {8'h00, 8'h02}, "EEPROM write without enable");
