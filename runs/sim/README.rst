@@ -194,3 +194,27 @@ each failed with their message, as they must.
 These runs have one terminal behind the reference. The register window of
 commit 7e47190 moved each PDI register access by one cycle and changed no
 frame-side timing of dc_unit, and the runs were not repeated on it.
+
+6 Full set, commits e15a905 and 1418cac
+=======================================
+
+``make sim-full SIM_JOBS=4`` ran the 88 runs of tests/cases/top/full.lst on a
+clean clone of commit e15a905, the first run of the whole set since 27eec53.
+85 passed and three failed with the same cause::
+
+  FAIL cpu_esm seed 41: ... (identity words 8 to 11 by the master: result #3)
+    at port 3: byte 27 is 00, expected 81
+
+The master model read the EEPROM result after a fixed 286 us, and the
+52-cycle segments of commit a65edad make a read last 292 us, so it read
+before the EEPROM master had finished. cpu_eeprom seed 45 and
+cpu_core_reset seed 47 failed the same way, and cpu_eeprom also checked the
+old busy length of an unacknowledged device address. Commits 65262ad and
+1418cac derive the wait and the length from specification 4.10. On commit
+1418cac all 88 runs passed. delay_repeat gave the same means as record 4,
+a spread of 9.91 ns processing and 6.11 ns forwarding over 32 power-ups and
+link-ups.
+
+The register window, the port B check and the frame-side write entry
+registers of commits 7e47190, 9bee669 and db4ddc5 are in both runs. The DC
+tracking runs of record 5 were not repeated on them.
