@@ -201,9 +201,11 @@ bench of tb/unit. The findings are listed in the following table.
        drift compare takes the compare frame at its RX edge. One link is
        within 20 ns (19 ns static, 16 ns moving); two links give 24 and 26
        ns.
-     - open for two or more links; the three-terminal bench is not built
+     - met one link behind (tracking runs 5 to 17 ns); two links behind
+       within 20 ns in 16 of 17 line runs, 21.14 ns in one (runs/sim 7)
      - make dc-cases (budget model with its link count, half-cycle sweeps,
-       compare source); tb/top dc_track_* for one link
+       compare source); tb/top dc_track_* for one link; make sim-line
+       (tb/line, three terminals) for two
    * - S4
      - The overflow clear erases overflows the master never sees, because the
        clear bit stays set over several records.
@@ -280,4 +282,8 @@ within 20 ns, with a master that follows interface 6.1, and two links at 24
 and 26 ns (S3). The top-level tracking runs of the built design, one link
 behind the reference, settled within 20 ns at +100 ppm (14 ns), -100 ppm
 (17 ns) and 0, 40 and 80 ppm relative (5, 7 and 9 ns) on commit f8717b5
-(runs/sim record 5). Two or more links are not shown within 20 ns.
+(runs/sim record 5). Two links behind, the line testbench of three
+terminals stayed within 20 ns in 16 of 17 runs, and one run with moving
+phases reached 21.14 ns, because the master's mean of 16 latch telegrams
+sent back to back keeps up to about 15 ns of the waits of the terminal in
+between (runs/sim record 7).

@@ -562,7 +562,11 @@ doc/specification.rst 11.7:
 3. Compute each link delay by the standard method and subtract
    ((w(A,p) + x(A,p)) - (w(B,0) + x(B,0))) / 2 from it, where A is the
    upstream slave, p the port of A towards B, w the reported wait and x the
-   reported TX phase.
+   reported TX phase. The standard method needs the processing and
+   forwarding delays of doc/specification.rst 10.2, which differ by 120 ns,
+   wherever a terminal forwards the returning frame without its processing
+   unit; without that difference the link behind such a terminal is off by
+   60 ns.
 4. Repeat steps 1 to 3 at least 16 times, take the mean of each link delay
    and the mean w(B,0) of each terminal.
 5. Compute the offset from the propagation delay as usual, write the
@@ -580,8 +584,10 @@ reference clock steers that terminal's loop towards the master.
 
 With steps 1 to 5 the budget of doc/specification.rst 11.7 gives 19 ns with
 static phases and 16 ns with moving phases one link behind the reference,
-and 24 and 26 ns two links behind. The 20 ns target is therefore met only
-one link behind the reference. A master that writes the plain propagation
+and 24 and 26 ns two links behind. The 20 ns target is therefore promised
+only one link behind the reference. The testbench of three terminals in a
+line (tb/line) stayed within 20 ns two links behind in 16 of 17 runs, and
+one run with moving phases reached 21.14 ns (runs/sim record 7). A master that writes the plain propagation
 delay in step 5 leaves the mean wait, about 20 ns, as a static error.
 
 6.2 Encoder events

@@ -218,3 +218,48 @@ link-ups.
 The register window, the port B check and the frame-side write entry
 registers of commits 7e47190, 9bee669 and db4ddc5 are in both runs. The DC
 tracking runs of record 5 were not repeated on them.
+
+7 Three terminals in a line
+===========================
+
+tb/line holds three instances of the device in a line, each with its own
+oscillator, with the first as the reference clock and the master following
+doc/interface.rst 6.1 (tb/line/README.rst). Its runs were built twice: seeds
+31 to 46 on the RTL of commit d751e23 with an earlier form of the reset
+copies in floe_esc_top, and seeds 51 to 56 and a repeat of ``make
+sim-line`` on the RTL of commit db4ddc5, which the last commit keeps. A run
+fails when the system time of B (one link behind) or C (two links behind)
+lies more than 20 ns from A at any SYNC0 of its check window. The results
+are given in the following table.
+
+=================  =====================  ==============  ==============  ======
+Case               Seeds                  B worst         C worst         Failed
+=================  =====================  ==============  ==============  ======
+static, 0 ppm      31, 41 to 46           0.20 to 2.37    0.21 to 4.08    0
+moving, 40 ppm     32, 36, 51, 52, 54,    8.14 to 10.99   10.02 to 21.14  1
+                   55
+moving, 43 ppm     34, 37, 53, 56         7.36 to 10.93   9.40 to 16.19   0
+=================  =====================  ==============  ==============  ======
+
+Seed 54 of the moving case failed::
+
+  LINERESULT moving C k=2 settled=54.349 ms worst=21.14 ns over=14 of 41
+    budget=26 ns within limit=20 ns
+  FAIL line_moving: C (k = 2): system time within 20 ns of A at every SYNC0
+    from 25 ms (worst 21.14 ns)
+
+The mean error of C depends on the seed, from -11.4 to +15.6 ns with moving
+phases, because the 16 latch telegrams follow one another about 30 us apart
+and cover only about half a slot at 40 ppm, so the mean wait of B that the
+delay of C keeps is off by up to about 15 ns. Specification 11.7 counts
+about 3 ns for it. Around its mean the error swings by up to 8 ns, since the
+phase term of the loop corrects nothing below 8 ns. Every run lies within
+the budget of 11.7, 19 and 24 ns static and 16 and 26 ns moving for one
+and two links. The self-test run with the expected time moved by 30 ns
+failed, as it must.
+
+Not run: a reference at plus or minus 100 ppm in the line, asymmetric link
+delays and a latch average spread over a whole slot. The line runs are not
+in CI, because their build alone takes 3.5 to 6 minutes. After ``make
+line-build`` the failing run is repeated with ``bash tb/line/run_line.sh
+pass build/line/obj/Vtb_line OUT +case=moving +seed=54``.
