@@ -631,10 +631,77 @@ estimates of seeds 1 to 4 routed 1.20 to 1.38 times faster.
 ---------------
 
 The SDF of run I was not simulated. The crossing misses above are listed
-in README known issue 3 and were not fixed before run J.
+in README known issue 2.
 
 7.4 What follows
 ----------------
 
-Run J adds the registered port B check of commit 9bee669, which takes the
-word register out of the SyncManager compares.
+Commit 9bee669 registers the port B check on entry to sm_bank, which takes
+the word register out of the SyncManager compares, and commit db4ddc5
+registers the frame-side register writes on entry to esc_regs and dc_unit.
+Runs J to L follow in section 8.
+
+8 Runs J, K and L, the port B check and the frame-side writes
+=============================================================
+
+Run J (commit 7a760f8, with the registered port B check) was stopped during
+placement when the frame-side write entry registers came in. Run K ran
+``PNR_TIMEOUT=10800 make full SEEDS="1 2 3 4"`` on a clean clone of commit
+db4ddc5, which carries both. Synthesis gave 41,585 LUT4, 5,429 CCU2C and
+34,491 TRELLIS_FF, packed into 55,159 LUT cells (66%). Run L placed the
+netlist of commit f23e041, the same RTL, with the toggle regions of
+constraints/toggle_pairs.tsv on seeds 1 and 2.
+
+8.1 Result
+----------
+
+The figures of run K are given in the following table. Seed 2 was still
+routing when this record was written, at 08:31 with 12,842 arcs left after
+8,492 s, and its placement estimate was 57.24 MHz.
+
+=====  =========  ========  ==========  ====  ========================  ==========
+Seed   clk_core   clk_cpu   PHY clocks  Hold  clk_core endpoints        Crossing
+                                              failing, worst slack      rows
+=====  =========  ========  ==========  ====  ========================  ==========
+1      75.68 MHz  63.33     265.96+     pass  350, -3.214 ns            84 of 85
+2      routing    -         -           -     -                         -
+3      80.40 MHz  65.16     277.32+     pass  283, -2.438 ns            83 of 85
+4      72.94 MHz  60.09     316.36+     pass  197, -3.709 ns            83 of 85
+=====  =========  ========  ==========  ====  ========================  ==========
+
+The committed seed gained 6.57 MHz over run I and seed 4 lost 4.95 MHz, so
+the frame-side write entry registers, which raised the placement estimate
+of seed 1 from 50.0 to 62.9 MHz, left the routed figures within the spread
+of the seeds. The worst paths now start at the entry register of the port B
+check inside sm_bank and run through the range compares of a SyncManager,
+eleven levels, or lie inside the elastic buffer read of port 3::
+
+  seed 3  syncmanagers.pb_addr_in -> g_sm[4].u_sm.pb_inside ...  12.44 ns
+  seed 1  ports[3].port.tx.tx_busy -> ports[3].port.rx.buffer ... 13.21 ns
+
+The entry register took the route from pb_mux off these paths, but the
+compare itself, a carry chain and the byte logic of every SyncManager,
+does not fit 10 ns where the sixteen SyncManagers spread over the die.
+The crossing check failed core_in_reset on every seed (5.355 to 5.584 ns
+against 5.0 ns) and the p0_tx_half skew on seeds 3 and 4 (0.820 and 0.851
+ns against 0.5 ns). Seed 1 passed every skew row.
+
+Run L did not place. The static placer stayed in its strict legaliser for
+31 minutes and was stopped, and with ``PNR_PLACER=heap`` HeAP gave up on
+both seeds with no legal site for a toggle cell of port 1 after 10,001
+attempts.
+
+8.2 Not checked
+---------------
+
+The SDF of run K was not simulated, and the toggle routes of run K were not
+taken into specification 10.2, which keeps those of run I.
+
+8.3 What follows
+----------------
+
+The port B compare has to be split into a word compare and a byte stage
+with a register between them. Each check then sees the configuration of two
+cycles, so a check that meets a configuration change needs a rule of its
+own. The elastic buffer read of port 3 needs its cells kept together, which
+the region trials did not achieve.

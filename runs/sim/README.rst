@@ -263,3 +263,15 @@ delays and a latch average spread over a whole slot. The line runs are not
 in CI, because their build alone takes 3.5 to 6 minutes. After ``make
 line-build`` the failing run is repeated with ``bash tb/line/run_line.sh
 pass build/line/obj/Vtb_line OUT +case=moving +seed=54``.
+
+8 Distributed clock tracking, commit ccd1919
+============================================
+
+The five tracking runs of record 5 were repeated on a clean clone of commit
+ccd1919, which carries the register window, the registered port B check and
+the frame-side write entry registers, with ``make sim-dc-track
+DC_TRACK_JOBS=5 DC_TRACK_TIMEOUT=10000``. Every run passed with the same
+figures as record 5: +100 ppm 14 ns after 52 ms, -100 ppm 17 ns after 49
+ms, and 5, 7 and 9 ns at 0, 40 and 80 ppm relative. The long self-test runs
+that follow in the same target had not finished when this record was
+written.
