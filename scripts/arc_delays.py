@@ -3,8 +3,8 @@
 # Placed design and estimated arc delays, run inside nextpnr
 # ============================================================================
 
-# Run as --pre-route, because nextpnr skips every script hook when given
-# --no-route. Before routing getNetinfoRouteDelay returns the placer's own
+# Run as --pre-route without --no-route, because nextpnr skips its pre-route
+# hook when given --no-route. Before routing getNetinfoRouteDelay returns the placer's own
 # estimate of each arc. With ARC_DELAYS_STOP=1 nextpnr exits after the files
 # are written, which gives a placed report without routing. Errors are
 # written into the arc file instead of raised, so a failed snapshot is seen
