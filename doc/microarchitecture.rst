@@ -142,6 +142,9 @@ ev_fwd_err              out    pulse, valid frame with a marked FCS
 ev_rx_err               out    pulse, RX_ER seen inside a frame
 ev_lost_link            out    pulse, port_up fell
 ev_underrun             out    pulse, elastic buffer ran empty inside a frame
+rx_fcs_bad              out    pulse at the frame end before the elastic
+                               buffer, the frame has no correct FCS over
+                               whole bytes
 ======================  =====  =============================================
 
 3.2 port_ring
@@ -163,7 +166,11 @@ tx[4]                    out    streams to mii_port
 tx_load_phase[4]         in     from mii_port
 tx_ready[4], tx_busy[4]  in     from mii_port
 port_up[4]               in     from mii_port
+rx_sof[4], rx_fcs_bad[4] in     from mii_port, for the good frame of auto
+                                close
 loop_ctrl[4]             in     DL control bits, two per port
+loop_ctrl_write          in     pulse with the loop_ctrl value of a
+                                committed frame write of 0x0101
 port_open[4]             out    loop state for DL status
 epu_in                   out    stream into the processing unit
 epu_out                  in     stream out of the processing unit
@@ -702,8 +709,9 @@ head_time[39:0]
 pb_mux (rtl/pb) runs port B of pmem for its two clients, with the order,
 rounds and timing of 4.1. It connects to the port B check of sm_bank (3.4),
 to port B of pmem (3.5) and to the PDI ports of esc_regs and dc_unit. The
-acknowledge of client 1 also restarts the PDI watchdog in esc_regs, and one
-with a refused or parity-flagged byte counts in the PDI error counter. The
+acknowledge of client 1 also restarts the PDI watchdog in esc_regs, and an
+acknowledge of either client with a refused or parity-flagged byte counts in
+the PDI error counter. The
 ports are listed in the following table.
 
 ============================  =====  ===========================================

@@ -127,7 +127,6 @@ module epu
 
   typedef struct packed {
     logic       issue;
-    logic       frame_read;
     logic [1:0] slot;
     logic       is_reg;
     logic       bypass_en;
@@ -1065,6 +1064,7 @@ module epu
   logic [7:0]            in_cur, in_prev;
   logic [ACCESSES-1:0][7:0] read_data;
   logic [ACCESSES-1:0][7:0] write_data;
+  logic [ACCESSES-1:0]      write_bad;
   read_meta_t [5:0]      read_meta;
   logic                  err_parity;
   logic [1:0]            read_slot, write_slot;
@@ -1111,14 +1111,15 @@ module epu
         reg_rd_req              <= read_issue && cur_acc[read_slot].is_reg;
         reg_rd_addr             <= cur_acc[read_slot].addr[11:0];
         read_meta[0].issue      <= read_issue;
-        read_meta[0].frame_read <= cur_acc[read_slot].rd;
         read_meta[0].slot       <= read_slot;
         read_meta[0].is_reg     <= cur_acc[read_slot].is_reg;
         read_meta[0].bypass_en  <= cur_acc[read_slot].bypass_en;
         read_meta[0].bypass_sel <= cur_acc[read_slot].bypass_sel;
-      // Writes of the previous byte
+      // Writes of the previous byte. A partial write whose read had a
+      // parity error is not made, so the error stays in memory.
       end else begin
-        if (prev_acc[write_slot].valid && prev_acc[write_slot].wr) begin
+        if (prev_acc[write_slot].valid && prev_acc[write_slot].wr
+            && !(prev_acc[write_slot].partial && write_bad[write_slot])) begin
           a_req       <= 1'b1;
           a_we        <= 1'b1;
           a_addr      <= prev_acc[write_slot].addr;
@@ -1152,8 +1153,7 @@ module epu
           read_data[read_return.slot] <= write_data[read_return.bypass_sel];
         end else begin
           read_data[read_return.slot] <= a_rdata;
-          // A read made only for a read-modify-write does not check parity.
-          if (a_perr && read_return.frame_read) begin
+          if (a_perr) begin
             read_bad[read_return.slot] <= 1'b1;
             err_parity                 <= 1'b1;
           end
@@ -1172,9 +1172,11 @@ module epu
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_data <= '0;
+      write_bad  <= '0;
     end else if (byte_cycle >= 3'd1 && byte_cycle <= 3'd4) begin
       write_data[merge_slot] <= (read_data[merge_slot] & ~prev_acc[merge_slot].write_en)
                                 | (inserted & prev_acc[merge_slot].write_en);
+      write_bad[merge_slot]  <= read_bad[merge_slot];
     end
   end
 

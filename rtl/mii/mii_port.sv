@@ -41,7 +41,8 @@ module mii_port
   output logic        ev_fwd_err,
   output logic        ev_rx_err,
   output logic        ev_lost_link,
-  output logic        ev_underrun
+  output logic        ev_underrun,
+  output logic        rx_fcs_bad
 );
 
   // --------------------------------------------------------------------------
@@ -123,7 +124,8 @@ module mii_port
     .ev_crc_err    (ev_crc_err),
     .ev_fwd_err    (ev_fwd_err),
     .ev_rx_err     (ev_rx_err),
-    .ev_underrun   (ev_underrun)
+    .ev_underrun   (ev_underrun),
+    .fcs_bad       (rx_fcs_bad)
   );
 
   mii_tx tx (

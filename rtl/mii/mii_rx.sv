@@ -32,7 +32,8 @@ module mii_rx
   output logic        ev_crc_err,
   output logic        ev_fwd_err,
   output logic        ev_rx_err,
-  output logic        ev_underrun
+  output logic        ev_underrun,
+  output logic        fcs_bad
 );
 
   // --------------------------------------------------------------------------
@@ -277,10 +278,12 @@ module mii_rx
       ev_crc_err    <= 1'b0;
       ev_fwd_err    <= 1'b0;
       ev_rx_err     <= 1'b0;
+      fcs_bad       <= 1'b0;
     end else begin
       ev_crc_err <= 1'b0;
       ev_fwd_err <= 1'b0;
       ev_rx_err  <= rx_er_hit;
+      fcs_bad    <= 1'b0;
 
       if (frame_start) rx_fault <= nibble_fault;
       else if (nibble_fault) rx_fault <= 1'b1;
@@ -310,6 +313,7 @@ module mii_rx
         end else if (wr_in_frame) begin
           ev_crc_err <= counted && invalid;
           ev_fwd_err <= counted && fcs_marked && !invalid;
+          fcs_bad    <= !fcs_good;
         end
       end
     end

@@ -162,7 +162,15 @@ module mii_tx
           TX_IDLE: begin
             hold_en <= 1'b0;
             if (take_start && tx_in.cut) begin
-              tx_state <= TX_DRAIN;
+              // Cut on the first nibble: the tail alone, from the CRC
+              // register still at all ones
+              hold_en   <= 1'b1;
+              hold_data <= CRC32_INIT[3:0];
+              crc       <= CRC32_INIT;
+              fcs_shift <= {4'h0, CRC32_INIT[31:4]};
+              tail_left <= 4'd7;
+              odd       <= 1'b0;
+              tx_state  <= TX_TAIL;
             end else if (take_start) begin
               hold_en   <= 1'b1;
               hold_data <= tx_in.data;

@@ -33,6 +33,7 @@ module esc_regs
   // Configuration out
   output logic [15:0]       station_addr,
   output logic [31:0]       dl_control,
+  output logic              loop_ctrl_write,   // with the committed 0x0101
   output logic [15:0]       al_control,
   output logic [15:0]       quiet_time,
   output fmmu_cfg_t         fmmu_cfg [NUM_FMMU],
@@ -42,6 +43,7 @@ module esc_regs
 
   // Status in
   input  logic [NUM_PORTS-1:0] link_up,
+  input  logic [NUM_PORTS-1:0] port_up,
   input  logic [NUM_PORTS-1:0] port_open,
   input  logic [7:0]        sm_status [NUM_SM],
   input  logic [NUM_SM-1:0] sm_pdi_events,
@@ -362,6 +364,7 @@ module esc_regs
       station_addr    <= 16'h0000;
       station_alias   <= 16'h0000;
       dl_control      <= 32'h0000_0001;
+      loop_ctrl_write <= 1'b0;
       al_control      <= 16'h0000;
       ecat_event_mask <= 16'h0000;
       al_event_mask   <= 32'h00FF_FF0F;
@@ -376,6 +379,7 @@ module esc_regs
       if (pdi_writes(12'h013)) station_alias[15:8] <= pdi_byte(12'h013);
       `ESC_REG_BYTE(dl_control[7:0],      12'h100, 1'b0)
       `ESC_REG_BYTE(dl_control[15:8],     12'h101, 1'b0)
+      loop_ctrl_write <= commits(12'h101);
       `ESC_REG_BYTE(dl_control[23:16],    12'h102, 1'b0)
       `ESC_REG_BYTE(dl_control[31:24],    12'h103, 1'b0)
       `ESC_REG_BYTE(al_control[7:0],      12'h120, 1'b0)
@@ -603,7 +607,7 @@ module esc_regs
         eeprom_write_enable  <= 1'b0;
         eeprom_command       <= 3'd0;
         eeprom_command_error <= eeprom_done_error;
-        if (eeprom_command == 3'd1) eeprom_data <= eeprom_read_data;
+        if (eeprom_command == 3'd1 && !eeprom_done_error) eeprom_data <= eeprom_read_data;
       end
     end
   end
@@ -861,7 +865,6 @@ module esc_regs
   logic [15:0] ecat_event_request;
   logic [31:0] al_event_request;
 
-  // Communication per port follows link_up, because port_up is not an input
   always_comb begin
     dl_status      = '0;
     dl_status[0]   = !cpu_held && !pdi_expired;
@@ -869,32 +872,60 @@ module esc_regs
     dl_status[7:4] = link_up;
     for (int p = 0; p < NUM_PORTS; p++) begin
       dl_status[8 + 2*p] = !port_open[p];
-      dl_status[9 + 2*p] = link_up[p];
+      dl_status[9 + 2*p] = port_up[p];
     end
   end
 
-  // A frame read takes the register value two cycles after reg_rd_req. Its
-  // clear is staged from that cycle and dropped by any later set, so a
-  // change that the frame did not see is still signalled after the commit.
-  logic dl_status_set;
-  logic al_status_set;
-  logic dl_status_read;
-  logic al_status_read;
-  logic dl_status_clear;
-  logic al_status_clear;
+  // Staged clears of the status events
+  // A frame read takes a byte's value two cycles after reg_rd_req. From the
+  // frame's first read of the register, a change of a byte marks that byte
+  // stale until the frame reads it again, and the event is cleared at the
+  // commit only when no byte is stale. A read in the cycle of a change
+  // counts as taken before it.
+  logic [1:0] dl_status_set;
+  logic [1:0] al_status_set;
+  logic [1:0] dl_status_read;
+  logic [1:0] al_status_read;
+  logic       dl_status_taken;
+  logic       al_status_taken;
+  logic [1:0] dl_status_stale;
+  logic [1:0] al_status_stale;
+  logic       dl_status_clear;
+  logic       al_status_clear;
 
-  assign dl_status_set  = dl_status != dl_status_last;
-  assign al_status_set  = pdi_writes(12'h130) || pdi_writes(12'h131);
-  assign dl_status_read = read_valid[1] && read_addr[2][11:1] == 11'(12'h110 >> 1);
-  assign al_status_read = read_valid[1] && read_addr[2][11:1] == 11'(12'h130 >> 1);
+  assign dl_status_set[0] = dl_status[7:0]  != dl_status_last[7:0];
+  assign dl_status_set[1] = dl_status[15:8] != dl_status_last[15:8];
+  assign al_status_set[0] = pdi_writes(12'h130);
+  assign al_status_set[1] = pdi_writes(12'h131);
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      dl_status_read[b] = read_valid[1] && read_addr[2] == 12'h110 + 12'(b);
+      al_status_read[b] = read_valid[1] && read_addr[2] == 12'h130 + 12'(b);
+    end
+  end
+
+  assign dl_status_clear = dl_status_taken && dl_status_stale == 2'b00;
+  assign al_status_clear = al_status_taken && al_status_stale == 2'b00;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      dl_status_clear <= 1'b0;
-      al_status_clear <= 1'b0;
+      dl_status_taken <= 1'b0;
+      al_status_taken <= 1'b0;
+      dl_status_stale <= '0;
+      al_status_stale <= '0;
+    end else if (frame_end) begin
+      dl_status_taken <= 1'b0;
+      al_status_taken <= 1'b0;
+      dl_status_stale <= '0;
+      al_status_stale <= '0;
     end else begin
-      dl_status_clear <= !dl_status_set && (dl_status_read || (dl_status_clear && !frame_end));
-      al_status_clear <= !al_status_set && (al_status_read || (al_status_clear && !frame_end));
+      dl_status_taken <= dl_status_taken || dl_status_read != 2'b00;
+      al_status_taken <= al_status_taken || al_status_read != 2'b00;
+      dl_status_stale <= (dl_status_set & {2{dl_status_taken || dl_status_read != 2'b00}})
+                       | (dl_status_stale & ~dl_status_read);
+      al_status_stale <= (al_status_set & {2{al_status_taken || al_status_read != 2'b00}})
+                       | (al_status_stale & ~al_status_read);
     end
   end
 
@@ -910,10 +941,10 @@ module esc_regs
     end else begin
       dl_status_last <= dl_status;
 
-      if (dl_status_set)                  dl_status_event <= 1'b1;
+      if (dl_status_set != 2'b00)         dl_status_event <= 1'b1;
       else if (commit && dl_status_clear) dl_status_event <= 1'b0;
 
-      if (al_status_set)                  al_status_event <= 1'b1;
+      if (al_status_set != 2'b00)         al_status_event <= 1'b1;
       else if (commit && al_status_clear) al_status_event <= 1'b0;
 
       if (commits(12'h120) || commits(12'h121)) al_control_event <= 1'b1;

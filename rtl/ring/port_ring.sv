@@ -16,7 +16,10 @@ module port_ring
   input  logic [NUM_PORTS-1:0]  tx_ready,
   input  logic [NUM_PORTS-1:0]  tx_busy,
   input  logic [NUM_PORTS-1:0]  port_up,
+  input  logic [NUM_PORTS-1:0]  rx_sof,
+  input  logic [NUM_PORTS-1:0]  rx_fcs_bad,
   input  logic [7:0]            loop_ctrl,      // DL control 0x0101
+  input  logic                  loop_ctrl_write,
   output logic [NUM_PORTS-1:0]  port_open,
 
   output nibble_t               epu_in,
@@ -67,7 +70,6 @@ module port_ring
     end
   end
 
-  logic [NUM_PORTS-1:0] port_up_prev;
   logic [NUM_PORTS-1:0] good_frame;
   logic [NUM_NODES-1:0] sink_owned;
 
@@ -82,21 +84,19 @@ module port_ring
     end
   end
 
-  // Auto close keeps a port closed after a link loss until a frame without
-  // a cut has been received on it.
+  // Auto close holds a port closed while port_up is low and after it rises,
+  // until a good frame is received on it or the loop setting is written,
+  // whatever the setting was at the rise. loop_ctrl_write comes with the
+  // new loop_ctrl value.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      port_open    <= '0;
-      auto_closed  <= '0;
-      port_up_prev <= '0;
+      port_open   <= '0;
+      auto_closed <= '1;
     end else begin
-      port_up_prev <= port_up_q;
       for (int i = 0; i < NUM_PORTS; i++) begin
-        if (loop_ctrl[2*i +: 2] != LOOP_AUTO_CLOSE)
-          auto_closed[i] <= 1'b0;
-        else if (port_up_prev[i] && !port_up_q[i])
+        if (!port_up_q[i])
           auto_closed[i] <= 1'b1;
-        else if (good_frame[i])
+        else if (good_frame[i] || loop_ctrl_write)
           auto_closed[i] <= 1'b0;
 
         // A change takes effect only between frames at this TX
@@ -167,7 +167,11 @@ module port_ring
   logic [2:0] route [NUM_NODES];
   logic [NUM_NODES-1:0] in_frame;
   logic [NUM_NODES-1:0] cut_seen;
+  logic [NUM_NODES-1:0] fcs_bad_seen;
+  logic [NUM_NODES-1:0] fcs_bad_now;
   logic [NUM_NODES-1:0] release_sink;
+
+  assign fcs_bad_now = {1'b0, rx_fcs_bad};
 
   always_comb begin
     for (int j = 0; j < NUM_PORTS; j++) source[j] = rx[j];
@@ -212,6 +216,7 @@ module port_ring
       sink_owned   <= '0;
       release_sink <= '0;
       good_frame   <= '0;
+      fcs_bad_seen <= '0;
     end else begin
       for (int s = 0; s < NUM_NODES; s++) dest_prev[s] <= dest[s];
       epu_dest_history[0] <= dest[NODE_EPU];
@@ -222,6 +227,15 @@ module port_ring
       sink_owned   <= sink_owned & ~release_sink;
       release_sink <= '0;
       good_frame   <= '0;
+
+      // The FCS is checked where the frame enters the elastic buffer, so
+      // its result comes before the frame end leaves the buffer, and the
+      // next rx_sof comes after it because a legal gap is longer than the
+      // buffer's start delay.
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (rx_sof[p])           fcs_bad_seen[p] <= fcs_bad_now[p];
+        else if (fcs_bad_now[p]) fcs_bad_seen[p] <= 1'b1;
+      end
 
       for (int s = 0; s < NUM_NODES; s++) begin
         if (source[s].stb) begin
@@ -235,7 +249,8 @@ module port_ring
           end else begin
             frame_dest[s] <= NODE_NONE;
             if (route[s] != NODE_NONE) release_sink[route[s]] <= 1'b1;
-            if (s < NUM_PORTS && in_frame[s] && !cut_seen[s]) good_frame[s] <= 1'b1;
+            if (s < NUM_PORTS && in_frame[s] && !cut_seen[s] && !fcs_bad_seen[s] && !fcs_bad_now[s])
+              good_frame[s] <= 1'b1;
           end
         end
       end

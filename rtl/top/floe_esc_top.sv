@@ -223,6 +223,7 @@ module floe_esc_top
   logic [NUM_PORTS-1:0] ev_rx_err;
   logic [NUM_PORTS-1:0] ev_lost_link;
   logic [NUM_PORTS-1:0] ev_underrun;
+  logic [NUM_PORTS-1:0] rx_fcs_bad;
 
   for (genvar i = 0; i < NUM_PORTS; i++) begin : ports
     mii_port #(
@@ -255,7 +256,8 @@ module floe_esc_top
       .ev_fwd_err    (ev_fwd_err[i]),
       .ev_rx_err     (ev_rx_err[i]),
       .ev_lost_link  (ev_lost_link[i]),
-      .ev_underrun   (ev_underrun[i])
+      .ev_underrun   (ev_underrun[i]),
+      .rx_fcs_bad    (rx_fcs_bad[i])
     );
   end
 
@@ -266,6 +268,7 @@ module floe_esc_top
   nibble_t     epu_out;
   logic        port0_open;
   logic [31:0] dl_control;
+  logic        loop_ctrl_write;
 
   port_ring ring (
     .clk_core      (clk_core),
@@ -277,7 +280,10 @@ module floe_esc_top
     .tx_ready      (tx_ready),
     .tx_busy       (tx_busy),
     .port_up       (port_up),
+    .rx_sof        (rx_sof),
+    .rx_fcs_bad    (rx_fcs_bad),
     .loop_ctrl     (dl_control[15:8]),
+    .loop_ctrl_write (loop_ctrl_write),
     .port_open     (port_open),
     .epu_in        (epu_in),
     .epu_out       (epu_out),
@@ -541,12 +547,13 @@ module floe_esc_top
   logic        mdio_out;
   logic        mdio_in;
 
-  // The PDI error counter takes every PDI bridge access with a refused byte
-  // and every port B parity error. pb_mux acknowledges one access at a time.
+  // The PDI error counter takes every port B access, by io_engine or the
+  // PDI bridge, with a refused byte or a parity error. pb_mux acknowledges
+  // one access at a time.
   logic pdi_error;
 
   assign pdi_error = (client_ack[1] && (|client_refused[1] || |client_perr[1]))
-                  || (client_ack[0] && |client_perr[0]);
+                  || (client_ack[0] && (|client_refused[0] || |client_perr[0]));
 
   // An elastic buffer underrun is counted as an RX error of its port.
   esc_regs registers (
@@ -571,6 +578,7 @@ module floe_esc_top
     .pdi_rdata       (regs_pdi_rdata),
     .station_addr    (station_addr),
     .dl_control      (dl_control),
+    .loop_ctrl_write (loop_ctrl_write),
     .al_control      (al_control),
     .quiet_time      (quiet_time),
     .fmmu_cfg        (fmmu_cfg),
@@ -578,6 +586,7 @@ module floe_esc_top
     .irq_word        (irq_word),
     .cpu_reset_req   (cpu_reset_req),
     .link_up         (link_up),
+    .port_up         (port_up),
     .port_open       (port_open),
     .sm_status       (sm_status),
     .sm_pdi_events   (sm_pdi_events),

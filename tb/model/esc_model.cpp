@@ -527,7 +527,8 @@ void Model::set_port_up(int port, bool up) {
     count(uint16_t(0x0310 + port));
     auto_closed_[port] = true;
   }
-  if (!up_[port] && up && ((reg[0x0101] >> (2 * port)) & 3) != 1) auto_closed_[port] = false;
+  // auto close holds a port closed from every rise until a good frame or a write of 1
+  if (!up_[port] && up) auto_closed_[port] = true;
   up_[port] = up;
   link_[port] = up;
   track_dl_status();

@@ -245,7 +245,10 @@ module tb_xcheck #(
     .tx_ready      ({NUM_PORTS{1'b1}}),
     .tx_busy       ({NUM_PORTS{1'b0}}),
     .port_up       ({NUM_PORTS{1'b0}}),
+    .rx_sof        ({NUM_PORTS{1'b0}}),
+    .rx_fcs_bad    ({NUM_PORTS{1'b0}}),
     .loop_ctrl     (8'h00),
+    .loop_ctrl_write (1'b0),
     .port_open     (ring_port_open),
     .epu_in        (ring_epu_in),
     .epu_out       (NIBBLE_IDLE),
@@ -254,7 +257,7 @@ module tb_xcheck #(
 
   reg  [1:0] core_phase = 2'd0;
   wire       rx_running, rx_sof, rx_sof_early;
-  wire       rx_crc_err, rx_fwd_err, rx_err, rx_underrun;
+  wire       rx_crc_err, rx_fwd_err, rx_err, rx_underrun, rx_fcs_bad;
   nibble_t   rx_nibble;
 
   always @(posedge clk_core) core_phase <= core_phase + 2'd1;
@@ -277,7 +280,8 @@ module tb_xcheck #(
     .ev_crc_err    (rx_crc_err),
     .ev_fwd_err    (rx_fwd_err),
     .ev_rx_err     (rx_err),
-    .ev_underrun   (rx_underrun)
+    .ev_underrun   (rx_underrun),
+    .fcs_bad       (rx_fcs_bad)
   );
 
   wire        sii_busy, sii_done, sii_error, sii_scl_oe, sii_sda_oe;
@@ -536,7 +540,7 @@ module tb_xcheck #(
                   ring_read_phase[3]});
       sample(24, {63'd0, rx_running});
       sample(25, {57'd0, rx_nibble});
-      sample(26, {58'd0, rx_sof, rx_sof_early, rx_crc_err, rx_fwd_err, rx_err, rx_underrun});
+      sample(26, {57'd0, rx_sof, rx_sof_early, rx_crc_err, rx_fwd_err, rx_err, rx_underrun, rx_fcs_bad});
       sample(27, {61'd0, sii_busy, sii_done, sii_error});
       sample(28, {63'd0, sii_scl_oe});
       sample(29, {63'd0, sii_sda_oe});

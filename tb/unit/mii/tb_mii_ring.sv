@@ -63,8 +63,9 @@ module tb_mii_ring;
   logic [1:0] rx_read_phase [NUM_PORTS];
   logic [1:0] tx_load_phase [NUM_PORTS];
   logic [3:0] rx_sof, tx_ready, tx_busy, port_up, link_up, port_open;
-  logic [3:0] ev_crc_err, ev_rx_err, ev_lost_link, ev_underrun;
+  logic [3:0] ev_crc_err, ev_rx_err, ev_lost_link, ev_underrun, rx_fcs_bad;
   logic [7:0] loop_ctrl = 8'h00;
+  logic       loop_ctrl_write = 1'b0;
   nibble_t    epu_in, epu_out;
   logic       port0_open;
 
@@ -79,14 +80,14 @@ module tb_mii_ring;
       .tx_in(tx_stream[p]), .tx_load_phase(tx_load_phase[p]), .tx_ready(tx_ready[p]),
       .tx_busy(tx_busy[p]), .port_up(port_up[p]), .link_up(link_up[p]),
       .ev_crc_err(ev_crc_err[p]), .ev_rx_err(ev_rx_err[p]), .ev_lost_link(ev_lost_link[p]),
-      .ev_underrun(ev_underrun[p])
+      .ev_underrun(ev_underrun[p]), .rx_fcs_bad(rx_fcs_bad[p])
     );
   end
 
   port_ring u_ring (
     .clk_core(clk), .rst_core_n(rst_n),
     .rx(rx_stream), .rx_read_phase, .tx(tx_stream), .tx_load_phase,
-    .tx_ready, .tx_busy, .port_up, .loop_ctrl, .port_open,
+    .tx_ready, .tx_busy, .port_up, .rx_sof, .rx_fcs_bad, .loop_ctrl, .loop_ctrl_write, .port_open,
     .epu_in, .epu_out, .port0_open
   );
 

@@ -35,7 +35,7 @@ module tb_esc_regs;
   sm_cfg_t     sm_cfg [NUM_SM];
   logic        cpu_reset_req;
 
-  logic [NUM_PORTS-1:0] link_up = '0, port_open = '0;
+  logic [NUM_PORTS-1:0] link_up = '0, port_up = '0, port_open = '0;
   logic [7:0]           sm_status [NUM_SM];
   logic [NUM_SM-1:0]    sm_pdi_events = '0, sm_ecat_events = '0;
   logic [NUM_PORTS-1:0] ev_crc_err = '0, ev_rx_err = '0, ev_fwd_err = '0, ev_lost_link = '0;
@@ -52,7 +52,7 @@ module tb_esc_regs;
     .reg_wr_en, .reg_wr_addr, .reg_wr_data, .frame_end_good, .frame_end_bad,
     .pdi_req, .pdi_we, .pdi_addr, .pdi_be, .pdi_wdata, .pdi_ack, .pdi_hit, .pdi_rdata,
     .station_addr, .dl_control, .al_control, .quiet_time, .fmmu_cfg, .sm_cfg, .irq_word, .cpu_reset_req,
-    .link_up, .port_open, .sm_status, .sm_pdi_events, .sm_ecat_events,
+    .link_up, .port_up, .port_open, .sm_status, .sm_pdi_events, .sm_ecat_events,
     .ev_crc_err, .ev_rx_err, .ev_fwd_err, .ev_lost_link, .ev_epu_err, .ev_pdi_err,
     .pd_write_done, .wdog_pd_expired, .led_run, .led_err,
     .latch_event(1'b0), .sync0_event(1'b0), .sync1_event(1'b0), .cpu_in_reset(1'b0), .pdi_access(pdi_req),
@@ -603,15 +603,18 @@ module tb_esc_regs;
 
     // DL status link and loop bits
     link_up   = 4'b1010;
+    port_up   = 4'b0010;
     port_open = 4'b0011;
     repeat (4) @(negedge clk);
     frame_read(12'h110, hit, data);
     check_eq("dl_status_link_bits", data[7:4], 4'b1010);
     frame_read(12'h111, hit, data);
     check_eq("dl_status_loop_bits", {data[6], data[4], data[2], data[0]}, 4'b1100);
+    check_eq("dl_status_communication_bits", {data[7], data[5], data[3], data[1]}, 4'b0010);
     frame_read(12'h210, hit, data);
     check_eq("dl_status_event_on_change", data[2], 1);
     link_up   = '0;
+    port_up   = '0;
     port_open = '0;
   endtask
 

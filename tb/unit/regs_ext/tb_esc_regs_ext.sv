@@ -40,7 +40,7 @@ module tb_esc_regs_ext;
   sm_cfg_t     sm_cfg [NUM_SM];
   logic        cpu_reset_req;
 
-  logic [NUM_PORTS-1:0] link_up = '0, port_open = '0;
+  logic [NUM_PORTS-1:0] link_up = '0, port_up = '0, port_open = '0;
   logic [7:0]           sm_status [NUM_SM];
   logic [NUM_SM-1:0]    sm_pdi_events = '0, sm_ecat_events = '0;
   logic [NUM_PORTS-1:0] no_port_events = '0;
@@ -65,7 +65,7 @@ module tb_esc_regs_ext;
     .reg_wr_en, .reg_wr_addr, .reg_wr_data, .frame_end_good, .frame_end_bad,
     .pdi_req, .pdi_we, .pdi_addr, .pdi_be, .pdi_wdata, .pdi_ack, .pdi_hit, .pdi_rdata,
     .station_addr, .dl_control, .al_control, .quiet_time, .fmmu_cfg, .sm_cfg, .irq_word, .cpu_reset_req,
-    .link_up, .port_open, .sm_status, .sm_pdi_events, .sm_ecat_events,
+    .link_up, .port_up, .port_open, .sm_status, .sm_pdi_events, .sm_ecat_events,
     .ev_crc_err(no_port_events), .ev_rx_err(no_port_events), .ev_fwd_err(no_port_events),
     .ev_lost_link(no_port_events), .ev_epu_err(1'b0), .ev_pdi_err(1'b0),
     .latch_event, .sync0_event, .sync1_event, .cpu_in_reset, .pdi_access,

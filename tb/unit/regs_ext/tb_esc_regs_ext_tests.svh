@@ -1168,16 +1168,27 @@
       end
     end
 
-    // Two reads in one frame: the later one decides
+    // Two reads of one byte in one frame: the later one decides
     pdi_write(12'h130, 2, 32'h0002);
     frame_read(12'h130, read_value);
-    pdi_write(12'h130, 2, 32'h0004);
+    pdi_write(12'h130, 1, 32'h0004);
     cycles(4);
     frame_read(12'h130, read_value);
     cycles(4);
     frame_end(1'b1);
     l4_event(events);
     check_eq("l4_al_status_second_read_sees_write_clears", events[3], 1'b0);
+
+    // A write of the byte that the frame did not read again is kept
+    frame_read(12'h130, read_value);
+    pdi_write(12'h130, 2, 32'h0002);
+    cycles(4);
+    frame_read(12'h130, read_value);
+    cycles(4);
+    frame_end(1'b1);
+    l4_event(events);
+    check_eq("l4_al_status_unread_byte_written_kept", events[3], 1'b1);
+    l4_clear(12'h130);
     frame_read(12'h130, read_value);
     frame_read(12'h130, read_value);
     pdi_write(12'h130, 2, 32'h0002);
