@@ -687,5 +687,7 @@ endtask
 `include "tb_tests_dc.svh"
 `include "tb_tests_io.svh"
 `include "tb_tests_cpu.svh"
+`include "tb_tests_ports.svh"
+`include "tb_tests_regs.svh"
 
 `undef TB_TEST
