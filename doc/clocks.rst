@@ -349,10 +349,10 @@ differences in clock arrival and clock-to-output between the I/O cell and the
 toggle flip-flop.
 
 The toggle bound follows from the delay budget of doc/specification.rst
-10.2. Its first row, RX edge to nibble captured, is 25 to 35 ns, which is the
-20 to 30 ns of the synchronizer plus 5 ns for RX_CLK insertion, the
-clock-to-output of rx_tog and its route. The toggle bound of 3 ns takes its
-share of those 5 ns. The data bound of 3 ns keeps rx_cap beside the I/O
+10.2. Its first two rows, RX edge to nibble captured, give 20 to 30 ns with
+zero routing delay. The routed delay adds about 5 ns for RX_CLK insertion,
+the clock-to-output of rx_tog and its route, and the toggle bound of 3 ns
+takes its share of those 5 ns. The data bound of 3 ns keeps rx_cap beside the I/O
 cells, so that the skew bound can be met with the synchronizer placed beside
 rx_cap.
 

@@ -129,7 +129,10 @@ reset_n           in     0 resets clk_core and clk_cpu,       not applicable
                          asynchronous, internal pull-up
 led_link_act[P]   out    1 while port P is up, 0 for about    0
                          42 ms of every 84 ms while frames
-                         are received at port P
+                         are received at port P. How long
+                         after a frame the port counts as
+                         receiving, and where the period
+                         starts, are free.
 led_run           out    RUN indication from AL status: off   0
                          in INIT, blinking in PRE-OP, single
                          flash in SAFE-OP, on in OP
@@ -191,7 +194,10 @@ Access                                    Takes effect
 ========================================  ====================================================
 frame write to a register                 at the commit, all bytes together, dropped when the
                                           frame ends otherwise
-frame read side effect (event clear)      at the commit, dropped when the frame ends otherwise
+frame read side effect (event clear)      at the commit, dropped when the frame ends otherwise,
+                                          except the SyncManager events below
+frame first-byte access to a SyncManager  its event clear (doc/specification.rst 6.5) in the
+                                          cycle of the grant, kept when the frame ends bad
 frame write to plain memory               in its port A write slot, in byte order, and kept
                                           when the frame later proves bad
 frame SyncManager completion              at the commit, dropped when the frame ends otherwise
@@ -397,6 +403,11 @@ and 5.3).
      - the bit takes the value of the highest-numbered FMMU that reads it
        through an allowed access without a parity error, or keeps the input
        value when there is none
+   * - a partial write reaches a physical byte whose read shows a parity
+       error
+     - the byte is not written, the datagram is not counted, and the
+       processing unit error counter counts once for it
+       (doc/specification.rst 7.2)
    * - a frame commit changes an FMMU
      - datagrams already started keep the old mapping
 
@@ -435,7 +446,8 @@ and follows 5.1.
    * - PDI writes AL status after a frame has read AL status and before that
        frame's commit
      - the AL status event is set by the write and stays set after the
-       commit, because the frame did not see the change (6.5)
+       commit, because the frame did not see the change, unless a later
+       read of the written byte in the same frame takes the new value (6.5)
    * - writes to 0x0041 from both sides
      - one sequence in the order in which the writes take effect. A write of
        any other value by either side restarts it.
@@ -538,6 +550,10 @@ where requests meet are given in the following table.
      - restarted by PDI bridge accesses only
    * - parity error on an io_engine read
      - the record is skipped and the PDI error counter counts
+   * - an io_engine access with a refused byte
+     - the byte reads 0 or is not written, the job goes on as
+       doc/specification.rst 12.4 gives, and the PDI error counter counts
+       once for the access
 
 6 Conditions on the Master
 ==========================
@@ -706,14 +722,16 @@ destroyed frame can then circulate for ever.
 6.5 Status events
 -----------------
 
-A frame read clears the AL status or DL status event at its commit, and only
-when no change reached the register after the read took its value
-(doc/specification.rst 4.7). A change that the frame did not see keeps the
-event set, so the IRQ field of later frames still shows it where the ECAT
-event mask allows (5.4). A DL status change
-in the very cycle of the read both shows in the data and keeps the event,
-so the master can see one event more than there were changes, but never one
-fewer.
+A frame read of AL status (0x0130 to 0x0131) or DL status (0x0110 to
+0x0111) clears its event at the frame's commit only when every byte of the
+register that changed after the frame's first read of the register was read
+again by the frame after its last change (doc/specification.rst 4.7). When
+one frame reads a byte twice, the later read decides. A change that the
+frame did not see therefore keeps the event set, so the IRQ field of later
+frames still shows it where the ECAT event mask allows (5.4). A DL status
+change in the very cycle of a read both shows in the data and keeps the
+event, so the master can see one event more than there were changes, but
+never one fewer.
 
 The DC latch, SYNC0 and SYNC1 bits (ECAT event bit 0, AL event bits 1 to 3)
 follow the status of the distributed clock unit and are cleared through its

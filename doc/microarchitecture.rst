@@ -166,8 +166,9 @@ tx[4]                    out    streams to mii_port
 tx_load_phase[4]         in     from mii_port
 tx_ready[4], tx_busy[4]  in     from mii_port
 port_up[4]               in     from mii_port
-rx_sof[4], rx_fcs_bad[4] in     from mii_port, for the good frame of auto
-                                close
+rx_sof[4]                in     from mii_port
+rx_fcs_bad[4]            in     from mii_port, with rx_sof for the good
+                                frame of auto close
 loop_ctrl[4]             in     DL control bits, two per port
 loop_ctrl_write          in     pulse with the loop_ctrl value of a
                                 committed frame write of 0x0101

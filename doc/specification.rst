@@ -159,7 +159,8 @@ but the frame ends with a bad FCS, so its register writes and SyncManager
 completions are discarded (4.1, 6.4).
 
 A datagram whose header is ended by the frame end before byte 7 is never
-checked, and 2.6 gives what is sent for it.
+checked, and 2.6 gives what is sent for it. The first datagram of a frame
+that is destroyed as circulating (8.5) is not checked either.
 
 2.4 Regenerated FCS and frame length
 ------------------------------------
@@ -189,7 +190,9 @@ N = P + 4, input FCS bad            frame with the regenerated FCS whose last
 N < P + 4 (truncated)               input bytes up to the frame end, then a
                                     cut tail raised on the frame-end marker
 N > P + 4 (long for its headers)    bytes 0 to P+3 with the regenerated FCS,
-                                    then a cut at byte P+4
+                                    then a cut at byte P+4. The FCS is
+                                    marked as for N = P + 4 when the input
+                                    bytes P to P+3 are not a correct FCS.
 odd nibble count                    as truncated, the transmitter completes
                                     the open byte with a zero nibble first
 ==================================  ===========================================
@@ -218,8 +221,20 @@ A frame that reaches the processing unit without a valid preamble is also
 handled by DL control bit 0. The preamble is valid when every nibble before
 the first 0xD nibble is 0x5 and the 0xD nibble is among the first 16
 nibbles. With bit 0 at 1 such a frame is cut at the first nibble that breaks
-the rule, and with bit 0 at 0 it passes unchanged. The receiving port counts
-it as an invalid frame (9.1).
+the rule, and with bit 0 at 0 it passes unchanged. A preamble whose first 16
+nibbles are 0x5 is cut at its 17th nibble, so 16 nibbles 0x5 followed by 0xD
+are cut at the 0xD. The receiving port counts the frame as an invalid frame
+(9.1).
+
+The type of a frame is complete with the high nibble of byte T+3. A frame
+that ends before that nibble is also handled by DL control bit 0, because its
+type is never known. With bit 0 at 0 it passes unchanged and without a tail,
+and with bit 0 at 1 it is cut on its frame-end marker. This covers a frame
+that ends inside its Ethernet header or EtherCAT header, a frame of preamble
+and SFD alone and a frame that ends inside a preamble that is still valid.
+The receiving port counts such a frame once as an invalid frame (9.2), and
+the next port counts it again whether it arrives unchanged or cut. The
+processing unit error counter does not count it.
 
 Forwarded frames are never decoded. They pass from RX to TX nibble for
 nibble, EtherCAT or not.
@@ -236,8 +251,10 @@ with a zero nibble and sends the one's complement of the correct FCS of the
 bytes after the SFD sent so far, then drops TX_EN. The rest of the input
 frame is ignored up to its end. A cut raised before the SFD was sent covers
 no bytes, so the tail is 0xFFFFFFFF and no nibble is added. A cut on the
-frame-end marker appends the tail after the last nibble of the frame. The
-cut positions used by this specification are listed in the following table.
+first nibble of a frame, as RX_ER on that nibble gives, therefore sends the
+eight tail nibbles 0xF alone. A cut on the frame-end marker appends the tail
+after the last nibble of the frame. The cut positions used by this
+specification are listed in the following table.
 
 ===========================================  ==================================
 Reason                                       Cut position
@@ -250,7 +267,8 @@ circulating frame destroyed (8.5)            byte 8 of the first datagram
                                              header
 frame longer than its headers                byte P+4
 truncated frame or odd nibble count          frame-end marker
-no byte after the SFD                        frame-end marker
+type never known (2.5), DL control bit 0     frame-end marker
+at 1
 RX_ER inside a frame (9.2)                   the nibble received with RX_ER
 frame reaching 1523 bytes (9.2)              byte 1522
 elastic buffer empty or full (9.2)           the nibble not delivered
@@ -267,15 +285,18 @@ arrived, the C bit (8.5) and the chain check (2.3) act as for a whole
 header. No memory, register or SyncManager access of that datagram is made,
 and its WKC is never reached.
 
-A frame can end with no byte after the SFD, because it holds only the
-preamble and SFD or because it ends inside a preamble that is still valid
-(2.5). The processing unit passes the nibbles it received and raises cut on
-the frame-end marker whatever DL control bit 0, because the type of such a
-frame is never known. The tail is 0xFFFFFFFF in both cases, since the FCS of
-no bytes is 0x00000000 and a cut before the SFD adds nothing else. The
-processing unit error counter does not count such a frame, and the
-receiving port counts it once as an invalid frame (9.2). A forwarded frame
-of this kind passes as received and gets no tail.
+A frame with no byte after the SFD, because it holds only the preamble and
+SFD or because it ends inside a preamble that is still valid, is cut on its
+frame-end marker only with DL control bit 0 at 1 (2.5). Its tail is then
+0xFFFFFFFF, since the FCS of no bytes is 0x00000000 and a cut before the SFD
+adds nothing else. A forwarded frame with no byte after the SFD passes as
+received and gets no tail.
+
+A cut on the high nibble of a byte, as RX_ER can give, comes after the low
+nibble of that byte has left the processing unit. The transmitter sends that
+nibble and then the zero nibble that completes the byte. The value of that
+one nibble is free, either as received or as processed (read data or WKC),
+and tests must accept both.
 
 A frame is discarded when the processing unit sends none of it. The
 processing unit keeps its output strobes, so its fixed latency still holds
@@ -364,10 +385,10 @@ byte counts as read when at least one of its bits was read through a
 read-type FMMU, and as written when at least one bit was written through a
 write-type FMMU.
 
-A datagram in which any frame-side read shows a parity error (7.2) is not
-counted at all by this slave, neither for reading nor for writing, and the
-processing unit error counter is incremented once for that datagram. The
-WKC is added modulo 2^16.
+A datagram in which any frame-side read, the read of a read-modify-write
+included, shows a parity error (7.2) is not counted at all by this slave,
+neither for reading nor for writing, and the processing unit error counter is
+incremented once for that datagram. The WKC is added modulo 2^16.
 
 3.4 Data output
 ---------------
@@ -418,7 +439,10 @@ cuts or that ends with a bad FCS therefore changes no register. When one
 frame writes a byte twice, the later write is the one committed. Read side
 effects of frame reads, such as the clearing of an event flag, are staged and
 committed in the same way, because the master receives the data only with a
-good frame.
+good frame. The SyncManager events of 6.5 are the exception. A frame-side
+first-byte access clears them in the cycle in which it is granted, so a
+later datagram of the same frame sees them cleared, and the clear stands
+when the frame ends bad.
 
 PDI writes to plain memory take effect in the cycle in which port B grants
 them. PDI writes to a register and the side effects of PDI register reads
@@ -555,7 +579,7 @@ Bits      Meaning
 ========  =====================================================================
 
 Any change of a DL status bit sets the DL status event (ECAT event bit 2).
-A frame read of any byte of DL status clears it at the commit.
+A frame read of DL status clears it at the commit, as 4.7 gives.
 
 4.6 AL control, status and status code
 --------------------------------------
@@ -569,7 +593,8 @@ value is unchanged. A PDI read of AL control clears it.
 AL status (0x0130) is written by the firmware. Bits 3:0 are the current
 state, bit 4 is the error indication and bit 5 shows that the device
 identification is loaded. Every PDI write to AL status sets the AL status
-event (ECAT event bit 3). A frame read of AL status clears it at the commit.
+event (ECAT event bit 3). A frame read of AL status clears it at the commit,
+as 4.7 gives.
 AL status code (0x0134) holds the code of the last error (13.5).
 
 While the CPU domain is in reset, AL status reads 0x0001 (INIT) and AL status
@@ -621,18 +646,25 @@ in the same cycle and are cleared there, through its own registers (11.5).
 The CPU interrupt (al_irq) is a register. It is 1 in the cycle after a cycle
 in which the AL event request AND the AL event mask (0x0204) is not zero.
 
-A frame read of DL status or AL status clears its event at the commit only
-when the event was not set again after the read. The read takes the register
-value in the second cycle after its request (reg_rd_req), and a set in that
-cycle or later, up to and including the commit cycle, keeps the event. A PDI
-write of AL status granted in the cycle after the read request, or earlier,
-is in the value read, so its event is cleared at the commit. A write granted
-two or more cycles after the request is not in the value read, and the event
-stays set after the commit. A DL status change that appears in the cycle in
-which the read takes the value also keeps the event, although the read shows
-it, so the master then sees one more event than changes. When one frame
-reads a register twice, the later read decides. A frame that ends bad or cut
-clears nothing.
+A frame read of DL status (0x0110 to 0x0111) or AL status (0x0130 to
+0x0131) clears its event at the commit of the frame only when every byte of
+the register that changed after the frame's first read of the register was
+read again by the frame after its last change. A change of DL status is a
+change of any of its bits, and a change of AL status is a PDI write of the
+byte (4.6).
+
+A read takes the value of its byte in the second cycle after its request
+(reg_rd_req). A change of either byte in that cycle or later, up to and
+including the commit cycle, keeps the event unless a later read of the
+changed byte by the frame takes its value in a later cycle. A PDI write of
+AL status granted in the cycle after the read request, or earlier, is
+therefore in the value read, and its event is cleared at the commit. A write
+granted two or more cycles after the request is not in the value read, and
+the event stays set after the commit. A DL status change that appears in the
+cycle in which the read takes the value also keeps the event, although the
+read shows it. The master can thus see one event more than there were
+changes, but never one fewer. When one frame reads a byte twice, the later
+read decides. A frame that ends bad or cut clears nothing.
 
 4.8 Error counters
 ------------------
@@ -661,15 +693,25 @@ Address         Counter                           Clear group
 Both watchdogs count ticks of (divider + 2) x 40 ns, where divider is the
 value of 0x0400. The reset value gives 100 us per tick and 100 ms for each
 watchdog. The divider and the watchdog time are taken at each restart, so a
-change of either takes effect at the next restart. A restart with a time of 0
-disables the watchdog until the next restart. A disabled watchdog never
-expires.
+change of either takes effect at the next restart. Every restart also starts
+the tick count again, so a watchdog expires exactly its time in ticks after
+its last restart. A restart with a time of 0 disables the watchdog until the
+next restart. A disabled watchdog never expires.
 
-The process data watchdog restarts at the commit of every good frame that
-wrote at least one byte into an enabled SyncManager whose watchdog trigger
-(+4 bit 6) is set. The PDI watchdog restarts on every PDI access by the PDI
-bridge, whether refused or not. Accesses by io_engine do not restart it. Both
-watchdogs are expired from reset until their first restart.
+The process data watchdog restarts two cycles after frame_end_good of every
+good frame that wrote at least one byte into an enabled SyncManager whose
+watchdog trigger (+4 bit 6) is set. The PDI watchdog restarts on every PDI
+access by the PDI bridge, whether refused or not. Accesses by io_engine do
+not restart it. Both watchdogs are expired from reset until their first
+restart.
+
+Where a restart meets another event in one cycle, the outcome is as follows.
+A process data watchdog restart whose commit also writes 0x0400 or 0x0420
+takes the values written in that commit. A PDI watchdog restart in the cycle
+of frame_end_good of a frame that writes 0x0400 or 0x0410 takes the values
+from before that commit, and one in any later cycle takes the values
+written. A restart in the cycle in which the watchdog would expire wins, so
+the watchdog does not expire and its counter does not count.
 
 The process data watchdog is running while it is enabled and not expired.
 0x0440 bit 0 reads 0 while it is expired and 1 otherwise, so a disabled
@@ -1061,7 +1103,11 @@ frame side and the PDI side ([ECATFPGA] 2.8, [DL] clause on the SyncManager).
 The direction decides which side writes. With direction 1 (master writes)
 the frame side is the writer and the PDI side the reader, and with direction
 0 the roles are swapped. An access of the wrong kind, a read by the writer
-or a write by the reader, is refused.
+or a write by the reader, is refused. An access that both reads and writes
+one byte (APRW, FPRW, BRW, or an LRW whose FMMUs read and write that
+physical byte) is checked as a read and as a write, each as an access of its
+own. The allowed part is carried out and counted in the WKC (3.3), and the
+other part is refused.
 
 The visible range is S to S+B-1. Byte S is the first byte and byte S+B-1 is
 the last byte. When B is 1 the one byte is first byte and last byte, and the
@@ -1080,14 +1126,19 @@ refused, and the bytes of one SyncManager follow its rules in 6.3. Because
 a rule decides the whole access of a side at its first byte, the visible
 bytes of one SyncManager in one word are either all granted or all refused.
 
-Every length B and start S is allowed in both modes. The redirected bytes of
-a PDI word can then straddle two words of the buffer, and every one of them
-is still reached. A completion by a PDI word (6.4) takes effect once, when
-the last byte of the buffer is granted.
+Every length B and start S whose range (S to S+B-1, or S to S+3B-1 in
+three-buffer mode) lies within 0x1000 to 0xFFFF is allowed in both modes.
+Other placements are not allowed. A range below 0x1000 is checked on the
+frame side but not on the PDI side (doc/interface.rst 5.6), and a range past
+0xFFFF does not wrap to 0x0000. The redirected bytes of a PDI word can
+straddle two words of the buffer, and every one of them is still reached. A
+completion by a PDI word (6.4) takes effect once, when the last byte of the
+buffer is granted.
 
 A refused frame-side byte is not accessed and does not count for the WKC. A
 refused PDI byte returns 0 on a read and is not written, and every PDI
-access with at least one refused byte increments the PDI error counter once.
+access with at least one refused byte, by the PDI bridge or by io_engine,
+increments the PDI error counter once.
 
 6.2 Buffer state
 ----------------
@@ -1269,11 +1320,16 @@ read. Configuration loads zero data with zero parity.
 A parity error on a frame-side read is handled as follows. The byte's read
 bits are not replaced (3.4, 5.3), a read-modify-write of that byte is not
 written, the datagram is not counted by this slave (3.3) and the processing
-unit error counter increments once for the datagram. A parity error on a PDI
-read returns the stored data and increments the PDI error counter once for
-the access. A parity error on an io_engine read makes io_engine skip that
-output record (12.4) and increments the PDI error counter. The stored byte
-keeps its bad parity until it is written again.
+unit error counter increments once for the datagram. The read of a
+read-modify-write is checked like any other, also in a datagram that only
+writes (LWR), so a partial write never turns bad bits into valid data. The
+whole-byte writes of the datagram are still made, because they need no read.
+An FPRW, APRW or BRW over a bad byte therefore writes it with good parity,
+while its WKC is not incremented. A parity error on a PDI read returns the
+stored data and increments the PDI error counter once for the access. A
+parity error on an io_engine read makes io_engine skip that output record
+(12.4) and increments the PDI error counter. The stored byte keeps its bad
+parity until it is written again.
 
 7.3 Port A schedule
 -------------------
@@ -1371,8 +1427,13 @@ Setting  Name          Port is open
 =======  ============  =======================================================
 
 A closed port keeps checking what it receives, so its counters keep
-counting and a good frame can open a port in auto close. At reset every
-port is in auto.
+counting and a good frame can open a port in auto close. Only a good frame
+(1.2) opens it, so a frame with a bad FCS, an odd nibble count or a cut does
+not. A committed write of 1 opens it also when the setting already is 1, so
+the master can reopen a port after a link loss by writing the unchanged
+value. The rise of port_up that starts the closed state may come while the
+setting is another value, and a write that changes the setting to 1 opens
+the port. At reset every port is in auto.
 
 8.4 Loop changes
 ----------------
@@ -1394,7 +1455,8 @@ the C bit of the first datagram of every EtherCAT frame it processes:
 
 * A frame whose C bit is 0 leaves with the C bit set.
 * A frame whose C bit is 1 is destroyed by a cut at byte 8 of its first
-  datagram header, and the quiet time starts.
+  datagram header, and the quiet time starts. Its chain is not checked, so
+  an inconsistent chain in such a frame is not counted in 0x030C.
 
 While port 0 is open, the C bit passes unchanged and starts nothing.
 
@@ -1481,8 +1543,9 @@ Register     Counter                   Error and action
                                        error, once per datagram
 none         none                      circulating frame destroyed or
                                        discarded
-0x030D       PDI error                 PDI access with a refused byte, PDI or
-                                       io_engine parity error
+0x030D       PDI error                 PDI access, by the PDI bridge or
+                                       io_engine, with a refused byte or a
+                                       parity error, once per access
 ===========  ========================  ========================================
 
 A frame that the receiving port cuts for RX_ER or for an elastic buffer
@@ -1775,11 +1838,15 @@ commit also clears the drift loop (11.4). Time is set only in this way.
 The start time of a frame at port p is the local time of the cycle in which
 its first nibble (preamble or SFD) leaves the elastic buffer on the slot grid,
 which is the first strobe of the frame on rx_stream[p], less 80 ns. The
-capture register takes the nibble 25 to 35 ns after the RX edge (10.2), 30 ns
-on average, and the elastic buffer starts reading RX_START_CYCLES (5) plus r
-cycles after the capture, where r is the slot rounding of 11.3. The start
-time is therefore the local time of the capture less 30 ns plus 10 r ns,
-whenever local time gains 10 in every cycle between the two.
+capture register (rx_cap) takes the nibble on the third core edge after the
+RX edge, two cycles after rx_tog_sync1 took the toggle on the first. That is
+20 to 30 ns after the RX edge (10.2), 25 ns on average. The first strobe
+leaves the elastic buffer RX_START_CYCLES (5) plus r cycles after the
+capture, where r is the slot rounding of 11.3. The start time is therefore
+the local time of the capture less 30 ns plus 10 r ns, whenever local time
+gains 10 in every cycle between the two. Less the rounding, it is the local
+time of the core edge before the one at which rx_tog_sync1 takes the toggle,
+which lies 0 to 10 ns before the RX edge, 5 ns on average.
 
 The start time lies on the core grid, and so does the path of the frame
 through the terminal. Both hold the capture part of the wait, the 0 to 10 ns
@@ -1856,10 +1923,10 @@ the RX edge to the slot instant, less the least such time, to within half a
 core cycle.
 
 The unit measures r as the number of cycles from the rx_sof pulse to the
-first strobe of the frame, less 5. A frame met on the grid without rounding
-has its first strobe 5 cycles after rx_sof. A frame whose count lies outside
-5 to 8, or whose first strobe has no rx_sof before it, never sets a receive
-time.
+first strobe of the frame, less 4 (RX_START_CYCLES - 1). A frame met on the
+grid without rounding has its first strobe 4 cycles after the cycle of
+rx_sof. A frame whose count lies outside 4 to 7, or whose first strobe has
+no rx_sof before it, never sets a receive time.
 
 With the correction, every receive time refers to the instant at which the
 frame takes its place on the slot grid. From that instant the processing and
@@ -1992,8 +2059,9 @@ towards zero (9 when P is above 0, 11 when below) and is moved by one when the
 step is taken. A phase step is taken at most every second cycle and never in
 the cycles c+7 to c+9 around an update. When both ask for the same step, one step is taken
 and the phase waits. Opposite requests cancel, local time gains 10 and both
-count as served. 0x0932 shows F / 2^12 saturated to 16 bits, in units of
-2^-20 ns per cycle (about 0.095 ppm).
+count as served. 0x0932 shows floor(F / 2^12) as a signed 16-bit number, in
+units of 2^-20 ns per cycle (about 0.095 ppm). It reads 0x7FFF when that
+value is above 32767 and 0x8001 when it is below -32768.
 
 The gains at reset follow from the loop per compare interval T. With
 a = Gp / 2^(16+dp) and b = T Gi / 2^(32+di), the error after each compare
@@ -2080,9 +2148,11 @@ is set. In single event mode the first edge after arming is stored and sets
 its status bit, and later edges of that polarity are ignored until a read of
 the first byte of its time register re-arms it. A frame-side read of 0x09B0,
 0x09B8, 0x09C0 or 0x09C8 re-arms at the commit of that frame, and a PDI read
-of the word at one of these addresses re-arms at once. An edge in the re-arm
-cycle is stored. Switching an edge to continuous clears its status bit. The
-latch status registers hold the bits in the following table.
+of the word at one of these addresses re-arms at once. A re-arm also clears
+the status bit of that edge (0x09AE or 0x09AF, bit 0 or 1). An edge in the
+re-arm cycle is stored and sets the bit again. Switching an edge to
+continuous clears its status bit. The latch status registers hold the bits in
+the following table.
 
 =====  ======================================================================
 Bit    Latch status (0x09AE, 0x09AF)
@@ -2431,7 +2501,8 @@ and wrap modulo 2^16.
 Bits   Content
 =====  ========================================================================
 15:0   number of output jobs that applied their records
-31:16  number of input jobs that wrote their records
+31:16  number of input jobs that ran to their end without being ended early
+       (12.4), the one that writes the word included
 =====  ========================================================================
 
 12.4 io_engine timing
@@ -2471,11 +2542,16 @@ writes the 64 words of the records in ascending order into the SyncManager
 3 buffer at its start address, then the same 64 words to 0xFE00, then the
 status word. A refused write is not repeated.
 
+Every io_engine access with a refused byte or a parity error increments the
+PDI error counter once (6.1, 7.2), in the same way as an access of the PDI
+bridge, and the job goes on as given above.
+
 When both jobs are due, the output job starts first unless the previous job
 was an output job. io_engine checks the rule of 12.3 at the start of each
-job and at every acknowledge of a buffer access, and ends the job after the
-acknowledge at which the rule no longer holds, without applying or writing
-further.
+job, at every acknowledge of an input job and at every acknowledge of the
+buffer reads of an output job. It ends the job after the acknowledge at
+which the rule no longer holds, without applying or writing further, so an
+input job ended early writes no status word.
 
 The output edges have a fixed timing, given in the following table in
 clk_core cycles. Cycle X is the cycle of the event, and the new value is on
@@ -2536,8 +2612,6 @@ record, and with distributed clocks until the SYNC0 after it.
 
 13 CPU Subsystem
 ================
-
-The CPU subsystem is specified here and is not built in this release.
 
 13.1 Memory map
 ---------------
@@ -2816,7 +2890,10 @@ set it reads AL control (0x0120), which clears the event, and handles the
 request in the same pass. A pass makes at most about 210 PDI accesses, most
 of them the two mailbox buffers of 13.6, so with up to 2 us per access it
 lasts at most about 0.5 ms and every AL control event is answered within
-1 ms. The 2 us figure is assumed, because the PDI bridge is not built.
+1 ms. The 2 us figure is an allowance per access. An access that port B
+serves without waiting takes at most 14 clk_cpu cycles (0.28 us, 13.2 with
+L = 12 for a read), and the rest covers the waits of port B behind io_engine
+(12.4) and port A (7.4).
 
 The accepted transitions and their checks are listed in the following table.
 Every other requested change is refused with the code of the table.
@@ -3254,8 +3331,9 @@ Ref.   Tests run                          Test
 2.5    top errors; model 07               non-EtherCAT frames and invalid
                                           preambles with DL control bit 0 at 0
                                           and 1
-2.6    top errors; unit mii_ring          every cut reason of the table, tail
-                                          value checked nibble for nibble
+2.6    top errors, cut_first_nibble;      every cut reason of the table, tail
+       unit mii_ring                      value checked nibble for nibble, a
+                                          cut on the first preamble nibble
 3.2    top commands; model 01             each command addressed and not
                                           addressed, ADP, data and WKC
 3.3    top commands; model 11             WKC with refused bytes, length 0, read
@@ -3268,14 +3346,19 @@ Ref.   Tests run                          Test
                                           in one frame, commit cycle collisions,
                                           counter clear with an error in the
                                           commit cycle
-4.5    top loop_ctrl; unit esc_regs, in   DL control fields and DL status bits
-       part                               with link and clock changes
+4.5    top loop_ctrl, dl_status_port_up;  DL control fields and DL status bits
+       unit esc_regs, in part             with link and clock changes, port_up
+                                          against LINK with stopped clocks
 4.6    unit esc_regs; top cpu_restart,    AL control event, AL status event, CPU
        in part                            reset to INIT
+4.7    unit esc_regs, regs_ext; top       status event clears against changes
+       dl_event_window                    before, between and after the byte
+                                          reads of one frame
 4.9    top io_safe, in part               both watchdogs with divider changes and
                                           time 0
-4.10   top cpu_eeprom, cpu_esm, in part   EEPROM ownership, commands, refusal of
-                                          the non-owner, missing acknowledge
+4.10   top cpu_eeprom, cpu_esm,           EEPROM ownership, commands, refusal of
+       eeprom_read_error, in part         the non-owner, missing acknowledge,
+                                          data kept by a read with bit 13
 4.11   top cpu_mdio, in part              MDIO ownership, read and write, read
                                           error
 4.15   top resets, cpu_restart; unit      ESC reset PDI sequences, broken and
@@ -3287,20 +3370,23 @@ Ref.   Tests run                          Test
                                           bad frame drop, repeat, deactivate,
                                           configuration change, model
                                           counterexamples
-6.1    unit pb                            per-byte refusal of PDI word accesses
+6.1    unit pb; top io_refused_count      per-byte refusal of PDI word accesses
                                           across SyncManagers, hidden buffers
                                           and plain memory, three-buffer lengths
-                                          1 to 9 and 64 at every start offset
-7.2    unit pmem, pb                      injected parity errors on port A and
-                                          port B
+                                          1 to 9 and 64 at every start offset,
+                                          refused io_engine words in 0x030D
+7.2    unit pmem, pb; top                 injected parity errors on port A and
+       parity_partial_write               port B, LWR and LRW read-modify-writes
+                                          into a bad byte
 7.4    unit pmem, pb                      port B access in every cycle of a
                                           partial frame-side write, both orders
                                           accepted
 8.2    top late_links, link_loss          power-up with late links, link loss and
                                           return, RX_CLK and TX_CLK stopped mid
                                           frame and restarted, set time
-8.3    top loop_ctrl, in part             every loop setting, auto close reopen by
-                                          frame and by write
+8.3    top loop_ctrl, auto_close_write,   every loop setting, auto close reopen by
+       auto_close_bad_fcs, in part        frame and by a write of the unchanged
+                                          value, a frame with a bad FCS
 8.4    top loop_ctrl                      loop changes during traffic, no split
                                           frame
 8.5    top circulating; model 06, 14      broken ring with circulating frames and

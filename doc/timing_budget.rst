@@ -214,10 +214,10 @@ terms of TX_CLK.
 MDC, the MDIO output and the MDIO output enable come from the fabric
 registers mdc, mdio_out and mdio_oe of mdio_master in clk_core. The MDIO pin
 is read through two fabric flip-flops with ``async_reg`` (mdio_meta and
-mdio_stable). A bit lasts 40 core cycles, with MDC low for 20 and high for
-20 (doc/specification.rst 4.11). MDC falls and the MDIO output changes on
-the same core edge, 200 ns before MDC rises. The first flip-flop samples the
-pin two core edges before the edge that raises MDC, which is 380 ns after
+mdio_stable). A bit lasts 42 core cycles, with MDC low for 21 and high for
+21 (doc/specification.rst 4.11). MDC falls and the MDIO output changes on
+the same core edge, 210 ns before MDC rises. The first flip-flop samples the
+pin two core edges before the edge that raises MDC, which is 400 ns after
 the previous rising edge at the register. The requirements and margins are
 given in the following table.
 
