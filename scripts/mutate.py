@@ -256,6 +256,12 @@ def unescape(text):
 def draw(args):
     rows = read_table(args.table)
     taken = {(row["file"], row["line"]) for row in rows}
+    for row in rows:
+        if os.path.exists(row["file"]):
+            with open(row["file"]) as handle:
+                found, _ = locate(handle.read().split("\n"), unescape(row["original"]), row["line"])
+            if found:
+                taken.add((row["file"], found))
     number = max((int(row["id"][1:]) for row in rows), default=0)
 
     files = sorted({path for pattern in args.files for path in glob.glob(pattern, recursive=True)})
@@ -304,14 +310,33 @@ def draw(args):
 
 
 # ----------------------------------------------------------------------------
+# Line search
+# ----------------------------------------------------------------------------
+# A row follows its original text to the occurrence nearest its recorded
+# line, because edits above a planted line move it. Two occurrences at the
+# same least distance are an error rather than a guess.
+def locate(lines, text, line):
+    found = [number for number, content in enumerate(lines, 1) if content == text]
+    if not found:
+        return None, "gone"
+    distance = min(abs(number - line) for number in found)
+    nearest = [number for number in found if abs(number - line) == distance]
+    if len(nearest) > 1:
+        return None, nearest
+    return nearest[0], None
+
+
+# ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
-def copy_tree(root, target):
+def copy_tree(root, target, build):
     if os.path.exists(target):
         shutil.rmtree(target)
+    build_path = os.path.realpath(os.path.join(root, build))
 
     def ignore(directory, names):
-        return [name for name in names if name in SKIP_DIRS or name.endswith(".pyc")]
+        return [name for name in names if name in SKIP_DIRS or name.endswith(".pyc")
+                or os.path.realpath(os.path.join(directory, name)) == build_path]
 
     shutil.copytree(root, target, symlinks=False, ignore=ignore)
 
@@ -321,7 +346,7 @@ def copy_tree(root, target):
     for folder, names in (("flow", ("floe_esc.json", "synth.log", "synth_stat.txt", "synth.ok")),
                           ("fw", ("firmware.elf", "firmware.bin", "firmware.hex", "firmware.sym",
                                   "protect_end.txt", "size.txt", "sii_eeprom.hex"))):
-        source = os.path.join(root, "build", folder)
+        source = os.path.join(root, build, folder)
         if not os.path.isdir(source):
             continue
         os.makedirs(os.path.join(target, "build", folder))
@@ -332,8 +357,12 @@ def copy_tree(root, target):
 
 def run_command(command, directory, log_path, timeout):
     start = time.time()
+
+    # A BUILD given to the parent make reaches the copy through MAKEFLAGS and
+    # would override the copy's own folder, so every make variable is dropped.
     environment = dict(os.environ, BUILD="build")
-    environment.pop("MAKELEVEL", None)
+    for name in ("MAKELEVEL", "MAKEFLAGS", "MFLAGS", "MAKEOVERRIDES"):
+        environment.pop(name, None)
     with open(log_path, "a") as log:
         log.write(f"$ {command}\n")
         log.flush()
@@ -347,21 +376,29 @@ def run_command(command, directory, log_path, timeout):
 
 
 def run_mutant(row, root, work, args):
-    """Builds and checks one mutant, returning its verdict and report line."""
+    """Builds and checks one mutant, returning its verdict and report lines."""
     target = os.path.join(work, row["id"])
-    copy_tree(root, target)
+    copy_tree(root, target, args.build)
     path = os.path.join(target, row["file"])
     if not os.path.exists(path):
-        return "error", (f"{row['id']} ERROR line gone: {row['file']} no longer exists. Delete the row "
-                         f"and draw a replacement with 'mutate.py draw'.")
+        return "error", (f"{row['id']} ERROR line gone: {row['file']} no longer exists. The row may "
+                         f"leave the table, and 'mutate.py draw' adds its replacement.")
     with open(path) as handle:
         lines = handle.read().split("\n")
     original = unescape(row["original"])
-    if row["line"] > len(lines) or lines[row["line"] - 1] != original:
-        return "error", (f"{row['id']} ERROR line gone: {row['file']}:{row['line']} no longer reads "
-                         f"'{original.strip()}'. Delete the row and draw a replacement with "
-                         f"'mutate.py draw'; rows are never edited to follow a moved line.")
-    lines[row["line"] - 1] = unescape(row["mutated"])
+    line, problem = locate(lines, original, row["line"])
+    if problem == "gone":
+        return "error", (f"{row['id']} ERROR line gone: {row['file']} no longer holds "
+                         f"'{original.strip()}' on any line. The row may leave the table, and "
+                         f"'mutate.py draw' adds its replacement.")
+    if problem:
+        return "error", (f"{row['id']} ERROR line ambiguous: {row['file']} holds '{original.strip()}' "
+                         f"at {problem[0]} and {problem[1]}, both {abs(problem[0] - row['line'])} "
+                         f"lines from table line {row['line']}.")
+    report = []
+    if line != row["line"]:
+        report.append(f"{row['id']} followed: {row['file']} {line} (table {row['line']})")
+    lines[line - 1] = unescape(row["mutated"])
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
 
@@ -370,18 +407,20 @@ def run_mutant(row, root, work, args):
     if build_check:
         status, _ = run_command(build_check, target, log_path, args.timeout)
         if status != 0:
-            return "error", (f"{row['id']} ERROR does not build ({build_check}, status {status}). "
-                             f"Delete the row and draw a replacement.")
+            report.append(f"{row['id']} ERROR does not build ({build_check}, status {status}). "
+                          f"The row may leave the table, and 'mutate.py draw' adds its replacement.")
+            return "error", "\n".join(report)
     status, seconds = run_command(row["check"], target, log_path, args.timeout)
     if not args.keep:
         shutil.rmtree(os.path.join(target, "build"), ignore_errors=True)
     if status is None:
-        return "error", f"{row['id']} ERROR '{row['check']}' timed out after {args.timeout} s"
-    if status == 0:
-        return "survived", (f"{row['id']} SURVIVED {row['file']}:{row['line']} {row['operator']} "
-                            f"'{row['check']}' ({seconds:.0f} s)")
-    return "caught", (f"{row['id']} CAUGHT   {row['file']}:{row['line']} {row['operator']} "
-                      f"'{row['check']}' ({seconds:.0f} s)")
+        verdict = "error"
+        report.append(f"{row['id']} ERROR '{row['check']}' timed out after {args.timeout} s")
+    else:
+        verdict = "survived" if status == 0 else "caught"
+        report.append(f"{row['id']} {'SURVIVED' if status == 0 else 'CAUGHT  '} {row['file']}:{line} "
+                      f"{row['operator']} '{row['check']}' ({seconds:.0f} s)")
+    return verdict, "\n".join(report)
 
 
 def run(args):
@@ -394,7 +433,8 @@ def run(args):
         print(f"mutate: ERROR unknown ids {sorted(set(args.ids) - {row['id'] for row in rows})}")
         return 1
     root = os.getcwd()
-    work = os.path.join(root, "build", "mutants")
+    stem = os.path.splitext(os.path.basename(args.table))[0]
+    work = os.path.join(root, args.build, "mutants", stem)
     os.makedirs(work, exist_ok=True)
     errors, survived, caught = 0, 0, 0
 
@@ -407,7 +447,7 @@ def run(args):
 
     def baseline_check(index, check):
         baseline = os.path.join(work, f"baseline{index}")
-        copy_tree(root, baseline)
+        copy_tree(root, baseline, args.build)
         status, seconds = run_command(check, baseline, os.path.join(baseline, "mutant.log"), args.timeout)
         if status != 0:
             return False, (f"baseline ERROR '{check}' fails on the unmutated tree "
@@ -453,6 +493,8 @@ def main():
     p_draw.add_argument("--check", help="command that must catch the rows (default by file kind)")
     p_run = sub.add_parser("run")
     p_run.add_argument("--ids", nargs="*")
+    p_run.add_argument("--build", default=os.environ.get("BUILD", "build"),
+                       help="build folder that holds the synthesis result and the mutants")
     p_run.add_argument("--timeout", type=int, default=1200)
     p_run.add_argument("--keep", action="store_true", help="keep mutant build folders")
     p_run.add_argument("--keep-going", action="store_true", help="run mutants after a baseline error")
