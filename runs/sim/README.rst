@@ -275,3 +275,38 @@ figures as record 5: +100 ppm 14 ns after 52 ms, -100 ppm 17 ns after 49
 ms, and 5, 7 and 9 ns at 0, 40 and 80 ppm relative. The long self-test runs
 that follow in the same target had not finished when this record was
 written.
+
+9 Full set with the register, loop and parity tests, commit 6d6a826
+===================================================================
+
+Commit b0351c7 changed esc_regs, port_ring, mii_rx, mii_tx, epu and the
+PDI error count of the top level, and commit 6d6a826 added eight top-level
+tests, one for each changed rule. Each new test was first run on commit
+a543cbe, the design before the change, where every one failed on its rule,
+for example::
+
+  FAIL dl_status_port_up: port 1 clocks never started: DL status 0xaef3, bit 11
+    (communication at port 1) must equal port_up 0 (specification 4.5)
+  FAIL auto_close_write: auto close: frames at TX 3 after a committed write of 1
+    to the loop setting of port 3: 0 of 3 (specification 8.3)
+  FAIL cut_first_nibble: cut before the SFD: TX 3 sent 0 bursts, nibbles '',
+    expected one burst of eight nibbles 0xF (specification 2.6)
+  FAIL io_refused_count: PDI error counter 0x030D reads 0 after 24 io_engine
+    accesses with refused bytes, expected 24 (specification 6.1)
+  FAIL parity_partial_write: LWR into a byte with bad parity: WKC 1, expected 0
+    because the read-modify-write is not written (specification 7.2)
+
+The same tests pass on b0351c7 with six to twelve seeds each, those of the
+lists included. ``make sim-full SIM_JOBS=6`` then ran the 104 runs of
+tests/cases/top/full.lst on the working tree of 6d6a826, and all 104
+passed in 14 minutes. delay_worst gave 353.7 ns processing and 233.7 ns
+forwarding, and delay_repeat a spread of 9.91 ns processing and 6.11 ns
+forwarding over 32 power-ups and link-ups, the figures of records 4 and 6.
+The short set, 43 runs, passed on the same tree. The DC tracking runs and
+the line runs were not repeated on b0351c7.
+
+The dl_event_window test places the LINK change against the read request of
+0x0110 rather than at a fixed time after the first nibble, because the
+pin time that reaches the window between the reads of 0x0110 and 0x0111
+lay between 2.847 and 2.883 us after the first nibble, depending on the
+seed.

@@ -73,8 +73,8 @@ Each figure names the commit it was made on and the record that holds it.
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
 | Every unit of the terminal at full size in the top level | built | synthesis: 41,614 LUT4, 5,429 CCU2C, 34,373 FF, 128 DP16KD, 8 MULT18X18D; 55,188 LUT cells placed (66%) | 389c7b9, runs/full run I |
-| Top-level testbench against the reference model, short set | met in simulation | 35 passed, 0 failed (`make sim-short`, firmware running on the CPU) | f780c2d, CI dry run on a clean clone |
-| Top-level testbench, full set | met in simulation | 88 passed, 0 failed (`make sim-full`) | 1418cac, runs/sim record 6 |
+| Top-level testbench against the reference model, short set | met in simulation | 43 passed, 0 failed (`make sim-short`, firmware running on the CPU) | 6d6a826, runs/sim record 9 |
+| Top-level testbench, full set | met in simulation | 104 passed, 0 failed (`make sim-full`) | 6d6a826, runs/sim record 9 |
 | Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 355.2 ns with the routed toggles of run I | 9a94a90 and 389c7b9, runs/sim record 4, runs/full run I, specification 10.2 |
 | Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 235.2 ns routed | 9a94a90 and 389c7b9, runs/sim record 4, runs/full run I |
 | Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 9a94a90, runs/sim record 4 |
@@ -89,11 +89,11 @@ Each figure names the commit it was made on and the record that holds it.
 | Pin timing of every external interface | met on paper with stated board terms | every budgeted interface has positive margin; SYNC, channel outputs and LEDs are not budgeted and the clock insertion delay is assumed (known issue 8) | a65edad, doc/timing_budget.rst |
 | Protocol models | met | both models pass, eight unfixed rules fail in `make model-bad` | runs/model |
 | Line coverage of the RTL, 90% | met | 98.7% merged, 96.2% from the top-level set alone | 27eec53 working tree, runs/release |
-| Four-state run after reset | met | the whole device from the all-unknown state: 17 groups of device outputs and 37 groups of unit signals, no unknown after reset (`make xcheck xcheck-top`) | f780c2d, CI dry run |
+| Four-state run after reset | met | the whole device from the all-unknown state: 17 groups of device outputs and 37 groups of unit signals, no unknown after reset (`make xcheck xcheck-top`) | b13def6, CI dry run |
 | Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 25 minutes to build) | 5d25e2c working tree, runs/release section 5 |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
-| Planted bugs caught | met | 12 rows, 3 in constraints or flow settings, 8 in RTL, 1 in firmware, all caught | tests/cases/mutations/table.tsv |
-| CI | passes on a clean clone of f780c2d | 1,024 s (17 minutes) with place and route, DC tracking and line runs on the machine | |
+| Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | b13def6, CI dry run on a clean clone; tests/cases/mutations/table.tsv |
+| CI | passes on a clean clone of b13def6 | 1,104 s (18 minutes) with four full-size place and route runs on the machine | |
 
 ## Known issues
 
@@ -175,37 +175,39 @@ tests/cases/top/known_misses.lst.
 10. A 64-bit DC register read as two PDI words or as bytes of a frame can
     tear, except system time and the frame-side read of 0x0910
     (specification 11.6).
-11. DL status bits 9 + 2p follow the synchronized LINK pin in esc_regs,
-    where specification 4.5 gives port_up.
-12. The firmware polls and uses no interrupt; it reads the SyncManager
+11. The firmware polls and uses no interrupt; it reads the SyncManager
     settings only when a state change is checked; the SII image carries
     vendor ID 0 and serial number 0 (no vendor is named), the layout of
     0x1C32 subindex 4 follows the common reading of the standard and was
     not checked against it, and bootstrap is refused. A SyncManager placed
     over 0xFF40 would make the firmware take the refused read of that word
     for a core reset.
-13. The EEPROM master does not support clock stretching, and the board must
+12. The EEPROM master does not support clock stretching, and the board must
     keep the SCL rise time (30 to 70%) at or below 310 ns. At the top level
     the 512-entry event FIFO is not drained to its end (the unit bench
     does), and the SYNC0 pin runs in acknowledged mode unless the EEPROM
     is offered, so io_sync times the outputs from the internal SYNC0 pulse.
-14. The reference model judges a frame whole when it starts while the
+13. The reference model judges a frame whole when it starts while the
     design reads its bytes later, so a test must not let the firmware or
     io_engine write what a frame in flight reads.
-15. A cut on the very first nibble sends nothing, where specification 2.6
-    read literally asks for a tail.
-16. A frame cut at byte 1522 leaves as 1526 bytes, so every later port cuts
+14. A frame cut at byte 1522 leaves as 1526 bytes, so every later port cuts
     it again and counts it as invalid.
-17. The reference model works on whole bytes: odd nibble counts and invalid
+15. The reference model works on whole bytes: odd nibble counts and invalid
     preambles are checked only by the unit bench of the MII port.
-18. tests/cases/pipeline/pb_commit_at_grant.scn is replayed by neither
+16. tests/cases/pipeline/pb_commit_at_grant.scn is replayed by neither
     testbench; the rule it covers is checked directly by the sm_bank unit
     bench.
-19. A loss of PLL lock can disturb clk_cpu before the CPU RAM enables drop
+17. A loss of PLL lock can disturb clk_cpu before the CPU RAM enables drop
     (doc/design_review.rst 2).
-20. The EtherCAT reference thesis text starts at its abstract, so its title
+18. The EtherCAT reference thesis text starts at its abstract, so its title
     is not on the text's first page; the documents cite it by the title the
     thesis is published under.
-21. Synthesis merges the port A write-data register of pmem into the kept
+19. Synthesis merges the port A write-data register of pmem into the kept
     frame-write entry register of dc_unit, so that flip-flop serves both
     units.
+20. Auto close takes the FCS result of a frame from the write side of its
+    port's elastic buffer and holds it from rx_sof to the frame end on the
+    read side. A next frame that starts less than the buffer's start delay
+    (5 to 8 cycles) after the end would replace the result before it is
+    used. Such a gap is far below the shortest legal gap, and no test sends
+    it.
