@@ -518,3 +518,23 @@ required::
 
 The line is idle in this run, so only the power-up reset is covered and no
 frame passes.
+
+7 Planted Faults, commits a543cbe and b13def6
+=============================================
+
+The mutation runner of commit b13def6 plants each fault on the line that
+holds the row's original text nearest to the table line. The whole table,
+16 rows with M004, M007, M010 and M011 restored, was run with ``make
+mutate-ci`` twice. On a543cbe, with the runner and table copied in, every
+row was caught in 10 min 17 s with four jobs, M007 followed from line 208
+to 200. In the CI run on a clean clone of b13def6 every row was caught
+again, M009 followed from line 1033 to 1064::
+
+  M009 followed: rtl/regs/esc_regs.sv 1064 (table 1033)
+  M009 CAUGHT   rtl/regs/esc_regs.sv:1064 constant_bit_flip 'make unit-esc_regs' (28 s)
+  mutate: PASS 16 caught, 0 survived, 0 errors, 0 equivalent
+
+M016 and M017 are caught by the unit runner's time-out of 240 s, because
+their mutant benches hang where the unmutated runs take 25 to 36 s. The
+first run on a543cbe lost its unit-io baseline to a signal sent while the
+machine was shared, and was repeated whole.
