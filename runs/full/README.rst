@@ -705,3 +705,73 @@ with a register between them. Each check then sees the configuration of two
 cycles, so a check that meets a configuration change needs a rule of its
 own. The elastic buffer read of port 3 needs its cells kept together, which
 the region trials did not achieve.
+
+9 Run M, the mended register, loop and parity rules
+===================================================
+
+Commit b0351c7 changed esc_regs (DL status from port_up, status event
+clears per byte, EEPROM data kept on a read error, the loop write strobe),
+port_ring and mii_rx (the good frame of auto close), mii_tx (the tail for a
+cut on the first nibble), epu (parity on the read of a read-modify-write)
+and the PDI error count of the top level. Run M ran ``PNR_TIMEOUT=10800
+make full SEEDS="1 2 3 4"`` on a clean clone of that commit. Synthesis gave
+41,635 LUT4, 5,439 CCU2C, 34,502 TRELLIS_FF, 128 DP16KD and 8 MULT18X18D,
+packed into 55,239 LUT cells (66.0%), 50 LUT4 and 10 CCU2C more than run
+K. Placement took about 40 minutes per seed, with clk_core estimates of
+60.46, 52.90, 65.22 and 63.33 MHz on seeds 1 to 4.
+
+9.1 Result
+----------
+
+The routed figures are given in the following table. Seed 2 was still
+routing when this record was written, at 23:48 with 99,620 arcs left after
+4,355 s of routing.
+
+=====  =========  ========  ==========  ====  ========================  ==========
+Seed   clk_core   clk_cpu   PHY clocks  Hold  clk_core endpoints        Crossing
+                                              failing, worst slack      rows
+=====  =========  ========  ==========  ====  ========================  ==========
+1      75.92 MHz  65.93     265.53+     pass  284, -3.171 ns            82 of 85
+2      routing    -         -           -     -                         -
+3      79.50 MHz  67.56     259.81+     pass  144, -2.578 ns            83 of 85
+4      71.54 MHz  63.58     292.91+     pass  224, -3.979 ns            81 of 85
+=====  =========  ========  ==========  ====  ========================  ==========
+
+Against run K the committed seed gained 0.24 MHz, seed 3 lost 0.90 MHz and
+seed 4 lost 1.40 MHz, which lies within the spread of the seeds, so the
+mends cost no measurable frequency. The worst paths are those of run K, the
+port B range compare inside sm_bank from its entry register, 12 to 13
+levels::
+
+  seed 1  syncmanagers.pb_addr_in[11] -> g_sm[4].u_sm.pb_inside ...  13.17 ns, 13 levels
+  seed 4  syncmanagers.pb_addr_in[2] -> g_sm[4].u_sm.pb_inside ...   13.98 ns, 13 levels
+
+The failing endpoints of seed 1 by unit were syncmanagers within itself
+133 (worst -3.171 ns), registers within itself 34, ports[0] within itself
+19 and ports[1] to the ring 17 (-1.963 ns). On seed 1 a path from the
+output register of the elastic buffer of port 1 through the ring into the
+TX holding register of port 1 reached -2.099 ns over 12 levels; the same
+group was under 1.4 ns of negative slack on seeds 3 and 4.
+
+The crossing check found these rows over their bounds:
+
+=====  ==================================================================
+Seed   Rows over their bound
+=====  ==================================================================
+1      pdi_rdata 10.171 ns against 10.0, core_in_reset 5.570 ns against
+       5.0, p0_tx_half skew 0.514 ns against 0.5
+3      pdi_rdata 10.162 ns, core_in_reset 5.371 ns
+4      pdi_rdata 10.608 ns, core_in_reset 5.388 ns, p0_rx_half skew 0.539
+       ns and p0_tx_half skew 0.540 ns against 0.5
+=====  ==================================================================
+
+The routed toggle terms of specification 10.2 were RX 0.764 to 1.590 ns
+and TX 0.914 to 1.699 ns, with a less g at most +0.68 ns (seed 3), which
+gives the same bounds as run I, 235.2 ns forwarding and 355.2 ns
+processing. Every seed packed (ecppack).
+
+9.2 Not checked
+---------------
+
+The SDF of run M was not simulated. The DC tracking and line runs were not
+repeated on its RTL.

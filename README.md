@@ -72,17 +72,17 @@ Each figure names the commit it was made on and the record that holds it.
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Every unit of the terminal at full size in the top level | built | synthesis: 41,614 LUT4, 5,429 CCU2C, 34,373 FF, 128 DP16KD, 8 MULT18X18D; 55,188 LUT cells placed (66%) | 389c7b9, runs/full run I |
+| Every unit of the terminal at full size in the top level | built | synthesis: 41,635 LUT4, 5,439 CCU2C, 34,502 FF, 128 DP16KD, 8 MULT18X18D; 55,239 LUT cells placed (66%) | b0351c7, runs/full run M |
 | Top-level testbench against the reference model, short set | met in simulation | 43 passed, 0 failed (`make sim-short`, firmware running on the CPU) | 6d6a826, runs/sim record 9 |
 | Top-level testbench, full set | met in simulation | 104 passed, 0 failed (`make sim-full`) | 6d6a826, runs/sim record 9 |
-| Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 355.2 ns with the routed toggles of run I | 9a94a90 and 389c7b9, runs/sim record 4, runs/full run I, specification 10.2 |
-| Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 235.2 ns routed | 9a94a90 and 389c7b9, runs/sim record 4, runs/full run I |
-| Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 9a94a90, runs/sim record 4 |
-| clk_core 100 MHz, full device | not met | run K seeds 1, 3 and 4: 75.68 (committed seed), 80.40 and 72.94 MHz, seed 2 still routing when recorded; run I: 69.11, 81.63, 77.91 and 77.89 MHz | db4ddc5 and 389c7b9, runs/full runs I and K |
-| clk_cpu 50 MHz, full device | met on every routed seed | run I: 62.80 to 68.18 MHz; run K: 60.09 to 65.16 MHz | 389c7b9 and db4ddc5, runs/full runs I and K |
-| PHY clocks and clk25, 25 MHz | met on every routed seed | runs I and K: 231.27 MHz or more | 389c7b9 and db4ddc5, runs/full runs I and K |
-| Hold, full device | met on every routed seed | runs I and K: no violation on any clock (same-clock check of nextpnr) | 389c7b9 and db4ddc5, runs/full runs I and K |
-| Crossing bounds (finding R7) | not met | run K: 83 or 84 of 85 rows per seed; run I: 81 to 84; misses in the half-cycle skew rows (up to 1.507 ns against 0.5 ns), core_in_reset, pdi_rdata and one channel pin (known issue 2) | 389c7b9 and db4ddc5, runs/full runs I and K |
+| Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 355.2 ns with the routed toggles of runs I and M | 6d6a826 and b0351c7, runs/sim record 9, runs/full runs I and M, specification 10.2 |
+| Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 235.2 ns routed | 6d6a826 and b0351c7, runs/sim record 9, runs/full runs I and M |
+| Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 6d6a826, runs/sim record 9 |
+| clk_core 100 MHz, full device | not met | run M seeds 1, 3 and 4: 75.92 (committed seed), 79.50 and 71.54 MHz, seed 2 still routing when recorded; run K: 75.68, 80.40 and 72.94 MHz; run I: 69.11, 81.63, 77.91 and 77.89 MHz | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
+| clk_cpu 50 MHz, full device | met on every routed seed | run M: 63.58 to 67.56 MHz; run K: 60.09 to 65.16 MHz; run I: 62.80 to 68.18 MHz | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
+| PHY clocks and clk25, 25 MHz | met on every routed seed | run M: 259.81 MHz or more; runs I and K: 231.27 MHz or more | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
+| Hold, full device | met on every routed seed | runs I, K and M: no violation on any clock (same-clock check of nextpnr) | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
+| Crossing bounds (finding R7) | not met | run M: 81 to 83 of 85 rows per routed seed, pdi_rdata and core_in_reset over on every one; run K: 83 or 84; run I: 81 to 84; misses in the half-cycle skew rows (up to 1.507 ns against 0.5 ns), core_in_reset, pdi_rdata and one channel pin (known issue 2) | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
 | Units at their out-of-context target (133 MHz, CPU 67 MHz) | all but sm_bank | epu 138.26 to 151.40 MHz on four seeds, sm_bank 119.32 MHz after three attempts | runs/ooc |
 | Local system time within 20 ns of a 100 ppm reference, one link | met in simulation | +100 ppm 14 ns, -100 ppm 17 ns, 0, 40 and 80 ppm relative 5, 7 and 9 ns, settled after 47 to 52 ms | f8717b5 and ccd1919, runs/sim records 5 and 8 |
 | The same, two links (three terminals in a line, finding S3) | not met in one run of 17 | C, two links behind: 0.21 to 4.08 ns static, 9.40 to 16.94 ns moving, and 21.14 ns in moving seed 54; B: 10.99 ns at most (`make sim-line`) | db4ddc5 and d751e23 RTL, runs/sim record 7 |
@@ -92,7 +92,7 @@ Each figure names the commit it was made on and the record that holds it.
 | Four-state run after reset | met | the whole device from the all-unknown state: 17 groups of device outputs and 37 groups of unit signals, no unknown after reset (`make xcheck xcheck-top`) | b13def6, CI dry run |
 | Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 25 minutes to build) | 5d25e2c working tree, runs/release section 5 |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
-| Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | b13def6, CI dry run on a clean clone; tests/cases/mutations/table.tsv |
+| Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | b13def6, CI dry run on a clean clone, runs/release section 7 |
 | CI | passes on a clean clone of b13def6 | 1,104 s (18 minutes) with four full-size place and route runs on the machine | |
 
 ## Known issues
@@ -101,36 +101,33 @@ Each item gives its reason. Unit checks that fail are listed in
 tests/cases/unit/known_misses.lst and top-level runs in
 tests/cases/top/known_misses.lst.
 
-1. clk_core misses 100 MHz on the full device with the whole image. Run I
-   (389c7b9) routed all four seeds at 69.11 MHz (the committed seed 1),
-   81.63, 77.91 and 77.89 MHz, with 171 to 348 failing endpoints. The
-   worst paths ran from the word register of port B through the range
-   compares of the sixteen SyncManagers (seeds 2 to 4), which commit
-   9bee669 registers on entry to sm_bank, and inside the elastic buffer read
-   of port 3, whose cells the placer spread across the die (seed 1). Run K
-   (db4ddc5), with that register and the frame-side write entry registers,
-   routed the committed seed at 75.68 MHz and seeds 3 and 4 at 80.40 and
-   72.94 MHz, with seed 2 still routing after 2.4 hours. Its worst paths start at the new entry
-   register and run through the compare of one SyncManager, eleven levels,
-   so the compare itself has to be split over two cycles, which needs a
-   rule for a check that meets a configuration change.
-   A placement estimate of commit db4ddc5 showed the commit strobe
-   frame_end_good (465 loads) and the write decode behind the new entry
-   register of dc_unit as the next failing groups. Region constraints did
+1. clk_core misses 100 MHz on the full device with the whole image. Run M
+   (b0351c7) routed the committed seed 1 at 75.92 MHz and seeds 3 and 4 at
+   79.50 and 71.54 MHz, with 144 to 284 failing endpoints, and seed 2 was
+   still routing after 73 minutes with 99,620 arcs left. Run K (db4ddc5) gave 75.68, 80.40 and 72.94 MHz on the same seeds and run I
+   (389c7b9) 69.11 to 81.63 MHz on all four. Since commit 9bee669 registers
+   the port B check on entry to sm_bank, the worst paths start at that entry
+   register and run through the range compare of one SyncManager, 12 to 13
+   levels, so the compare itself has to be split over two cycles, which
+   needs a rule for a check that meets a configuration change. The elastic
+   buffer read of one port into the ring is the next group (-2.1 ns on seed
+   1 of run M). A placement estimate of commit db4ddc5 showed the commit
+   strobe frame_end_good (465 loads) and the write decode behind the entry
+   register of dc_unit as further failing groups. Region constraints did
    not help: the static placer's legaliser stalled with large regions, HeAP
    found no site for a carry cell, and small boxes for the port logic
    lowered the estimate (doc/floorplan.rst, runs/full run I).
-2. The crossing check fails on every seed of run I. The skew rows of the
-   half-cycle captures, which specification 11.3 takes as matched within
-   0.5 ns, measured up to 0.732, 1.005 and 1.507 ns on seeds 2 to 4,
-   because the placer put the rising-edge and falling-edge capture
-   flip-flops of a toggle apart; run K failed the same row on two seeds of
-   four (0.820 and 0.851 ns). Region constraints that hold each toggle with
-   its captures (constraints/toggle_pairs.tsv) were placed by neither
-   placer (run L). core_in_reset (the core reset
-   synchronized into clk_cpu for the PDI bridge) measured 5.137 to 5.787
-   ns against 5.0 ns on runs I and K, pdi_rdata 10.188 ns against 10.0 ns and the ch_a pin
-   row 5.118 ns against 5.0 ns. nextpnr 0.11.1 checks hold only between
+2. The crossing check fails on every routed seed. pdi_rdata (10.162 to
+   10.608 ns against 10.0 ns) and core_in_reset (the core reset
+   synchronized into clk_cpu for the PDI bridge, 5.371 to 5.570 ns against
+   5.0 ns) were over on every seed of run M, and core_in_reset also on runs
+   I and K. The skew rows of the half-cycle captures, which specification
+   11.3 takes as matched within 0.5 ns, measured up to 0.540 ns in run M and
+   up to 1.507 ns in run I, because the placer puts the rising-edge and
+   falling-edge capture flip-flops of a toggle apart. Region constraints
+   that hold each toggle with its captures (constraints/toggle_pairs.tsv)
+   were placed by neither placer (run L). Run I also had the ch_a pin row
+   at 5.118 ns against 5.0 ns. nextpnr 0.11.1 checks hold only between
    registers on one clock net; the flow refuses a derived clock, and its
    parser of nextpnr's violation lines was only tested on a log excerpt
    (doc/clocks.rst 2.6).
@@ -147,8 +144,8 @@ tests/cases/top/known_misses.lst.
    against 133 MHz after three attempts (runs/ooc). Its compare stage maps
    8 to 9 LUTs deep. The out-of-context runs were not repeated after the
    port B check gained its entry register.
-5. Area is above the requirements' estimates: 55,188 LUT cells (41,614 LUT4
-   and 5,429 CCU2C) against 49,700, with esc_regs 9,684 LUT cells alone,
+5. Area is above the requirements' estimates: 55,239 LUT cells (41,635 LUT4
+   and 5,439 CCU2C, run M) against 49,700, with esc_regs 9,684 LUT cells alone,
    the processing unit with the FMMUs 12,463, sm_bank 11,338 against
    8,800, and the CPU 4,195 without the EEPROM and MDIO masters against
    4,000 (doc/floorplan.rst 2).
