@@ -310,3 +310,20 @@ The dl_event_window test places the LINK change against the read request of
 pin time that reaches the window between the reads of 0x0110 and 0x0111
 lay between 2.847 and 2.883 us after the first nibble, depending on the
 seed.
+
+10 Distributed clock tracking, commit 6d6a826
+=============================================
+
+The five tracking runs of record 5 were repeated with the RTL of commit
+b0351c7 on the working tree of 6d6a826, with ``make sim-dc-track
+DC_TRACK_JOBS=5 DC_TRACK_TIMEOUT=10000`` while run M was routing. Every run
+passed with the figures of records 5 and 8::
+
+  DCRESULT dc_track_m100 reference=-100.0 ppm relative=-100.0 ppm settled=49 ms worst=17 ns over=0 of 21
+  DCRESULT dc_track_p100 reference=100.0 ppm relative=100.0 ppm settled=52 ms worst=14 ns over=0 of 21
+  DCRESULT dc_track_r0 reference=-40.0 ppm relative=0.0 ppm settled=1 ms worst=5 ns over=0 of 21
+  DCRESULT dc_track_r40 reference=0.0 ppm relative=40.0 ppm settled=47 ms worst=7 ns over=0 of 21
+  DCRESULT dc_track_r80 reference=40.0 ppm relative=80.0 ppm settled=51 ms worst=9 ns over=0 of 21
+
+The runs took 67 to 72 minutes each. The long skewed runs that follow in the
+same target are not part of this record.

@@ -84,7 +84,7 @@ Each figure names the commit it was made on and the record that holds it.
 | Hold, full device | met on every routed seed | runs I, K and M: no violation on any clock (same-clock check of nextpnr) | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
 | Crossing bounds (finding R7) | not met | run M: 81 to 83 of 85 rows per routed seed, pdi_rdata and core_in_reset over on every one; run K: 83 or 84; run I: 81 to 84; misses in the half-cycle skew rows (up to 1.507 ns against 0.5 ns), core_in_reset, pdi_rdata and one channel pin (known issue 2) | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
 | Units at their out-of-context target (133 MHz, CPU 67 MHz) | all but sm_bank | epu 138.26 to 151.40 MHz on four seeds, sm_bank 119.32 MHz after three attempts | runs/ooc |
-| Local system time within 20 ns of a 100 ppm reference, one link | met in simulation | +100 ppm 14 ns, -100 ppm 17 ns, 0, 40 and 80 ppm relative 5, 7 and 9 ns, settled after 47 to 52 ms | f8717b5 and ccd1919, runs/sim records 5 and 8 |
+| Local system time within 20 ns of a 100 ppm reference, one link | met in simulation | +100 ppm 14 ns, -100 ppm 17 ns, 0, 40 and 80 ppm relative 5, 7 and 9 ns, settled after 47 to 52 ms | f8717b5, ccd1919 and 6d6a826, runs/sim records 5, 8 and 10 |
 | The same, two links (three terminals in a line, finding S3) | not met in one run of 17 | C, two links behind: 0.21 to 4.08 ns static, 9.40 to 16.94 ns moving, and 21.14 ns in moving seed 54; B: 10.99 ns at most (`make sim-line`) | db4ddc5 and d751e23 RTL, runs/sim record 7 |
 | Pin timing of every external interface | met on paper with stated board terms | every budgeted interface has positive margin; SYNC, channel outputs and LEDs are not budgeted and the clock insertion delay is assumed (known issue 8) | a65edad, doc/timing_budget.rst |
 | Protocol models | met | both models pass, eight unfixed rules fail in `make model-bad` | runs/model |
