@@ -664,7 +664,7 @@ Seed   clk_core   clk_cpu   PHY clocks  Hold  clk_core endpoints        Crossing
                                               failing, worst slack      rows
 =====  =========  ========  ==========  ====  ========================  ==========
 1      75.68 MHz  63.33     265.96+     pass  350, -3.214 ns            84 of 85
-2      routing    -         -           -     -                         -
+2      time-out   -         -           -     -                         -
 3      80.40 MHz  65.16     277.32+     pass  283, -2.438 ns            83 of 85
 4      72.94 MHz  60.09     316.36+     pass  197, -3.709 ns            83 of 85
 =====  =========  ========  ==========  ====  ========================  ==========
@@ -723,16 +723,19 @@ K. Placement took about 40 minutes per seed, with clk_core estimates of
 9.1 Result
 ----------
 
-The routed figures are given in the following table. Seed 2 was still
-routing when this record was written, at 23:48 with 99,620 arcs left after
-4,355 s of routing.
+The routed figures are given in the following table. Seed 2 did not
+finish: nextpnr was stopped by the time-out of 10,800 s with 58,940 arcs
+left after 9,571 s of routing, so it wrote no report and no bitstream, and
+the crossing check failed for want of a report. Its placement estimate was
+the lowest of the four (52.90 MHz), and seed 2 of run K did not finish
+either.
 
 =====  =========  ========  ==========  ====  ========================  ==========
 Seed   clk_core   clk_cpu   PHY clocks  Hold  clk_core endpoints        Crossing
                                               failing, worst slack      rows
 =====  =========  ========  ==========  ====  ========================  ==========
 1      75.92 MHz  65.93     265.53+     pass  284, -3.171 ns            82 of 85
-2      routing    -         -           -     -                         -
+2      time-out   -         -           -     -                         -
 3      79.50 MHz  67.56     259.81+     pass  144, -2.578 ns            83 of 85
 4      71.54 MHz  63.58     292.91+     pass  224, -3.979 ns            81 of 85
 =====  =========  ========  ==========  ====  ========================  ==========
@@ -768,7 +771,7 @@ Seed   Rows over their bound
 The routed toggle terms of specification 10.2 were RX 0.764 to 1.590 ns
 and TX 0.914 to 1.699 ns, with a less g at most +0.68 ns (seed 3), which
 gives the same bounds as run I, 235.2 ns forwarding and 355.2 ns
-processing. Every seed packed (ecppack).
+processing. Seeds 1, 3 and 4 packed (ecppack).
 
 9.2 Not checked
 ---------------

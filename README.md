@@ -78,7 +78,7 @@ Each figure names the commit it was made on and the record that holds it.
 | Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 355.2 ns with the routed toggles of runs I and M | 6d6a826 and b0351c7, runs/sim record 9, runs/full runs I and M, specification 10.2 |
 | Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 235.2 ns routed | 6d6a826 and b0351c7, runs/sim record 9, runs/full runs I and M |
 | Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 6d6a826, runs/sim record 9 |
-| clk_core 100 MHz, full device | not met | run M seeds 1, 3 and 4: 75.92 (committed seed), 79.50 and 71.54 MHz, seed 2 still routing when recorded; run K: 75.68, 80.40 and 72.94 MHz; run I: 69.11, 81.63, 77.91 and 77.89 MHz | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
+| clk_core 100 MHz, full device | not met | run M seeds 1, 3 and 4: 75.92 (committed seed), 79.50 and 71.54 MHz, seed 2 stopped by the 3-hour time-out while routing; run K: 75.68, 80.40 and 72.94 MHz; run I: 69.11, 81.63, 77.91 and 77.89 MHz | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
 | clk_cpu 50 MHz, full device | met on every routed seed | run M: 63.58 to 67.56 MHz; run K: 60.09 to 65.16 MHz; run I: 62.80 to 68.18 MHz | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
 | PHY clocks and clk25, 25 MHz | met on every routed seed | run M: 259.81 MHz or more; runs I and K: 231.27 MHz or more | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
 | Hold, full device | met on every routed seed | runs I, K and M: no violation on any clock (same-clock check of nextpnr) | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
@@ -93,7 +93,7 @@ Each figure names the commit it was made on and the record that holds it.
 | Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 25 minutes to build) | 5d25e2c working tree, runs/release section 5 |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
 | Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | b13def6, CI dry run on a clean clone, runs/release section 7 |
-| CI | passes on a clean clone of b13def6 | 1,104 s (18 minutes) with four full-size place and route runs on the machine | |
+| CI | passes on a clean clone of 774dfc5 | 1,267 s (21 minutes) with a full-size routing run and five long DC runs on the machine; 1,104 s on b13def6 | |
 
 ## Known issues
 
@@ -103,9 +103,10 @@ tests/cases/top/known_misses.lst.
 
 1. clk_core misses 100 MHz on the full device with the whole image. Run M
    (b0351c7) routed the committed seed 1 at 75.92 MHz and seeds 3 and 4 at
-   79.50 and 71.54 MHz, with 144 to 284 failing endpoints, and seed 2 was
-   still routing after 73 minutes with 99,620 arcs left. Run K (db4ddc5) gave 75.68, 80.40 and 72.94 MHz on the same seeds and run I
-   (389c7b9) 69.11 to 81.63 MHz on all four. Since commit 9bee669 registers
+   79.50 and 71.54 MHz, with 144 to 284 failing endpoints, and seed 2 did
+   not finish routing within the time-out of 3 hours (58,940 arcs left), as
+   in run K. Run K (db4ddc5) gave 75.68, 80.40 and 72.94 MHz on seeds 1, 3
+   and 4, and run I (389c7b9) 69.11 to 81.63 MHz on all four. Since commit 9bee669 registers
    the port B check on entry to sm_bank, the worst paths start at that entry
    register and run through the range compare of one SyncManager, 12 to 13
    levels, so the compare itself has to be split over two cycles, which
