@@ -325,5 +325,6 @@ passed with the figures of records 5 and 8::
   DCRESULT dc_track_r40 reference=0.0 ppm relative=40.0 ppm settled=47 ms worst=7 ns over=0 of 21
   DCRESULT dc_track_r80 reference=40.0 ppm relative=80.0 ppm settled=51 ms worst=9 ns over=0 of 21
 
-The runs took 67 to 72 minutes each. The long skewed runs that follow in the
-same target are not part of this record.
+The runs took 67 to 72 minutes each. The long self-test runs that follow
+in the same target, six runs with a skewed reference, each failed with its
+expected message, and the target passed (``6 passed, 0 failed``).

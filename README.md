@@ -93,7 +93,7 @@ Each figure names the commit it was made on and the record that holds it.
 | Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 25 minutes to build) | 5d25e2c working tree, runs/release section 5 |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
 | Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | b13def6, CI dry run on a clean clone, runs/release section 7 |
-| CI | passes on a clean clone of 774dfc5 | 1,267 s (21 minutes) with a full-size routing run and five long DC runs on the machine; 1,104 s on b13def6 | |
+| CI | passes on a clean clone of 774dfc5 | 1,267 s (21 minutes) with a full-size routing run and six long DC self-test runs on the machine; 1,104 s on b13def6 | |
 
 ## Known issues
 
