@@ -209,3 +209,7 @@ tests/cases/top/known_misses.lst.
     (5 to 8 cycles) after the end would replace the result before it is
     used. Such a gap is far below the shortest legal gap, and no test sends
     it.
+21. Line coverage (27eec53) and the netlist smoke test (5d25e2c) were not
+    repeated on the RTL of b0351c7, and the SDF of no full-size run was
+    simulated; their rows in the status table name the commits they were
+    made on.
