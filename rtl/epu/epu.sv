@@ -1064,7 +1064,7 @@ module epu
   logic [7:0]            in_cur, in_prev;
   logic [ACCESSES-1:0][7:0] read_data;
   logic [ACCESSES-1:0][7:0] write_data;
-  logic [ACCESSES-1:0]      write_bad;
+  logic [ACCESSES-1:0]      write_skip;
   read_meta_t [5:0]      read_meta;
   logic                  err_parity;
   logic [1:0]            read_slot, write_slot;
@@ -1118,8 +1118,7 @@ module epu
       // Writes of the previous byte. A partial write whose read had a
       // parity error is not made, so the error stays in memory.
       end else begin
-        if (prev_acc[write_slot].valid && prev_acc[write_slot].wr
-            && !(prev_acc[write_slot].partial && write_bad[write_slot])) begin
+        if (prev_acc[write_slot].valid && prev_acc[write_slot].wr && !write_skip[write_slot]) begin
           a_req       <= 1'b1;
           a_we        <= 1'b1;
           a_addr      <= prev_acc[write_slot].addr;
@@ -1150,7 +1149,10 @@ module epu
         if (read_return.is_reg && reg_rd_hit) begin
           read_data[read_return.slot] <= reg_rdata;
         end else if (read_return.bypass_en) begin
+          // A partial write that is not made leaves the bad byte in memory,
+          // so a read that takes its data is bad as well
           read_data[read_return.slot] <= write_data[read_return.bypass_sel];
+          read_bad[read_return.slot]  <= write_skip[read_return.bypass_sel];
         end else begin
           read_data[read_return.slot] <= a_rdata;
           if (a_perr) begin
@@ -1172,11 +1174,11 @@ module epu
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       write_data <= '0;
-      write_bad  <= '0;
+      write_skip <= '0;
     end else if (byte_cycle >= 3'd1 && byte_cycle <= 3'd4) begin
       write_data[merge_slot] <= (read_data[merge_slot] & ~prev_acc[merge_slot].write_en)
                                 | (inserted & prev_acc[merge_slot].write_en);
-      write_bad[merge_slot]  <= read_bad[merge_slot];
+      write_skip[merge_slot] <= prev_acc[merge_slot].partial && read_bad[merge_slot];
     end
   end
 
