@@ -762,8 +762,10 @@ Cycles     Use
 Read data of this byte returns in cycles 5 to 8 and is merged into the output
 low nibble, which leaves the epu at cycle 12. A read whose word has a write of
 the previous byte still to come takes the data of that write (write bypass).
-The access plan of a byte (addresses, masks, SyncManager results) is complete
-before its cycle 0.
+A partial write whose read showed a parity error is not made, and a read that
+bypasses it is flagged bad as well. Its bits then replace nothing, and a
+partial write of the next byte is not made either. The access plan of a
+byte (addresses, masks, SyncManager results) is complete before its cycle 0.
 
 4.1 Port B
 ----------

@@ -3376,8 +3376,9 @@ Ref.   Tests run                          Test
                                           1 to 9 and 64 at every start offset,
                                           refused io_engine words in 0x030D
 7.2    unit pmem, pb; top                 injected parity errors on port A and
-       parity_partial_write               port B, LWR and LRW read-modify-writes
-                                          into a bad byte
+       parity_partial_write,              port B, LWR and LRW read-modify-writes
+       parity_write_bypass                into a bad byte, also from two logical
+                                          bytes through the write bypass
 7.4    unit pmem, pb                      port B access in every cycle of a
                                           partial frame-side write, both orders
                                           accepted

@@ -355,9 +355,66 @@ task automatic test_parity_partial_write();
 endtask
 
 // ----------------------------------------------------------------------------
+// Parity error through the write bypass
+// ----------------------------------------------------------------------------
+// Each FMMU maps bits 7:4 of the first logical byte onto bits 3:0 of its
+// physical byte and bits 1:0 of the second onto bits 5:4, so both logical
+// bytes make a partial write of one bad byte. The second read takes its data
+// from the first write, which is not made, and must be treated as bad too.
+task automatic test_parity_write_bypass();
+  bytes_t reply;
+  int     wkc;
+  int     count;
+
+  power_up(4'b0001);
+  configure_station();
+  one(CMD_FPWR, phys(STATION, PARITY_WRITE_BYTE), '{8'hA6, 8'h93}, "bytes with good parity");
+  one(CMD_FPWR, phys(STATION, 16'h0600), fmmu_image(32'h0002_0000, 2, 4, 1, PARITY_WRITE_BYTE, 0, 2),
+      "FMMU 0 writes bits 5:0 of 0x1C01 from two logical bytes");
+  one(CMD_FPWR, phys(STATION, 16'h0610), fmmu_image(32'h0003_0000, 2, 4, 1, PARITY_LRW_BYTE, 0, 3),
+      "FMMU 1 reads and writes bits 5:0 of 0x1C02 from two logical bytes");
+  regs_read(16'h030C, 1, "processing unit error counter before the faults", reply);
+  count = regs_byte(reply, 0);
+  check(count == 0, $sformatf("processing unit error counter %0d before the faults", count));
+
+  // Bit 5 of each stored byte flips
+  parity_corrupt(PARITY_WRITE_BYTE, 9'h020);
+  parity_corrupt(PARITY_LRW_BYTE, 9'h020);
+  parity_still_bad(PARITY_WRITE_BYTE, "0x1C01 after the fault", count);
+  parity_still_bad(PARITY_LRW_BYTE, "0x1C02 after the fault", count);
+
+  // LWR, both logical bytes into 0x1C01
+  regs_datagram(CMD_LWR, 32'h0002_0000, '{8'h50, 8'h02}, "LWR of bits 5:0 of 0x1C01", reply, wkc);
+  check(wkc == 0,
+        $sformatf("two-byte LWR into a byte with bad parity: WKC %0d, expected 0 because neither read-modify-write is written (specification 7.2)",
+                  wkc));
+  parity_counted("LWR of bits 5:0 of 0x1C01", count);
+  parity_still_bad(PARITY_WRITE_BYTE, "0x1C01 after the two-byte LWR", count);
+
+  // LRW, both logical bytes through 0x1C02
+  regs_datagram(CMD_LRW, 32'h0003_0000, '{8'hC5, 8'h01}, "LRW of bits 5:0 of 0x1C02", reply, wkc);
+  check(wkc == 0 && regs_byte(reply, 0) == 8'hC5 && regs_byte(reply, 1) == 8'h01,
+        $sformatf("two-byte LRW through a byte with bad parity: WKC %0d and 0x%02x 0x%02x, expected WKC 0 and its input 0xC5 0x01 (specification 5.3, 7.2)",
+                  wkc, regs_byte(reply, 0), regs_byte(reply, 1)));
+  parity_counted("LRW of bits 5:0 of 0x1C02", count);
+  parity_still_bad(PARITY_LRW_BYTE, "0x1C02 after the two-byte LRW", count);
+
+  // A whole write clears the fault
+  one(CMD_FPWR, phys(STATION, PARITY_WRITE_BYTE), '{8'h3C, 8'hC3}, "whole writes of both bytes");
+  regs_datagram(CMD_FPRD, phys(STATION, PARITY_WRITE_BYTE), '{8'h00, 8'h00}, "FPRD after the whole writes",
+                reply, wkc);
+  check(wkc == 1 && regs_byte(reply, 0) == 8'h3C && regs_byte(reply, 1) == 8'hC3,
+        $sformatf("FPRD after the whole writes: WKC %0d and 0x%02x%02x, expected WKC 1 and 0xC33C", wkc,
+                  regs_byte(reply, 1), regs_byte(reply, 0)));
+  wait_quiet();
+  expect_drained("parity through the write bypass");
+endtask
+
+// ----------------------------------------------------------------------------
 // Dispatch
 // ----------------------------------------------------------------------------
 `TB_TEST("eeprom_read_error",     test_eeprom_read_error())
 `TB_TEST("io_refused_count",      test_io_refused_count())
 `TB_TEST("dl_event_window",       test_dl_event_window())
 `TB_TEST("parity_partial_write",  test_parity_partial_write())
+`TB_TEST("parity_write_bypass",   test_parity_write_bypass())
