@@ -538,3 +538,48 @@ M016 and M017 are caught by the unit runner's time-out of 240 s, because
 their mutant benches hang where the unmutated runs take 25 to 36 s. The
 first run on a543cbe lost its unit-io baseline to a signal sent while the
 machine was shared, and was repeated whole.
+
+8 Coverage and Netlist Smoke Test, commit 58d7bfd
+=================================================
+
+Commit 70a4594 changed epu so that a read taken through the write bypass
+from a partial write that is not made is flagged bad, and commit 58d7bfd
+added the top-level test parity_write_bypass. Line coverage and the
+netlist smoke test were run again on a clean clone of 58d7bfd, with the
+methods of sections 3 and 5.
+
+``make coverage COV_SEEDS=all COV_JOBS=6`` ran all 106 runs of
+tests/cases/top/full.lst less the five DC tracking runs, and all 106
+passed and wrote their coverage files. The ten unit benches passed with
+coverage on. The whole target took 28 minutes while four seeds of run N
+were placing. The totals are given in the following table.
+
+==========================  ======  ======  ======
+Data                        Lines   Hit     Cover
+==========================  ======  ======  ======
+top-level testbench         4,216   4,078   96.7%
+top-level and unit benches  4,253   4,213   99.1%
+==========================  ======  ======  ======
+
+Both reach the 90% target::
+
+  PASS total line coverage 96.7% reaches 90%
+  PASS total line coverage 99.1% reaches 90%
+
+The files under 90% are those of section 3: esc_regs_leds.sv (85.7%, both
+data), cpu_core.sv (86.4%, top level only) and cpu_subsystem.sv (87.7%, top
+level only). The new line of epu that flags a bypassed read was reached
+47,540 times by the top-level set.
+
+``make gate-smoke`` synthesized the netlist (41,833 LUT4, 5,431 CCU2C,
+34,470 TRELLIS_FF, 128 DP16KD) and built it in Verilator with
+``-fno-dfg`` in about 33 minutes, 45 min 26 s for the whole target. The
+netlist run passed all 29 checks in 30 s of wall time, and its six frames
+equal those of the RTL run byte for byte::
+
+  29 passed, 0 failed
+  PASS 6 frames of the netlist equal the RTL's byte for byte, 29 checks passed
+
+Not checked: as in sections 3 and 5, the DC tracking runs under coverage,
+branch and toggle coverage, unknown values in the netlist run, ports 1 to 3
+and resets other than power-up on the netlist, and its timing.

@@ -328,3 +328,31 @@ passed with the figures of records 5 and 8::
 The runs took 67 to 72 minutes each. The long self-test runs that follow
 in the same target, six runs with a skewed reference, each failed with its
 expected message, and the target passed (``6 passed, 0 failed``).
+
+11 Full set with the write bypass parity test, commit 58d7bfd
+=============================================================
+
+Commit 70a4594 flags a read that takes the data of a skipped partial write
+through the write bypass as bad, and commit 58d7bfd adds the test
+parity_write_bypass, two logical bytes into one byte with bad parity by an
+LWR and by an LRW. On the RTL of 1c69d28 the test fails with 11 checks,
+for example::
+
+  FAIL parity_write_bypass: 0x1C01 after the two-byte LWR: FPRD of 0x1c01 gives
+    WKC 1 and 0xa5, expected WKC 0 and its input 0x5A while the parity error stands
+  FAIL parity_write_bypass: two-byte LRW through a byte with bad parity: WKC 0 and
+    0xc5 0x03, expected WKC 0 and its input 0xC5 0x01 (specification 5.3, 7.2)
+
+On 70a4594 it passes with seeds 95 and 115, and parity_partial_write still
+passes. ``make sim-full SIM_JOBS=4`` then ran the 106 runs of
+tests/cases/top/full.lst on 58d7bfd, and all 106 passed. delay_worst gave
+353.7 ns processing and 233.7 ns forwarding, and delay_repeat a spread of
+9.91 ns processing and 6.11 ns forwarding, the figures of record 9. The
+same 106 runs passed with coverage on in a clean clone (runs/release
+section 8).
+
+A first ``make sim-full`` on the same tree failed both runs of the new test
+with ``unknown test 'parity_write_bypass'``. The testbench binary had been
+built while the test was being added and was newer than the file, so make
+did not rebuild it. After a touch of the file it was rebuilt, and the run
+above passed.
