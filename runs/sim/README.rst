@@ -356,3 +356,20 @@ with ``unknown test 'parity_write_bypass'``. The testbench binary had been
 built while the test was being added and was newer than the file, so make
 did not rebuild it. After a touch of the file it was rebuilt, and the run
 above passed.
+
+12 Distributed clock tracking, commit 58d7bfd
+=============================================
+
+The five tracking runs were repeated on the working tree of 58d7bfd with
+``make sim-dc-track DC_TRACK_JOBS=5 DC_TRACK_TIMEOUT=10000`` while run N
+was routing. Every run passed with the figures of records 5, 8 and 10::
+
+  DCRESULT dc_track_m100 reference=-100.0 ppm relative=-100.0 ppm settled=49 ms worst=17 ns over=0 of 21
+  DCRESULT dc_track_p100 reference=100.0 ppm relative=100.0 ppm settled=52 ms worst=14 ns over=0 of 21
+  DCRESULT dc_track_r0 reference=-40.0 ppm relative=0.0 ppm settled=1 ms worst=5 ns over=0 of 21
+  DCRESULT dc_track_r40 reference=0.0 ppm relative=40.0 ppm settled=47 ms worst=7 ns over=0 of 21
+  DCRESULT dc_track_r80 reference=40.0 ppm relative=80.0 ppm settled=51 ms worst=9 ns over=0 of 21
+
+The six long self-test runs with a skewed reference each failed with their
+expected message, and the target passed (``6 passed, 0 failed``) after
+83 min 30 s. The line runs (record 7) were not repeated.
