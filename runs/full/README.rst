@@ -778,3 +778,77 @@ processing. Seeds 1, 3 and 4 packed (ecppack).
 
 The SDF of run M was not simulated. The DC tracking and line runs were not
 repeated on its RTL.
+
+10 Run N, the write bypass parity mend
+======================================
+
+Commit 70a4594 changed epu so that a read taken through the write bypass
+from a partial write that is not made is flagged bad. Run N ran
+``PNR_TIMEOUT=10800 make full SEEDS="1 2 3 4"`` on a clean clone of that
+commit; commit 58d7bfd added only a test and documents. Synthesis gave
+41,725 LUT4, 5,445 CCU2C, 34,502 TRELLIS_FF, 128 DP16KD and 8 MULT18X18D,
+packed into 55,347 LUT cells (66.2%), 90 LUT4 and 6 CCU2C more than run M.
+Placement took about 25 minutes per seed, with clk_core estimates of
+65.65, 65.92, 50.48 and 62.20 MHz on seeds 1 to 4.
+
+10.1 Result
+-----------
+
+The routed figures are given in the following table. Seeds 1, 2 and 4
+routed in 3,883, 2,382 and 2,512 s. Seed 3, whose placement estimate was
+the lowest, was stopped by the time-out of 10,800 s with 11,055 arcs left
+after 9,514 s of routing, so it wrote no report and no bitstream, and its
+crossing check failed for want of a report.
+
+=====  =========  ========  ==========  ====  ========================  ==========
+Seed   clk_core   clk_cpu   PHY clocks  Hold  clk_core endpoints        Crossing
+                                              failing, worst slack      rows
+=====  =========  ========  ==========  ====  ========================  ==========
+1      81.89 MHz  58.64     189.83+     pass  168, -2.212 ns            85 of 85
+2      79.88 MHz  57.40     215.47+     pass  130, -2.518 ns            85 of 85
+3      time-out   -         -           -     -                         -
+4      74.61 MHz  66.02     358.81+     pass  217, -3.403 ns            84 of 85
+=====  =========  ========  ==========  ====  ========================  ==========
+
+Lines of the reports of seed 1::
+
+  clk_core       100.00      100.00     81.89  FAIL    $glbnet$clk_core
+  clk_cpu         50.00       50.00     58.64  PASS    $glbnet$clk_cpu
+  hold: PASS (0 violations, 0 derived clock pairs)
+  endpoints 80042, failing 168, worst slack -2.212 ns, total negative slack -90.233 ns
+  check_crossings: PASS 85 rows, 179 crossing paths in 31541 nets, 0 problems
+  bitstream: build/flow/full/floe_esc.bit 1487563 bytes
+
+clk25 reached 291.29 MHz or more. Against run M the committed seed gained
+5.97 MHz and seed 4 3.07 MHz, seed 2 routed for the first time since run I,
+and seed 3 timed out instead. The change adds a few gates to the read_bad
+and write_skip flip-flops of the four port A slots of epu, and the worst
+paths of every seed lie in sm_bank, so the gain is taken as the spread of
+placement, not as a result of the change. They are the paths of runs K and
+M, the port B range compare from its entry register, 12 to 13 levels::
+
+  seed 1  syncmanagers.pb_addr_in[3] -> g_sm[12].u_sm.pb_inside ...  12.21 ns, 13 levels
+  seed 4  syncmanagers.pb_addr_in[11] -> g_sm[0].u_sm.pb_inside ...  13.40 ns, 13 levels
+
+The failing endpoints of seed 1 by unit were syncmanagers within itself 71
+(worst -2.212 ns), registers within itself 33, registers to
+distributed_clocks 29 (-1.196 ns) and the elastic buffer of port 3 into
+the ring and the processing unit 19 (-0.784 ns).
+
+The crossing check passed every row on seeds 1 and 2, with pdi_rdata at
+6.926 and 8.160 ns and core_in_reset at 1.378 and 1.809 ns against 10.0
+and 5.0 ns. On seed 4 one row was over::
+
+  p0_tx_half skew: 0.869 ns exceeds 0.500 ns
+  check_crossings: FAIL 85 rows, 179 crossing paths in 31541 nets, 1 problems
+
+The routed toggle terms of specification 10.2 were RX 0.775 to 1.164 ns
+and TX 0.764 to 1.400 ns, with a less g at most +0.40 ns (seed 4), which
+gives bounds of 234.9 ns forwarding and 354.9 ns processing. Seeds 1, 2
+and 4 packed (ecppack). The placement of seed 1 is in
+run_n_seed1_placement.png.
+
+10.2 Not checked
+----------------
+
+The SDF of run N was not simulated, and seed 3 has no routed figures.

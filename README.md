@@ -72,28 +72,28 @@ Each figure names the commit it was made on and the record that holds it.
 
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
-| Every unit of the terminal at full size in the top level | built | synthesis: 41,635 LUT4, 5,439 CCU2C, 34,502 FF, 128 DP16KD, 8 MULT18X18D; 55,239 LUT cells placed (66%) | b0351c7, runs/full run M |
-| Top-level testbench against the reference model, short set | met in simulation | 43 passed, 0 failed (`make sim-short`, firmware running on the CPU) | 6d6a826, runs/sim record 9 |
-| Top-level testbench, full set | met in simulation | 104 passed, 0 failed (`make sim-full`) | 6d6a826, runs/sim record 9 |
-| Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 355.2 ns with the routed toggles of runs I and M | 6d6a826 and b0351c7, runs/sim record 9, runs/full runs I and M, specification 10.2 |
-| Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 235.2 ns routed | 6d6a826 and b0351c7, runs/sim record 9, runs/full runs I and M |
-| Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 6d6a826, runs/sim record 9 |
-| clk_core 100 MHz, full device | not met | run M seeds 1, 3 and 4: 75.92 (committed seed), 79.50 and 71.54 MHz, seed 2 stopped by the 3-hour time-out while routing; run K: 75.68, 80.40 and 72.94 MHz; run I: 69.11, 81.63, 77.91 and 77.89 MHz | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
-| clk_cpu 50 MHz, full device | met on every routed seed | run M: 63.58 to 67.56 MHz; run K: 60.09 to 65.16 MHz; run I: 62.80 to 68.18 MHz | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
-| PHY clocks and clk25, 25 MHz | met on every routed seed | run M: 259.81 MHz or more; runs I and K: 231.27 MHz or more | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
-| Hold, full device | met on every routed seed | runs I, K and M: no violation on any clock (same-clock check of nextpnr) | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
-| Crossing bounds (finding R7) | not met | run M: 81 to 83 of 85 rows per routed seed, pdi_rdata and core_in_reset over on every one; run K: 83 or 84; run I: 81 to 84; misses in the half-cycle skew rows (up to 1.507 ns against 0.5 ns), core_in_reset, pdi_rdata and one channel pin (known issue 2) | b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K and M |
+| Every unit of the terminal at full size in the top level | built | synthesis: 41,725 LUT4, 5,445 CCU2C, 34,502 FF, 128 DP16KD, 8 MULT18X18D; 55,347 LUT cells placed (66%) | 70a4594, runs/full run N |
+| Top-level testbench against the reference model, short set | met in simulation | 44 passed, 0 failed (`make sim-short`, firmware running on the CPU) | 49339a8, CI dry run on a clean clone |
+| Top-level testbench, full set | met in simulation | 106 passed, 0 failed (`make sim-full`) | 58d7bfd, runs/sim record 11 |
+| Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 354.9 ns with the routed toggles of run N, 355.2 ns with those of runs I and M | 58d7bfd and 70a4594, runs/sim record 11, runs/full runs I, M and N, specification 10.2 |
+| Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 234.9 ns routed in run N, 235.2 ns in runs I and M | 58d7bfd and 70a4594, runs/sim record 11, runs/full runs I, M and N |
+| Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 58d7bfd, runs/sim record 11 |
+| clk_core 100 MHz, full device | not met | run N seeds 1, 2 and 4: 81.89 (committed seed), 79.88 and 74.61 MHz, seed 3 stopped by the 3-hour time-out while routing; run M: 75.92, 79.50 and 71.54 MHz; run I: 69.11 to 81.63 MHz | 70a4594, b0351c7 and 389c7b9, runs/full runs I, M and N |
+| clk_cpu 50 MHz, full device | met on every routed seed | run N: 57.40 to 66.02 MHz; run M: 63.58 to 67.56 MHz; run I: 62.80 to 68.18 MHz | 70a4594, b0351c7 and 389c7b9, runs/full runs I, M and N |
+| PHY clocks and clk25, 25 MHz | met on every routed seed | run N: 189.83 MHz or more; run M: 259.81 MHz or more; run I: 231.27 MHz or more | 70a4594, b0351c7 and 389c7b9, runs/full runs I, M and N |
+| Hold, full device | met on every routed seed | runs I, K, M and N: no violation on any clock (same-clock check of nextpnr) | 70a4594, b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K, M and N |
+| Crossing bounds (finding R7) | met on the committed seed and seed 2, not on seed 4 | run N: 85 of 85 rows on seeds 1 and 2, 84 on seed 4 (p0_tx_half skew 0.869 ns against 0.5 ns); earlier runs missed in every seed (run M 81 to 83, known issue 2) | 70a4594, runs/full runs I, K, M and N |
 | Units at their out-of-context target (133 MHz, CPU 67 MHz) | all but sm_bank | epu 138.26 to 151.40 MHz on four seeds, sm_bank 119.32 MHz after three attempts | runs/ooc |
-| Local system time within 20 ns of a 100 ppm reference, one link | met in simulation | +100 ppm 14 ns, -100 ppm 17 ns, 0, 40 and 80 ppm relative 5, 7 and 9 ns, settled after 47 to 52 ms | f8717b5, ccd1919 and 6d6a826, runs/sim records 5, 8 and 10 |
+| Local system time within 20 ns of a 100 ppm reference, one link | met in simulation | +100 ppm 14 ns, -100 ppm 17 ns, 0, 40 and 80 ppm relative 5, 7 and 9 ns, settled after 47 to 52 ms | f8717b5, ccd1919, 6d6a826 and 58d7bfd, runs/sim records 5, 8, 10 and 12 |
 | The same, two links (three terminals in a line, finding S3) | not met in one run of 17 | C, two links behind: 0.21 to 4.08 ns static, 9.40 to 16.94 ns moving, and 21.14 ns in moving seed 54; B: 10.99 ns at most (`make sim-line`) | db4ddc5 and d751e23 RTL, runs/sim record 7 |
 | Pin timing of every external interface | met on paper with stated board terms | every budgeted interface has positive margin; SYNC, channel outputs and LEDs are not budgeted and the clock insertion delay is assumed (known issue 8) | a65edad, doc/timing_budget.rst |
 | Protocol models | met | both models pass, eight unfixed rules fail in `make model-bad` | runs/model |
-| Line coverage of the RTL, 90% | met | 98.7% merged, 96.2% from the top-level set alone | 27eec53 working tree, runs/release |
-| Four-state run after reset | met | the whole device from the all-unknown state: 17 groups of device outputs and 37 groups of unit signals, no unknown after reset (`make xcheck xcheck-top`) | b13def6, CI dry run |
-| Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 25 minutes to build) | 5d25e2c working tree, runs/release section 5 |
+| Line coverage of the RTL, 90% | met | 99.1% merged, 96.7% from the top-level set alone (106 runs) | 58d7bfd, clean clone, runs/release section 8 |
+| Four-state run after reset | met | the whole device from the all-unknown state: 17 groups of device outputs and 37 groups of unit signals, no unknown after reset (`make xcheck xcheck-top`) | 49339a8, CI dry run on a clean clone |
+| Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 33 minutes to build) | 58d7bfd, clean clone, runs/release section 8 |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
-| Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | b13def6, CI dry run on a clean clone, runs/release section 7 |
-| CI | passes on a clean clone of 774dfc5 | 1,267 s (21 minutes) with a full-size routing run and six long DC self-test runs on the machine; 1,104 s on b13def6 | |
+| Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | 49339a8, CI dry run on a clean clone; b13def6, runs/release section 7 |
+| CI | passes on a clean clone of 49339a8 | 1,354 s (23 minutes) with a full-size routing run and five DC tracking runs on the machine; 1,267 s on 774dfc5 | |
 
 ## Known issues
 
@@ -101,37 +101,41 @@ Each item gives its reason. Unit checks that fail are listed in
 tests/cases/unit/known_misses.lst and top-level runs in
 tests/cases/top/known_misses.lst.
 
-1. clk_core misses 100 MHz on the full device with the whole image. Run M
-   (b0351c7) routed the committed seed 1 at 75.92 MHz and seeds 3 and 4 at
-   79.50 and 71.54 MHz, with 144 to 284 failing endpoints, and seed 2 did
-   not finish routing within the time-out of 3 hours (58,940 arcs left), as
-   in run K. Run K (db4ddc5) gave 75.68, 80.40 and 72.94 MHz on seeds 1, 3
-   and 4, and run I (389c7b9) 69.11 to 81.63 MHz on all four. Since commit 9bee669 registers
-   the port B check on entry to sm_bank, the worst paths start at that entry
-   register and run through the range compare of one SyncManager, 12 to 13
-   levels, so the compare itself has to be split over two cycles, which
-   needs a rule for a check that meets a configuration change. The elastic
-   buffer read of one port into the ring is the next group (-2.1 ns on seed
-   1 of run M). A placement estimate of commit db4ddc5 showed the commit
-   strobe frame_end_good (465 loads) and the write decode behind the entry
-   register of dc_unit as further failing groups. Region constraints did
-   not help: the static placer's legaliser stalled with large regions, HeAP
-   found no site for a carry cell, and small boxes for the port logic
-   lowered the estimate (doc/floorplan.rst, runs/full run I).
-2. The crossing check fails on every routed seed. pdi_rdata (10.162 to
-   10.608 ns against 10.0 ns) and core_in_reset (the core reset
-   synchronized into clk_cpu for the PDI bridge, 5.371 to 5.570 ns against
-   5.0 ns) were over on every seed of run M, and core_in_reset also on runs
-   I and K. The skew rows of the half-cycle captures, which specification
-   11.3 takes as matched within 0.5 ns, measured up to 0.540 ns in run M and
-   up to 1.507 ns in run I, because the placer puts the rising-edge and
-   falling-edge capture flip-flops of a toggle apart. Region constraints
-   that hold each toggle with its captures (constraints/toggle_pairs.tsv)
-   were placed by neither placer (run L). Run I also had the ch_a pin row
-   at 5.118 ns against 5.0 ns. nextpnr 0.11.1 checks hold only between
-   registers on one clock net; the flow refuses a derived clock, and its
-   parser of nextpnr's violation lines was only tested on a log excerpt
-   (doc/clocks.rst 2.6).
+1. clk_core misses 100 MHz on the full device with the whole image. Run N
+   (70a4594) routed the committed seed 1 at 81.89 MHz and seeds 2 and 4 at
+   79.88 and 74.61 MHz, with 130 to 217 failing endpoints, and seed 3 did
+   not finish routing within the time-out of 3 hours (11,055 arcs left).
+   Run M (b0351c7) gave 75.92, 79.50 and 71.54 MHz on seeds 1, 3 and 4,
+   and run I (389c7b9) 69.11 to 81.63 MHz on all four. Since commit 9bee669
+   registers the port B check on entry to sm_bank, the worst paths start at
+   that entry register and run through the range compare of one
+   SyncManager, 12 to 13 levels, so the compare itself has to be split over
+   two cycles, which needs a rule for a check that meets a configuration
+   change. The entry register of esc_regs into its own decode and into
+   dc_unit and the elastic buffer read of one port into the ring are the
+   next groups (-1.2 and -0.8 ns on seed 1 of run N). A placement estimate
+   of commit db4ddc5 showed the commit strobe frame_end_good (465 loads) as
+   a further failing group. Region constraints did not help: the static
+   placer's legaliser stalled with large regions, HeAP found no site for a
+   carry cell, and small boxes for the port logic lowered the estimate
+   (doc/floorplan.rst, runs/full run I).
+2. The crossing check passes on the committed seed and seed 2 of run N but
+   failed on seed 4, where the p0_tx_half skew row measured 0.869 ns
+   against 0.5 ns, and on every routed seed of the earlier runs. The skew
+   rows of the half-cycle captures, which specification 11.3 takes as
+   matched within 0.5 ns, measured up to 1.507 ns in run I, because the
+   placer puts the rising-edge and falling-edge capture flip-flops of a
+   toggle apart, and nothing in the flow holds them together. Region
+   constraints that hold each toggle with its captures
+   (constraints/toggle_pairs.tsv) were placed by neither placer (run L).
+   pdi_rdata (10.162 to 10.608 ns against 10.0 ns) and core_in_reset (the
+   core reset synchronized into clk_cpu for the PDI bridge, 5.371 to
+   5.570 ns against 5.0 ns) were over on every seed of run M, and passed
+   with 6.926 to 8.160 ns and 1.378 to 1.953 ns in run N; no constraint
+   holds them either. Run I also had the ch_a pin row at 5.118 ns against
+   5.0 ns. nextpnr 0.11.1 checks hold only between registers on one clock
+   net; the flow refuses a derived clock, and its parser of nextpnr's
+   violation lines was only tested on a log excerpt (doc/clocks.rst 2.6).
 3. Distributed clocks two links behind the reference miss 20 ns in one of
    17 line runs: moving seed 54 of tb/line reached 21.14 ns at 14 of 41
    SYNC0 edges. The master of the bench averages 16 latch telegrams sent 30
@@ -145,12 +149,12 @@ tests/cases/top/known_misses.lst.
    against 133 MHz after three attempts (runs/ooc). Its compare stage maps
    8 to 9 LUTs deep. The out-of-context runs were not repeated after the
    port B check gained its entry register.
-5. Area is above the requirements' estimates: 55,239 LUT cells (41,635 LUT4
-   and 5,439 CCU2C, run M) against 49,700, with esc_regs 9,684 LUT cells alone,
-   the processing unit with the FMMUs 12,463, sm_bank 11,338 against
-   8,800, and the CPU 4,195 without the EEPROM and MDIO masters against
-   4,000 (doc/floorplan.rst 2).
-6. The netlist smoke test needs about 20 GB and 25 minutes to build in
+5. Area is above the requirements' estimates: 55,347 LUT cells (41,725 LUT4
+   and 5,445 CCU2C, run N) against 49,700. Per unit on commit 389c7b9, esc_regs took
+   9,684 LUT cells alone, the processing unit with the FMMUs 12,463,
+   sm_bank 11,338 against 8,800, and the CPU 4,195 without the EEPROM and
+   MDIO masters against 4,000 (doc/floorplan.rst 2).
+6. The netlist smoke test needs about 20 GB and 25 to 33 minutes to build in
    Verilator, so it stays out of CI; it covers port 0 and power-up only and
    cannot see unknown values. The Icarus path of it did not finish.
 7. The four-state run of the whole device has an idle line, so only the
@@ -162,8 +166,8 @@ tests/cases/top/known_misses.lst.
 8. The RX_CLK and TX_CLK insertion delays are not reported by nextpnr
    0.11.1, so specification 10.2 assumes them equal and the pin budget
    assumes at most 3.469 ns (doc/timing_budget.rst); the routed toggle terms
-   of the delay bound come from run I; no simulation with routed delays was
-   run. The pins of SYNC0, SYNC1, the channel outputs and the LEDs are not
+   of the delay bound come from runs I, M and N; no simulation with routed
+   delays (SDF) of a full-size run was made. The pins of SYNC0, SYNC1, the channel outputs and the LEDs are not
    budgeted, and specification 11.7 holds none of their route terms.
 9. Port B: a word split over two physical words or over a SyncManager
     and plain memory is ordered against the frame side per access, not as
@@ -209,7 +213,3 @@ tests/cases/top/known_misses.lst.
     (5 to 8 cycles) after the end would replace the result before it is
     used. Such a gap is far below the shortest legal gap, and no test sends
     it.
-21. Line coverage (27eec53) and the netlist smoke test (5d25e2c) were not
-    repeated on the RTL of b0351c7, and the SDF of no full-size run was
-    simulated; their rows in the status table name the commits they were
-    made on.
