@@ -93,7 +93,7 @@ Each figure names the commit it was made on and the record that holds it.
 | Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 33 minutes to build) | 58d7bfd, clean clone, runs/release section 8 |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
 | Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | 49339a8, CI dry run on a clean clone; b13def6, runs/release section 7 |
-| CI | passes on a clean clone of 49339a8 | 1,354 s (23 minutes) with a full-size routing run and five DC tracking runs on the machine; 1,267 s on 774dfc5 | |
+| CI | passes on a clean clone of 62de702 | 1,286 s (21 minutes) on an idle machine; 1,354 s on 49339a8 with a full-size routing run and five DC tracking runs on the machine | |
 
 ## Known issues
 
