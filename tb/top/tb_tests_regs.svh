@@ -305,6 +305,32 @@ task automatic parity_still_bad(int address, string label, inout int count);
   parity_counted(label, count);
 endtask
 
+// Both bytes made bad from a counter of 0, each FPRD counted once
+task automatic parity_faults(output int count);
+  bytes_t reply;
+  regs_read(16'h030C, 1, "processing unit error counter before the faults", reply);
+  count = regs_byte(reply, 0);
+  check(count == 0, $sformatf("processing unit error counter %0d before the faults", count));
+  parity_corrupt(PARITY_WRITE_BYTE, 9'h020);
+  parity_corrupt(PARITY_LRW_BYTE, 9'h020);
+  parity_still_bad(PARITY_WRITE_BYTE, "0x1C01 after the fault", count);
+  parity_still_bad(PARITY_LRW_BYTE, "0x1C02 after the fault", count);
+endtask
+
+// A whole write clears the fault
+task automatic parity_whole_writes_clear(string label);
+  bytes_t reply;
+  int     wkc;
+  one(CMD_FPWR, phys(STATION, PARITY_WRITE_BYTE), '{8'h3C, 8'hC3}, "whole writes of both bytes");
+  regs_datagram(CMD_FPRD, phys(STATION, PARITY_WRITE_BYTE), '{8'h00, 8'h00}, "FPRD after the whole writes",
+                reply, wkc);
+  check(wkc == 1 && regs_byte(reply, 0) == 8'h3C && regs_byte(reply, 1) == 8'hC3,
+        $sformatf("FPRD after the whole writes: WKC %0d and 0x%02x%02x, expected WKC 1 and 0xC33C", wkc,
+                  regs_byte(reply, 1), regs_byte(reply, 0)));
+  wait_quiet();
+  expect_drained(label);
+endtask
+
 task automatic test_parity_partial_write();
   bytes_t reply;
   int     wkc;
@@ -317,15 +343,9 @@ task automatic test_parity_partial_write();
       "FMMU 0 writes bits 3:0 of 0x1C01");
   one(CMD_FPWR, phys(STATION, 16'h0610), fmmu_image(32'h0003_0000, 1, 0, 3, PARITY_LRW_BYTE, 0, 3),
       "FMMU 1 reads and writes bits 3:0 of 0x1C02");
-  regs_read(16'h030C, 1, "processing unit error counter before the faults", reply);
-  count = regs_byte(reply, 0);
-  check(count == 0, $sformatf("processing unit error counter %0d before the faults", count));
 
   // Bit 5 of each stored byte flips, so bits 7:4 are corrupt
-  parity_corrupt(PARITY_WRITE_BYTE, 9'h020);
-  parity_corrupt(PARITY_LRW_BYTE, 9'h020);
-  parity_still_bad(PARITY_WRITE_BYTE, "0x1C01 after the fault", count);
-  parity_still_bad(PARITY_LRW_BYTE, "0x1C02 after the fault", count);
+  parity_faults(count);
 
   // LWR through the write FMMU
   regs_datagram(CMD_LWR, 32'h0002_0000, '{8'h0F}, "LWR of bits 3:0 of 0x1C01", reply, wkc);
@@ -343,15 +363,7 @@ task automatic test_parity_partial_write();
   parity_counted("LRW of bits 3:0 of 0x1C02", count);
   parity_still_bad(PARITY_LRW_BYTE, "0x1C02 after the LRW", count);
 
-  // A whole write clears the fault
-  one(CMD_FPWR, phys(STATION, PARITY_WRITE_BYTE), '{8'h3C, 8'hC3}, "whole writes of both bytes");
-  regs_datagram(CMD_FPRD, phys(STATION, PARITY_WRITE_BYTE), '{8'h00, 8'h00}, "FPRD after the whole writes",
-                reply, wkc);
-  check(wkc == 1 && regs_byte(reply, 0) == 8'h3C && regs_byte(reply, 1) == 8'hC3,
-        $sformatf("FPRD after the whole writes: WKC %0d and 0x%02x%02x, expected WKC 1 and 0xC33C", wkc,
-                  regs_byte(reply, 1), regs_byte(reply, 0)));
-  wait_quiet();
-  expect_drained("parity under a read-modify-write");
+  parity_whole_writes_clear("parity under a read-modify-write");
 endtask
 
 // ----------------------------------------------------------------------------
@@ -373,15 +385,9 @@ task automatic test_parity_write_bypass();
       "FMMU 0 writes bits 5:0 of 0x1C01 from two logical bytes");
   one(CMD_FPWR, phys(STATION, 16'h0610), fmmu_image(32'h0003_0000, 2, 4, 1, PARITY_LRW_BYTE, 0, 3),
       "FMMU 1 reads and writes bits 5:0 of 0x1C02 from two logical bytes");
-  regs_read(16'h030C, 1, "processing unit error counter before the faults", reply);
-  count = regs_byte(reply, 0);
-  check(count == 0, $sformatf("processing unit error counter %0d before the faults", count));
 
   // Bit 5 of each stored byte flips
-  parity_corrupt(PARITY_WRITE_BYTE, 9'h020);
-  parity_corrupt(PARITY_LRW_BYTE, 9'h020);
-  parity_still_bad(PARITY_WRITE_BYTE, "0x1C01 after the fault", count);
-  parity_still_bad(PARITY_LRW_BYTE, "0x1C02 after the fault", count);
+  parity_faults(count);
 
   // LWR, both logical bytes into 0x1C01
   regs_datagram(CMD_LWR, 32'h0002_0000, '{8'h50, 8'h02}, "LWR of bits 5:0 of 0x1C01", reply, wkc);
@@ -399,15 +405,7 @@ task automatic test_parity_write_bypass();
   parity_counted("LRW of bits 5:0 of 0x1C02", count);
   parity_still_bad(PARITY_LRW_BYTE, "0x1C02 after the two-byte LRW", count);
 
-  // A whole write clears the fault
-  one(CMD_FPWR, phys(STATION, PARITY_WRITE_BYTE), '{8'h3C, 8'hC3}, "whole writes of both bytes");
-  regs_datagram(CMD_FPRD, phys(STATION, PARITY_WRITE_BYTE), '{8'h00, 8'h00}, "FPRD after the whole writes",
-                reply, wkc);
-  check(wkc == 1 && regs_byte(reply, 0) == 8'h3C && regs_byte(reply, 1) == 8'hC3,
-        $sformatf("FPRD after the whole writes: WKC %0d and 0x%02x%02x, expected WKC 1 and 0xC33C", wkc,
-                  regs_byte(reply, 1), regs_byte(reply, 0)));
-  wait_quiet();
-  expect_drained("parity through the write bypass");
+  parity_whole_writes_clear("parity through the write bypass");
 endtask
 
 // ----------------------------------------------------------------------------
