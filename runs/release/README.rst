@@ -583,3 +583,22 @@ equal those of the RTL run byte for byte::
 Not checked: as in sections 3 and 5, the DC tracking runs under coverage,
 branch and toggle coverage, unknown values in the netlist run, ports 1 to 3
 and resets other than power-up on the netlist, and its timing.
+
+9 CI Dry Runs, commits 49339a8 and 62de702
+==========================================
+
+``.ci/run`` was run with an empty HOME on clean clones of 49339a8 and
+62de702. Both passed, in 1,354 s while run N was routing and five DC
+tracking runs were on the machine, and in 1,286 s on an idle machine. The
+results of the release checks that CI holds were the same in both runs::
+
+  44 passed, 0 failed                                   (make sim-short)
+  run_vvp.sh build/rel/xcheck/tb_xcheck.vvp ...: 37 passed, 0 failed, exit 0
+  run_vvp.sh build/rel/xcheck/tb_xcheck_top.vvp ...: 17 passed, 0 failed, exit 0
+  M009 followed: rtl/regs/esc_regs.sv 1064 (table 1033)
+  mutate: PASS 16 caught, 0 survived, 0 errors, 0 equivalent
+  check_pack: PASS 140 ports, 140 LOCATE, 9 FREQUENCY, 0 problems
+
+Commits after 62de702 change the README, the run records and the
+testbench code shared by the two parity tests, whose runs are given in
+runs/sim record 11.

@@ -373,3 +373,9 @@ was routing. Every run passed with the figures of records 5, 8 and 10::
 The six long self-test runs with a skewed reference each failed with their
 expected message, and the target passed (``6 passed, 0 failed``) after
 83 min 30 s. The line runs (record 7) were not repeated.
+
+Commit b883fe0 moved the fault set-up and the closing whole write of
+parity_partial_write and parity_write_bypass into two shared tasks. Each
+test still passed its 23 checks with the seeds of the lists (94, 114, 95
+and 115), parity_write_bypass still failed 11 checks on the epu of
+1c69d28, and ``make sim-short`` passed 44 of 44.

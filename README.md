@@ -73,27 +73,27 @@ Each figure names the commit it was made on and the record that holds it.
 | Target | Status | Figure | Commit, record |
 |---|---|---|---|
 | Every unit of the terminal at full size in the top level | built | synthesis: 41,725 LUT4, 5,445 CCU2C, 34,502 FF, 128 DP16KD, 8 MULT18X18D; 55,347 LUT cells placed (66%) | 70a4594, runs/full run N |
-| Top-level testbench against the reference model, short set | met in simulation | 44 passed, 0 failed (`make sim-short`, firmware running on the CPU) | 49339a8, CI dry run on a clean clone |
+| Top-level testbench against the reference model, short set | met in simulation | 44 passed, 0 failed (`make sim-short`, firmware running on the CPU) | 49339a8 and 62de702, runs/release section 9; b883fe0, runs/sim record 11 |
 | Top-level testbench, full set | met in simulation | 106 passed, 0 failed (`make sim-full`) | 58d7bfd, runs/sim record 11 |
-| Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 354.9 ns with the routed toggles of run N, 355.2 ns with those of runs I and M | 58d7bfd and 70a4594, runs/sim record 11, runs/full runs I, M and N, specification 10.2 |
-| Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 234.9 ns routed in run N, 235.2 ns in runs I and M | 58d7bfd and 70a4594, runs/sim record 11, runs/full runs I, M and N |
+| Processing delay at most 360 ns | met in RTL simulation and by the routed bound | delay_worst 353.7 ns; bound 354.5 ns, 354.9 ns with the routed toggles of run N, 355.2 ns with those of runs I and M | 58d7bfd, 70a4594, b0351c7 and 389c7b9, runs/sim record 11, runs/full runs I, M and N, specification 10.2 |
+| Forwarding delay at most 320 ns | met in RTL simulation and by the routed bound | delay_worst 233.7 ns; bound 234.5 ns, 234.9 ns routed in run N, 235.2 ns in runs I and M | 58d7bfd, 70a4594, b0351c7 and 389c7b9, runs/sim record 11, runs/full runs I, M and N |
 | Mean delay repeats within 40 ns | met in RTL simulation | spread 9.91 ns processing, 6.11 ns forwarding over 32 power-ups and link-ups | 58d7bfd, runs/sim record 11 |
 | clk_core 100 MHz, full device | not met | run N seeds 1, 2 and 4: 81.89 (committed seed), 79.88 and 74.61 MHz, seed 3 stopped by the 3-hour time-out while routing; run M: 75.92, 79.50 and 71.54 MHz; run I: 69.11 to 81.63 MHz | 70a4594, b0351c7 and 389c7b9, runs/full runs I, M and N |
 | clk_cpu 50 MHz, full device | met on every routed seed | run N: 57.40 to 66.02 MHz; run M: 63.58 to 67.56 MHz; run I: 62.80 to 68.18 MHz | 70a4594, b0351c7 and 389c7b9, runs/full runs I, M and N |
 | PHY clocks and clk25, 25 MHz | met on every routed seed | run N: 189.83 MHz or more; run M: 259.81 MHz or more; run I: 231.27 MHz or more | 70a4594, b0351c7 and 389c7b9, runs/full runs I, M and N |
 | Hold, full device | met on every routed seed | runs I, K, M and N: no violation on any clock (same-clock check of nextpnr) | 70a4594, b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K, M and N |
-| Crossing bounds (finding R7) | met on the committed seed and seed 2, not on seed 4 | run N: 85 of 85 rows on seeds 1 and 2, 84 on seed 4 (p0_tx_half skew 0.869 ns against 0.5 ns); earlier runs missed in every seed (run M 81 to 83, known issue 2) | 70a4594, runs/full runs I, K, M and N |
+| Crossing bounds (finding R7) | met on the committed seed and seed 2, not on seed 4 | run N: 85 of 85 rows on seeds 1 and 2, 84 on seed 4 (p0_tx_half skew 0.869 ns against 0.5 ns); earlier runs missed in every seed (run M 81 to 83, known issue 2) | 70a4594, b0351c7, db4ddc5 and 389c7b9, runs/full runs I, K, M and N |
 | Units at their out-of-context target (133 MHz, CPU 67 MHz) | all but sm_bank | epu 138.26 to 151.40 MHz on four seeds, sm_bank 119.32 MHz after three attempts | runs/ooc |
 | Local system time within 20 ns of a 100 ppm reference, one link | met in simulation | +100 ppm 14 ns, -100 ppm 17 ns, 0, 40 and 80 ppm relative 5, 7 and 9 ns, settled after 47 to 52 ms | f8717b5, ccd1919, 6d6a826 and 58d7bfd, runs/sim records 5, 8, 10 and 12 |
 | The same, two links (three terminals in a line, finding S3) | not met in one run of 17 | C, two links behind: 0.21 to 4.08 ns static, 9.40 to 16.94 ns moving, and 21.14 ns in moving seed 54; B: 10.99 ns at most (`make sim-line`) | db4ddc5 and d751e23 RTL, runs/sim record 7 |
 | Pin timing of every external interface | met on paper with stated board terms | every budgeted interface has positive margin; SYNC, channel outputs and LEDs are not budgeted and the clock insertion delay is assumed (known issue 8) | a65edad, doc/timing_budget.rst |
 | Protocol models | met | both models pass, eight unfixed rules fail in `make model-bad` | runs/model |
 | Line coverage of the RTL, 90% | met | 99.1% merged, 96.7% from the top-level set alone (106 runs) | 58d7bfd, clean clone, runs/release section 8 |
-| Four-state run after reset | met | the whole device from the all-unknown state: 17 groups of device outputs and 37 groups of unit signals, no unknown after reset (`make xcheck xcheck-top`) | 49339a8, CI dry run on a clean clone |
+| Four-state run after reset | met | the whole device from the all-unknown state: 17 groups of device outputs and 37 groups of unit signals, no unknown after reset (`make xcheck xcheck-top`) | 49339a8 and 62de702, runs/release section 9 |
 | Smoke test on the synthesized netlist | met | six frames at port 0 equal to the RTL run byte for byte, 29 checks (Verilator, 33 minutes to build) | 58d7bfd, clean clone, runs/release section 8 |
 | Pin plan checked against the package data | met | 140 of 205 user pins | `make check-pins` |
-| Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | 49339a8, CI dry run on a clean clone; b13def6, runs/release section 7 |
-| CI | passes on a clean clone of 62de702 | 1,286 s (21 minutes) on an idle machine; 1,354 s on 49339a8 with a full-size routing run and five DC tracking runs on the machine | |
+| Planted bugs caught | met | 16 rows, 3 in constraints or flow settings, 12 in RTL, 1 in firmware, all caught, M009 followed from line 1033 to 1064 (`make mutate-ci`) | 49339a8 and 62de702, runs/release section 9; b13def6, runs/release section 7 |
+| CI | passes on a clean clone of 62de702 | 1,286 s (21 minutes) on an idle machine; 1,354 s on 49339a8 with a full-size routing run and five DC tracking runs on the machine | runs/release section 9 |
 
 ## Known issues
 
